@@ -1,0 +1,63 @@
+# Lane partition, hardened once and placed four times at the top
+include = "signoff/hcu_lane.limits.toml"
+design = "designs/hcu_lane.json"
+patience = 3
+
+[files]
+synth = "build/synth/hcu_lane/1_synth.v"
+odb = "build/pnr/hcu_lane/final.odb"
+gds = "build/pnr/hcu_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/hcu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/hcu_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+# Lane port budgets, matched to the top's boundary registers
+[[timing.port]]
+name = ["link_data", "link_valid"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.*"]
+reason = "Gray-coded FIFO pointers and drop count, and the link reset level, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.*"]
+reason = "FIFO entries are read only behind the synchronized write pointer"
+
+[power]
+workload = "test=workload"
