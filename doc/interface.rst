@@ -345,6 +345,12 @@ EPOCH flag. ``EPOCH_LOST`` counts every change from locked to unlocked caused
 by an epoch-drop mark or by a rollover without an epoch word. The timestamp
 is ``{epoch[14:0], c[11:0], fine[4:0]}`` (32 bits, in fine-phase units).
 
+After a core reset ``E`` is 0. Unlocking keeps ``E``, so a hit while unlocked
+carries the last epoch with the EPOCH flag. Unlocking because the lane is
+disabled, in BIST or discarding after a link reset is not counted in
+``EPOCH_LOST``. A drop mark on a discarded word is kept and sets OVF on the
+next hit that leaves the decoder.
+
 Coefficients
 ------------
 
@@ -681,11 +687,14 @@ header and one data word. An error is answered with a response header alone.
      - unknown register address, or a write to a read-only register
      - ready for the next packet
 
-Errors 2 and 3 are answered as soon as the header is seen. After error 1, 2
-or 3 the next word is taken as a possible header, so a truncated packet costs
-at most itself and the packet whose header it swallowed. The decoder handles
-one packet at a time and holds ``cfg_in_ready`` low while a response waits
-for ``cfg_out_ready`` or a command waits for a lane credit.
+The type is checked before the length, and errors 2 and 3 are answered as
+soon as the header is seen. After error 1, 2 or 3 the next word is taken as a
+possible header. A truncated packet therefore also swallows the header of the
+packet after it, and a data word whose top byte happens to be 0xA5 can be
+taken as a header, so the host resends the packets around an error. Type 0 is
+unknown. Unused argument bits are ignored. The decoder handles one packet at a
+time and holds ``cfg_in_ready`` low while a response waits for
+``cfg_out_ready`` or a command waits for a lane credit.
 
 A coefficient-write packet waits up to 4,096 cycles for the lane's command
 credit. If the credit does not come back, the write is not sent, error 4 is
@@ -750,20 +759,24 @@ Registers
      - RO
      - changes of lane k's tracker to unlocked, 16 bits, saturates
 
-A write to ``COEF_VALID`` sends a flag command to each lane in turn, so each
-flag change is ordered behind every coefficient write sent to that lane
-before it. A read of ``COEF_VALID`` returns the flags as the lanes hold them.
+A write to ``COEF_VALID`` sends a flag command to every lane, whether or not
+its bit changes, so each flag change is ordered behind every coefficient write
+sent to that lane before it. The write waits until every lane's command credit
+is back, up to 4,096 cycles. If a credit is still missing, error 4 is answered
+and no flag changes. A read of ``COEF_VALID`` returns the flags as the lanes hold them.
 Unused bits read 0. A counter read in the cycle it counts returns the value
-before that event.
+before that event. ``STATUS`` bits 6 and 7 stay set until the next accepted
+BIST start or a core reset, and bit 7 means done with ``BIST_FAIL`` all zero.
 
 BIST
 ----
 
 BIST is a destructive maintenance mode for all 20 SRAMs. A BIST command
-starts it only when every lane enable in ``CTRL`` is 0, every lane is
-drained and the output buffer and output stage are empty; otherwise error 5
-is answered. During BIST the lanes discard link words, and register writes
-and coefficient writes are answered with error 4. Register reads work.
+starts it only when its data word is 0xB1570001, BIST is not running, every
+lane enable in ``CTRL`` is 0, every lane is drained and the output buffer and
+output stage are empty. Otherwise error 5 is answered. During BIST the lanes
+discard link words, and every register write (to any address) and every
+coefficient write is answered with error 4. Register reads work.
 
 Every SRAM runs March C− (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇑r0) with all
 data bits equal, which takes 10 x 512 cycles (about 43 us) plus a few cycles

@@ -28,7 +28,7 @@ model = ["tb/sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 [[timing.port]]
 name = ["link_data", "link_valid"]
 modes = ["func"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 6.1]
 
 [[timing.port]]
 name = "*"
