@@ -1,9 +1,9 @@
 // Epoch tracker for the 12-bit coarse counter.
 // An epoch word locks the tracker and opens the late window, in which HIGH
-// coarse times still belong to the previous epoch. The first MID hit closes the
-// window. Once a HIGH hit has been seen, a LOW hit means the counter rolled over
-// without its epoch word, so the tracker unlocks, as it does on an epoch-drop
-// mark. Both count as an epoch loss.
+// coarse times still belong to the previous epoch until the first MID hit.
+// After a HIGH hit, a LOW hit means the counter rolled over without its epoch
+// word. The tracker then unlocks, as it does on an epoch-drop mark, and both
+// count as an epoch loss.
 module epoch_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +12,7 @@ module epoch_tracker (
   input  logic        word_hit,
   input  logic        word_epoch,
   input  logic [14:0] epoch_number,
-  input  logic [11:0] coarse,
+  input  logic [1:0]  coarse_top,
   input  logic        epoch_drop_mark,
   output logic [14:0] hit_epoch,
   output logic        hit_epoch_flag,
@@ -30,8 +30,8 @@ module epoch_tracker (
   logic high;
   logic mid;
 
-  assign low = coarse[11:10] == 2'b00;
-  assign high = coarse[11:10] == 2'b11;
+  assign low = coarse_top == 2'b00;
+  assign high = coarse_top == 2'b11;
   assign mid = !low & !high;
 
   // Hit classification

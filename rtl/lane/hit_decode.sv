@@ -17,7 +17,7 @@ module hit_decode
   output logic                  word_hit,
   output logic                  word_epoch,
   output logic [14:0]           epoch_number,
-  output logic [11:0]           coarse,
+  output logic [1:0]            coarse_top,
   output logic                  epoch_drop_mark,
   input  logic [14:0]           hit_epoch,
   input  logic                  hit_epoch_flag,
@@ -37,6 +37,7 @@ module hit_decode
   logic [1:0]  kind;
   logic        drop_mark;
   logic [11:0] coarse_gray;
+  logic [11:0] coarse;
   logic        take;
   logic        hit_leaves;
   logic        ovf_pending;
@@ -50,12 +51,11 @@ module hit_decode
   assign word_hit = kind == KIND_HIT;
   assign word_epoch = kind == KIND_EPOCH;
 
-  always_comb begin
-    coarse[11] = coarse_gray[11];
-    for (int i = 10; i >= 0; i--) begin
-      coarse[i] = coarse[i+1] ^ coarse_gray[i];
-    end
+  for (genvar i = 0; i < 12; i++) begin : gray_to_binary
+    assign coarse[i] = ^coarse_gray[11:i];
   end
+
+  assign coarse_top = coarse[11:10];
 
   // Word consumed at this edge
   assign take = advance & word_valid;

@@ -1,9 +1,9 @@
-// Link FIFO, 16 words from the link clock to the core clock.
-// Link words go straight from the pins into flop storage, one clock gate per
-// entry, and the core side reads them into a registered output. Gray pointers
-// and a Gray drop count cross through bit synchronizers. A link reset only
-// closes the write side, and the core side flushes up to the synchronized write
-// pointer for as long as it sees that reset.
+// Link FIFO of 16 words from the link clock to the core clock.
+// Link words go straight from the pins into flop storage with one clock gate
+// per entry, and the core side reads them into a registered output. Gray
+// pointers and a Gray drop count cross through bit synchronizers. A link reset
+// only closes the write side, and the core side flushes up to the synchronized
+// write pointer for as long as it sees that reset.
 module link_fifo
   import hcu_pkg::*;
 (
@@ -27,7 +27,7 @@ module link_fifo
 
   localparam int INDEX_WIDTH = $clog2(FIFO_DEPTH);
   localparam int POINTER_WIDTH = INDEX_WIDTH + 1;
-  localparam int RESUME_CYCLES = 4;
+  localparam int RESUME_EDGES = 4;
 
   function automatic logic [POINTER_WIDTH-1:0] to_gray(input logic [POINTER_WIDTH-1:0] value);
     return value ^ (value >> 1);
@@ -65,19 +65,20 @@ module link_fifo
 
   assign resume_rst_n = write_rst_n & link_sync_rst_n;
 
-  // Write resume delay
-  logic [2:0] resume_count;
+  // Write resume delay. The first word after either reset is taken on the
+  // fourth link edge after the synchronized release.
+  logic [1:0] resume_count;
   logic       write_open;
 
   always_ff @(posedge link_clk or negedge resume_rst_n) begin
     if (!resume_rst_n) begin
       resume_count <= '0;
     end else if (!write_open) begin
-      resume_count <= resume_count + 3'd1;
+      resume_count <= resume_count + 2'd1;
     end
   end
 
-  assign write_open = resume_count == 3'(RESUME_CYCLES);
+  assign write_open = resume_count == 2'(RESUME_EDGES - 1);
 
   // Full test and drop
   logic [POINTER_WIDTH-1:0] write_bin;
@@ -190,7 +191,8 @@ module link_fifo
     );
   end
 
-  // Link reset as seen by the core, low for two cycles after a core reset too
+  // Link reset in the core domain. It also reads as a link reset for two
+  // cycles after a core reset, when both pointers are still zero.
   sync_bit u_link_state_sync (
     .clk(core_clk),
     .rst_n(rst_n),
@@ -209,8 +211,8 @@ module link_fifo
     end
   end
 
-  // The core clock is faster than the link clock, so the synchronized count
-  // moves by at most one step per core cycle.
+  // The synchronized count moves by at most one step per core cycle, because
+  // the core clock is faster than the link clock.
   assign drop_event = drop_gray_core != drop_gray_seen;
 
   // Read pointer and flush
@@ -226,9 +228,9 @@ module link_fifo
   assign read_bin_next = read_bin + 1'b1;
   assign flush_words = flush ? write_bin_core - read_bin : '0;
 
-  // The flush moves the read pointer by several Gray steps at once. Writes are
-  // closed from the link reset until four link cycles after its release, so
-  // the write side never uses that pointer while it settles.
+  // The flush moves the read pointer by several Gray steps at once. This is
+  // safe because writes stay closed from the link reset until four link edges
+  // after its release, long after the synchronized pointer has settled.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= '0;
