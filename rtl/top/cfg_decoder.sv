@@ -2,9 +2,9 @@
 // them and only then acts: coefficient writes become five-piece lane
 // commands, register writes and reads go to the register file and a BIST
 // command goes to the BIST controller. Reads and errors are answered on
-// cfg_out. cfg_in_ready is registered and drops for a cycle after every
-// header and check word, so that it is already low whenever a packet leaves
-// the decoder busy with a lane credit or a response.
+// cfg_out. cfg_in_ready is registered and drops for a cycle after each word
+// taken while a header or a check word is expected, so it is already low
+// when a packet leaves the decoder waiting for a lane credit or a response.
 module cfg_decoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +28,7 @@ module cfg_decoder (
 
   // Register file
   output logic [7:0]  reg_address,
-  output logic [31:0] reg_write_data,
+  output logic [4:0]  ctrl_value,
   output logic        ctrl_write,
   input  logic [31:0] reg_read_data,
   input  logic        reg_readable,
@@ -100,8 +100,10 @@ module cfg_decoder (
   logic        set_flag_command;
   logic [1:0]  target_lane;
   logic [3:0]  credit;
+  logic [3:0]  credit_spent;
   logic        credit_ok;
   logic [11:0] wait_count;
+  logic [3:0]  flag_values;
   logic [2:0]  piece_index;
   logic        send_last;
 
@@ -183,7 +185,11 @@ module cfg_decoder (
             next_state = ST_REPLY;
           end else begin
             header_start = 1'b1;
-            next_state = header_kind == KIND_READ ? ST_CHECK : ST_DATA;
+            if (header_kind == KIND_READ) begin
+              next_state = ST_CHECK;
+            end else begin
+              next_state = ST_DATA;
+            end
           end
         end
       end
@@ -341,8 +347,9 @@ module cfg_decoder (
   end
 
   assign reg_address = argument[7:0];
-  assign reg_write_data = words[3];
+  assign ctrl_value = words[3][4:0];
   assign target_lane = argument[11:10];
+  assign flag_values = words[3][3:0];
 
   // Credit wait and command pieces
   always_ff @(posedge clk or negedge rst_n) begin
@@ -371,7 +378,7 @@ module cfg_decoder (
       if (flag_command) begin
         piece_valid[piece_index[1:0]] = 1'b1;
         piece_start = 1'b1;
-        piece_data = {hcu_pkg::COEF_CMD_FLAG, 29'd0, words[3][piece_index[1:0]]};
+        piece_data = {hcu_pkg::COEF_CMD_FLAG, 29'd0, flag_values[piece_index[1:0]]};
       end else begin
         piece_valid[target_lane] = 1'b1;
         case (piece_index)
@@ -391,17 +398,19 @@ module cfg_decoder (
   // One command credit per lane, spent on piece 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit <= 4'b1111;
+      credit_spent <= 4'd0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         if (piece_valid[k] && piece_start) begin
-          credit[k] <= 1'b0;
+          credit_spent[k] <= 1'b1;
         end else if (command_done[k]) begin
-          credit[k] <= 1'b1;
+          credit_spent[k] <= 1'b0;
         end
       end
     end
   end
+
+  assign credit = ~credit_spent;
 
   // Responses
   always_ff @(posedge clk or negedge rst_n) begin

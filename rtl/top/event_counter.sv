@@ -11,19 +11,18 @@ module event_counter #(
   output logic [WIDTH-1:0]      count
 );
 
-  logic           count_clk;
-  logic           advance;
-  logic [WIDTH:0] sum;
+  logic             count_clk;
+  logic             advance;
   logic [WIDTH-1:0] next_count;
 
-  assign sum = {1'b0, count} + (WIDTH + 1)'(step);
-
   if (SATURATE) begin : g_saturate
+    logic [WIDTH:0] sum;
+    assign sum = {1'b0, count} + (WIDTH + 1)'(step);
     assign advance = step != '0 && count != '1;
     assign next_count = sum[WIDTH] ? '1 : sum[WIDTH-1:0];
   end else begin : g_wrap
     assign advance = step != '0;
-    assign next_count = sum[WIDTH-1:0];
+    assign next_count = count + WIDTH'(step);
   end
 
   clock_gate u_gate (

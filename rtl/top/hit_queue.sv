@@ -29,9 +29,13 @@ module hit_queue #(
       .gclk(entry_clk[i])
     );
 
+    logic [WIDTH-1:0] value;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= push_data;
+      value <= push_data;
     end
+
+    assign entry[i] = value;
   end
 
   // Pointers and fill level

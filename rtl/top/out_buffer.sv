@@ -39,6 +39,8 @@ module out_buffer (
   logic [8:0]  read_ptr;
   logic [9:0]  count;
   logic [9:0]  next_count;
+  logic        occupied;
+  logic        nearly_full;
   logic        read_issued;
   logic        bist_read_issued;
   logic        bist_compare;
@@ -50,6 +52,8 @@ module out_buffer (
   logic [31:0] expect_word;
 
   // Fill level
+  assign empty = !occupied;
+  assign space_ok = !nearly_full;
   assign fetch = fetch_ready && !empty && !bist_active;
 
   always_comb begin
@@ -66,8 +70,8 @@ module out_buffer (
       write_ptr <= 9'd0;
       read_ptr <= 9'd0;
       count <= 10'd0;
-      empty <= 1'b1;
-      space_ok <= 1'b1;
+      occupied <= 1'b0;
+      nearly_full <= 1'b0;
     end else begin
       if (beat_valid) begin
         write_ptr <= write_ptr + 9'd1;
@@ -76,8 +80,8 @@ module out_buffer (
         read_ptr <= read_ptr + 9'd1;
       end
       count <= next_count;
-      empty <= next_count == 10'd0;
-      space_ok <= next_count <= SPACE_LIMIT;
+      occupied <= next_count != 10'd0;
+      nearly_full <= next_count > SPACE_LIMIT;
     end
   end
 
@@ -178,9 +182,13 @@ module out_buffer (
       .gclk(capture_clk[j])
     );
 
+    logic [31:0] captured;
+
     always_ff @(posedge capture_clk[j]) begin
-      read_data[32*j +: 32] <= sram_data[32*j +: 32];
+      captured <= sram_data[32*j +: 32];
     end
+
+    assign read_data[32*j +: 32] = captured;
   end
 
   // BIST compare, one sticky fail per SRAM

@@ -67,9 +67,13 @@ module out_stage (
       .gclk(entry_clk[i])
     );
 
+    logic [127:0] value;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= read_data;
+      value <= read_data;
     end
+
+    assign entry[i] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,8 +101,9 @@ module out_stage (
 
   // Skid register
   // The FIFO sees only the registered skid_valid, which plays the part of a
-  // registered out_ready. out_ready itself goes to the two clock-gate enables
-  // and the valid bits, because it arrives with under 3 ns of the cycle left.
+  // registered out_ready. out_ready itself reaches only the two clock-gate
+  // enables and the valid and transfer bits, because it arrives with under
+  // 3 ns of the cycle left.
   assign pop = fifo_valid && !skid_valid;
   assign available = skid_valid || pop;
   assign main_load = (out_ready || !out_valid) && available;
@@ -139,7 +144,7 @@ module out_stage (
       out_valid <= available || (out_valid && !out_ready);
       skid_valid <= out_valid && !out_ready && available;
       if (out_valid && out_ready) begin
-        sent_hits <= {out_data[127], out_data[63]};
+        sent_hits <= {out_data[127] && out_data[63], out_data[127] != out_data[63]};
       end else begin
         sent_hits <= 2'd0;
       end
