@@ -7,11 +7,12 @@
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_sp_512x64.sv",
     "rtl/common/sram_tp_512x32.sv",
-    "rtl/lane/mul_pipe.sv",
+    "rtl/lane/mul_csa.sv",
     "rtl/lane/isqrt.sv",
     "rtl/lane/recip.sv",
     "rtl/lane/energy_unit.sv",
     "rtl/lane/walk_unit.sv",
+    "rtl/lane/stage_reg.sv",
     "rtl/lane/link_fifo.sv",
     "rtl/lane/hit_decode.sv",
     "rtl/lane/epoch_tracker.sv",
@@ -48,6 +49,9 @@
   "bench": {
     "top": "hcu_tb",
     "files": [
+      "rtl/top/event_counter.sv",
+      "rtl/top/hit_queue.sv",
+      "rtl/top/lane_port.sv",
       "rtl/top/lane_merge.sv",
       "rtl/top/out_buffer.sv",
       "rtl/top/out_stage.sv",
