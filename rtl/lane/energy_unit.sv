@@ -154,17 +154,17 @@ module energy_unit #(
   end
 
   // Stage 3: v = 4u - at and its clamped magnitude, 4u + at for the numerator
-  logic [17:0] u_times_4;
-  logic [17:0] at_wide;
-  logic [17:0] v;
-  logic [17:0] v_negated;
-  logic [16:0] v_abs;
-  logic        v_over;
+  logic [17:0]      u_times_4;
+  logic [17:0]      at_wide;
+  logic [17:0]      v;
+  logic [17:0]      v_negated;
+  logic [16:0]      v_abs;
+  logic             v_over;
   logic [WIDTH-1:0] s3_vmag;
-  logic [17:0] s3_base;
-  logic [23:0] s3_ac4;
-  logic [11:0] s3_inv2a;
-  logic        s3_range;
+  logic [17:0]      s3_base;
+  logic [23:0]      s3_ac4;
+  logic [11:0]      s3_inv2a;
+  logic             s3_range;
 
   assign u_times_4 = {{3{s2_u[12]}}, s2_u, 2'b00};
   assign at_wide = {2'b00, s2_at};
@@ -184,15 +184,16 @@ module energy_unit #(
   // Stage 4: vmag^2 + ac4 in carry-save form
   logic [SQUARE_WIDTH-1:0] square_sum;
   logic [SQUARE_WIDTH-1:0] square_carry;
-  logic [17:0] s4_base;
-  logic [11:0] s4_inv2a;
-  logic        s4_range;
+  logic [17:0]             s4_base;
+  logic [11:0]             s4_inv2a;
+  logic                    s4_range;
 
   mul_csa #(
     .A_WIDTH(WIDTH),
     .B_WIDTH(WIDTH),
     .ADDEND_WIDTH(24),
-    .PRODUCT_WIDTH(SQUARE_WIDTH)
+    .PRODUCT_WIDTH(SQUARE_WIDTH),
+    .SQUARE(1'b1)
   ) u_square (
     .clk(stage_clk[4]),
     .a(s3_vmag),
@@ -210,9 +211,9 @@ module energy_unit #(
 
   // Stage 5: carry-propagate add of the discriminant
   logic [SQUARE_WIDTH-1:0] s5_total;
-  logic [17:0] s5_base;
-  logic [11:0] s5_inv2a;
-  logic        s5_range;
+  logic [17:0]             s5_base;
+  logic [11:0]             s5_inv2a;
+  logic                    s5_range;
 
   always_ff @(posedge stage_clk[5]) begin
     s5_total <= square_sum + square_carry;
@@ -222,11 +223,11 @@ module energy_unit #(
   end
 
   // Stage 6: saturate the discriminant to 2W bits
-  logic             disc_over;
+  logic               disc_over;
   logic [2*WIDTH-1:0] s6_disc;
-  logic [17:0] s6_base;
-  logic [11:0] s6_inv2a;
-  logic        s6_range;
+  logic [17:0]        s6_base;
+  logic [11:0]        s6_inv2a;
+  logic               s6_range;
 
   assign disc_over = |s5_total[SQUARE_WIDTH-1:2*WIDTH];
 
@@ -241,8 +242,7 @@ module energy_unit #(
   logic [WIDTH-1:0] root;
 
   isqrt #(
-    .WIDTH(WIDTH),
-    .STAGES(hcu_pkg::SQRT_STAGES)
+    .WIDTH(WIDTH)
   ) u_isqrt (
     .stage_clk(stage_clk[ROOT_LAST:ROOT_FIRST]),
     .radicand(s6_disc),

@@ -1,12 +1,11 @@
-// Pipelined integer square root, two result bits per stage.
+// Pipelined integer square root, floor(sqrt(radicand)), two result bits per stage.
 // Each stage brings down four radicand bits and tries the digits 1, 2 and 3
 // against the partial root q in parallel, keeping the largest digit whose
-// remainder stays non-negative. The remainder never exceeds 2q, so its register
-// grows by two bits a stage. An odd WIDTH is padded to the next even one, and
-// the extra top result bit is then always zero.
+// remainder is not negative. The remainder never exceeds 2q, so its register
+// grows by two bits a stage, and an odd WIDTH gets one leading zero result bit.
 module isqrt #(
   parameter int WIDTH = 14,
-  parameter int STAGES = (WIDTH + 1) / 2
+  localparam int STAGES = (WIDTH + 1) / 2
 ) (
   input  logic [STAGES-1:0]  stage_clk,
   input  logic [2*WIDTH-1:0] radicand,
@@ -23,7 +22,6 @@ module isqrt #(
     localparam int TRIAL_WIDTH = 2 * k + 4;
 
     logic [2*k-1:0]             partial;
-    logic [2*k:0]               remainder;
     logic [2*k-2:0]             partial_in;
     logic [2*k-2:0]             remainder_in;
     logic [4*(STAGES-k+1)-1:0]  upcoming;
@@ -45,8 +43,8 @@ module isqrt #(
       assign upcoming = padded;
     end else begin : later
       assign partial_in = {1'b0, stage[k-1].partial};
-      assign remainder_in = stage[k-1].remainder;
-      assign upcoming = stage[k-1].rest.bits;
+      assign remainder_in = stage[k-1].forward.remainder;
+      assign upcoming = stage[k-1].forward.bits;
     end
 
     // Trial remainders for digits 1 and 2
@@ -63,32 +61,24 @@ module isqrt #(
     assign minus_three = csa_sum + csa_carry;
 
     // Largest digit that fits
-    always_comb begin
-      if (!minus_three[TRIAL_WIDTH-1]) begin
-        digit = 2'd3;
-        remainder_next = minus_three[2*k:0];
-      end else if (!minus_two[TRIAL_WIDTH-1]) begin
-        digit = 2'd2;
-        remainder_next = minus_two[2*k:0];
-      end else if (!minus_one[TRIAL_WIDTH-1]) begin
-        digit = 2'd1;
-        remainder_next = minus_one[2*k:0];
-      end else begin
-        digit = 2'd0;
-        remainder_next = trial[2*k:0];
-      end
-    end
+    assign digit = !minus_three[TRIAL_WIDTH-1] ? 2'd3 :
+                   !minus_two[TRIAL_WIDTH-1]   ? 2'd2 :
+                   !minus_one[TRIAL_WIDTH-1]   ? 2'd1 : 2'd0;
+    assign remainder_next = !minus_three[TRIAL_WIDTH-1] ? minus_three[2*k:0] :
+                            !minus_two[TRIAL_WIDTH-1]   ? minus_two[2*k:0] :
+                            !minus_one[TRIAL_WIDTH-1]   ? minus_one[2*k:0] : trial[2*k:0];
 
     always_ff @(posedge stage_clk[k-1]) begin
       partial <= (2*k)'({partial_in, digit});
-      remainder <= remainder_next;
     end
 
-    // Radicand bits still to come
-    if (k < STAGES) begin : rest
+    // Remainder and radicand bits still to come
+    if (k < STAGES) begin : forward
+      logic [2*k:0]            remainder;
       logic [4*(STAGES-k)-1:0] bits;
 
       always_ff @(posedge stage_clk[k-1]) begin
+        remainder <= remainder_next;
         bits <= upcoming[4*(STAGES-k)-1:0];
       end
     end

@@ -1,13 +1,14 @@
-// Multiply-add, first of two stages: partial products reduced to carry-save form.
-// The tree is built from full-width 3:2 compressor rows, so its depth grows with
-// the log of the row count, and sum + carry equals a * b + addend modulo
-// 2^PRODUCT_WIDTH. The caller finishes with one carry-propagate add in the next
-// stage, where it can fold in negation, rounding or saturation.
+// First stage of a pipelined multiply-add, a * b + addend in carry-save form.
+// The partial products and the addend go through a tree of full-width 3:2
+// compressor rows, and the two rows left are registered. The caller does the
+// carry-propagate add in the next stage, where it can also round or saturate.
+// With SQUARE set, b is ignored and each cross product of a * a is added once.
 module mul_csa #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
   parameter int ADDEND_WIDTH = 1,
-  parameter int PRODUCT_WIDTH = A_WIDTH + B_WIDTH
+  parameter int PRODUCT_WIDTH = A_WIDTH + B_WIDTH,
+  parameter bit SQUARE = 1'b0
 ) (
   input  logic                     clk,
   input  logic [A_WIDTH-1:0]       a,
@@ -46,7 +47,14 @@ module mul_csa #(
 
     if (level == 0) begin : partial
       for (genvar i = 0; i < B_WIDTH; i++) begin : product
-        assign row[i] = {PRODUCT_WIDTH{b[i]}} & (PRODUCT_WIDTH'(a) << i);
+        if (SQUARE) begin : half
+          // a[i] a[j] for j > i at weight 2^(i+j+1), and a[i] alone at 2^(2i)
+          logic [PRODUCT_WIDTH-1:0] pairs;
+          assign pairs = PRODUCT_WIDTH'(a >> (i + 1)) << (2 * i + 2);
+          assign row[i] = {PRODUCT_WIDTH{a[i]}} & (pairs | (PRODUCT_WIDTH'(1) << (2 * i)));
+        end else begin : full
+          assign row[i] = {PRODUCT_WIDTH{b[i]}} & (PRODUCT_WIDTH'(a) << i);
+        end
       end
       assign row[B_WIDTH] = PRODUCT_WIDTH'(addend);
     end else begin : compress

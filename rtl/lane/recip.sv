@@ -1,7 +1,7 @@
-// Reciprocal of a 14-bit divisor: normalise, seed table, one Newton step.
-// The divisor is shifted left until bit 13 is set, its next six bits pick a
-// 10-bit seed r0, and r1 = r0 * (2^16 - x) >> 9 with x = dn * r0 >> 8 gives
-// 2^29 / dn to about 16 bits. The result is valid five stages after the
+// Reciprocal of a 14-bit divisor by seed table and one Newton step.
+// The divisor is shifted left until bit 13 is set (dn), its next six bits pick
+// a 10-bit seed r0, and r1 = r0 * (2^16 - x) >> 9 with x = dn * r0 >> 8 comes
+// within 0.01 % of 2^29 / dn. The result is registered five stages after the
 // divisor, together with the shift that the caller has to undo.
 module recip (
   input  logic [4:0]  stage_clk,
@@ -33,22 +33,22 @@ module recip (
   assign normal = divisor << zeros;
 
   // Stage 1: normalised divisor and seed
-  logic [12:0] fraction_1;
-  logic [9:0]  seed_1;
-  logic [3:0]  shift_1;
+  logic [12:0] s1_fraction;
+  logic [9:0]  s1_seed;
+  logic [3:0]  s1_shift;
 
   always_ff @(posedge stage_clk[0]) begin
-    fraction_1 <= normal[12:0];
-    seed_1 <= seed_table[normal[12:7]];
-    shift_1 <= zeros;
+    s1_fraction <= normal[12:0];
+    s1_seed <= seed_table[normal[12:7]];
+    s1_shift <= zeros;
   end
 
   // Stage 2: dn * r0, with bit 13 of dn taken as set. A zero divisor then
   // yields garbage, which the caller masks.
   logic [23:0] estimate_sum;
   logic [23:0] estimate_carry;
-  logic [9:0]  seed_2;
-  logic [3:0]  shift_2;
+  logic [9:0]  s2_seed;
+  logic [3:0]  s2_shift;
 
   mul_csa #(
     .A_WIDTH(14),
@@ -57,36 +57,36 @@ module recip (
     .PRODUCT_WIDTH(24)
   ) u_estimate (
     .clk(stage_clk[1]),
-    .a({1'b1, fraction_1}),
-    .b(seed_1),
+    .a({1'b1, s1_fraction}),
+    .b(s1_seed),
     .addend(1'b0),
     .sum(estimate_sum),
     .carry(estimate_carry)
   );
 
   always_ff @(posedge stage_clk[1]) begin
-    seed_2 <= seed_1;
-    shift_2 <= shift_1;
+    s2_seed <= s1_seed;
+    s2_shift <= s1_shift;
   end
 
   // Stage 3: x = dn * r0 >> 8
   logic [23:0] estimate;
-  logic [15:0] estimate_3;
-  logic [9:0]  seed_3;
-  logic [3:0]  shift_3;
+  logic [15:0] s3_estimate;
+  logic [9:0]  s3_seed;
+  logic [3:0]  s3_shift;
 
   assign estimate = estimate_sum + estimate_carry;
 
   always_ff @(posedge stage_clk[2]) begin
-    estimate_3 <= estimate[23:8];
-    seed_3 <= seed_2;
-    shift_3 <= shift_2;
+    s3_estimate <= estimate[23:8];
+    s3_seed <= s2_seed;
+    s3_shift <= s2_shift;
   end
 
   // Stage 4: r0 * (2^16 - x), formed as r0 * ~x + r0
   logic [25:0] refine_sum;
   logic [25:0] refine_carry;
-  logic [3:0]  shift_4;
+  logic [3:0]  s4_shift;
 
   mul_csa #(
     .A_WIDTH(16),
@@ -95,15 +95,15 @@ module recip (
     .PRODUCT_WIDTH(26)
   ) u_refine (
     .clk(stage_clk[3]),
-    .a(~estimate_3),
-    .b(seed_3),
-    .addend(seed_3),
+    .a(~s3_estimate),
+    .b(s3_seed),
+    .addend(s3_seed),
     .sum(refine_sum),
     .carry(refine_carry)
   );
 
   always_ff @(posedge stage_clk[3]) begin
-    shift_4 <= shift_3;
+    s4_shift <= s3_shift;
   end
 
   // Stage 5: r1 = r0 * (2^16 - x) >> 9
@@ -113,7 +113,7 @@ module recip (
 
   always_ff @(posedge stage_clk[4]) begin
     reciprocal <= refine[24:9];
-    shift <= shift_4;
+    shift <= s4_shift;
   end
 
 endmodule
