@@ -402,7 +402,7 @@ Energy
 ^^^^^^
 
 The surrogate is ToT = a·E + b − c/(E − t). The larger root of the quadratic
-is taken, with W = ``SQRT_WIDTH`` (14 in this design):
+is taken, with W = ``SQRT_WIDTH`` (16 in this design):
 
 .. code-block:: text
 

@@ -170,6 +170,16 @@ def corner_cases(rng):
         add(model.pack_energy(4095, 0, 4095, rng.randint(1000, 65535), 256), tot)
     add(model.pack_energy(2048, -100, 3750, 0, 512), 0)
 
+    # |v| clamp at the 16-bit width: a large offset makes v = 4u - at most negative
+    for tot in (0, 500, 1000):
+        add(model.pack_energy(4095, 2047, 4095, rng.randint(0, 100), 256), tot)
+        add(model.pack_energy(4095, 2047, 4095, rng.choice((20000, 65535)), 256), tot)
+
+    # discriminant clamp at the 16-bit width: u = 0 and at = 65504 put |v| just inside
+    for tot in (0, 1000, 2047):
+        for c in (20000, 65535):
+            add(model.pack_energy(4095, tot, 4095, c, 256), tot)
+
     # discriminant clamp with |v| just inside its limit
     for c in (600, 20000, 65535):
         add(model.pack_energy(4095, -2048, 0, c, 256), 2047)

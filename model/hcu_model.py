@@ -4,7 +4,7 @@ import math
 from collections import namedtuple
 from types import SimpleNamespace
 
-SQRT_WIDTH = 14
+SQRT_WIDTH = 16
 ENERGY_MAX = (1 << 14) - 1
 PIXELS = 1024
 

@@ -2,6 +2,8 @@
 
 import math
 import random
+import re
+from pathlib import Path
 
 import pytest
 
@@ -79,8 +81,10 @@ def test_energy_of_a_known_pixel():
 
 
 def test_energy_range_conditions():
-    assert model.energy(0, model.pack_energy(4095, 0, 4095, 0, 256))[1]
-    assert model.energy(2047, model.pack_energy(4095, -2048, 0, 600, 256))[1]
+    assert model.energy_steps(0, model.pack_energy(4095, 2047, 4095, 0, 256)).v_clamp
+    assert model.energy_steps(0, model.pack_energy(4095, 0, 4095, 20000, 256)).disc_clamp
+    assert model.energy(0, model.pack_energy(4095, 0, 4095, 0, 256), width=14)[1]
+    assert model.energy(2047, model.pack_energy(4095, -2048, 0, 600, 256), width=14)[1]
     assert model.energy(10, model.pack_energy(1024, 50, 0, 0, 1024)) == (0, True)
     assert model.energy(2047, model.pack_energy(2048, -2048, 3750, 0, 4095)) == (16383, True)
 
@@ -436,3 +440,10 @@ def test_checks_catch_a_corrupted_line():
 
     low_coarse = f"{int(line, 16) & ~(0xFFF << 85):064x}"
     assert "outside the MID region" in " ".join(gen_vectors.check_line(low_coarse))
+
+
+def test_width_matches_rtl_package():
+    package = Path(__file__).resolve().parent.parent / "rtl" / "common" / "hcu_pkg.sv"
+    found = re.search(r"localparam int SQRT_WIDTH = (\d+);", package.read_text())
+    assert found, "SQRT_WIDTH not found in the RTL package"
+    assert int(found.group(1)) == model.SQRT_WIDTH

@@ -2,7 +2,7 @@
 package hcu_pkg;
 
   // Square-root result width (12 to 16)
-  localparam int SQRT_WIDTH = 14;
+  localparam int SQRT_WIDTH = 16;
 
   // Arithmetic pipeline depths
   localparam int DISC_STAGES = 6;
