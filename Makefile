@@ -1,0 +1,138 @@
+# Leopon-HCU build, flow and checks
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+# Tool runs use four threads, so results repeat from run to run
+NUM_CORES = 4
+export NUM_CORES
+PYTHON ?= python3
+
+LEVELS = hcu_lane hcu_top
+CELLS = build/cells
+REPORTS = build/reports
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+
+.PHONY: all cells synth-lane synth-top cell-usage check-cell-usage-selftest
+.PHONY: bench test-model early ci signoff signoff-lane signoff-top
+
+all: synth-lane synth-top
+
+# Restricted cell set
+
+cells: $(CELLS)/removed_cells.txt
+
+$(CELLS)/removed_cells.txt: flow/cells/restricted_cells.py
+	$(PYTHON) flow/cells/restricted_cells.py --out $(CELLS)
+
+$(CELLS)/dont_use.txt $(CELLS)/clock_cells.txt: $(CELLS)/removed_cells.txt ;
+
+# Synthesis
+# Each level runs the stock ORFS synthesis in a work folder of its own, which
+# is cleared first because ORFS does not track its settings. The netlist, its
+# database and the constraints it was read with are copied to
+# build/synth/LEVEL/, where the later stages and sign-off find them.
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ORFS_RESULTS = build/synth/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+synth-lane: build/synth/hcu_lane/1_synth.v
+synth-top: build/synth/hcu_top/1_synth.v
+
+build/synth/hcu_lane/1_synth.v: $(call design_files,designs/hcu_lane.json) designs/hcu_lane.json \
+    flow/hcu_lane/config.mk flow/sdc/hcu_lane_func.sdc $(CELLS)/removed_cells.txt
+	rm -rf build/synth/hcu_lane/orfs
+	$(ORFS) DESIGN_CONFIG=flow/hcu_lane/config.mk WORK_HOME=build/synth/hcu_lane/orfs synth
+	cp -p $(call ORFS_RESULTS,hcu_lane)/1_synth.odb $(call ORFS_RESULTS,hcu_lane)/1_synth.sdc build/synth/hcu_lane/
+	cp -p $(call ORFS_RESULTS,hcu_lane)/1_2_yosys.v $@
+	$(PYTHON) flow/cells/cell_usage.py $@ --top hcu_lane --removed $(CELLS)/removed_cells.txt \
+	  --report $(REPORTS)/hcu_lane/cell_usage_synth.txt
+
+# The lanes are black boxes here. The top's database is built by the
+# floorplan stage, once the lane's abstract exists.
+build/synth/hcu_top/1_synth.v: $(call design_files,designs/hcu_top.json) designs/hcu_top.json \
+    flow/hcu_top/config.mk flow/sdc/hcu_top_func.sdc $(CELLS)/removed_cells.txt
+	rm -rf build/synth/hcu_top/orfs
+	$(ORFS) DESIGN_CONFIG=flow/hcu_top/config.mk WORK_HOME=build/synth/hcu_top/orfs \
+	  $(call ORFS_RESULTS,hcu_top)/1_2_yosys.v
+	cp -p $(call ORFS_RESULTS,hcu_top)/1_2_yosys.v $@
+	$(PYTHON) flow/cells/cell_usage.py $@ --top hcu_top --removed $(CELLS)/removed_cells.txt \
+	  --report $(REPORTS)/hcu_top/cell_usage_synth.txt
+
+# Cell usage
+# One report for every stage that has been built, from the synthesized netlist
+# to the last ECO database. Every report is written before the target fails.
+
+STAGE_DIRS = build/pnr build/eco
+
+cell-usage: cells
+	@status=0; \
+	for level in $(LEVELS); do \
+	  for design in build/synth/$$level/1_synth.v $(foreach dir,$(STAGE_DIRS),$(dir)/$$level/*.odb); do \
+	    [ -f "$$design" ] || continue; \
+	    stage=$$(basename $$design); stage=$${stage%.*}; stage=$${stage#[0-9]_}; \
+	    report=$(REPORTS)/$$level/cell_usage_$$stage.txt; \
+	    if $(PYTHON) flow/cells/cell_usage.py $$design --top $$level \
+	         --removed $(CELLS)/removed_cells.txt --report $$report > /dev/null; then \
+	      echo "PASS $$report"; \
+	    else \
+	      echo "FAIL $$report"; tail -n 3 $$report; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# The check must fail on a netlist that holds a removed cell
+check-cell-usage-selftest: cells
+	@if $(PYTHON) flow/cells/cell_usage.py tests/cases/bad_cell_usage.v \
+	     --removed $(CELLS)/removed_cells.txt > build/cell_usage_selftest.txt; then \
+	  echo "FAIL: cell_usage.py passed a netlist with sg13g2_nand4_1"; exit 1; \
+	elif grep -q "^FAIL: 1 x sg13g2_nand4_1 is a removed cell" build/cell_usage_selftest.txt; then \
+	  echo "PASS: cell_usage.py rejects sg13g2_nand4_1"; \
+	else \
+	  echo "FAIL: cell_usage.py failed for another reason"; cat build/cell_usage_selftest.txt; exit 1; \
+	fi
+
+# Function
+
+bench:
+	signoff run signoff/hcu_top.toml --only design,bench --out build/signoff-bench/hcu_top -j $(NUM_CORES)
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# Constraints and taps of each level, on its placed database where there is
+# one and on its synthesized netlist otherwise
+EARLY_hcu_lane = $(firstword $(wildcard build/pnr/hcu_lane/5_place.odb) build/synth/hcu_lane/1_synth.v)
+EARLY_hcu_top = $(firstword $(wildcard build/pnr/hcu_top/5_place.odb) build/synth/hcu_top/1_synth.v)
+
+early:
+	signoff run signoff/hcu_lane.toml --early $(EARLY_hcu_lane) --out build/signoff-early/hcu_lane -j $(NUM_CORES)
+	signoff run signoff/hcu_top.toml --early $(EARLY_hcu_top) --out build/signoff-early/hcu_top -j $(NUM_CORES)
+
+# Continuous integration
+# The physical stages add their own prerequisites to ci in flow/pnr.mk.
+
+ci: check-cell-usage-selftest test-model synth-lane synth-top
+	signoff run signoff/hcu_lane.toml --only lock,design,bench --out build/signoff-ci/hcu_lane -j $(NUM_CORES)
+	signoff run signoff/hcu_top.toml --only lock,design,bench --out build/signoff-ci/hcu_top -j $(NUM_CORES)
+	$(MAKE) --no-print-directory early cell-usage
+
+# Sign-off
+# The lane is signed off first, because the top reads its views and the check
+# levels needs its passing run. The physical stages add the final databases
+# of each level as prerequisites of signoff-lane and signoff-top.
+
+signoff: signoff-lane signoff-top
+
+signoff-lane:
+	$(MAKE) --no-print-directory cell-usage
+	signoff run signoff/hcu_lane.toml -j $(NUM_CORES)
+
+signoff-top: signoff-lane
+	$(MAKE) --no-print-directory cell-usage
+	signoff run signoff/hcu_top.toml -j $(NUM_CORES)
+
+# Floorplan, power grid, scan, placement, clock tree, routing and ECO
+-include flow/pnr.mk

@@ -1,0 +1,95 @@
+# hcu_lane constraints, scan shift mode
+
+# Clocks
+# The tester runs every clock at 25 MHz. As in functional mode, the crossings
+# carry their own bounds instead of clock groups.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name link_clk -period 40.0 [get_ports link_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks {core_clk link_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk link_clk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Test controls
+# The reset pins bypass their synchronizers in test mode. scan_en stays live,
+# so both its tree and the capture paths are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Port budgets against the mean clock arrival at the registers
+# The top side of every port takes 40% of the period.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival core_clk]
+set link_clock [at_mean_arrival link_clk]
+set port_delay [expr {0.4 * 40.0}]
+
+# Link side: link word, link reset and the link scan chain
+set link_inputs [get_ports {link_data[*] link_valid link_rst_n scan_in[4]}]
+set_input_delay {*}$link_clock -max $port_delay $link_inputs
+set_input_delay {*}$link_clock -min 0.0 $link_inputs
+set_output_delay {*}$link_clock -max $port_delay [get_ports {scan_out[4]}]
+set_output_delay {*}$link_clock -min 0.0 [get_ports {scan_out[4]}]
+
+# Core side: reset, hits, coefficients, control, status, BIST and test
+set core_inputs [get_ports {
+  core_rst_n
+  hit_credit
+  coef_valid coef_start coef_data[*]
+  ctl_enable ctl_lane_id[*]
+  bist_mode bist_start
+  scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+}]
+set core_outputs [get_ports {
+  hit_data[*] hit_valid
+  coef_ready
+  sts_drained sts_coef_valid sts_drop sts_err_word sts_discard sts_epoch_lost
+  bist_done bist_fail[*]
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+}]
+set_input_delay {*}$core_clock -max $port_delay $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max $port_delay $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# Clock-domain crossings
+# The FIFO crossings keep their functional bounds, since the capture cycles of
+# a scan test exercise them too.
+set crossing_bound 5.0
+
+proc crossing_pins {patterns} {
+  set pins [get_pins -quiet $patterns]
+  if {![llength $pins]} {
+    error "no crossing pin matches $patterns"
+  }
+  return $pins
+}
+
+set core_sync_inputs [crossing_pins {
+  u_fifo/write_sync*.u_sync.stage1*/D
+  u_fifo/drop_sync*.u_sync.stage1*/D
+  u_fifo/u_link_state_sync.stage1*/D
+}]
+set link_sync_inputs [crossing_pins {u_fifo/read_sync*.u_sync.stage1*/D}]
+set fifo_read_inputs [crossing_pins {u_fifo/read_word*/D}]
+
+# Write pointer, drop count and link reset state into the core synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $core_sync_inputs
+# The synchronizer resolves a change in any cycle, which leaves no hold relation
+set_false_path -hold -from [get_clocks link_clk] -to $core_sync_inputs
+
+# Read pointer into the link synchronizers
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $link_sync_inputs
+# The synchronizer resolves a change in any cycle, which leaves no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to $link_sync_inputs
+
+# FIFO words into the core read register, read only behind the synchronized pointer
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $fifo_read_inputs
+# A word stays unchanged for two core cycles or more before it is read, and hold has no meaning here
+set_false_path -hold -from [get_clocks link_clk] -to $fifo_read_inputs
