@@ -1,0 +1,102 @@
+# The project's own checks, beside what signoff measures
+
+OPENROAD ?= openroad
+STA ?= sta
+PYTHON ?= python3
+CHECKS := build/checks
+CHECK_CELLS := build/cells
+CHECK_LIBERTY := $(CHECK_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+check_openroad = $(OPENROAD) -no_init -no_splash -threads 4 -exit
+
+# Level databases; CHECK_DB=... points a check at another stage
+CHECK_DB ?= build/pnr/$(LEVEL)/final.odb
+need_level = $(if $(filter hcu_lane hcu_top,$(LEVEL)),,$(error give LEVEL=hcu_lane or LEVEL=hcu_top))
+clock_ports = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
+
+.PHONY: check-reset-x check-hold-buffers check-clock-cells check-channels check-ir-split check-flat-timing
+.PHONY: check-selftests
+
+check-reset-x:
+	@status=0; \
+	for level in hcu_lane hcu_top; do \
+	  tests/reset_x/run.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+check-hold-buffers:
+	$(need_level)CHECK_DB=$(CHECK_DB) $(check_openroad) flow/checks/hold_buffers.tcl
+
+check-clock-cells: cells
+	$(need_level)CHECK_DB=$(CHECK_DB) CLOCK_PORTS="$(call clock_ports,$(LEVEL))" \
+	  CLOCK_CELLS=$(CHECK_CELLS)/clock_cells.txt CELL_LIBERTY=$(CHECK_LIBERTY) \
+	  $(check_openroad) flow/checks/clock_net_cells.tcl
+
+check-channels:
+	CHECK_DB=build/pnr/hcu_top/5_place.odb $(check_openroad) flow/checks/channels.tcl
+
+check-ir-split:
+	$(PYTHON) flow/checks/ir_split.py --work $(CHECKS)/ir_split \
+	  --level hcu_lane build/signoff/hcu_lane build/pnr/hcu_lane/final.odb \
+	  --level hcu_top build/signoff/hcu_top build/pnr/hcu_top/final.odb
+
+# Both corners are run before the target fails
+check-flat-timing: cells
+	@mkdir -p $(CHECKS); status=0; \
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner $(STA) -no_init -no_splash -threads 4 -exit flow/checks/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)|^flat timing" $(CHECKS)/flat_timing_$$corner.log || \
+	    { echo "FAIL  flat timing $$corner: no verdict, see $(CHECKS)/flat_timing_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# Self-tests
+# Each runs a check on a bad input, which must fail with the expected line.
+# command, log name, expected line
+expect_failure = mkdir -p $(CHECKS)/selftest; \
+  if $(1) > $(CHECKS)/selftest/$(2).log 2>&1; then \
+    echo "FAIL: $(2) passed a bad input"; cat $(CHECKS)/selftest/$(2).log; exit 1; \
+  elif grep -q -- "$(3)" $(CHECKS)/selftest/$(2).log; then \
+    echo "PASS: $(2) fails as expected:"; grep -m 3 -- "$(3)" $(CHECKS)/selftest/$(2).log; \
+  else \
+    echo "FAIL: $(2) failed without \"$(3)\""; cat $(CHECKS)/selftest/$(2).log; exit 1; \
+  fi
+
+# command, log name
+expect_pass = mkdir -p $(CHECKS)/selftest; \
+  if $(1) > $(CHECKS)/selftest/$(2).log 2>&1; then \
+    echo "PASS: $(2) passes a good input"; \
+  else \
+    echo "FAIL: $(2) failed a good input"; cat $(CHECKS)/selftest/$(2).log; exit 1; \
+  fi
+
+SMALL_CASES := $(CHECKS)/cases/checks_small_good.odb $(CHECKS)/cases/checks_small_bad.odb
+
+$(SMALL_CASES) &: tests/cases/checks_small.tcl tests/cases/checks_small.v $(CHECK_CELLS)/removed_cells.txt
+	mkdir -p $(CHECKS)/cases
+	$(OPENROAD) -no_init -no_splash -threads 4 -exit tests/cases/checks_small.tcl > $(CHECKS)/cases/checks_small.log 2>&1 || \
+	  { tail -20 $(CHECKS)/cases/checks_small.log; exit 1; }
+
+$(CHECKS)/cases/channels_wide.odb: tests/cases/channels_wide.tcl
+	mkdir -p $(CHECKS)/cases
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/channels_wide.tcl > $(CHECKS)/cases/channels_wide.log 2>&1 || \
+	  { tail -20 $(CHECKS)/cases/channels_wide.log; exit 1; }
+
+check-selftests: cells $(SMALL_CASES) $(CHECKS)/cases/channels_wide.odb
+	@$(call expect_failure,tests/reset_x/run.sh hcu_top -DLEAVE_X_INPUT,reset_x_top,is x at core cycle)
+	@$(call expect_failure,tests/reset_x/run.sh hcu_lane -DLEAVE_X_INPUT,reset_x_lane,is x at core cycle)
+	@$(call expect_pass,env CHECK_DB=$(CHECKS)/cases/checks_small_good.odb $(check_openroad) flow/checks/hold_buffers.tcl,hold_buffers_good)
+	@$(call expect_failure,env CHECK_DB=$(CHECKS)/cases/checks_small_bad.odb $(check_openroad) flow/checks/hold_buffers.tcl,hold_buffers,FAIL  hold buffers)
+	@$(call expect_pass,env CHECK_DB=$(CHECKS)/cases/checks_small_good.odb CLOCK_PORTS=clk CLOCK_CELLS=$(CHECK_CELLS)/clock_cells.txt \
+	  CELL_LIBERTY=$(CHECK_LIBERTY) $(check_openroad) flow/checks/clock_net_cells.tcl,clock_cells_good)
+	@$(call expect_failure,env CHECK_DB=$(CHECKS)/cases/checks_small_bad.odb CLOCK_PORTS=clk CLOCK_CELLS=$(CHECK_CELLS)/clock_cells.txt \
+	  CELL_LIBERTY=$(CHECK_LIBERTY) $(check_openroad) flow/checks/clock_net_cells.tcl,clock_cells,offender: u_clock_root (sg13g2_buf_2))
+	@$(call expect_failure,env CHECK_DB=$(CHECKS)/cases/channels_wide.odb $(check_openroad) flow/checks/channels.tcl,channels,FAIL  channel u_lane1 to u_lane2)
+	@$(call expect_pass,$(PYTHON) flow/checks/ir_split.py --work $(CHECKS)/selftest \
+	  --level hcu_lane tests/cases/ir_split/hcu_lane tests/cases/ir_split/supply_wires.tsv \
+	  --level hcu_top tests/cases/ir_split/hcu_top tests/cases/ir_split/supply_wires.tsv,ir_split_good)
+	@$(call expect_failure,$(PYTHON) flow/checks/ir_split.py --work $(CHECKS)/selftest \
+	  --level hcu_lane tests/cases/ir_split/hcu_lane_bad tests/cases/ir_split/supply_wires.tsv \
+	  --level hcu_top tests/cases/ir_split/hcu_top tests/cases/ir_split/supply_wires.tsv,ir_split,segments over the DC current limit)
+	@$(call expect_failure,env FLAT_LANE_OUT=$(CHECKS)/selftest/no_run FLAT_CORNER=slow \
+	  $(STA) -no_init -no_splash -exit flow/checks/flat_timing.tcl,flat_timing,FAIL  flat timing slow: missing)
