@@ -1,0 +1,2198 @@
+`timescale 1ns / 1ps
+// Self-checking top-level testbench of hcu_top
+module hcu_tb;
+
+  import hcu_tb_pkg::*;
+
+  // Registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h01;
+  localparam logic [7:0] REG_COEF_VALID = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_BIST_FAIL = 8'h04;
+  localparam logic [7:0] REG_OUT_HITS = 8'h08;
+  localparam logic [7:0] REG_MERGE_DISCARDS = 8'h09;
+  localparam logic [7:0] REG_DROPS = 8'h10;
+  localparam logic [7:0] REG_ERR_WORDS = 8'h14;
+  localparam logic [7:0] REG_DISCARDS = 8'h18;
+  localparam logic [7:0] REG_EPOCH_LOST = 8'h1C;
+  localparam logic [31:0] ID_VALUE = 32'h4843_5501;
+  localparam logic [31:0] BIST_KEY = 32'hB157_0001;
+
+  // Packets
+  localparam logic [3:0] PKT_COEF = 4'd1;
+  localparam logic [3:0] PKT_WRITE = 4'd2;
+  localparam logic [3:0] PKT_READ = 4'd3;
+  localparam logic [3:0] PKT_BIST = 4'd4;
+  localparam logic [15:0] ERR_CHECK = 16'd1;
+  localparam logic [15:0] ERR_TYPE = 16'd2;
+  localparam logic [15:0] ERR_LENGTH = 16'd3;
+  localparam logic [15:0] ERR_BUSY = 16'd4;
+  localparam logic [15:0] ERR_BIST = 16'd5;
+  localparam logic [15:0] ERR_ADDRESS = 16'd6;
+
+  // STATUS bits
+  localparam int STATUS_EMPTY = 4;
+  localparam int STATUS_RUNNING = 5;
+  localparam int STATUS_DONE = 6;
+  localparam int STATUS_PASS = 7;
+
+  localparam real LINK_PERIOD = 12.5;
+
+  // Every input changes this long after the edge of its clock. A change in
+  // the edge's own time step races the gated clocks of the design.
+  localparam real DRIVE_DELAY = 1.0;
+  localparam int SEARCH_LIMIT = 4000;
+  localparam int COMMAND_TIMEOUT = 4096;
+
+  // Ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         link_clk [4];
+  logic [3:0]   link_rst_n = 4'hF;
+  logic [39:0]  link_data [4];
+  logic         link_valid [4];
+  logic [31:0]  cfg_in_data = '0;
+  logic         cfg_in_valid = 1'b0;
+  wire          cfg_in_ready;
+  wire  [31:0]  cfg_out_data;
+  wire          cfg_out_valid;
+  logic         cfg_out_ready = 1'b1;
+  wire  [127:0] out_data;
+  wire          out_valid;
+  logic         out_ready = 1'b1;
+  wire  [7:0]   scan_out;
+
+  hcu_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .link0_clk     (link_clk[0]),
+    .link0_rst_n   (link_rst_n[0]),
+    .link0_data    (link_data[0]),
+    .link0_valid   (link_valid[0]),
+    .link1_clk     (link_clk[1]),
+    .link1_rst_n   (link_rst_n[1]),
+    .link1_data    (link_data[1]),
+    .link1_valid   (link_valid[1]),
+    .link2_clk     (link_clk[2]),
+    .link2_rst_n   (link_rst_n[2]),
+    .link2_data    (link_data[2]),
+    .link2_valid   (link_valid[2]),
+    .link3_clk     (link_clk[3]),
+    .link3_rst_n   (link_rst_n[3]),
+    .link3_data    (link_data[3]),
+    .link3_valid   (link_valid[3]),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // Run state
+  string  test_name = "";
+  real    core_period = 8.333;
+  int     errors = 0;
+  longint core_cycle = 0;
+  bit     reset_seen = 1'b0;
+  bit     valid_timing_check = 1'b0;
+  realtime last_core_edge = 0.0;
+  bit     trace = 1'b0;
+
+  // Link stimulus state
+  typedef enum int {
+    TRAFFIC_IDLE,
+    TRAFFIC_CEILING,
+    TRAFFIC_HALF,
+    TRAFFIC_QUARTER
+  } traffic_t;
+
+  traffic_t    traffic [4];
+  bit          epoch_fill [4];
+  logic [31:0] link_now [4];
+  int          time_step [4];
+  int          jitter [4];
+  bit          epoch_due [4];
+  int          slot [4];
+  logic [2:0]  recent [4];
+  logic [40:0] link_queue [4][$];
+  logic [40:0] next_link [4];
+  int          pixels [4][$];
+  int          hot [4][$];
+  int          hot_percent [4];
+  int          quiet_edges [4];
+  bit          lane_on [4];
+  byte         skip_class [4];
+  int          words_offered [4];
+
+  // Scoreboard state
+  sent_word_t  sent [4][$];
+  tracker_t    tracker [4];
+  bit          ovf_pending [4];
+  int          must_pending [4];
+  command_t    commands [4][$];
+  longint      command_base [4];
+  longint      view_floor [4];
+  longint      firm_view [4];
+  logic [63:0] energy_coef [4][1024];
+  logic [63:0] walk_coef [4][1024];
+  bit          coef_known [4][1024];
+  bit          coef_flag [4];
+  logic [3:0]  coef_valid_target = 4'h0;
+  int          drops_low [4];
+  int          drops_high [4];
+  int          errors_low [4];
+  int          errors_high [4];
+  int          discards_low [4];
+  int          discards_high [4];
+  int          lost_low [4];
+  int          lost_high [4];
+  longint      merge_low = 0;
+  longint      merge_high = 0;
+  longint      loose_skipped = 0;
+  longint      hits_out = 0;
+  int          hits_matched [4];
+  int          flag_seen [4][5];
+  longint      last_taken_cycle = 0;
+  longint      last_out_cycle = 0;
+  int          vector_of [4][1024];
+  logic [255:0] vectors [1024];
+  int          vector_checked = 0;
+  int          superseded_hits = 0;
+
+  // Output port state
+  int  window_hits = 0;
+  int  single_beats = 0;
+  bit  window_open = 1'b0;
+  bit  out_waiting = 1'b0;
+  logic [127:0] out_held = '0;
+  bit  cfg_waiting = 1'b0;
+  logic [31:0] cfg_held = '0;
+  logic [31:0] responses [$];
+  longint response_cycle [$];
+
+  // Ready patterns
+  bit out_ready_random = 1'b0;
+  int out_ready_percent = 100;
+  int out_ready_burst = 0;
+  bit cfg_ready_random = 1'b0;
+
+  // Configuration port state
+  longint cfg_taken_cycle = 0;
+
+  int          script_count [4];
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Early stop after twenty failures
+  always @(posedge core_clk)
+    if (errors >= 20)
+      finish_run();
+
+  // Clocks
+  initial begin
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high_ps = int'(core_period * 1000.0) / 2;
+    forever begin
+      #((core_period * 1000.0 - real'(high_ps)) / 1000.0);
+      core_clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Link clock phases
+  function automatic real link_phase(input int k);
+    case (k)
+      0: return 1.3;
+      1: return 4.9;
+      2: return 8.1;
+      default: return 11.2;
+    endcase
+  endfunction
+
+  // Link stimulus
+  function automatic logic [39:0] random_hit(input int k);
+    int pixel;
+    logic [31:0] stamp;
+    if (hot[k].size() > 0 && random_range(0, 99) < hot_percent[k])
+      pixel = hot[k][random_range(0, hot[k].size() - 1)];
+    else
+      pixel = pixels[k][random_range(0, pixels[k].size() - 1)];
+    stamp = link_now[k] - 32'(random_range(0, jitter[k]));
+    return hit_word(pixel, stamp, random_range(12, 1900));
+  endfunction
+
+  // At the ceiling a hit goes out unless the last three words were all
+  // hits, and the first slot after a rollover carries the epoch word. The
+  // fourth slot repeats the epoch word only outside the HIGH region,
+  // because a repeated epoch word reopens the late window.
+  function automatic logic [40:0] next_word(input int k);
+    bit hit_slot;
+    if (link_queue[k].size() > 0)
+      return link_queue[k].pop_front();
+    if (traffic[k] == TRAFFIC_IDLE)
+      return '0;
+
+    if (epoch_due[k]) begin
+      epoch_due[k] = 1'b0;
+      recent[k] = {recent[k][1:0], 1'b0};
+      slot[k]++;
+      return {1'b1, epoch_word(int'(link_now[k][31:17]))};
+    end
+
+    case (traffic[k])
+      TRAFFIC_CEILING: hit_slot = recent[k] != 3'b111;
+      TRAFFIC_HALF: hit_slot = slot[k] % 2 == 0;
+      default: hit_slot = slot[k] % 4 == 0;
+    endcase
+    slot[k]++;
+    recent[k] = {recent[k][1:0], hit_slot};
+
+    if (hit_slot)
+      return {1'b1, random_hit(k)};
+    if (epoch_fill[k] && link_now[k][16:5] < 12'd3072)
+      return {1'b1, epoch_word(int'(link_now[k][31:17]))};
+    return '0;
+  endfunction
+
+  // A word is taken at the edge that ends its cycle. After a reset the
+  // write side stays held for the two synchronizer edges and may stay held
+  // for four more. Words in that window may or may not be written.
+  function automatic void word_offered(input int k, input logic [39:0] word);
+    bit optional;
+    words_offered[k]++;
+    if (quiet_edges[k] <= 2)
+      return;
+    optional = quiet_edges[k] <= 9;
+    if (!lane_on[k]) begin
+      if (!optional)
+        discards_low[k]++;
+      discards_high[k]++;
+      return;
+    end
+    expect_word(k, word, optional);
+  endfunction
+
+  task automatic link_edge(input int k);
+    logic [31:0] earlier;
+
+    if (core_rst_n === 1'b1 && link_rst_n[k] === 1'b1) begin
+      if (quiet_edges[k] < 1000000)
+        quiet_edges[k]++;
+    end else begin
+      quiet_edges[k] = 0;
+    end
+
+    if (link_valid[k] === 1'b1)
+      word_offered(k, link_data[k]);
+
+    earlier = link_now[k];
+    link_now[k] += 32'(time_step[k]);
+    if (link_now[k][31:17] != earlier[31:17])
+      epoch_due[k] = 1'b1;
+
+    next_link[k] = next_word(k);
+  endtask
+
+  for (genvar k = 0; k < 4; k++) begin : g_link
+    initial begin
+      link_clk[k] = 1'b0;
+      #(link_phase(k));
+      forever begin
+        link_clk[k] = 1'b1;
+        #(LINK_PERIOD / 2.0);
+        link_clk[k] = 1'b0;
+        #(LINK_PERIOD / 2.0);
+      end
+    end
+
+    always @(posedge link_clk[k]) begin
+      link_edge(k);
+      #(DRIVE_DELAY);
+      link_valid[k] = next_link[k][40];
+      link_data[k] = next_link[k][39:0];
+    end
+  end
+
+  function automatic void traffic_start(input int k, input traffic_t mode);
+    traffic[k] = mode;
+    epoch_due[k] = 1'b1;
+    slot[k] = 0;
+    recent[k] = '0;
+  endfunction
+
+  function automatic void traffic_stop();
+    for (int k = 0; k < 4; k++)
+      traffic[k] = TRAFFIC_IDLE;
+  endfunction
+
+  function automatic void link_send(input int k, input logic [39:0] word);
+    link_queue[k].push_back({1'b1, word});
+  endfunction
+
+  function automatic void link_gap(input int k);
+    link_queue[k].push_back('0);
+  endfunction
+
+  function automatic int any_pixel(input int k);
+    return pixels[k][random_range(0, pixels[k].size() - 1)];
+  endfunction
+
+  // Scoreboard
+  function automatic void expect_word(input int k, input logic [39:0] word, input bit optional);
+    sent_word_t entry;
+    entry.word = word;
+    entry.marker = 1'b0;
+    entry.forget_epoch = 1'b0;
+    entry.optional = optional;
+    entry.discardable = 1'b0;
+    entry.skip = skip_class[k];
+    entry.min_view = firm_view[k];
+    entry.taken_cycle = core_cycle;
+    entry.counted = word[39:38] == KIND_HIT && !optional && skip_class[k] == SKIP_NONE;
+    if (entry.counted)
+      must_pending[k]++;
+    sent[k].push_back(entry);
+  endfunction
+
+  // Words still queued at a link reset either come out or are discarded
+  // as a block. The tracker restarts where the marker stands.
+  function automatic void expect_link_reset(input int k);
+    for (int i = 0; i < sent[k].size(); i++) begin
+      if (sent[k][i].marker)
+        continue;
+      if (sent[k][i].counted) begin
+        sent[k][i].counted = 1'b0;
+        must_pending[k]--;
+      end
+      sent[k][i].discardable = 1'b1;
+    end
+    push_marker(k, 1'b1);
+  endfunction
+
+  // Disabling a lane unlocks its tracker behind the words already taken.
+  function automatic void push_marker(input int k, input bit forget);
+    sent_word_t entry;
+    entry.word = '0;
+    entry.marker = 1'b1;
+    entry.forget_epoch = forget;
+    entry.optional = 1'b0;
+    entry.discardable = 1'b0;
+    entry.counted = 1'b0;
+    entry.skip = SKIP_NONE;
+    entry.min_view = 0;
+    entry.taken_cycle = core_cycle;
+    sent[k].push_back(entry);
+  endfunction
+
+  function automatic void expect_core_reset();
+    for (int k = 0; k < 4; k++) begin
+      sent[k].delete();
+      must_pending[k] = 0;
+      tracker[k].epoch = '0;
+      tracker[k].known = 1'b1;
+      tracker[k].locked = 1'b0;
+      tracker[k].fresh = 1'b0;
+      tracker[k].seen_high = 1'b0;
+      ovf_pending[k] = 1'b0;
+      commands[k].delete();
+      command_base[k] = 0;
+      view_floor[k] = 0;
+      firm_view[k] = 0;
+      for (int p = 0; p < 1024; p++)
+        coef_known[k][p] = 1'b0;
+      coef_flag[k] = 1'b0;
+      drops_low[k] = 0;
+      drops_high[k] = 0;
+      errors_low[k] = 0;
+      errors_high[k] = 0;
+      discards_low[k] = 0;
+      discards_high[k] = 0;
+      lost_low[k] = 0;
+      lost_high[k] = 0;
+      lane_on[k] = 1'b0;
+    end
+    coef_valid_target = 4'h0;
+    merge_low = 0;
+    merge_high = 0;
+    hits_out = 0;
+    responses.delete();
+    response_cycle.delete();
+  endfunction
+
+  // Coefficient commands
+  // A hit sees a prefix of its lane's commands. The prefix can only
+  // grow from one hit to the next, and a hit taken after a fence sees at
+  // least every command issued before the fence.
+  function automatic void add_coef_command(input int k, input int pixel,
+                                           input logic [63:0] energy, input logic [63:0] walk);
+    command_t command;
+    command.is_flag = 1'b0;
+    command.flag = 1'b0;
+    command.pixel = pixel;
+    command.energy_coef = energy;
+    command.walk_coef = walk;
+    commands[k].push_back(command);
+  endfunction
+
+  function automatic void add_flag_command(input int k, input bit flag);
+    command_t command;
+    command.is_flag = 1'b1;
+    command.flag = flag;
+    command.pixel = 0;
+    command.energy_coef = '0;
+    command.walk_coef = '0;
+    commands[k].push_back(command);
+  endfunction
+
+  function automatic longint command_count(input int k);
+    return command_base[k] + longint'(commands[k].size());
+  endfunction
+
+  function automatic void view_coef(input int k, input int pixel, input longint view,
+                                    output logic [63:0] energy, output logic [63:0] walk,
+                                    output bit flag, output bit known);
+    command_t command;
+    energy = energy_coef[k][pixel];
+    walk = walk_coef[k][pixel];
+    known = coef_known[k][pixel];
+    flag = coef_flag[k];
+    for (int i = 0; i < int'(view - command_base[k]); i++) begin
+      command = commands[k][i];
+      if (command.is_flag) begin
+        flag = command.flag;
+      end else if (command.pixel == pixel) begin
+        energy = command.energy_coef;
+        walk = command.walk_coef;
+        known = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void fold_commands(input int k);
+    command_t command;
+    while (command_base[k] < view_floor[k] && commands[k].size() > 0) begin
+      command = commands[k].pop_front();
+      if (command.is_flag) begin
+        coef_flag[k] = command.flag;
+      end else begin
+        energy_coef[k][command.pixel] = command.energy_coef;
+        walk_coef[k][command.pixel] = command.walk_coef;
+        coef_known[k][command.pixel] = 1'b1;
+      end
+      command_base[k]++;
+    end
+  endfunction
+
+  function automatic void settle_commands(input int k);
+    view_floor[k] = command_count(k);
+    fold_commands(k);
+  endfunction
+
+  function automatic logic [63:0] hit_fields(input int k, input int pixel, input logic [31:0] corrected,
+                                             input logic [13:0] energy, input logic [4:0] flags);
+    return {1'b1, 2'(k), 10'(pixel), corrected, energy, flags};
+  endfunction
+
+  function automatic string hit_text(input logic [63:0] hit);
+    return $sformatf("lane %0d pixel %0d time %08h E %0d flags %05b%s",
+                     hit[62:61], hit[60:51], hit[50:19], hit[18:5], hit[4:0],
+                     hit[63] ? "" : " (not present)");
+  endfunction
+
+  // Replays words 0 to j of a lane's queue with words p to q-1 dropped at
+  // the FIFO, and compares the prediction for word j with the hit seen.
+  // Skipped hits outside the dropped run were processed but did not reach
+  // the output (merge discards), and their OVF marks are unknown.
+  function automatic bit simulate(input int k, input int j, input int p, input int q,
+                                  input logic [63:0] got, input bit commit,
+                                  output logic [63:0] expected);
+    tracker_t    state;
+    sent_word_t  entry;
+    logic [39:0] word;
+    logic [14:0] epoch;
+    logic [11:0] coarse;
+    logic [31:0] stamp;
+    logic [63:0] energy_word_view;
+    logic [63:0] walk_word_view;
+    logic [13:0] energy;
+    logic [31:0] corrected;
+    logic [31:0] walk;
+    logic [31:0] matched_walk;
+    logic [63:0] mask;
+    logic [4:0]  flags;
+    bit ovf;
+    bit ovf_free;
+    bit epoch_dropped;
+    bit flag_epoch;
+    bit flag_late;
+    bit lost_now;
+    bit flag;
+    bit known;
+    bit range;
+    bit epoch_free;
+    int lost;
+    int error_low;
+    int error_high;
+    int loose;
+    int pixel;
+    longint first_view;
+    longint low_view;
+
+    state = tracker[k];
+    ovf = ovf_pending[k];
+    ovf_free = 1'b0;
+    epoch_dropped = 1'b0;
+    lost = 0;
+    error_low = 0;
+    error_high = 0;
+    loose = 0;
+    expected = '0;
+
+    for (int i = 0; i <= j; i++) begin
+      entry = sent[k][i];
+      if (i == q && q > p) begin
+        ovf = 1'b1;
+        if (epoch_dropped && state.locked)
+          lost++;
+        if (epoch_dropped)
+          state.locked = 1'b0;
+      end
+      if (i == j)
+        break;
+      if (entry.marker) begin
+        state.locked = 1'b0;
+        if (entry.forget_epoch)
+          state.known = 1'b0;
+        continue;
+      end
+      word = entry.word;
+      if (i >= p && i < q) begin
+        if (entry.skip != SKIP_DROP)
+          return 1'b0;
+        if (word[39:38] == KIND_EPOCH)
+          epoch_dropped = 1'b1;
+        continue;
+      end
+      if (entry.optional)
+        continue;
+      if (word[39:38] == KIND_EPOCH) begin
+        track_epoch_word(state, word[37:23]);
+        continue;
+      end
+      if (word[39:38] != KIND_HIT) begin
+        if (!entry.discardable)
+          error_low++;
+        error_high++;
+        continue;
+      end
+      if (entry.skip != SKIP_LOOSE)
+        return 1'b0;
+      track_hit(state, from_gray(word[27:16]), epoch, flag_epoch, flag_late, lost_now);
+      lost += int'(lost_now);
+      ovf = 1'b0;
+      ovf_free = 1'b1;
+      loose++;
+    end
+
+    entry = sent[k][j];
+    word = entry.word;
+    pixel = int'(word[37:28]);
+    coarse = from_gray(word[27:16]);
+    epoch_free = !state.known;
+    track_hit(state, coarse, epoch, flag_epoch, flag_late, lost_now);
+    lost += int'(lost_now);
+    stamp = {epoch, coarse, word[15:11]};
+
+    mask = '1;
+    if (ovf_free)
+      mask[0] = 1'b0;
+    if (epoch_free)
+      mask[50:19] = '0;
+
+    first_view = -1;
+    matched_walk = '0;
+    low_view = entry.min_view > view_floor[k] ? entry.min_view : view_floor[k];
+    for (longint view = low_view; view <= command_count(k); view++) begin
+      view_coef(k, pixel, view, energy_word_view, walk_word_view, flag, known);
+      if (!known)
+        continue;
+      calibrate(word[10:0], stamp, energy_word_view, walk_word_view, energy, corrected, walk, range);
+      flags = {flag_late, range, !flag, flag_epoch, ovf};
+      if (view == low_view || expected == '0)
+        expected = hit_fields(k, pixel, corrected, energy, flags);
+      if ((got & mask) == (hit_fields(k, pixel, corrected, energy, flags) & mask)
+          && (!epoch_free || ((got[50:19] + walk) & 32'h1FFFF) == 32'(stamp[16:0]))) begin
+        first_view = view;
+        matched_walk = walk;
+        break;
+      end
+    end
+
+    if (first_view < 0)
+      return 1'b0;
+    if (!commit)
+      return 1'b1;
+
+    if (epoch_free) begin
+      state.epoch = 15'((got[50:19] + matched_walk) >> 17);
+      state.known = 1'b1;
+    end
+    for (int i = 0; i <= j; i++) begin
+      entry = sent[k].pop_front();
+      if (entry.counted)
+        must_pending[k]--;
+    end
+    tracker[k] = state;
+    ovf_pending[k] = 1'b0;
+    drops_low[k] += q - p;
+    drops_high[k] += q - p;
+    lost_low[k] += lost;
+    lost_high[k] += lost;
+    errors_low[k] += error_low;
+    errors_high[k] += error_high;
+    discards_high[k] += error_high - error_low;
+    loose_skipped += loose;
+    if (first_view > view_floor[k])
+      view_floor[k] = first_view;
+    fold_commands(k);
+
+    hits_matched[k]++;
+    for (int i = int'(first_view - command_base[k]); i < commands[k].size(); i++)
+      if (i >= 0 && !commands[k][i].is_flag && commands[k][i].pixel == pixel) begin
+        superseded_hits++;
+        break;
+      end
+    for (int f = 0; f < 5; f++)
+      if (got[f])
+        flag_seen[k][f]++;
+    last_taken_cycle = entry.taken_cycle;
+    last_out_cycle = core_cycle;
+    check_vector(k, pixel, got);
+    return 1'b1;
+  endfunction
+
+  function automatic bit droppable_word(input sent_word_t entry);
+    return !entry.marker && entry.skip == SKIP_DROP && entry.word[39:38] != KIND_HIT;
+  endfunction
+
+  // Tries to explain a hit as queue word j, first without drops, then
+  // with every dropped run that covers the skipped hits, shortest first.
+  function automatic bit try_candidate(input int k, input int j, input logic [63:0] got);
+    logic [63:0] expected;
+    int first_hit;
+    int last_hit;
+    int low;
+    bit droppable;
+
+    first_hit = -1;
+    last_hit = -1;
+    droppable = 1'b0;
+    for (int i = 0; i <= j; i++) begin
+      if (sent[k][i].skip == SKIP_DROP)
+        droppable = 1'b1;
+      if (i < j && !sent[k][i].marker && !sent[k][i].optional
+          && sent[k][i].word[39:38] == KIND_HIT && sent[k][i].skip == SKIP_DROP) begin
+        if (first_hit < 0)
+          first_hit = i;
+        last_hit = i;
+      end
+    end
+
+    if (first_hit < 0 && simulate(k, j, 0, 0, got, 1'b0, expected))
+      return simulate(k, j, 0, 0, got, 1'b1, expected);
+    if (!droppable)
+      return 1'b0;
+
+    if (first_hit >= 0) begin
+      low = first_hit;
+      while (low > 0 && droppable_word(sent[k][low - 1]))
+        low--;
+      for (int q = last_hit + 1; q <= j; q++) begin
+        if (q > last_hit + 1 && !droppable_word(sent[k][q - 1]))
+          break;
+        for (int p = first_hit; p >= low; p--)
+          if (simulate(k, j, p, q, got, 1'b0, expected))
+            return simulate(k, j, p, q, got, 1'b1, expected);
+      end
+    end else begin
+      for (int p = j - 1; p >= 0 && droppable_word(sent[k][p]); p--)
+        for (int q = p + 1; q <= j; q++)
+          if (simulate(k, j, p, q, got, 1'b0, expected))
+            return simulate(k, j, p, q, got, 1'b1, expected);
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit explain(input int k, input logic [63:0] got);
+    int count;
+    count = sent[k].size() < SEARCH_LIMIT ? sent[k].size() : SEARCH_LIMIT;
+    for (int j = 0; j < count; j++) begin
+      if (sent[k][j].marker || sent[k][j].word[39:38] != KIND_HIT)
+        continue;
+      if (sent[k][j].word[37:28] == got[60:51] && try_candidate(k, j, got))
+        return 1'b1;
+      if (sent[k][j].discardable || !(sent[k][j].optional || sent[k][j].skip != SKIP_NONE))
+        return 1'b0;
+    end
+    return 1'b0;
+  endfunction
+
+  // Everything ahead of a link reset marker that did not come out was
+  // discarded. Non-hit words before the first discarded hit may have been
+  // processed instead, and only widen the counter ranges.
+  function automatic void discard_to_marker(input int k);
+    sent_word_t entry;
+    bit hit_seen;
+    hit_seen = 1'b0;
+    while (sent[k].size() > 0 && !(sent[k][0].marker && sent[k][0].forget_epoch)) begin
+      entry = sent[k].pop_front();
+      if (entry.counted)
+        must_pending[k]--;
+      if (entry.marker) begin
+        tracker[k].locked = 1'b0;
+        continue;
+      end
+      if (entry.word[39:38] == KIND_HIT)
+        hit_seen = 1'b1;
+      if (hit_seen) begin
+        discards_low[k]++;
+        discards_high[k]++;
+      end else begin
+        discards_high[k]++;
+        if (entry.word[39:38] != KIND_EPOCH)
+          errors_high[k]++;
+      end
+    end
+    if (sent[k].size() > 0) begin
+      void'(sent[k].pop_front());
+      tracker[k].locked = 1'b0;
+      tracker[k].known = 1'b0;
+    end
+  endfunction
+
+  function automatic string expected_text(input int k);
+    logic [63:0] expected;
+    for (int j = 0; j < sent[k].size(); j++) begin
+      if (sent[k][j].marker || sent[k][j].word[39:38] != KIND_HIT)
+        continue;
+      void'(simulate(k, j, 0, 0, '0, 1'b0, expected));
+      if (expected == '0)
+        return $sformatf("queue word %0d, pixel %0d, has no known coefficients", j, sent[k][j].word[37:28]);
+      return $sformatf("%s (queue word %0d of %0d)", hit_text(expected), j, sent[k].size());
+    end
+    return "nothing outstanding";
+  endfunction
+
+  function automatic void check_hit(input logic [63:0] got);
+    int k;
+    k = int'(got[62:61]);
+    hits_out++;
+    if (explain(k, got))
+      return;
+    if (sent[k].size() > 0 && sent[k][0].discardable) begin
+      discard_to_marker(k);
+      if (explain(k, got))
+        return;
+    end
+    fail($sformatf("unexpected hit: %s, expected %s", hit_text(got), expected_text(k)));
+  endfunction
+
+  function automatic void close_lane(input int k);
+    sent_word_t entry;
+    int lost_hits;
+    lost_hits = 0;
+    if (sent[k].size() > 0 && sent[k][0].discardable)
+      discard_to_marker(k);
+    while (sent[k].size() > 0) begin
+      entry = sent[k].pop_front();
+      if (entry.counted)
+        must_pending[k]--;
+      if (entry.marker) begin
+        tracker[k].locked = 1'b0;
+        if (entry.forget_epoch)
+          tracker[k].known = 1'b0;
+      end else if (entry.optional) begin
+        continue;
+      end else if (entry.word[39:38] == KIND_EPOCH) begin
+        track_epoch_word(tracker[k], entry.word[37:23]);
+      end else if (entry.word[39:38] == KIND_HIT) begin
+        if (lost_hits < 5)
+          fail($sformatf("lane %0d: hit never came out (pixel %0d, word %010h)", k,
+                         entry.word[37:28], entry.word));
+        lost_hits++;
+      end else begin
+        errors_low[k]++;
+        errors_high[k]++;
+      end
+    end
+    if (lost_hits >= 5)
+      fail($sformatf("lane %0d: %0d hits never came out", k, lost_hits));
+  endfunction
+
+  function automatic void check_vector(input int k, input int pixel, input logic [63:0] got);
+    logic [255:0] vector;
+    if (vector_of[k][pixel] < 0)
+      return;
+    vector = vectors[vector_of[k][pixel]];
+    vector_checked++;
+    if (got[18:5] != vector[77:64] || got[50:19] != vector[63:32] || got[3] != vector[19])
+      fail($sformatf("vector %0d on lane %0d: got E %0d time %08h RANGE %0d, file has E %0d time %08h RANGE %0d",
+                     vector_of[k][pixel], k, got[18:5], got[50:19], got[3],
+                     vector[79:64], vector[63:32], vector[19]));
+  endfunction
+
+  // Output port
+  function automatic void take_beat(input logic [127:0] beat);
+    if (!beat[63]) begin
+      fail($sformatf("beat without a hit in slot 0: %032h", beat));
+      return;
+    end
+    if (trace)
+      $display("%0.3f ns: beat %032h", $realtime, beat);
+    check_hit(beat[63:0]);
+    if (window_open)
+      window_hits++;
+    if (beat[127]) begin
+      check_hit(beat[127:64]);
+      if (window_open)
+        window_hits++;
+    end else begin
+      single_beats++;
+      if (beat[127:64] != '0)
+        fail($sformatf("slot 1 not present but not zero: %016h", beat[127:64]));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    last_core_edge = $realtime;
+    if (core_rst_n !== 1'b1) begin
+      if (reset_seen && (out_valid !== 1'b0 || cfg_out_valid !== 1'b0))
+        fail("an output valid is not low during core reset");
+      if (reset_seen && cfg_in_valid && cfg_in_ready !== 1'b0)
+        fail("a configuration word was taken during core reset");
+      out_waiting = 1'b0;
+      cfg_waiting = 1'b0;
+    end else if (reset_seen) begin
+      if (out_valid !== 1'b1 && out_valid !== 1'b0)
+        fail("out_valid is unknown");
+      if (cfg_out_valid !== 1'b1 && cfg_out_valid !== 1'b0)
+        fail("cfg_out_valid is unknown");
+      if (out_waiting && (out_valid !== 1'b1 || out_data !== out_held))
+        fail($sformatf("output beat withdrawn or changed before it was taken: %032h", out_held));
+      if (cfg_waiting && (cfg_out_valid !== 1'b1 || cfg_out_data !== cfg_held))
+        fail($sformatf("response word withdrawn or changed before it was taken: %08h", cfg_held));
+      if (out_valid === 1'b1 && out_ready)
+        take_beat(out_data);
+      if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+        responses.push_back(cfg_out_data);
+        response_cycle.push_back(core_cycle);
+        if (trace)
+          $display("%0.3f ns: cfg_out %08h", $realtime, cfg_out_data);
+      end
+      out_waiting = out_valid === 1'b1 && !out_ready;
+      out_held = out_data;
+      cfg_waiting = cfg_out_valid === 1'b1 && !cfg_out_ready;
+      cfg_held = cfg_out_data;
+    end
+  end
+
+  // Valid timing against ready
+  always @(out_valid)
+    if (valid_timing_check && core_rst_n === 1'b1 && $realtime != last_core_edge)
+      fail("out_valid changed between clock edges");
+
+  always @(cfg_out_valid)
+    if (valid_timing_check && core_rst_n === 1'b1 && $realtime != last_core_edge)
+      fail("cfg_out_valid changed between clock edges");
+
+  // Ready changes 2.1 ns after the edge. A valid that followed ready
+  // combinationally would move between edges.
+  always @(posedge core_clk) begin
+    if (out_ready_random) begin
+      #2.1;
+      if (out_ready_burst > 0) begin
+        out_ready_burst--;
+        out_ready = 1'b0;
+      end else if (random_range(0, 1999) == 0) begin
+        out_ready_burst = random_range(50, 150);
+        out_ready = 1'b0;
+      end else begin
+        out_ready = random_range(0, 99) < out_ready_percent;
+      end
+    end
+  end
+
+  always @(posedge core_clk)
+    if (cfg_ready_random) begin
+      #1.3;
+      cfg_out_ready = random_range(0, 1) == 1;
+    end
+
+  // Configuration port
+  // Test code resumes just after a core edge, because what it drives must
+  // never change at an edge.
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic cfg_put(input logic [31:0] word);
+    cfg_in_data = word;
+    cfg_in_valid = 1'b1;
+    do
+      @(posedge core_clk);
+    while (cfg_in_ready !== 1'b1);
+    cfg_taken_cycle = core_cycle;
+    #(DRIVE_DELAY);
+    cfg_in_valid = 1'b0;
+    if (trace)
+      $display("%0.3f ns: cfg_in %08h", $realtime, word);
+  endtask
+
+  function automatic logic [31:0] packet_header(input logic [3:0] kind, input logic [3:0] length,
+                                                input logic [15:0] argument);
+    return {8'hA5, kind, length, argument};
+  endfunction
+
+  function automatic logic [31:0] packet_check(input logic [31:0] header, input logic [31:0] data [$]);
+    logic [31:0] check;
+    check = header;
+    foreach (data[i])
+      check ^= data[i];
+    return ~check;
+  endfunction
+
+  task automatic cfg_packet(input logic [3:0] kind, input logic [3:0] length, input logic [15:0] argument,
+                            input logic [31:0] data [$], input logic [31:0] check_flip = 32'd0);
+    logic [31:0] header;
+    header = packet_header(kind, length, argument);
+    cfg_put(header);
+    foreach (data[i])
+      cfg_put(data[i]);
+    cfg_put(packet_check(header, data) ^ check_flip);
+  endtask
+
+  task automatic wait_responses(input int count, input int timeout);
+    int waited;
+    waited = 0;
+    while (responses.size() < count && waited < timeout) begin
+      cycles(1);
+      waited++;
+    end
+    if (responses.size() < count)
+      fail($sformatf("no response after %0d cycles", timeout));
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, output logic [31:0] value);
+    logic [31:0] header;
+    value = '0;
+    wait_responses(1, 3000);
+    if (responses.size() == 0)
+      return;
+    header = responses.pop_front();
+    void'(response_cycle.pop_front());
+    if (header != {8'h5A, 4'd3, 4'd1, 8'h00, address}) begin
+      fail($sformatf("read of register %02h answered with %08h", address, header));
+      return;
+    end
+    wait_responses(1, 100);
+    if (responses.size() == 0)
+      return;
+    value = responses.pop_front();
+    void'(response_cycle.pop_front());
+  endtask
+
+  task automatic expect_error(input logic [15:0] code, input string what);
+    logic [31:0] header;
+    wait_responses(1, 3000);
+    if (responses.size() == 0)
+      return;
+    header = responses.pop_front();
+    void'(response_cycle.pop_front());
+    if (header != {8'h5A, 4'd14, 4'd0, code})
+      fail($sformatf("%s: expected error %0d, got response %08h", what, code, header));
+  endtask
+
+  task automatic expect_silence(input int count, input string what);
+    cycles(count);
+    if (responses.size() != 0) begin
+      fail($sformatf("%s: unexpected response %08h", what, responses[0]));
+      responses.delete();
+      response_cycle.delete();
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    logic [31:0] none [$];
+    cfg_packet(PKT_READ, 4'd0, {8'h00, address}, none);
+    expect_read(address, value);
+  endtask
+
+  task automatic check_reg(input logic [7:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %02h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
+  endtask
+
+  // A write changes the bench's view of the lanes when its check word is
+  // taken. Tests change an enable only while no link word is in flight.
+  function automatic void register_written(input logic [7:0] address, input logic [31:0] value);
+    if (address == REG_CTRL) begin
+      for (int k = 0; k < 4; k++) begin
+        if (lane_on[k] && !value[k])
+          push_marker(k, 1'b0);
+        lane_on[k] = value[k];
+      end
+    end else if (address == REG_COEF_VALID) begin
+      coef_valid_target = value[3:0];
+      for (int k = 0; k < 4; k++)
+        add_flag_command(k, value[k]);
+    end
+  endfunction
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] data [$];
+    data.push_back(value);
+    cfg_packet(PKT_WRITE, 4'd1, {8'h00, address}, data);
+    register_written(address, value);
+  endtask
+
+  function automatic logic [15:0] coef_argument(input int k, input int pixel);
+    return {4'd0, 2'(k), 10'(pixel)};
+  endfunction
+
+  task automatic coef_write(input int k, input int pixel, input logic [63:0] energy, input logic [63:0] walk);
+    logic [31:0] data [$];
+    data.push_back(energy[31:0]);
+    data.push_back(energy[63:32]);
+    data.push_back(walk[31:0]);
+    data.push_back(walk[63:32]);
+    cfg_packet(PKT_COEF, 4'd4, coef_argument(k, pixel), data);
+    add_coef_command(k, pixel, energy, walk);
+  endtask
+
+  task automatic coef_write_random(input int k, input int pixel);
+    logic [63:0] energy;
+    logic [63:0] walk;
+    random_coefficients(energy, walk);
+    coef_write(k, pixel, energy, walk);
+  endtask
+
+  // The decoder takes no word while a lane command waits for its credit.
+  // Once the read header after a COEF_VALID write is taken, every lane has
+  // returned the credit of each command sent before that write.
+  task automatic fence();
+    longint earlier [4];
+    logic [31:0] header;
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++)
+      earlier[k] = command_count(k);
+    reg_write(REG_COEF_VALID, {28'd0, coef_valid_target});
+    header = packet_header(PKT_READ, 4'd0, {8'h00, REG_ID});
+    cfg_put(header);
+    for (int k = 0; k < 4; k++)
+      if (earlier[k] > firm_view[k])
+        firm_view[k] = earlier[k];
+    cfg_put(~header);
+    expect_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h", value));
+  endtask
+
+  task automatic bist_command();
+    logic [31:0] data [$];
+    data.push_back(BIST_KEY);
+    cfg_packet(PKT_BIST, 4'd1, 16'd0, data);
+  endtask
+
+  task automatic bist_wait(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    status = '0;
+    while (polls < 40) begin
+      cycles(500);
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_DONE])
+        break;
+      polls++;
+    end
+    if (!status[STATUS_DONE])
+      fail($sformatf("BIST not done after %0d status reads, STATUS %08h", polls, status));
+  endtask
+
+  // Counters
+  function automatic int saturate(input int value);
+    return value > 65535 ? 65535 : value;
+  endfunction
+
+  task automatic check_range(input logic [7:0] address, input longint low, input longint high, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (longint'(value) < low || longint'(value) > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  task automatic check_counters();
+    for (int k = 0; k < 4; k++) begin
+      check_range(REG_DROPS + 8'(k), saturate(drops_low[k]), saturate(drops_high[k]), $sformatf("DROPS[%0d]", k));
+      check_range(REG_ERR_WORDS + 8'(k), saturate(errors_low[k]), saturate(errors_high[k]),
+                  $sformatf("ERR_WORDS[%0d]", k));
+      check_range(REG_DISCARDS + 8'(k), saturate(discards_low[k]), saturate(discards_high[k]),
+                  $sformatf("DISCARDS[%0d]", k));
+      check_range(REG_EPOCH_LOST + 8'(k), saturate(lost_low[k]), saturate(lost_high[k]),
+                  $sformatf("EPOCH_LOST[%0d]", k));
+    end
+    check_range(REG_OUT_HITS, hits_out & 32'hFFFF_FFFF, hits_out & 32'hFFFF_FFFF, "OUT_HITS");
+    check_range(REG_MERGE_DISCARDS, merge_low, merge_high, "MERGE_DISCARDS");
+  endtask
+
+  // Waits until every hit that must come out has come out, then a while
+  // longer to catch a late or repeated hit.
+  task automatic drain(input int timeout);
+    int waited;
+    int pending;
+    waited = 0;
+    do begin
+      pending = 0;
+      for (int k = 0; k < 4; k++)
+        pending += must_pending[k] + link_queue[k].size();
+      if (pending == 0)
+        break;
+      cycles(1);
+      waited++;
+    end while (waited < timeout);
+    if (pending != 0)
+      fail($sformatf("%0d hits or words still outstanding after %0d cycles", pending, timeout));
+    cycles(120);
+    for (int k = 0; k < 4; k++)
+      close_lane(k);
+  endtask
+
+  // Resets
+  task automatic power_on();
+    #1;
+    core_rst_n = 1'b0;
+    link_rst_n = 4'h0;
+    reset_seen = 1'b1;
+    expect_core_reset();
+    cycles(6);
+    #2;
+    link_rst_n = 4'hF;
+    cycles(4);
+    #3;
+    core_rst_n = 1'b1;
+    cycles(4);
+  endtask
+
+  // Picks pixels in both bank pairs and loads random coefficients, lane
+  // after lane to overlap the lane credits.
+  task automatic load_pixels(input int count);
+    int pixel;
+    bit taken [1024];
+    for (int k = 0; k < 4; k++) begin
+      pixels[k].delete();
+      hot[k].delete();
+      foreach (taken[p])
+        taken[p] = 1'b0;
+      for (int i = 0; i < count; i++) begin
+        do
+          pixel = i < count / 2 ? random_range(0, 511) : random_range(512, 1023);
+        while (taken[pixel]);
+        taken[pixel] = 1'b1;
+        pixels[k].push_back(pixel);
+      end
+    end
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++)
+        coef_write_random(k, pixels[k][i]);
+  endtask
+
+  task automatic bring_up(input int pixel_count);
+    power_on();
+    check_reg(REG_ID, ID_VALUE);
+    reg_write(REG_CTRL, 32'h0000_000F);
+    load_pixels(pixel_count);
+    coef_valid_target = 4'hF;
+    fence();
+  endtask
+
+  // Lane latency
+  // We count core edges from the first one after the link edge that takes
+  // a lone hit to the edge that loads it into out_data, and subtract the
+  // seven edges that the top spends at the least: two for the write
+  // pointer synchronizer, the top-side hit register, the buffer write, the
+  // buffer read, the SRAM output register and the output register. Any
+  // further stage of the top makes the figure an overestimate.
+  localparam int TOP_FIXED_EDGES = 7;
+
+  task automatic measure_latency(input int k, output int port_edges, output int lane_edges);
+    int earlier;
+    int waited;
+    earlier = hits_matched[k];
+    link_send(k, hit_word(any_pixel(k), stamp_of(3, 1500 + k, 7), 600));
+    waited = 0;
+    while (hits_matched[k] == earlier && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (hits_matched[k] == earlier)
+      fail($sformatf("lone hit on lane %0d did not come out", k));
+    port_edges = int'(last_out_cycle - last_taken_cycle) - 2;
+    lane_edges = port_edges - TOP_FIXED_EDGES;
+    cycles(20);
+  endtask
+
+  // Tests
+
+  task automatic run_workload();
+    int port_edges [4];
+    int lane_edges [4];
+    int worst;
+    real mhits;
+
+    bring_up(16);
+
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      measure_latency(k, port_edges[k], lane_edges[k]);
+      if (lane_edges[k] > worst)
+        worst = lane_edges[k];
+    end
+    $display("link pin to out_data: %0d %0d %0d %0d core edges", port_edges[0], port_edges[1],
+             port_edges[2], port_edges[3]);
+    $display("FIGURE lane_latency_cycles %0d", worst);
+
+    for (int k = 0; k < 4; k++) begin
+      time_step[k] = 20 * 32 + 7;
+      jitter[k] = 30 * 32;
+      epoch_fill[k] = 1'b1;
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    out_ready = 1'b0;
+    #2000;
+    cycles(1);
+    out_ready = 1'b1;
+    #1000;
+    window_open = 1'b1;
+    #10000;
+    window_open = 1'b0;
+    traffic_stop();
+    cycles(1);
+    drain(8000);
+
+    mhits = real'(window_hits) / 10.0;
+    $display("FIGURE output_mhits %0.2f", mhits);
+    if (mhits < 240.0)
+      fail($sformatf("output carried %0.2f Mhit/s over the window, below 240", mhits));
+    check_counters();
+  endtask
+
+  task automatic run_coef_update();
+    int checked;
+    bit coef_window [4];
+
+    bring_up(8);
+    for (int k = 0; k < 4; k++) begin
+      hot[k].push_back(pixels[k][0]);
+      hot[k].push_back(pixels[k][5]);
+      hot[k].push_back(pixels[k][7]);
+      hot_percent[k] = 60;
+      time_step[k] = 13 * 32 + 3;
+      jitter[k] = 20 * 32;
+      epoch_fill[k] = 1'b1;
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    out_ready_percent = 90;
+    out_ready_random = 1'b1;
+    #1000;
+    cycles(1);
+
+    // Hot pixel updates in traffic
+    for (int i = 0; i < 3; i++)
+      for (int k = 0; k < 4; k++)
+        coef_write_random(k, hot[k][i]);
+    fence();
+    #1500;
+    cycles(1);
+
+    // Flag clear, write, flag set
+    for (int k = 0; k < 4; k++)
+      coef_window[k] = flag_seen[k][2] != 0;
+    reg_write(REG_COEF_VALID, 32'h0000_000A);
+    coef_write_random(0, hot[0][0]);
+    coef_write_random(2, hot[2][1]);
+    reg_write(REG_COEF_VALID, 32'h0000_000F);
+    fence();
+    #1500;
+    cycles(1);
+    if (coef_window[0] || coef_window[2])
+      fail("hits were flagged COEF while every coefficient-valid flag was set");
+    if (flag_seen[0][2] == 0 || flag_seen[2][2] == 0)
+      fail("no hit on lane 0 or 2 was flagged COEF while its flag was clear");
+    if (flag_seen[1][2] != 0 || flag_seen[3][2] != 0)
+      fail("hits on lanes 1 and 3 were flagged COEF");
+
+    // Back-to-back writes to one pixel
+    coef_write_random(1, hot[1][2]);
+    coef_write_random(1, hot[1][2]);
+    coef_write_random(3, hot[3][0]);
+    coef_write_random(3, hot[3][0]);
+    fence();
+    #1000;
+    traffic_stop();
+    out_ready_random = 1'b0;
+    cycles(1);
+    out_ready = 1'b1;
+    drain(6000);
+
+    checked = 0;
+    for (int k = 0; k < 4; k++)
+      checked += hits_matched[k];
+    $display("coef_update: %0d hits checked, %0d of them used words that a queued write replaced",
+             checked, superseded_hits);
+    if (superseded_hits == 0)
+      fail("no hit overlapped a coefficient write");
+    check_counters();
+  endtask
+
+  task automatic run_overflow();
+    bring_up(8);
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_DROP;
+      epoch_fill[k] = 1'b0;
+      time_step[k] = 16;
+      jitter[k] = 64;
+      link_now[k] = stamp_of(100 + k, 1100, 0);
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    out_ready = 1'b0;
+
+    // Well past the buffer's budget every FIFO is full. This epoch word is
+    // dropped and the lane goes on unlocked.
+    #6500;
+    for (int k = 0; k < 4; k++) begin
+      link_now[k][31:17] += 15'd1;
+      link_send(k, epoch_word(int'(link_now[k][31:17])));
+    end
+    #1000;
+    cycles(1);
+    out_ready = 1'b1;
+    for (int k = 0; k < 4; k++)
+      traffic[k] = TRAFFIC_QUARTER;
+
+    #1500;
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_NONE;
+      link_now[k][31:17] += 15'd1;
+      link_send(k, epoch_word(int'(link_now[k][31:17])));
+    end
+    #1000;
+    traffic_stop();
+    cycles(1);
+    drain(10000);
+
+    for (int k = 0; k < 4; k++) begin
+      $display("overflow lane %0d: %0d words dropped, %0d hits checked, %0d OVF, %0d EPOCH", k,
+               drops_low[k], hits_matched[k], flag_seen[k][0], flag_seen[k][1]);
+      if (drops_low[k] == 0 || flag_seen[k][0] == 0)
+        fail($sformatf("lane %0d never overflowed", k));
+      if (lost_low[k] != 1 || flag_seen[k][1] == 0)
+        fail($sformatf("lane %0d: the epoch word sent at the full FIFO was not dropped", k));
+    end
+    check_counters();
+  endtask
+
+  // Scripted link words
+  function automatic void script(input int k, input logic [39:0] word);
+    link_send(k, word);
+    script_count[k]++;
+    if (script_count[k] % 3 == 0)
+      link_gap(k);
+  endfunction
+
+  function automatic void script_hit(input int k, input int epoch, input int coarse);
+    script(k, hit_word(any_pixel(k), stamp_of(epoch, coarse, random_range(0, 31)), random_range(40, 1500)));
+  endfunction
+
+  task automatic run_epoch();
+    int base;
+    bring_up(4);
+    for (int k = 0; k < 4; k++) begin
+      base = k == 3 ? 32'h7FFF : 5 + 9000 * k;
+      script_count[k] = 0;
+
+      // Unlocked since reset
+      script_hit(k, 0, 2000);
+      script(k, 40'h00_1234_5678);
+      script(k, 40'hFF_0000_0001);
+
+      // Late window, closed by MID
+      script(k, epoch_word(base));
+      script_hit(k, base - 1, 3500);
+      script_hit(k, base, 100);
+      script_hit(k, base - 1, 3200);
+      script_hit(k, base, 1500);
+      script_hit(k, base, 3300);
+      script_hit(k, base, 2000);
+
+      // Rollover with its epoch word
+      script(k, epoch_word(base + 1));
+      script_hit(k, base, 4000);
+      script_hit(k, base + 1, 50);
+      script_hit(k, base + 1, 2000);
+      script_hit(k, base + 1, 3100);
+
+      // Rollover without epoch word, relock
+      script_hit(k, base + 2, 10);
+      script_hit(k, base + 2, 500);
+      script_hit(k, base + 2, 1500);
+      script(k, 40'h3F_FFFF_FFFF);
+      script(k, epoch_word(base + 3));
+      script_hit(k, base + 3, 1200);
+
+      // Region edges
+      script(k, epoch_word(base + 4));
+      script_hit(k, base + 3, 3072);
+      script_hit(k, base + 4, 1023);
+      script_hit(k, base + 4, 1024);
+      script_hit(k, base + 4, 3071);
+      script_hit(k, base + 4, 3072);
+      script_hit(k, base + 5, 1023);
+
+      // Repeated epoch word
+      script(k, epoch_word(base + 5));
+      script_hit(k, base + 5, 1024);
+      script(k, epoch_word(base + 5));
+      script_hit(k, base + 4, 3500);
+      script_hit(k, base + 5, 2000);
+    end
+    drain(3000);
+    for (int k = 0; k < 4; k++)
+      if (lost_low[k] != 2 || errors_low[k] != 3)
+        fail($sformatf("bench: lane %0d scored %0d lost locks and %0d error words, scripted 2 and 3",
+                       k, lost_low[k], errors_low[k]));
+    check_counters();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] header;
+    logic [31:0] value;
+    int step;
+
+    bring_up(8);
+    for (int k = 0; k < 4; k++) begin
+      time_step[k] = 20 * 32 + 5;
+      jitter[k] = 16 * 32;
+      epoch_fill[k] = 1'b1;
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    #2000;
+
+    // Link reset of lane 1 alone
+    @(posedge link_clk[1]);
+    #3;
+    link_rst_n[1] = 1'b0;
+    expect_link_reset(1);
+    repeat (4) @(posedge link_clk[1]);
+    #3;
+    // First link cycle after release: not written, the write side is
+    // still held. Then a window that may or may not be written, then an
+    // epoch word that must be.
+    link_send(1, hit_word(any_pixel(1), stamp_of(7, 1111, 1), 1111));
+    for (int i = 0; i < 8; i++)
+      if (i % 4 == 3)
+        link_gap(1);
+      else
+        link_send(1, hit_word(any_pixel(1), link_now[1] + 32'(i * 64), 300 + i));
+    link_send(1, epoch_word(int'(link_now[1][31:17])));
+    @(posedge link_clk[1]);
+    #3;
+    link_rst_n[1] = 1'b1;
+    #2000;
+    cycles(1);
+    traffic_stop();
+    drain(4000);
+    check_counters();
+    $display("resets: lane 1 link reset discarded %0d to %0d words", discards_low[1], discards_high[1]);
+
+    // Core reset in mid-traffic
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_CEILING);
+    #1500;
+    step = random_range(500, 7500);
+    #(real'(step) / 1000.0);
+    core_rst_n = 1'b0;
+    expect_core_reset();
+    cycles(3);
+    header = packet_header(PKT_READ, 4'd0, {8'h00, REG_ID});
+    cfg_in_data = header;
+    cfg_in_valid = 1'b1;
+    cycles(6);
+    #2.5;
+    core_rst_n = 1'b1;
+    do
+      @(posedge core_clk);
+    while (cfg_in_ready !== 1'b1);
+    #(DRIVE_DELAY);
+    cfg_put(~header);
+    expect_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("first read after core reset returned %08h", value));
+    #1000;
+    traffic_stop();
+    cycles(100);
+
+    check_reg(REG_CTRL, 32'h0);
+    check_reg(REG_COEF_VALID, 32'h0);
+    check_reg(REG_STATUS, 32'h0000_001F, 32'h0000_00FF);
+    check_reg(REG_BIST_FAIL, 32'h0);
+    check_counters();
+
+    // Unlocked lanes, invalid coefficients
+    reg_write(REG_CTRL, 32'h0000_000F);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < pixels[k].size(); i++)
+        coef_write_random(k, pixels[k][i]);
+    fence();
+    for (int k = 0; k < 4; k++) begin
+      script_count[k] = 0;
+      script_hit(k, 2, 1500);
+      script_hit(k, 2, 2500);
+      script(k, epoch_word(2));
+      script_hit(k, 2, 1600);
+      script_hit(k, 2, 1700);
+    end
+    drain(2000);
+    for (int k = 0; k < 4; k++)
+      if (flag_seen[k][1] == 0 || flag_seen[k][2] == 0)
+        fail($sformatf("lane %0d: no EPOCH or COEF flag after core reset", k));
+    coef_valid_target = 4'hF;
+    fence();
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_CEILING);
+    #1000;
+    traffic_stop();
+    drain(4000);
+    check_counters();
+  endtask
+
+  task automatic run_backpressure();
+    logic [31:0] value;
+    longint earlier;
+    int choice;
+    int lane;
+    realtime stop;
+
+    bring_up(8);
+    traffic_start(0, TRAFFIC_HALF);
+    traffic_start(1, TRAFFIC_CEILING);
+    traffic_start(2, TRAFFIC_HALF);
+    traffic_start(3, TRAFFIC_QUARTER);
+    for (int k = 0; k < 4; k++) begin
+      time_step[k] = 11 * 32 + 9;
+      jitter[k] = 10 * 32;
+      epoch_fill[k] = 1'b1;
+      hot[k].push_back(pixels[k][1]);
+      hot[k].push_back(pixels[k][6]);
+      hot_percent[k] = 30;
+    end
+    out_ready_percent = 85;
+    out_ready_random = 1'b1;
+    cfg_ready_random = 1'b1;
+    valid_timing_check = 1'b1;
+
+    stop = $realtime + 12000.0;
+    while ($realtime < stop) begin
+      choice = random_range(0, 5);
+      case (choice)
+        0: begin
+          earlier = hits_out;
+          reg_read(REG_OUT_HITS, value);
+          if (longint'(value) < earlier || longint'(value) > hits_out)
+            fail($sformatf("OUT_HITS read %0d, outside %0d to %0d", value, earlier, hits_out));
+        end
+        1: check_reg(REG_STATUS, 32'h0, 32'h0000_00E0);
+        2: check_reg(REG_COEF_VALID, 32'hF);
+        3: reg_write(REG_CTRL, 32'h0000_000F);
+        4: begin
+          lane = random_range(0, 3);
+          coef_write_random(lane, hot[lane][random_range(0, hot[lane].size() - 1)]);
+        end
+        default: fence();
+      endcase
+      cycles(random_range(5, 60));
+    end
+
+    traffic_stop();
+    out_ready_random = 1'b0;
+    cfg_ready_random = 1'b0;
+    cycles(1);
+    out_ready = 1'b1;
+    cfg_out_ready = 1'b1;
+    drain(8000);
+    valid_timing_check = 1'b0;
+    check_counters();
+  endtask
+
+  task automatic run_config_errors();
+    logic [31:0] data [$];
+    logic [31:0] none [$];
+    logic [31:0] value;
+    logic [31:0] header;
+    logic [63:0] energy_a;
+    logic [63:0] walk_a;
+    logic [63:0] energy_b;
+    logic [63:0] walk_b;
+    longint sent_at;
+    longint waited;
+    longint dropped;
+    int target;
+
+    bring_up(8);
+
+    // Bad check word
+    data = {32'h0000_001F};
+    cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_CTRL}, data, 32'h0000_0100);
+    expect_error(ERR_CHECK, "bad check word");
+    check_reg(REG_CTRL, 32'h0000_000F);
+
+    // Unknown types
+    cfg_put(packet_header(4'd7, 4'd0, 16'd0));
+    expect_error(ERR_TYPE, "type 7");
+    cfg_put(32'h1234_5678);
+    cfg_put(packet_header(4'd0, 4'd2, 16'd3));
+    expect_error(ERR_TYPE, "type 0");
+    cfg_put(32'h0000_0000);
+    cfg_put(32'h7777_7777);
+    cfg_put(packet_header(4'd15, 4'd1, 16'd3));
+    expect_error(ERR_TYPE, "type 15");
+    cfg_put(32'hFFFF_FFFF);
+    cfg_put(32'h5A5A_5A5A);
+    expect_silence(20, "words after an unknown type");
+    check_reg(REG_ID, ID_VALUE);
+
+    // Wrong lengths
+    cfg_put(packet_header(PKT_READ, 4'd2, {8'h00, REG_ID}));
+    expect_error(ERR_LENGTH, "read with two data words");
+    cfg_put(32'h0000_0001);
+    cfg_put(32'h0000_0002);
+    cfg_put(32'h0BAD_0BAD);
+    cfg_put(packet_header(PKT_COEF, 4'd3, coef_argument(0, pixels[0][0])));
+    expect_error(ERR_LENGTH, "coefficient write with three data words");
+    cfg_put(32'h1111_1111);
+    cfg_put(32'h2222_2222);
+    cfg_put(32'h3333_3333);
+    cfg_put(packet_header(PKT_WRITE, 4'd0, {8'h00, REG_CTRL}));
+    expect_error(ERR_LENGTH, "register write without data");
+    cfg_put(packet_header(PKT_BIST, 4'd0, 16'd0));
+    expect_error(ERR_LENGTH, "BIST command without data");
+    expect_silence(20, "words after a wrong length");
+    check_reg(REG_CTRL, 32'h0000_000F);
+
+    // A truncated coefficient write swallows the next packet and fails
+    // its check. The packet after that one is answered.
+    random_coefficients(energy_a, walk_a);
+    header = packet_header(PKT_COEF, 4'd4, coef_argument(1, pixels[1][2]));
+    data = {energy_a[31:0], energy_a[63:32], walk_a[31:0]};
+    data.push_back(packet_header(PKT_READ, 4'd0, {8'h00, REG_CTRL}));
+    if (packet_check(header, data) == ~packet_header(PKT_READ, 4'd0, {8'h00, REG_CTRL}))
+      fail("bench: truncated packet happens to pass its check");
+    cfg_put(header);
+    cfg_put(energy_a[31:0]);
+    cfg_put(energy_a[63:32]);
+    cfg_put(walk_a[31:0]);
+    cfg_packet(PKT_READ, 4'd0, {8'h00, REG_CTRL}, none);
+    expect_error(ERR_CHECK, "truncated coefficient write");
+    check_reg(REG_CTRL, 32'h0000_000F);
+
+    // Garbage between packets
+    cfg_put(32'h0000_0000);
+    cfg_put(32'hFFFF_FFFF);
+    cfg_put(32'h5A00_0000);
+    cfg_put(32'hA4A5_A5A5);
+    cfg_put(32'h0130_0000);
+    expect_silence(30, "sync garbage");
+    check_reg(REG_ID, ID_VALUE);
+
+    // Unknown addresses and read-only registers
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] address;
+      case (i)
+        0: address = 8'h05;
+        1: address = 8'h07;
+        2: address = 8'h0A;
+        3: address = 8'h0F;
+        4: address = 8'h20;
+        5: address = 8'h3F;
+        6: address = 8'h80;
+        default: address = 8'hFF;
+      endcase
+      cfg_packet(PKT_READ, 4'd0, {8'h00, address}, none);
+      expect_error(ERR_ADDRESS, $sformatf("read of address %02h", address));
+    end
+    for (int i = 0; i < 6; i++) begin
+      logic [7:0] address;
+      case (i)
+        0: address = REG_ID;
+        1: address = REG_STATUS;
+        2: address = REG_BIST_FAIL;
+        3: address = REG_OUT_HITS;
+        4: address = REG_DROPS + 8'd2;
+        default: address = 8'h30;
+      endcase
+      data = {32'h0000_0055};
+      cfg_packet(PKT_WRITE, 4'd1, {8'h00, address}, data);
+      expect_error(ERR_ADDRESS, $sformatf("write to address %02h", address));
+    end
+    check_reg(REG_ID, ID_VALUE);
+    check_reg(REG_OUT_HITS, 32'h0);
+
+    // Busy: every lane stalls behind a full buffer. One write takes the
+    // lane 0 credit and waits in the lane, the next one times out.
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_LOOSE;
+      epoch_fill[k] = 1'b0;
+      time_step[k] = 8;
+      jitter[k] = 32;
+      link_now[k] = stamp_of(40 + k, 1200, 0);
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    cycles(1);
+    out_ready = 1'b0;
+    #6500;
+    cycles(1);
+    for (int k = 0; k < 4; k++)
+      epoch_due[k] = 1'b0;
+    traffic_stop();
+
+    target = pixels[0][3];
+    random_coefficients(energy_a, walk_a);
+    random_coefficients(energy_b, walk_b);
+    coef_write(0, target, energy_a, walk_a);
+    data = {energy_b[31:0], energy_b[63:32], walk_b[31:0], walk_b[63:32]};
+    cfg_packet(PKT_COEF, 4'd4, coef_argument(0, target), data);
+    sent_at = cfg_taken_cycle;
+    wait_responses(1, COMMAND_TIMEOUT + 2000);
+    if (responses.size() > 0) begin
+      waited = response_cycle[0] - sent_at;
+      $display("config_errors: busy answered %0d cycles after the check word", waited);
+      if (waited < COMMAND_TIMEOUT || waited > COMMAND_TIMEOUT + 40)
+        fail($sformatf("busy error came %0d cycles after the check word", waited));
+    end
+    expect_error(ERR_BUSY, "coefficient write to a stalled lane");
+    check_reg(REG_STATUS, 32'h0, 32'h0000_00FF);
+
+    // Drain through MERGE_DISCARD
+    reg_write(REG_CTRL, 32'h0000_001F);
+    for (int waits = 0; waits < 40; waits++) begin
+      cycles(100);
+      reg_read(REG_STATUS, value);
+      if (value[3:0] == 4'hF)
+        break;
+    end
+    if (value[3:0] != 4'hF)
+      fail($sformatf("lanes not drained under MERGE_DISCARD, STATUS %08h", value));
+    reg_write(REG_CTRL, 32'h0000_000F);
+    cycles(1);
+    out_ready = 1'b1;
+    cycles(1500);
+    for (int k = 0; k < 4; k++)
+      skip_class[k] = SKIP_NONE;
+    fence();
+
+    // Pixel holds the first write
+    hot[0].push_back(target);
+    hot_percent[0] = 50;
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_HALF);
+    #1500;
+    traffic_stop();
+    drain(4000);
+
+    reg_read(REG_MERGE_DISCARDS, value);
+    dropped = value;
+    merge_low = value;
+    merge_high = value;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_DROPS + 8'(k), value);
+      dropped += value;
+      drops_low[k] = value;
+      drops_high[k] = value;
+    end
+    $display("config_errors: %0d hits skipped at the output, %0d merge discards and drops", loose_skipped, dropped);
+    if (dropped == merge_low || merge_low == 0)
+      fail("busy episode did not reach both drops and merge discards");
+    if (dropped != loose_skipped)
+      fail($sformatf("%0d hits missing at the output, but DROPS and MERGE_DISCARDS add up to %0d",
+                     loose_skipped, dropped));
+    check_counters();
+  endtask
+
+  task automatic run_bist();
+    logic [31:0] data [$];
+    logic [31:0] status;
+    int during [4];
+
+    bring_up(8);
+
+    // Refused with a lane enabled
+    bist_command();
+    expect_error(ERR_BIST, "BIST start with lanes enabled");
+
+    // Refused while the buffer holds hits
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_CEILING);
+    out_ready = 1'b0;
+    #1000;
+    traffic_stop();
+    cycles(200);
+    reg_write(REG_CTRL, 32'h0);
+    bist_command();
+    expect_error(ERR_BIST, "BIST start with hits in the buffer");
+    cycles(1);
+    out_ready = 1'b1;
+    drain(4000);
+
+    // Full march under link traffic
+    bist_command();
+    cycles(20);
+    check_reg(REG_STATUS, 32'h0000_0020, 32'h0000_00E0);
+    for (int k = 0; k < 4; k++) begin
+      during[k] = words_offered[k];
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    #1500;
+    traffic_stop();
+    cycles(10);
+    for (int k = 0; k < 4; k++)
+      during[k] = words_offered[k] - during[k];
+    $display("bist: %0d %0d %0d %0d link words offered during the march", during[0], during[1], during[2],
+             during[3]);
+
+    // Writes refused, reads answered
+    data = {32'h0000_000F};
+    cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_CTRL}, data);
+    expect_error(ERR_BUSY, "register write during BIST");
+    data = {32'h1, 32'h2, 32'h3, 32'h4};
+    cfg_packet(PKT_COEF, 4'd4, coef_argument(2, pixels[2][0]), data);
+    expect_error(ERR_BUSY, "coefficient write during BIST");
+    check_reg(REG_ID, ID_VALUE);
+
+    bist_wait(status);
+    if (status[7:4] != 4'b1101)
+      fail($sformatf("STATUS after BIST %08h, expected done, pass and empty", status));
+    check_reg(REG_BIST_FAIL, 32'h0);
+    check_reg(REG_COEF_VALID, 32'h0);
+    check_reg(REG_CTRL, 32'h0);
+    for (int k = 0; k < 4; k++) begin
+      settle_commands(k);
+      coef_flag[k] = 1'b0;
+      for (int p = 0; p < 1024; p++)
+        coef_known[k][p] = 1'b0;
+    end
+    coef_valid_target = 4'h0;
+    check_counters();
+
+    // Reload, then COEF_VALID
+    reg_write(REG_CTRL, 32'h0000_000F);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < pixels[k].size(); i++)
+        coef_write_random(k, pixels[k][i]);
+    fence();
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_HALF);
+    #800;
+    traffic_stop();
+    drain(3000);
+    for (int k = 0; k < 4; k++)
+      if (flag_seen[k][2] == 0)
+        fail($sformatf("lane %0d: no COEF flag after BIST", k));
+    coef_valid_target = 4'hF;
+    fence();
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_HALF);
+    #800;
+    traffic_stop();
+    drain(3000);
+    check_counters();
+  endtask
+
+  task automatic run_bist_fault();
+    logic [31:0] status;
+
+    fault_1p_path.delete();
+    fault_1p_path.push_back("u_lane2");
+    fault_1p_path.push_back("u_bank1");
+    fault_1p_address = 9'h0A5;
+    fault_1p_bit = 37;
+    fault_1p_value = 1'b1;
+    fault_1p_enable = 1'b1;
+    fault_2p_path.delete();
+    fault_2p_path.push_back("u_sram3");
+    fault_2p_address = 9'h1F0;
+    fault_2p_bit = 5;
+    fault_2p_value = 1'b0;
+    fault_2p_enable = 1'b1;
+    fault_generation++;
+
+    power_on();
+    check_reg(REG_ID, ID_VALUE);
+    bist_command();
+    cycles(20);
+    check_reg(REG_STATUS, 32'h0000_0020, 32'h0000_00E0);
+    bist_wait(status);
+    if (status[7:5] != 3'b010)
+      fail($sformatf("STATUS after a failing BIST %08h, expected done without pass", status));
+    check_reg(REG_BIST_FAIL, (32'h1 << (4 * 2 + 1)) | (32'h1 << (16 + 3)));
+    if (fault_1p_instances != 1 || fault_2p_instances != 1) begin
+      fail($sformatf("faults planted in %0d single-port and %0d two-port SRAMs, expected one each",
+                     fault_1p_instances, fault_2p_instances));
+      foreach (sram_paths[i])
+        $display("  SRAM %s", sram_paths[i]);
+    end
+  endtask
+
+  task automatic run_vectors();
+    int handle;
+    int mismatches;
+    int epoch;
+    int index;
+    logic [13:0] energy;
+    logic [31:0] corrected;
+    logic [31:0] walk;
+    bit range;
+    bit used [1024];
+
+    for (int i = 0; i < 1024; i++)
+      vectors[i] = {256{1'b1}};
+    handle = $fopen("tests/cases/calib_vectors.hex", "r");
+    if (handle == 0) begin
+      fail("cannot open tests/cases/calib_vectors.hex");
+      return;
+    end
+    $fclose(handle);
+    $readmemh("tests/cases/calib_vectors.hex", vectors);
+
+    // Bench arithmetic against the file
+    mismatches = 0;
+    foreach (used[p])
+      used[p] = 1'b0;
+    for (int i = 0; i < 1024; i++) begin
+      if (vectors[i][15:0] > 16'd1023 || used[vectors[i][9:0]]) begin
+        fail($sformatf("vector %0d: pixel %0d missing or repeated", i, vectors[i][15:0]));
+        return;
+      end
+      used[vectors[i][9:0]] = 1'b1;
+      calibrate(vectors[i][122:112], vectors[i][111:80], vectors[i][255:192], vectors[i][191:128],
+                energy, corrected, walk, range);
+      if (energy != vectors[i][77:64] || vectors[i][79:78] != 0 || corrected != vectors[i][63:32]
+          || range != vectors[i][19]) begin
+        if (mismatches < 5)
+          fail($sformatf("vector %0d: bench gives E %0d time %08h RANGE %0d, file has E %0d time %08h RANGE %0d",
+                         i, energy, corrected, range, vectors[i][79:64], vectors[i][63:32], vectors[i][19]));
+        mismatches++;
+      end
+    end
+    $display("vectors: bench arithmetic differs from the file in %0d of 1024 vectors", mismatches);
+
+    power_on();
+    check_reg(REG_ID, ID_VALUE);
+    reg_write(REG_CTRL, 32'h0000_000F);
+    for (int k = 0; k < 4; k++) begin
+      pixels[k].delete();
+      for (int p = 0; p < 1024; p++)
+        vector_of[k][p] = -1;
+    end
+    // Lane 0 all, others a quarter
+    for (int i = 0; i < 1024; i++)
+      for (int k = 0; k < 4; k++) begin
+        if (k != 0 && i >= 256)
+          continue;
+        index = (i + 256 * k) % 1024;
+        vector_of[k][vectors[index][9:0]] = index;
+        pixels[k].push_back(int'(vectors[index][9:0]));
+        coef_write(k, int'(vectors[index][9:0]), vectors[index][255:192], vectors[index][191:128]);
+      end
+    coef_valid_target = 4'hF;
+    fence();
+
+    // One hit per vector
+    for (int k = 0; k < 4; k++) begin
+      script_count[k] = 0;
+      epoch = -1;
+      for (int i = 0; i < (k == 0 ? 1024 : 256); i++) begin
+        index = (i + 256 * k) % 1024;
+        if (int'(vectors[index][111:97]) != epoch) begin
+          epoch = int'(vectors[index][111:97]);
+          script(k, epoch_word(epoch));
+        end
+        script(k, hit_word(int'(vectors[index][9:0]), vectors[index][111:80], int'(vectors[index][122:112])));
+      end
+    end
+    drain(20000);
+    $display("vectors: %0d hits compared with the file", vector_checked);
+    if (vector_checked != 1024 + 3 * 256)
+      fail($sformatf("%0d of %0d vector hits compared", vector_checked, 1024 + 3 * 256));
+    check_counters();
+  endtask
+
+  task automatic run_merge_half_load();
+    bring_up(8);
+    for (int k = 0; k < 3; k++) begin
+      time_step[k] = 9 * 32 + 1;
+      jitter[k] = 8 * 32;
+      epoch_fill[k] = 1'b0;
+    end
+
+    // Lane k starts k core cycles after lane 0 with a hit every second
+    // link cycle. Single hits then reach the merge in turn.
+    fork
+      begin
+        traffic_start(0, TRAFFIC_HALF);
+      end
+      begin
+        #(core_period);
+        traffic_start(1, TRAFFIC_HALF);
+      end
+      begin
+        #(2.0 * core_period);
+        traffic_start(2, TRAFFIC_HALF);
+      end
+    join
+    cycles(1);
+    out_ready = 1'b0;
+    #2500;
+    cycles(1);
+    out_ready = 1'b1;
+
+    // The beats read while the backlog lasts were written into a buffer
+    // that held beats, and must be full. A few may come from the start of
+    // the backlog, written while the output stage was still taking beats.
+    single_beats = 0;
+    #1500;
+    $display("merge_half_load: %0d single-hit beats in the first 1.5 us of the drain", single_beats);
+    if (single_beats > 8)
+      fail($sformatf("%0d single-hit beats left the buffer while it held a backlog", single_beats));
+    #1500;
+    cycles(1);
+    out_ready = 1'b0;
+    #2500;
+    cycles(1);
+    out_ready = 1'b1;
+    #1000;
+    traffic_stop();
+    drain(6000);
+    check_counters();
+  endtask
+
+  function automatic void report_hits();
+    for (int k = 0; k < 4; k++)
+      $display("lane %0d: %0d hits checked, flags OVF %0d EPOCH %0d COEF %0d RANGE %0d LATE %0d", k,
+               hits_matched[k], flag_seen[k][0], flag_seen[k][1], flag_seen[k][2], flag_seen[k][3],
+               flag_seen[k][4]);
+  endfunction
+
+  // Run
+  function automatic void init_state();
+    for (int k = 0; k < 4; k++) begin
+      link_valid[k] = 1'b0;
+      link_data[k] = '0;
+      traffic[k] = TRAFFIC_IDLE;
+      epoch_fill[k] = 1'b0;
+      link_now[k] = stamp_of(10 + k, 1500, 0);
+      time_step[k] = 20 * 32;
+      jitter[k] = 16 * 32;
+      epoch_due[k] = 1'b0;
+      slot[k] = 0;
+      recent[k] = '0;
+      hot_percent[k] = 0;
+      quiet_edges[k] = 0;
+      lane_on[k] = 1'b0;
+      skip_class[k] = SKIP_NONE;
+      words_offered[k] = 0;
+      hits_matched[k] = 0;
+      script_count[k] = 0;
+      for (int f = 0; f < 5; f++)
+        flag_seen[k][f] = 0;
+      for (int p = 0; p < 1024; p++) begin
+        vector_of[k][p] = -1;
+        energy_coef[k][p] = '0;
+        walk_coef[k][p] = '0;
+      end
+    end
+    expect_core_reset();
+  endfunction
+
+  initial begin
+    int seed;
+    real limit_us;
+
+    init_state();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_seed(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    case (test_name)
+      "vectors": limit_us = 600.0;
+      "config_errors": limit_us = 150.0;
+      "bist", "bist_fault": limit_us = 150.0;
+      default: limit_us = 80.0;
+    endcase
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "coef_update": run_coef_update();
+      "overflow": run_overflow();
+      "epoch": run_epoch();
+      "resets": run_resets();
+      "backpressure": run_backpressure();
+      "config_errors": run_config_errors();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "vectors": run_vectors();
+      "merge_half_load": run_merge_half_load();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    expect_silence(10, "end of test");
+    report_hits();
+    finish_run();
+  end
+
+endmodule
