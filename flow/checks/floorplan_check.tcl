@@ -42,11 +42,17 @@ verdict utilization [expr {abs($utilization - $target_utilization) <= $utilizati
 puts [format "NOTE  utilization after placement: %.1f%%" \
   [expr {100 * [standard_cell_area $block] / [free_core_area $block]}]]
 
-# Halos and keep-outs
+# Halos and keep-outs around every SRAM, and at the top every lane
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 verdict macros [expr {[llength $sram_instances] > 0}] \
-  "[llength $sram_instances] instances of $sram_master"
+  "[llength $sram_instances] instances of $sram_master, [llength $macros] macros in all"
 set keep_outs {}
-foreach inst $sram_instances {
+foreach inst $macros {
   set name [$inst getName]
   set halo [$inst getHalo]
   if {$halo eq "NULL"} {
@@ -89,7 +95,7 @@ foreach inst [$block getInsts] {
   }
 }
 verdict keep-out [expr {$row_hits == 0 && [llength $cell_hits] == 0}] \
-  "$row_hits rows and [llength $cell_hits] cells inside SRAM halos [lrange $cell_hits 0 4]"
+  "$row_hits rows and [llength $cell_hits] cells inside halos [lrange $cell_hits 0 4]"
 
 # Pin sides
 proc planned_group {name} {

@@ -1,0 +1,84 @@
+# Global placement, repair and detailed placement
+
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage 4_pdn.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+
+# The functional SDC holds scan_en and test_mode at 0, and neither
+# buffer_ports nor repair_design touches a constant net. The hold is lifted
+# while they run, so both nets get their buffers.
+set test_ports [get_ports -quiet {scan_en test_mode}]
+proc with_test_ports_live {script} {
+  global test_ports
+  if {[llength $test_ports] > 0} {
+    unset_case_analysis $test_ports
+  }
+  uplevel 1 $script
+  if {[llength $test_ports] > 0} {
+    set_case_analysis 0 $test_ports
+  }
+}
+
+# Port buffers, except on nets that only reach a lane's pins: the link input
+# budget runs from the top's pins straight to the lane's FIFO register.
+set straight {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set to_blocks_only [expr {[llength [$net getITerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set to_blocks_only 0
+    }
+  }
+  if {$to_blocks_only} {
+    lappend straight [get_nets [$net getName]]
+  }
+}
+if {[llength $straight] > 0} {
+  set_dont_touch $straight
+}
+with_test_ports_live {
+  buffer_ports
+}
+if {[llength $straight] > 0} {
+  unset_dont_touch $straight
+}
+
+# Global placement
+global_placement -density $place_density -routability_driven -timing_driven
+estimate_parasitics -placement
+
+# Repair and legalize
+with_test_ports_live {
+  repair_design
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports at the slow corner
+set reports $pnr_dir/reports
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $reports/5_place_setup.rpt
+report_worst_slack -max -digits 3 > $reports/5_place_wns.rpt
+report_wns -digits 3 >> $reports/5_place_wns.rpt
+report_tns -digits 3 > $reports/5_place_tns.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_drv.rpt
+set channel [open $reports/5_place_area.rpt w]
+puts $channel [placed_utilization [ord::get_db_block]]
+close $channel
+
+foreach file {5_place_wns.rpt 5_place_tns.rpt 5_place_area.rpt} {
+  set channel [open $reports/$file]
+  puts [string trim [read $channel]]
+  close $channel
+}
+
+save_stage 5_place.odb
