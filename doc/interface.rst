@@ -256,6 +256,11 @@ and the first word written after the reset is the first one processed. Hits
 already in the pipeline are calibrated and sent normally. Other lanes are
 not affected.
 
+After a core reset or a link reset is released, away from a link clock edge,
+the link input takes words from the sixth rising edge of its link clock on:
+two edges for the reset synchronizer and four more before writes resume.
+Words offered at earlier edges are ignored and are not counted as drops.
+
 Link words
 ----------
 

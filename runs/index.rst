@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and 3% setup uncertainty unless a record says
+otherwise. A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - 232c87a
+     - lane
+     - synthesis, widths 12, 14, 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 358,008 / 373,880 / 386,817
+   * - R02
+     - afc67e8
+     - lane
+     - placement
+     - +0.976 (ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 516,001
+   * - R02
+     - afc67e8
+     - top
+     - placement
+     - +0.818 (ideal clocks)
+     - 0
+     - -
+     - -
+     - -
+     - 358,186
