@@ -31,11 +31,8 @@ module hcu_tb;
   localparam logic [15:0] ERR_BIST = 16'd5;
   localparam logic [15:0] ERR_ADDRESS = 16'd6;
 
-  // STATUS bits
-  localparam int STATUS_EMPTY = 4;
-  localparam int STATUS_RUNNING = 5;
+  // STATUS done bit
   localparam int STATUS_DONE = 6;
-  localparam int STATUS_PASS = 7;
 
   localparam real LINK_PERIOD = 12.5;
 
@@ -516,9 +513,12 @@ module hcu_tb;
   endfunction
 
   function automatic string hit_text(input logic [63:0] hit);
-    return $sformatf("lane %0d pixel %0d time %08h E %0d flags %05b%s",
-                     hit[62:61], hit[60:51], hit[50:19], hit[18:5], hit[4:0],
-                     hit[63] ? "" : " (not present)");
+    string text;
+    text = $sformatf("lane %0d pixel %0d time %08h E %0d flags %05b",
+                     hit[62:61], hit[60:51], hit[50:19], hit[18:5], hit[4:0]);
+    if (!hit[63])
+      text = {text, " (not present)"};
+    return text;
   endfunction
 
   // Replays words 0 to j of a lane's queue with words p to q-1 dropped at
