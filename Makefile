@@ -15,7 +15,7 @@ REPORTS = build/reports
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
 .PHONY: all cells synth-lane synth-top cell-usage check-cell-usage-selftest
-.PHONY: bench test-model early ci signoff signoff-lane signoff-top
+.PHONY: bench test-model early ci lane-latency signoff signoff-lane signoff-top
 
 all: synth-lane synth-top
 
@@ -114,10 +114,19 @@ early:
 # Continuous integration
 # The physical stages add their own prerequisites to ci in flow/pnr.mk.
 
-ci: check-cell-usage-selftest test-model synth-lane synth-top
-	signoff run signoff/hcu_lane.toml --only lock,design,bench --out build/signoff-ci/hcu_lane -j $(NUM_CORES)
-	signoff run signoff/hcu_top.toml --only lock,design,bench --out build/signoff-ci/hcu_top -j $(NUM_CORES)
+# The two levels' function checks run side by side, four cores each.
+
+CI_CHECKS = lock,design,bench,mutants
+
+ci: check-cell-usage-selftest check-selftests test-model check-reset-x lane-latency synth-lane synth-top
+	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top
 	$(MAKE) --no-print-directory early cell-usage
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/signoff-ci/$* -j $(NUM_CORES)
+
+lane-latency:
+	tests/lane_latency/run.sh
 
 # Sign-off
 # The lane is signed off first, because the top reads its views and the check
