@@ -109,7 +109,7 @@ EARLY_hcu_top = $(firstword $(wildcard build/pnr/hcu_top/5_place.odb) build/synt
 
 early:
 	signoff run signoff/hcu_lane.toml --early $(EARLY_hcu_lane) --out build/signoff-early/hcu_lane -j $(NUM_CORES)
-	signoff run signoff/hcu_top.toml --early $(EARLY_hcu_top) --out build/signoff-early/hcu_top -j $(NUM_CORES)
+	signoff run signoff/hcu_top.toml --early $(EARLY_hcu_top) -D lane_views=build/pnr/hcu_lane/abstract --out build/signoff-early/hcu_top -j $(NUM_CORES)
 
 # Continuous integration
 # The physical stages add their own prerequisites to ci in flow/pnr.mk.
@@ -118,7 +118,7 @@ early:
 
 CI_CHECKS = lock,design,bench,mutants
 
-ci: check-cell-usage-selftest check-selftests test-model check-reset-x lane-latency synth-lane synth-top
+ci: check-cell-usage-selftest check-selftests test-model check-reset-x lane-latency synth-lane synth-top abstract-lane
 	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top
 	$(MAKE) --no-print-directory early cell-usage
 

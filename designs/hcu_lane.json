@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/hcu_lane/config.mk",
     "sdc": [
-      "flow/sdc/hcu_lane_func.sdc",
-      "flow/sdc/hcu_lane_shift.sdc"
+      "flow/sdc/hcu_lane_func.sdc"
     ]
   },
   "goal": {

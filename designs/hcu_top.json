@@ -122,8 +122,7 @@
   "flow": {
     "config": "flow/hcu_top/config.mk",
     "sdc": [
-      "flow/sdc/hcu_top_func.sdc",
-      "flow/sdc/hcu_top_shift.sdc"
+      "flow/sdc/hcu_top_func.sdc"
     ]
   },
   "goal": {

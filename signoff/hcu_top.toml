@@ -3,6 +3,10 @@ include = "signoff/hcu_top.limits.toml"
 design = "designs/hcu_top.json"
 patience = 4
 
+# The top's early run in CI reads the placed lane's views from abstract/
+[vars]
+lane_views = "build/pnr/hcu_lane/views"
+
 [files]
 synth = "build/synth/hcu_top/1_synth.v"
 odb = "build/pnr/hcu_top/final.odb"
@@ -26,9 +30,9 @@ model = ["tb/sram_models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "hcu_lane"
-lef = "build/pnr/hcu_lane/views/hcu_lane.lef"
+lef = "$lane_views/hcu_lane.lef"
 gds = "build/pnr/hcu_lane/final.gds"
-lib = { slow = "build/pnr/hcu_lane/views/hcu_lane_slow.lib", typical = "build/pnr/hcu_lane/views/hcu_lane_typ.lib", fast = "build/pnr/hcu_lane/views/hcu_lane_fast.lib" }
+lib = { slow = "$lane_views/hcu_lane_slow.lib", typical = "$lane_views/hcu_lane_typ.lib", fast = "$lane_views/hcu_lane_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
