@@ -42,6 +42,13 @@ module hcu_tb;
   localparam int SEARCH_LIMIT = 4000;
   localparam int COMMAND_TIMEOUT = 4096;
 
+  // After a reset release the link input takes words from this edge on
+  localparam int RESUME_EDGE = 6;
+
+  // March C- length, and the latest STATUS done we accept
+  localparam int MARCH_CYCLES = 10 * 512;
+  localparam int MARCH_LIMIT = 5400;
+
   // Ports
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b1;
@@ -129,6 +136,9 @@ module hcu_tb;
   bit          lane_on [4];
   byte         skip_class [4];
   int          words_offered [4];
+  bit          reset_held [4];
+  realtime     released_at [4];
+  bit          near_release [4];
 
   // Scoreboard state
   sent_word_t  sent [4][$];
@@ -273,15 +283,16 @@ module hcu_tb;
     return '0;
   endfunction
 
-  // A word is taken at the edge that ends its cycle. After a reset the
-  // write side stays held for the two synchronizer edges and may stay held
-  // for four more. Words in that window may or may not be written.
+  // A word is taken at the edge that ends its cycle. Edges are counted
+  // from the reset release, and words before RESUME_EDGE are ignored. A
+  // release within 1 ns of an edge may shift the count by one, so the two
+  // edges around the limit are then optional.
   function automatic void word_offered(input int k, input logic [39:0] word);
     bit optional;
     words_offered[k]++;
-    if (quiet_edges[k] <= 2)
+    if (quiet_edges[k] < RESUME_EDGE - 1 || (quiet_edges[k] == RESUME_EDGE - 1 && !near_release[k]))
       return;
-    optional = quiet_edges[k] <= 9;
+    optional = near_release[k] && quiet_edges[k] <= RESUME_EDGE;
     if (!lane_on[k]) begin
       if (!optional)
         discards_low[k]++;
@@ -293,8 +304,13 @@ module hcu_tb;
 
   task automatic link_edge(input int k);
     logic [31:0] earlier;
+    realtime gap;
 
     if (core_rst_n === 1'b1 && link_rst_n[k] === 1'b1) begin
+      if (quiet_edges[k] == 0) begin
+        gap = $realtime - released_at[k];
+        near_release[k] = gap < 1.0 || gap > LINK_PERIOD - 1.0;
+      end
       if (quiet_edges[k] < 1000000)
         quiet_edges[k]++;
     end else begin
@@ -311,6 +327,17 @@ module hcu_tb;
 
     next_link[k] = next_word(k);
   endtask
+
+  // Reset release times
+  always @(core_rst_n or link_rst_n)
+    for (int k = 0; k < 4; k++)
+      if (core_rst_n !== 1'b1 || link_rst_n[k] !== 1'b1) begin
+        reset_held[k] = 1'b1;
+        quiet_edges[k] = 0;
+      end else if (reset_held[k]) begin
+        reset_held[k] = 1'b0;
+        released_at[k] = $realtime;
+      end
 
   for (genvar k = 0; k < 4; k++) begin : g_link
     initial begin
@@ -555,6 +582,7 @@ module hcu_tb;
     int lost;
     int error_low;
     int error_high;
+    int epoch_spare;
     int loose;
     int pixel;
     longint first_view;
@@ -567,6 +595,7 @@ module hcu_tb;
     lost = 0;
     error_low = 0;
     error_high = 0;
+    epoch_spare = 0;
     loose = 0;
     expected = '0;
 
@@ -599,6 +628,7 @@ module hcu_tb;
         continue;
       if (word[39:38] == KIND_EPOCH) begin
         track_epoch_word(state, word[37:23]);
+        epoch_spare += int'(entry.discardable);
         continue;
       end
       if (word[39:38] != KIND_HIT) begin
@@ -616,7 +646,11 @@ module hcu_tb;
       loose++;
     end
 
+    // Epoch words queued at a link reset may have been discarded, unless a
+    // later word from before the reset came out.
     entry = sent[k][j];
+    if (entry.discardable)
+      epoch_spare = 0;
     word = entry.word;
     pixel = int'(word[37:28]);
     coarse = from_gray(word[27:16]);
@@ -672,7 +706,7 @@ module hcu_tb;
     lost_high[k] += lost;
     errors_low[k] += error_low;
     errors_high[k] += error_high;
-    discards_high[k] += error_high - error_low;
+    discards_high[k] += error_high - error_low + epoch_spare;
     loose_skipped += loose;
     if (first_view > view_floor[k])
       view_floor[k] = first_view;
@@ -1130,19 +1164,30 @@ module hcu_tb;
     cfg_packet(PKT_BIST, 4'd1, 16'd0, data);
   endtask
 
-  task automatic bist_wait(output logic [31:0] status);
-    int polls;
-    polls = 0;
+  // STATUS is read back to back from shortly before the march can end. A
+  // read answered before MARCH_CYCLES must not show done, and a read
+  // answered after MARCH_LIMIT must.
+  task automatic bist_wait(input longint start, output logic [31:0] status);
+    longint last_busy;
     status = '0;
-    while (polls < 40) begin
-      cycles(500);
+    last_busy = start;
+    if (core_cycle < start + MARCH_CYCLES - 300)
+      cycles(int'(start + MARCH_CYCLES - 300 - core_cycle));
+    while (core_cycle < start + MARCH_LIMIT + 200) begin
       reg_read(REG_STATUS, status);
       if (status[STATUS_DONE])
         break;
-      polls++;
+      last_busy = core_cycle;
     end
-    if (!status[STATUS_DONE])
-      fail($sformatf("BIST not done after %0d status reads, STATUS %08h", polls, status));
+    if (!status[STATUS_DONE]) begin
+      fail($sformatf("BIST not done %0d cycles after the start, STATUS %08h", core_cycle - start, status));
+      return;
+    end
+    $display("BIST done between %0d and %0d cycles after the start", last_busy - start, core_cycle - start);
+    if (core_cycle < start + MARCH_CYCLES)
+      fail($sformatf("BIST done after only %0d cycles, the march takes %0d", core_cycle - start, MARCH_CYCLES));
+    if (last_busy > start + MARCH_LIMIT)
+      fail($sformatf("BIST still running %0d cycles after the start", last_busy - start));
   endtask
 
   // Counters
@@ -1313,7 +1358,15 @@ module hcu_tb;
   endtask
 
   task automatic run_coef_update();
+    logic [31:0] data [$];
+    logic [63:0] energy;
+    logic [63:0] walk;
+    logic [3:0] pattern;
     int checked;
+    int hits;
+    int flagged;
+    int earlier_hits [4];
+    int earlier_coef [4];
     bit coef_window [4];
 
     bring_up(8);
@@ -1378,6 +1431,51 @@ module hcu_tb;
     if (superseded_hits == 0)
       fail("no hit overlapped a coefficient write");
     check_counters();
+
+    // Each flag set and cleared. Between two COEF_VALID writes, a CTRL
+    // write, a refused write to STATUS, a COEF_VALID read and coefficient
+    // writes (one to pixel 2, one with unused argument bits set) must leave
+    // every flag as it is.
+    for (int step = 0; step < 4; step++) begin
+      case (step)
+        0: pattern = 4'h5;
+        1: pattern = 4'hA;
+        2: pattern = 4'h0;
+        default: pattern = 4'hF;
+      endcase
+      coef_valid_target = pattern;
+      fence();
+      for (int k = 0; k < 4; k++) begin
+        earlier_hits[k] = hits_matched[k];
+        earlier_coef[k] = flag_seen[k][2];
+        traffic_start(k, TRAFFIC_HALF);
+      end
+      #500;
+      cycles(1);
+      reg_write(REG_CTRL, 32'h0000_000F);
+      data.delete();
+      data.push_back({28'd0, ~pattern});
+      cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_STATUS}, data);
+      expect_error(ERR_ADDRESS, "write to STATUS");
+      check_reg(REG_COEF_VALID, {28'd0, pattern});
+      coef_write_random(step, 2);
+      random_coefficients(energy, walk);
+      data = {energy[31:0], energy[63:32], walk[31:0], walk[63:32]};
+      cfg_packet(PKT_COEF, 4'd4, coef_argument(step, hot[step][1]) | 16'hF000, data);
+      add_coef_command(step, hot[step][1], energy, walk);
+      #800;
+      traffic_stop();
+      drain(3000);
+      check_reg(REG_COEF_VALID, {28'd0, pattern});
+      for (int k = 0; k < 4; k++) begin
+        hits = hits_matched[k] - earlier_hits[k];
+        flagged = flag_seen[k][2] - earlier_coef[k];
+        if (hits == 0 || flagged != (pattern[k] ? 0 : hits))
+          fail($sformatf("lane %0d: %0d of %0d hits flagged COEF with COEF_VALID %01h", k, flagged, hits,
+                         pattern));
+      end
+    end
+    check_counters();
   endtask
 
   task automatic run_overflow();
@@ -1391,10 +1489,20 @@ module hcu_tb;
       traffic_start(k, TRAFFIC_CEILING);
     end
     out_ready = 1'b0;
+    #6500;
+
+    // Short output bursts let every lane read a few words, so each FIFO
+    // fills up again from a new read pointer.
+    for (int burst = 0; burst < 16; burst++) begin
+      cycles(1);
+      out_ready = 1'b1;
+      cycles(random_range(2, 24));
+      out_ready = 1'b0;
+      #400;
+    end
 
     // Well past the buffer's budget every FIFO is full. This epoch word is
     // dropped and the lane goes on unlocked.
-    #6500;
     for (int k = 0; k < 4; k++) begin
       link_now[k][31:17] += 15'd1;
       link_send(k, epoch_word(int'(link_now[k][31:17])));
@@ -1490,13 +1598,59 @@ module hcu_tb;
       script(k, epoch_word(base + 5));
       script_hit(k, base + 4, 3500);
       script_hit(k, base + 5, 2000);
+
+      // Error words with a HIGH coarse field are not hits, so the LOW hits
+      // after them find no rollover.
+      script(k, {2'b00, 10'(any_pixel(k)), to_gray(12'd3500), 5'd9, 11'd300});
+      script_hit(k, base + 5, 200);
+      script(k, {2'b11, 10'(any_pixel(k)), to_gray(12'd4095), 5'd0, 11'd700});
+      script_hit(k, base + 5, 20);
+      script_hit(k, base + 5, 2600);
     end
     drain(3000);
     for (int k = 0; k < 4; k++)
-      if (lost_low[k] != 2 || errors_low[k] != 3)
-        fail($sformatf("bench: lane %0d scored %0d lost locks and %0d error words, scripted 2 and 3",
+      if (lost_low[k] != 2 || errors_low[k] != 5)
+        fail($sformatf("bench: lane %0d scored %0d lost locks and %0d error words, scripted 2 and 5",
                        k, lost_low[k], errors_low[k]));
     check_counters();
+  endtask
+
+  // Words for the edges after a reset release: an epoch word at edges 3
+  // and 7, hits elsewhere, then a gap.
+  function automatic void queue_probe(input int k, input int count);
+    for (int edge_number = 1; edge_number <= count; edge_number++)
+      if (edge_number % 4 == 3)
+        link_send(k, epoch_word(int'(link_now[k][31:17])));
+      else
+        link_send(k, random_hit(k));
+    link_gap(k);
+  endfunction
+
+  function automatic realtime next_link_edge(input int k, input realtime after);
+    return link_phase(k) + LINK_PERIOD * ($floor((after - link_phase(k)) / LINK_PERIOD) + 1.0);
+  endfunction
+
+  // Releases the core reset 1.8 ns after a lane 0 edge, which is at least
+  // 1.8 ns from every lane's edges. Each lane's probe is queued in the
+  // link cycle before the release, so that its first word falls on edge 1.
+  task automatic release_core_probed(input int count);
+    realtime release_time;
+    realtime queued;
+    realtime first;
+
+    release_time = next_link_edge(0, $realtime + 2.0 * LINK_PERIOD) + 1.8;
+    queued = release_time - LINK_PERIOD + 0.5;
+    for (int k = 0; k < 4; k++) begin
+      first = next_link_edge(k, release_time);
+      if (first - release_time < 1.0 || queued <= first - 2.0 * LINK_PERIOD || queued >= first - LINK_PERIOD)
+        fail($sformatf("bench: lane %0d probe not aligned with the core reset release", k));
+    end
+    #(queued - $realtime);
+    traffic_stop();
+    for (int k = 0; k < 4; k++)
+      queue_probe(k, count);
+    #(release_time - $realtime);
+    core_rst_n = 1'b1;
   endtask
 
   task automatic run_resets();
@@ -1513,48 +1667,53 @@ module hcu_tb;
     end
     #2000;
 
-    // Link reset of lane 1 alone
-    @(posedge link_clk[1]);
-    #3;
-    link_rst_n[1] = 1'b0;
-    expect_link_reset(1);
-    repeat (4) @(posedge link_clk[1]);
-    #3;
-    // First link cycle after release: not written, the write side is
-    // still held. Then a window that may or may not be written, then an
-    // epoch word that must be.
-    link_send(1, hit_word(any_pixel(1), stamp_of(7, 1111, 1), 1111));
-    for (int i = 0; i < 8; i++)
-      if (i % 4 == 3)
-        link_gap(1);
-      else
-        link_send(1, hit_word(any_pixel(1), link_now[1] + 32'(i * 64), 300 + i));
-    link_send(1, epoch_word(int'(link_now[1][31:17])));
-    @(posedge link_clk[1]);
-    #3;
-    link_rst_n[1] = 1'b1;
-    #2000;
+    // Link reset of each lane in turn
+    // The probe's first word falls on the first edge after the release.
+    // Words at edges 1 to 5 must not come out, every later one must.
+    for (int k = 0; k < 4; k++) begin
+      @(posedge link_clk[k]);
+      #3;
+      link_rst_n[k] = 1'b0;
+      expect_link_reset(k);
+      repeat (4) @(posedge link_clk[k]);
+      #3;
+      queue_probe(k, 9);
+      @(posedge link_clk[k]);
+      #(LINK_PERIOD / 2.0);
+      link_rst_n[k] = 1'b1;
+      #700;
+    end
+    #1000;
     cycles(1);
     traffic_stop();
     drain(4000);
     check_counters();
-    $display("resets: lane 1 link reset discarded %0d to %0d words", discards_low[1], discards_high[1]);
+    $display("resets: link resets discarded %0d %0d %0d %0d words", discards_low[0], discards_low[1],
+             discards_low[2], discards_low[3]);
 
-    // Core reset in mid-traffic
+    // Core reset in mid-traffic, with MERGE_DISCARD and every enable set
     for (int k = 0; k < 4; k++)
       traffic_start(k, TRAFFIC_CEILING);
     #1500;
+    for (int k = 0; k < 4; k++)
+      skip_class[k] = SKIP_LOOSE;
+    reg_write(REG_CTRL, 32'h0000_001F);
+    check_reg(REG_CTRL, 32'h0000_001F);
     step = random_range(500, 7500);
     #(real'(step) / 1000.0);
     core_rst_n = 1'b0;
     expect_core_reset();
+    for (int k = 0; k < 4; k++)
+      skip_class[k] = SKIP_NONE;
     cycles(3);
     header = packet_header(PKT_READ, 4'd0, {8'h00, REG_ID});
     cfg_in_data = header;
     cfg_in_valid = 1'b1;
     cycles(6);
-    #2.5;
-    core_rst_n = 1'b1;
+
+    // Every lane is disabled after the reset, so only the words from edge 6
+    // on are read and counted in DISCARDS.
+    release_core_probed(RESUME_EDGE);
     do
       @(posedge core_clk);
     while (cfg_in_ready !== 1'b1);
@@ -1563,6 +1722,17 @@ module hcu_tb;
     expect_read(REG_ID, value);
     if (value != ID_VALUE)
       fail($sformatf("first read after core reset returned %08h", value));
+    cycles(40);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_DISCARDS + 8'(k), value);
+      if (value != 32'd1)
+        fail($sformatf("lane %0d: %0d words taken from edges 1 to %0d after the core reset, expected 1",
+                       k, value, RESUME_EDGE));
+    end
+    check_counters();
+
+    for (int k = 0; k < 4; k++)
+      traffic_start(k, TRAFFIC_CEILING);
     #1000;
     traffic_stop();
     cycles(100);
@@ -1680,6 +1850,24 @@ module hcu_tb;
     cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_CTRL}, data, 32'h0000_0100);
     expect_error(ERR_CHECK, "bad check word");
     check_reg(REG_CTRL, 32'h0000_000F);
+    data = {32'h0000_0000};
+    cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_COEF_VALID}, data, 32'h8000_0000);
+    expect_error(ERR_CHECK, "COEF_VALID write with a bad check word");
+    check_reg(REG_COEF_VALID, 32'h0000_000F);
+
+    // Unused argument and data bits of register writes. A flag command
+    // reaches the lane's flag within the pipeline latency, and the lanes
+    // are idle.
+    data = {32'hFFFF_FFF6};
+    cfg_packet(PKT_WRITE, 4'd1, 16'hC302, data);
+    register_written(REG_COEF_VALID, 32'h0000_0006);
+    cycles(100);
+    check_reg(REG_COEF_VALID, 32'h0000_0006);
+    reg_write(REG_COEF_VALID, 32'h0000_000F);
+    reg_write(REG_CTRL, 32'hFFFF_FFEF);
+    cycles(100);
+    check_reg(REG_COEF_VALID, 32'h0000_000F);
+    check_reg(REG_CTRL, 32'h0000_000F);
 
     // Unknown types
     cfg_put(packet_header(4'd7, 4'd0, 16'd0));
@@ -1711,8 +1899,14 @@ module hcu_tb;
     expect_error(ERR_LENGTH, "register write without data");
     cfg_put(packet_header(PKT_BIST, 4'd0, 16'd0));
     expect_error(ERR_LENGTH, "BIST command without data");
+    cfg_put(packet_header(PKT_WRITE, 4'd2, {8'h00, REG_COEF_VALID}));
+    expect_error(ERR_LENGTH, "COEF_VALID write with two data words");
+    cfg_put(32'h0000_0000);
+    cfg_put(32'h0000_0000);
+    cfg_put(32'h0BAD_0BAD);
     expect_silence(20, "words after a wrong length");
     check_reg(REG_CTRL, 32'h0000_000F);
+    check_reg(REG_COEF_VALID, 32'h0000_000F);
 
     // A truncated coefficient write swallows the next packet and fails
     // its check. The packet after that one is answered.
@@ -1755,7 +1949,7 @@ module hcu_tb;
       cfg_packet(PKT_READ, 4'd0, {8'h00, address}, none);
       expect_error(ERR_ADDRESS, $sformatf("read of address %02h", address));
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 8; i++) begin
       logic [7:0] address;
       case (i)
         0: address = REG_ID;
@@ -1763,12 +1957,19 @@ module hcu_tb;
         2: address = REG_BIST_FAIL;
         3: address = REG_OUT_HITS;
         4: address = REG_DROPS + 8'd2;
+        5: address = 8'h42;
+        6: address = 8'h82;
         default: address = 8'h30;
       endcase
       data = {32'h0000_0055};
       cfg_packet(PKT_WRITE, 4'd1, {8'h00, address}, data);
       expect_error(ERR_ADDRESS, $sformatf("write to address %02h", address));
     end
+    data = {32'h0000_0005};
+    cfg_packet(PKT_BIST, 4'd1, 16'd0, data);
+    expect_error(ERR_BIST, "BIST command with a wrong key");
+    cycles(100);
+    check_reg(REG_COEF_VALID, 32'h0000_000F);
     check_reg(REG_ID, ID_VALUE);
     check_reg(REG_OUT_HITS, 32'h0);
 
@@ -1807,6 +2008,20 @@ module hcu_tb;
     expect_error(ERR_BUSY, "coefficient write to a stalled lane");
     check_reg(REG_STATUS, 32'h0, 32'h0000_00FF);
 
+    // A COEF_VALID write waits for every lane's credit as well, and with
+    // one missing it changes no flag.
+    data = {32'h0000_0000};
+    cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_COEF_VALID}, data);
+    sent_at = cfg_taken_cycle;
+    wait_responses(1, COMMAND_TIMEOUT + 2000);
+    if (responses.size() > 0) begin
+      waited = response_cycle[0] - sent_at;
+      if (waited < COMMAND_TIMEOUT || waited > COMMAND_TIMEOUT + 40)
+        fail($sformatf("busy error for COEF_VALID came %0d cycles after the check word", waited));
+    end
+    expect_error(ERR_BUSY, "COEF_VALID write with a lane credit missing");
+    check_reg(REG_COEF_VALID, 32'hF);
+
     // Drain through MERGE_DISCARD
     reg_write(REG_CTRL, 32'h0000_001F);
     for (int waits = 0; waits < 40; waits++) begin
@@ -1817,6 +2032,7 @@ module hcu_tb;
     end
     if (value[3:0] != 4'hF)
       fail($sformatf("lanes not drained under MERGE_DISCARD, STATUS %08h", value));
+    check_reg(REG_COEF_VALID, 32'hF);
     reg_write(REG_CTRL, 32'h0000_000F);
     cycles(1);
     out_ready = 1'b1;
@@ -1856,6 +2072,7 @@ module hcu_tb;
   task automatic run_bist();
     logic [31:0] data [$];
     logic [31:0] status;
+    longint start;
     int during [4];
 
     bring_up(8);
@@ -1880,6 +2097,7 @@ module hcu_tb;
 
     // Full march under link traffic
     bist_command();
+    start = cfg_taken_cycle;
     cycles(20);
     check_reg(REG_STATUS, 32'h0000_0020, 32'h0000_00E0);
     for (int k = 0; k < 4; k++) begin
@@ -1898,12 +2116,16 @@ module hcu_tb;
     data = {32'h0000_000F};
     cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_CTRL}, data);
     expect_error(ERR_BUSY, "register write during BIST");
+    cfg_packet(PKT_WRITE, 4'd1, {8'h00, REG_COEF_VALID}, data);
+    expect_error(ERR_BUSY, "COEF_VALID write during BIST");
     data = {32'h1, 32'h2, 32'h3, 32'h4};
     cfg_packet(PKT_COEF, 4'd4, coef_argument(2, pixels[2][0]), data);
     expect_error(ERR_BUSY, "coefficient write during BIST");
+    bist_command();
+    expect_error(ERR_BIST, "BIST start while BIST runs");
     check_reg(REG_ID, ID_VALUE);
 
-    bist_wait(status);
+    bist_wait(start, status);
     if (status[7:4] != 4'b1101)
       fail($sformatf("STATUS after BIST %08h, expected done, pass and empty", status));
     check_reg(REG_BIST_FAIL, 32'h0);
@@ -1942,46 +2164,67 @@ module hcu_tb;
     check_counters();
   endtask
 
+  // One faulty bank in every lane and two faulty buffer SRAMs. The
+  // stuck-at-0 bits are found only by the r1 reads, and the coupling
+  // faults only by the descending elements, because their aggressor lies
+  // below the victim.
   task automatic run_bist_fault();
     logic [31:0] status;
+    logic [31:0] expected;
+    longint start;
 
-    fault_1p_path.delete();
-    fault_1p_path.push_back("u_lane2");
-    fault_1p_path.push_back("u_bank1");
-    fault_1p_address = 9'h0A5;
-    fault_1p_bit = 37;
-    fault_1p_value = 1'b1;
-    fault_1p_enable = 1'b1;
-    fault_2p_path.delete();
-    fault_2p_path.push_back("u_sram3");
-    fault_2p_address = 9'h1F0;
-    fault_2p_bit = 5;
-    fault_2p_value = 1'b0;
-    fault_2p_enable = 1'b1;
+    faults.delete();
+    plant_stuck("u_lane0 u_bank2", 9'h000, 0, 1'b0);
+    plant_stuck("u_lane1 u_bank3", 9'h1FF, 63, 1'b1);
+    plant_stuck("u_lane2 u_bank1", 9'h0A5, 37, 1'b1);
+    plant_coupling("u_lane3 u_bank0", 9'h010, 9'h133, 20, 1'b0);
+    plant_stuck("u_buffer u_sram3", 9'h1F0, 5, 1'b0);
+    plant_coupling("u_buffer u_sram1", 9'h040, 9'h1C2, 17, 1'b0);
     fault_generation++;
+    expected = (32'h1 << (4 * 0 + 2)) | (32'h1 << (4 * 1 + 3)) | (32'h1 << (4 * 2 + 1))
+               | (32'h1 << (4 * 3 + 0)) | (32'h1 << (16 + 3)) | (32'h1 << (16 + 1));
 
     power_on();
     check_reg(REG_ID, ID_VALUE);
     bist_command();
+    start = cfg_taken_cycle;
     cycles(20);
     check_reg(REG_STATUS, 32'h0000_0020, 32'h0000_00E0);
-    bist_wait(status);
+    bist_wait(start, status);
     if (status[7:5] != 3'b010)
       fail($sformatf("STATUS after a failing BIST %08h, expected done without pass", status));
-    check_reg(REG_BIST_FAIL, (32'h1 << (4 * 2 + 1)) | (32'h1 << (16 + 3)));
-    if (fault_1p_instances != 1 || fault_2p_instances != 1) begin
-      fail($sformatf("faults planted in %0d single-port and %0d two-port SRAMs, expected one each",
-                     fault_1p_instances, fault_2p_instances));
-      foreach (sram_paths[i])
-        $display("  SRAM %s", sram_paths[i]);
-    end
+    check_reg(REG_BIST_FAIL, expected);
+    foreach (faults[i])
+      if (faults[i].instances != 1) begin
+        fail($sformatf("fault in '%s' planted in %0d SRAMs, expected one", faults[i].place, faults[i].instances));
+        foreach (sram_paths[n])
+          $display("  SRAM %s", sram_paths[n]);
+      end
+
+    // A second march starts clean
+    faults.delete();
+    fault_generation++;
+    bist_command();
+    start = cfg_taken_cycle;
+    bist_wait(start, status);
+    if (status[7:4] != 4'b1101)
+      fail($sformatf("STATUS after a clean BIST %08h, expected done, pass and empty", status));
+    check_reg(REG_BIST_FAIL, 32'h0);
   endtask
+
+  localparam int EDGE_ROOTS = 120;
 
   task automatic run_vectors();
     int handle;
     int mismatches;
     int epoch;
     int index;
+    int pixel;
+    int root_bit;
+    int below;
+    int tot;
+    int curvature;
+    int edge_tot [4][EDGE_ROOTS];
     logic [13:0] energy;
     logic [31:0] corrected;
     logic [31:0] walk;
@@ -2059,6 +2302,36 @@ module hcu_tb;
     if (vector_checked != 1024 + 3 * 256)
       fail($sformatf("%0d of %0d vector hits compared", vector_checked, 1024 + 3 * 256));
     check_counters();
+
+    // Roots at the rounding edge
+    // With a = 16/1024, b = 0 and t = 0 the discriminant is (4 ToT)^2 + c.
+    // We choose c so that it lies 1 to 6 below (4 ToT + 2^s)^2, where root
+    // bit s is decided by that small margin (s = 0 to 2, with ToT even).
+    // inv2a near 2 makes a one-unit root error show in E about half the time.
+    for (int k = 0; k < 4; k++) begin
+      script_count[k] = 0;
+      script(k, epoch_word(5));
+    end
+    for (int i = 0; i < EDGE_ROOTS; i++)
+      for (int k = 0; k < 4; k++) begin
+        pixel = 8 * i + 2 * k + 1;
+        vector_of[k][pixel] = -1;
+        root_bit = i % 3;
+        below = 1 + (i / 3) % 6;
+        tot = 2 * random_range(15, 750);
+        curvature = (2 << root_bit) * 4 * tot + (1 << (2 * root_bit)) - below;
+        walk = 32'(random_range(20000, 900000));
+        coef_write(k, pixel, energy_word(16, 0, 0, curvature, 4095),
+                   walk_word(int'(walk), random_range(0, 40), random_range(-300, 300)));
+        edge_tot[k][i] = tot;
+      end
+    fence();
+    for (int i = 0; i < EDGE_ROOTS; i++)
+      for (int k = 0; k < 4; k++)
+        script(k, hit_word(8 * i + 2 * k + 1, stamp_of(5, random_range(1100, 2900), random_range(0, 31)),
+                           edge_tot[k][i]));
+    drain(6000);
+    check_counters();
   endtask
 
   task automatic run_merge_half_load();
@@ -2132,6 +2405,9 @@ module hcu_tb;
       recent[k] = '0;
       hot_percent[k] = 0;
       quiet_edges[k] = 0;
+      reset_held[k] = 1'b1;
+      released_at[k] = 0.0;
+      near_release[k] = 1'b0;
       lane_on[k] = 1'b0;
       skip_class[k] = SKIP_NONE;
       words_offered[k] = 0;

@@ -5,22 +5,22 @@ package hcu_tb_pkg;
   localparam int ROOT_WIDTH = hcu_pkg::SQRT_WIDTH;
 
   // Planted SRAM faults
-  // A model takes the fault when every string of its list occurs in its
-  // instance path. Bump fault_generation after changing any of these.
-  bit          fault_1p_enable = 1'b0;
-  string       fault_1p_path[$];
-  int unsigned fault_1p_address = 0;
-  int unsigned fault_1p_bit = 0;
-  bit          fault_1p_value = 1'b0;
-  int          fault_1p_instances = 0;
+  // A model takes a fault when every word of its place occurs in its
+  // instance path. A stuck-at fault forces one bit whenever the address is
+  // read. A coupling fault writes the value into the bit at the address
+  // when a write makes the same bit of the aggressor address rise. Bump
+  // fault_generation after changing the list.
+  typedef struct {
+    string       place;
+    int unsigned address;
+    int unsigned bit_index;
+    bit          value;
+    bit          coupled;
+    int unsigned aggressor;
+    int          instances;
+  } fault_t;
 
-  bit          fault_2p_enable = 1'b0;
-  string       fault_2p_path[$];
-  int unsigned fault_2p_address = 0;
-  int unsigned fault_2p_bit = 0;
-  bit          fault_2p_value = 1'b0;
-  int          fault_2p_instances = 0;
-
+  fault_t      faults[$];
   int unsigned fault_generation = 0;
   string       sram_paths[$];
 
@@ -33,13 +33,45 @@ package hcu_tb_pkg;
     return 1'b0;
   endfunction
 
-  function automatic bit path_selected(input string path, input string parts[$]);
-    if (parts.size() == 0)
+  function automatic bit place_matches(input string path, input string place);
+    int start;
+    start = 0;
+    if (place.len() == 0)
       return 1'b0;
-    foreach (parts[i])
-      if (!has_text(path, parts[i]))
-        return 1'b0;
+    for (int i = 0; i <= place.len(); i++)
+      if (i == place.len() || place[i] == " ") begin
+        if (i > start && !has_text(path, place.substr(start, i - 1)))
+          return 1'b0;
+        start = i + 1;
+      end
     return 1'b1;
+  endfunction
+
+  function automatic void plant_stuck(input string place, input int unsigned address,
+                                      input int unsigned bit_index, input bit value);
+    fault_t fault;
+    fault.place = place;
+    fault.address = address;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    fault.coupled = 1'b0;
+    fault.aggressor = 0;
+    fault.instances = 0;
+    faults.push_back(fault);
+  endfunction
+
+  function automatic void plant_coupling(input string place, input int unsigned aggressor,
+                                         input int unsigned victim, input int unsigned bit_index,
+                                         input bit value);
+    fault_t fault;
+    fault.place = place;
+    fault.address = victim;
+    fault.bit_index = bit_index;
+    fault.value = value;
+    fault.coupled = 1'b1;
+    fault.aggressor = aggressor;
+    fault.instances = 0;
+    faults.push_back(fault);
   endfunction
 
   // Stimulus random numbers

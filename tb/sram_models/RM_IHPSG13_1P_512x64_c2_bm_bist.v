@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// 512x64 single-port SRAM, functional model with a planted stuck-at bit
+// 512x64 single-port SRAM, functional model with planted faults
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -35,24 +35,38 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   // Fault selection
   int unsigned seen_generation = 0;
-  bit          faulty = 1'b0;
+  int          own_faults[$];
+  string       own_path;
 
-  initial hcu_tb_pkg::sram_paths.push_back($sformatf("%m"));
+  initial begin
+    own_path = $sformatf("%m");
+    hcu_tb_pkg::sram_paths.push_back(own_path);
+  end
+
+  task automatic select_faults();
+    if (seen_generation != hcu_tb_pkg::fault_generation) begin
+      seen_generation = hcu_tb_pkg::fault_generation;
+      own_faults.delete();
+      foreach (hcu_tb_pkg::faults[i])
+        if (hcu_tb_pkg::place_matches(own_path, hcu_tb_pkg::faults[i].place)) begin
+          own_faults.push_back(i);
+          hcu_tb_pkg::faults[i].instances++;
+        end
+    end
+  endtask
 
   function automatic [63:0] sensed(input [8:0] where, input [63:0] value);
+    hcu_tb_pkg::fault_t fault;
     sensed = value;
-    if (faulty && where == 9'(hcu_tb_pkg::fault_1p_address))
-      sensed[hcu_tb_pkg::fault_1p_bit] = hcu_tb_pkg::fault_1p_value;
+    foreach (own_faults[n]) begin
+      fault = hcu_tb_pkg::faults[own_faults[n]];
+      if (!fault.coupled && where == 9'(fault.address))
+        sensed[fault.bit_index] = fault.value;
+    end
   endfunction
 
   always @(posedge clock) begin
-    if (seen_generation != hcu_tb_pkg::fault_generation) begin
-      seen_generation = hcu_tb_pkg::fault_generation;
-      faulty = hcu_tb_pkg::fault_1p_enable
-               && hcu_tb_pkg::path_selected($sformatf("%m"), hcu_tb_pkg::fault_1p_path);
-      if (faulty)
-        hcu_tb_pkg::fault_1p_instances++;
-    end
+    select_faults();
 
     if (enable && write) begin
       memory[address] <= merged;
@@ -61,6 +75,16 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     end else if (enable && read) begin
       read_data <= sensed(address, memory[address]);
     end
+
+    // Coupling faults
+    if (enable && write)
+      foreach (own_faults[n])
+        if (hcu_tb_pkg::faults[own_faults[n]].coupled
+            && address == 9'(hcu_tb_pkg::faults[own_faults[n]].aggressor)
+            && !memory[address][hcu_tb_pkg::faults[own_faults[n]].bit_index]
+            && merged[hcu_tb_pkg::faults[own_faults[n]].bit_index])
+          memory[9'(hcu_tb_pkg::faults[own_faults[n]].address)][hcu_tb_pkg::faults[own_faults[n]].bit_index]
+            <= hcu_tb_pkg::faults[own_faults[n]].value;
   end
 
   assign A_DOUT = read_data;

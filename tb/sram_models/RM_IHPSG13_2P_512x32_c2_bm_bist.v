@@ -1,5 +1,5 @@
 `timescale 1ns / 1ps
-// 512x32 two-port SRAM, functional model with a planted stuck-at bit
+// 512x32 two-port SRAM, functional model with planted faults
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -62,28 +62,38 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   // Fault selection
   int unsigned seen_generation = 0;
-  bit          faulty = 1'b0;
+  int          own_faults[$];
+  string       own_path;
 
-  initial hcu_tb_pkg::sram_paths.push_back($sformatf("%m"));
+  initial begin
+    own_path = $sformatf("%m");
+    hcu_tb_pkg::sram_paths.push_back(own_path);
+  end
 
-  function automatic [31:0] sensed(input [8:0] where, input [31:0] value);
-    sensed = value;
-    if (faulty && where == 9'(hcu_tb_pkg::fault_2p_address))
-      sensed[hcu_tb_pkg::fault_2p_bit] = hcu_tb_pkg::fault_2p_value;
-  endfunction
-
-  task automatic select_fault();
+  task automatic select_faults();
     if (seen_generation != hcu_tb_pkg::fault_generation) begin
       seen_generation = hcu_tb_pkg::fault_generation;
-      faulty = hcu_tb_pkg::fault_2p_enable
-               && hcu_tb_pkg::path_selected($sformatf("%m"), hcu_tb_pkg::fault_2p_path);
-      if (faulty)
-        hcu_tb_pkg::fault_2p_instances++;
+      own_faults.delete();
+      foreach (hcu_tb_pkg::faults[i])
+        if (hcu_tb_pkg::place_matches(own_path, hcu_tb_pkg::faults[i].place)) begin
+          own_faults.push_back(i);
+          hcu_tb_pkg::faults[i].instances++;
+        end
     end
   endtask
 
+  function automatic [31:0] sensed(input [8:0] where, input [31:0] value);
+    hcu_tb_pkg::fault_t fault;
+    sensed = value;
+    foreach (own_faults[n]) begin
+      fault = hcu_tb_pkg::faults[own_faults[n]];
+      if (!fault.coupled && where == 9'(fault.address))
+        sensed[fault.bit_index] = fault.value;
+    end
+  endfunction
+
   always @(posedge clock_a) begin
-    select_fault();
+    select_faults();
     if (enable_a && write_a) begin
       memory[address_a] <= merged_a;
       if (read_en_a)
@@ -91,10 +101,20 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end else if (enable_a && read_en_a) begin
       read_a <= sensed(address_a, memory[address_a]);
     end
+
+    // Coupling faults
+    if (enable_a && write_a)
+      foreach (own_faults[n])
+        if (hcu_tb_pkg::faults[own_faults[n]].coupled
+            && address_a == 9'(hcu_tb_pkg::faults[own_faults[n]].aggressor)
+            && !memory[address_a][hcu_tb_pkg::faults[own_faults[n]].bit_index]
+            && merged_a[hcu_tb_pkg::faults[own_faults[n]].bit_index])
+          memory[9'(hcu_tb_pkg::faults[own_faults[n]].address)][hcu_tb_pkg::faults[own_faults[n]].bit_index]
+            <= hcu_tb_pkg::faults[own_faults[n]].value;
   end
 
   always @(posedge clock_b) begin
-    select_fault();
+    select_faults();
     if (enable_b && write_b) begin
       memory[address_b] <= merged_b;
       if (read_en_b)
@@ -102,6 +122,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end else if (enable_b && read_en_b) begin
       read_b <= sensed(address_b, memory[address_b]);
     end
+
+    if (enable_b && write_b)
+      foreach (own_faults[n])
+        if (hcu_tb_pkg::faults[own_faults[n]].coupled
+            && address_b == 9'(hcu_tb_pkg::faults[own_faults[n]].aggressor)
+            && !memory[address_b][hcu_tb_pkg::faults[own_faults[n]].bit_index]
+            && merged_b[hcu_tb_pkg::faults[own_faults[n]].bit_index])
+          memory[9'(hcu_tb_pkg::faults[own_faults[n]].address)][hcu_tb_pkg::faults[own_faults[n]].bit_index]
+            <= hcu_tb_pkg::faults[own_faults[n]].value;
   end
 
   assign A_DOUT = read_a;
