@@ -146,3 +146,4 @@ signoff-top: signoff-lane
 # Floorplan, power grid, scan, placement, clock tree, routing and ECO
 -include flow/pnr.mk
 -include flow/checks.mk
+-include flow/backend.mk

@@ -48,3 +48,23 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 358,186
+   * - R03
+     - (working tree)
+     - lane
+     - global route
+     - +0.776
+     - 0
+     - +0.008 (fast)
+     - 0
+     - -
+     - 582,711
+   * - R04
+     - (working tree)
+     - lane
+     - detailed route
+     - +1.015
+     - 0
+     - -0.396 (slow)
+     - 0
+     - 0 (router)
+     - 582,711

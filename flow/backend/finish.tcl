@@ -1,0 +1,40 @@
+# Fill, final database, DEF, netlist and GDS
+
+source [file join [file dirname [info script]] session.tcl]
+
+open_built 9_drt.odb
+
+# Fill
+# Plain fill only. Decap cells beside routed wires break the kit's Metal1
+# spacing.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+save_stage final.odb
+write_def $pnr_dir/final.def
+write_verilog -remove_cells $fill_cells $pnr_dir/final.v
+
+# GDS
+# The DEF is streamed with the kit's layer map, which puts pin shapes on
+# datatype 2 and their labels on 25, as the kit's LVS and Magic read them.
+# The LEFs are those that the database was made with.
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set klayout_tech $kit/libs.tech/klayout/tech
+set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+set cell_layouts [list $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach {lef libs} $macro_views {
+  lappend lef_files $lef
+  lappend cell_layouts $sram_dir/gds/[file rootname [file tail $lef]].gds
+}
+exec klayout -zz -r $backend_dir/gds.py \
+  -rd design=$level \
+  -rd def_file=$pnr_dir/final.def \
+  -rd gds_file=$pnr_dir/final.gds \
+  -rd image_file=$pnr_dir/lane.png \
+  -rd layer_map=$klayout_tech/sg13g2.map \
+  -rd layer_properties=$klayout_tech/sg13g2.lyp \
+  -rd lef_files=[join $lef_files " "] \
+  -rd cell_layouts=[join $cell_layouts " "] \
+  >@ stdout 2>@ stderr
