@@ -39,8 +39,10 @@ $(LANE_PNR)/8_grt.odb: $(LANE_PNR)/7_cts.odb $(BACKEND_SCRIPTS)/grt.tcl $(BACKEN
 $(LANE_PNR)/9_drt.odb: $(LANE_PNR)/8_grt.odb $(BACKEND_SCRIPTS)/drt.tcl $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),drt,9_drt)
 
-$(LANE_PNR)/final.gds: $(LANE_PNR)/9_drt.odb $(BACKEND_SCRIPTS)/finish.tcl $(BACKEND_SCRIPTS)/gds.py \
-    $(BACKEND_COMMON)
+$(LANE_PNR)/9_drt.spef: $(LANE_PNR)/9_drt.odb ;
+
+$(LANE_PNR)/final.gds: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef $(BACKEND_SCRIPTS)/finish.tcl \
+    $(BACKEND_SCRIPTS)/gds.py $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),finish,finish)
 
 $(LANE_PNR)/final.odb $(LANE_PNR)/final.def $(LANE_PNR)/final.v: $(LANE_PNR)/final.gds ;
@@ -71,3 +73,12 @@ scan-shift-selftest: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
 	else \
 	  echo "FAIL: the scan shift test failed for another reason"; tail -5 build/tests/scan_shift/selftest.log; exit 1; \
 	fi
+
+# Picture of the routed lane for runs/ (a generated file, kept in the repository)
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+picture-lane:
+	echo "read_db $(LANE_PNR)/9_drt.odb; write_def $(LANE_PNR)/9_drt.def" | $(OPENROAD) -no_init -no_splash -exit
+	klayout -zz -r $(BACKEND_SCRIPTS)/route_picture.py -rd def_file=$(LANE_PNR)/9_drt.def \
+	  -rd lef_files="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	  -rd layer_map=$(KLAYOUT_TECH)/sg13g2.map -rd layer_properties=$(KLAYOUT_TECH)/sg13g2.lyp \
+	  -rd image_file=runs/lane_route.png

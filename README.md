@@ -1,0 +1,92 @@
+# Leopon-HCU
+
+Leopon-HCU is the four-lane hit decoder and per-pixel calibration unit of a
+timing-layer concentrator. It takes 40-bit hit words from four 80 MHz
+front-end links, unwraps each hit's coarse time into a 32-bit timestamp,
+computes its energy from the ToT with per-pixel coefficients, corrects its
+time for walk, and sends two calibrated 64-bit hits per 120 MHz cycle to the
+frame builder. It is built in IHP SG13G2 on a restricted, qualified subset of
+the standard cells, as a lane partition (`hcu_lane`, four 512x64 SRAMs)
+placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
+
+<img src="runs/lane_route.png" alt="Routed lane partition" height="320">
+
+*The lane partition after detailed routing (run R04): four SRAM strips flush
+with the west edge, the routing corridor on the east side.*
+
+**Status: not signed off.** Both levels are synthesized and placed at full
+size. The lane is routed with no router violation or antenna fault, and its
+hold misses after routing wait for the ECO stage. The top has no clock tree
+or routing yet, no GDS exists at either level, and no full `signoff run` has
+been made. The function checks that CI runs (lock, design, bench, mutants)
+pass at both levels.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Output rate at the link ceiling | at least 240 Mhit/s | 240.00 Mhit/s, no hit lost | bench `workload` run |
+| Lane latency, FIFO read to output register | at most 40 core cycles | 31 | `tests/lane_latency` |
+| Lane size (`SQRT_WIDTH` 16) | about 19,000 cells | 19,022 (17,762 without buffers) | R01 |
+| Top's own size | about 11,000 cells | 11,188 (10,347 without buffers) | R02 |
+| Starting utilization | 53% lane, 52% top | 53.0%, 51.7% | R02 |
+| Top outline | 1.6:1 | 3657.60 x 2286.00 um (1.600:1) | R02 |
+| Channels between lanes | at most 40 um | 11.52 um | R02 |
+| Lane corridor | at least 60 um | 97.28 um | R02 |
+| Placed setup slack, slow corner, OCV | no worse than -0.42 ns | lane +0.976 ns, top +0.818 ns (ideal clocks) | R02 |
+| Removed cells in any netlist | none | none, synthesis through placement | `make cell-usage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass both bars | `signoff --only mutants` |
+| Setup and hold, lane after routing | no violation | setup +1.015 ns; hold -0.396 ns (slow), -0.179 ns (fast) | R04 |
+| Setup and hold, top after routing | no violation | not routed | |
+| Hold buffers | at most 10% of cell area | lane 1.52% after routing | R04 |
+| Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04 |
+| Static IR drop | 2.0% lane, 1.0% top | not run | |
+| DRC and LVS | clean | not run | |
+
+## Known weaknesses
+
+- The output rate is exactly 240.00 Mhit/s in the workload run, with no margin: one idle output cycle in the 10 us window would read 239.8.
+- Mutants that survive the bench: in the lane, 7 and 29 (commands that the top never sends) and 14 (a drop-count synchronizer not reset); at the top, 6 (the COEF_VALID decision), 7 (one root bit) and 111 (the merge during BIST).
+- Every flop without a reset gets its own tie cell, about 4,770 in the lane.
+- The lane's clock tree takes 1,658 buffers and has 0.75 ns of skew at the slow corner.
+- The make stages follow file dates, so a fresh checkout redoes every stage.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/plan.rst](doc/plan.rst) | The design plan: data flow, latency, clocks and budgets, floorplan, power |
+| [doc/interface.rst](doc/interface.rst) | Ports, formats, registers and behaviour of both levels |
+| [doc/integration.rst](doc/integration.rst) | Notes for chip integration |
+| [doc/design_review.rst](doc/design_review.rst) | Review findings and the tests that cover them |
+| [runs/index.rst](runs/index.rst) | Run table and run records |
+
+## Tools
+
+The project needs the machine's OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with its built-in `read_slang`, Verilator 5, Icarus
+Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 kit in `$PDK_ROOT`, and
+the `signoff` command, which is the project's sign-off: only its
+`SIGNOFF PASS` counts as signed off.
+
+## Test command
+
+    make ci
+
+This runs the model's tests, the cell-usage self-test, both syntheses on the
+restricted set, `signoff run --only lock,design,bench,mutants` on both levels,
+the lane's flow through global placement with its floorplan check,
+`signoff run --early` on both levels, and the per-stage cell-usage report.
+`.ci/run` installs what it needs and calls it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file (`common/`, `lane/`, `top/`) |
+| `tb/` | The self-checking top-level testbench and SRAM models with a fault hook |
+| `model/` | Bit-exact Python reference model, vector generator and its tests |
+| `tests/` | Project tests (`lane_latency/`, `cases/` for inputs the project writes) |
+| `flow/` | Cell-set script, constraints, synthesis settings, physical stages, checks |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations |
+| `runs/` | Run table, run records and layout pictures |
