@@ -46,7 +46,7 @@ pass at both levels.
 ## Known weaknesses
 
 - The output rate is exactly 240.00 Mhit/s in the workload run, with no margin: one idle output cycle in the 10 us window would read 239.8.
-- Mutants that survive the bench: in the lane, 7 and 29 (commands that the top never sends) and 14 (a drop-count synchronizer not reset); at the top, 6 (the COEF_VALID decision), 7 (one root bit) and 111 (the merge during BIST).
+- Mutants that survive the bench: in the lane's draw, 7 and 29 (commands that the top never sends), 14 (a drop-count synchronizer not reset), and 100 and 104 (the lane's march end, hidden behind the buffer march of the same length); in the top's draw, 6 (the COEF_VALID decision, no output difference seen) and 111 (the merge during BIST, which no hit can reach).
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
 - The lane's clock tree takes 1,658 buffers and has 0.75 ns of skew at the slow corner.
 - The make stages follow file dates, so a fresh checkout redoes every stage.
