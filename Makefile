@@ -14,6 +14,22 @@ REPORTS = build/reports
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
+# Source stamps
+# Stages depend on a stamp of each source file, which changes only with the
+# file's content. A fresh checkout over an old build/ then redoes only the
+# stages whose inputs differ. A stamp made for the first time is dated at the
+# epoch, so it never outdates a stage that was built before it.
+STAMPS := build/stamps
+src = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D); sum=$$(md5sum < $<); \
+	if [ ! -f $@ ]; then echo "$$sum" > $@; touch -d @0 $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all cells synth-lane synth-top cell-usage check-cell-usage-selftest
 .PHONY: bench test-model early ci lane-latency signoff signoff-lane signoff-top
 
@@ -23,7 +39,7 @@ all: synth-lane synth-top
 
 cells: $(CELLS)/removed_cells.txt
 
-$(CELLS)/removed_cells.txt: flow/cells/restricted_cells.py
+$(CELLS)/removed_cells.txt: $(call src,flow/cells/restricted_cells.py)
 	$(PYTHON) flow/cells/restricted_cells.py --out $(CELLS)
 
 $(CELLS)/dont_use.txt $(CELLS)/clock_cells.txt: $(CELLS)/removed_cells.txt ;
@@ -40,8 +56,8 @@ ORFS_RESULTS = build/synth/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 synth-lane: build/synth/hcu_lane/1_synth.v
 synth-top: build/synth/hcu_top/1_synth.v
 
-build/synth/hcu_lane/1_synth.v: $(call design_files,designs/hcu_lane.json) designs/hcu_lane.json \
-    flow/hcu_lane/config.mk flow/sdc/hcu_lane_func.sdc $(CELLS)/removed_cells.txt
+build/synth/hcu_lane/1_synth.v: $(call src,$(call design_files,designs/hcu_lane.json) designs/hcu_lane.json \
+    flow/hcu_lane/config.mk flow/sdc/hcu_lane_func.sdc) $(CELLS)/removed_cells.txt
 	rm -rf build/synth/hcu_lane/orfs
 	$(ORFS) DESIGN_CONFIG=flow/hcu_lane/config.mk WORK_HOME=build/synth/hcu_lane/orfs synth
 	cp -p $(call ORFS_RESULTS,hcu_lane)/1_synth.odb $(call ORFS_RESULTS,hcu_lane)/1_synth.sdc build/synth/hcu_lane/
@@ -51,8 +67,8 @@ build/synth/hcu_lane/1_synth.v: $(call design_files,designs/hcu_lane.json) desig
 
 # The lanes are black boxes here. The top's database is built by the
 # floorplan stage, once the lane's abstract exists.
-build/synth/hcu_top/1_synth.v: $(call design_files,designs/hcu_top.json) designs/hcu_top.json \
-    flow/hcu_top/config.mk flow/sdc/hcu_top_func.sdc $(CELLS)/removed_cells.txt
+build/synth/hcu_top/1_synth.v: $(call src,$(call design_files,designs/hcu_top.json) designs/hcu_top.json \
+    flow/hcu_top/config.mk flow/sdc/hcu_top_func.sdc) $(CELLS)/removed_cells.txt
 	rm -rf build/synth/hcu_top/orfs
 	$(ORFS) DESIGN_CONFIG=flow/hcu_top/config.mk WORK_HOME=build/synth/hcu_top/orfs \
 	  $(call ORFS_RESULTS,hcu_top)/1_2_yosys.v

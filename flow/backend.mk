@@ -3,7 +3,7 @@
 # settings and lane environment it shares.
 
 BACKEND_SCRIPTS := flow/backend
-BACKEND_COMMON := $(BACKEND_SCRIPTS)/session.tcl $(PNR_COMMON)
+BACKEND_COMMON := $(call src,$(BACKEND_SCRIPTS)/session.tcl) $(PNR_COMMON)
 LANE_VIEWS := $(LANE_PNR)/views
 VIEW_CORNERS := fast typ slow
 
@@ -14,58 +14,69 @@ BACKEND_ENV := $(LANE_ENV) QT_QPA_PLATFORM=offscreen
 run_backend = mkdir -p $(LANE_PNR)/logs && env $(1) \
   $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(LANE_PNR)/logs/$(3).log $(BACKEND_SCRIPTS)/$(2).tcl
 
-.PHONY: stitch-lane cts-lane grt-lane route-lane finish-lane views-lane scan-shift-lane \
-  scan-shift-selftest
+.PHONY: stitch-lane cts-lane grt-lane route-lane eco-lane finish-lane views-lane scan-shift-lane \
+  scan-shift-top scan-shift-selftest
 
 stitch-lane: $(LANE_PNR)/6_stitch.odb
 cts-lane: $(LANE_PNR)/7_cts.odb
 grt-lane: $(LANE_PNR)/8_grt.odb
 route-lane: $(LANE_PNR)/9_drt.odb
+eco-lane: $(LANE_PNR)/10_eco.odb
 finish-lane: $(LANE_PNR)/final.gds
 views-lane: $(LANE_VIEWS)/hcu_lane.lef
 
-$(LANE_PNR)/6_stitch.odb: $(LANE_PNR)/5_place.odb $(BACKEND_SCRIPTS)/stitch.tcl $(BACKEND_COMMON)
+$(LANE_PNR)/6_stitch.odb: $(LANE_PNR)/5_place.odb $(call src,$(BACKEND_SCRIPTS)/stitch.tcl) $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),stitch,6_stitch)
 
 $(LANE_PNR)/scan_chains.txt: $(LANE_PNR)/6_stitch.odb ;
 
-$(LANE_PNR)/7_cts.odb: $(LANE_PNR)/6_stitch.odb $(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_COMMON) \
+$(LANE_PNR)/7_cts.odb: $(LANE_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/cts.tcl) $(BACKEND_COMMON) \
     $(CELLS)/clock_cells.txt
 	$(call run_backend,$(BACKEND_ENV),cts,7_cts)
 
-$(LANE_PNR)/8_grt.odb: $(LANE_PNR)/7_cts.odb $(BACKEND_SCRIPTS)/grt.tcl $(BACKEND_COMMON)
+$(LANE_PNR)/8_grt.odb: $(LANE_PNR)/7_cts.odb $(call src,$(BACKEND_SCRIPTS)/grt.tcl) $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),grt,8_grt)
 
-$(LANE_PNR)/9_drt.odb: $(LANE_PNR)/8_grt.odb $(BACKEND_SCRIPTS)/drt.tcl $(BACKEND_COMMON)
+$(LANE_PNR)/9_drt.odb: $(LANE_PNR)/8_grt.odb $(call src,$(BACKEND_SCRIPTS)/drt.tcl) $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),drt,9_drt)
 
 $(LANE_PNR)/9_drt.spef: $(LANE_PNR)/9_drt.odb ;
 
-$(LANE_PNR)/final.gds: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef $(BACKEND_SCRIPTS)/finish.tcl \
-    $(BACKEND_SCRIPTS)/gds.py $(BACKEND_COMMON)
+# Hold repair on the extracted routed lane, as an ECO with rerouting
+$(LANE_PNR)/10_eco.odb: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/eco.tcl) \
+    $(BACKEND_COMMON)
+	$(call run_backend,$(BACKEND_ENV),eco,10_eco)
+
+$(LANE_PNR)/10_eco.spef: $(LANE_PNR)/10_eco.odb ;
+
+$(LANE_PNR)/final.gds: $(LANE_PNR)/10_eco.odb $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
+    $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),finish,finish)
 
 $(LANE_PNR)/final.odb $(LANE_PNR)/final.def $(LANE_PNR)/final.v: $(LANE_PNR)/final.gds ;
 
 # One corner per session, so that each model keeps its own clock-to-output.
 # The abstract comes with the slow one, last.
-$(LANE_VIEWS)/hcu_lane.lef: $(LANE_PNR)/final.odb $(BACKEND_SCRIPTS)/views.tcl $(BACKEND_COMMON)
+$(LANE_VIEWS)/hcu_lane.lef: $(LANE_PNR)/final.odb $(call src,$(BACKEND_SCRIPTS)/views.tcl) $(BACKEND_COMMON)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run_backend,$(BACKEND_ENV) VIEW_CORNER=$$corner,views,views_$$corner) || exit 1; \
 	done
 
 $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/hcu_lane_$(corner).lib): $(LANE_VIEWS)/hcu_lane.lef ;
 
-# Scan shift through every chain of the routed netlist
+# Scan shift through every chain of the routed netlists
 scan-shift-lane: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
-	tests/scan_shift/run.sh $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
+	tests/scan_shift/run.sh hcu_lane
+
+scan-shift-top: $(TOP_PNR)/final.v $(TOP_PNR)/scan_chains.txt $(LANE_PNR)/final.v
+	tests/scan_shift/run.sh hcu_top
 
 # The shift test must fail on a chain description whose length is one off
 scan-shift-selftest: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
 	@mkdir -p build/tests/scan_shift
 	@awk '$$1 == "chain" && $$2 == 2 { $$5 = $$5 + 1 } { print }' $(LANE_PNR)/scan_chains.txt \
 	  > build/tests/scan_shift/chains_one_long.txt
-	@if tests/scan_shift/run.sh $(LANE_PNR)/final.v build/tests/scan_shift/chains_one_long.txt \
+	@if tests/scan_shift/run.sh hcu_lane build/tests/scan_shift/chains_one_long.txt \
 	     > build/tests/scan_shift/selftest.log 2>&1; then \
 	  echo "FAIL: the scan shift test passed chain 2 one flop too long"; exit 1; \
 	elif grep -q "^chain 2: .* [1-9][0-9]* mismatches" build/tests/scan_shift/selftest.log; then \
@@ -82,3 +93,51 @@ picture-lane:
 	  -rd lef_files="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
 	  -rd layer_map=$(KLAYOUT_TECH)/sg13g2.map -rd layer_properties=$(KLAYOUT_TECH)/sg13g2.lyp \
 	  -rd image_file=runs/lane_route.png
+
+# Top back end
+# The top is placed on the lane's final views (pnr.mk), stitched through the
+# lanes' chains, given its own tree against the lanes' insertion delay, and
+# routed up to TopMetal1. Detailed routing, the ECO and the GDS run the
+# lane's scripts on the top's databases.
+TOP_BACKEND_ENV := $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
+  LANE_CHAINS=$(LANE_PNR)/scan_chains.txt LANE_GDS=$(LANE_PNR)/final.gds
+
+run_top_backend = mkdir -p $(TOP_PNR)/logs && env $(TOP_BACKEND_ENV) \
+  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_PNR)/logs/$(2).log $(BACKEND_SCRIPTS)/$(1).tcl
+
+.PHONY: stitch-top cts-top grt-top route-top eco-top finish-top
+
+stitch-top: $(TOP_PNR)/6_stitch.odb
+cts-top: $(TOP_PNR)/7_cts.odb
+grt-top: $(TOP_PNR)/8_grt.odb
+route-top: $(TOP_PNR)/9_drt.odb
+eco-top: $(TOP_PNR)/10_eco.odb
+finish-top: $(TOP_PNR)/final.gds
+
+$(TOP_PNR)/6_stitch.odb: $(TOP_PNR)/5_place.odb $(LANE_PNR)/scan_chains.txt \
+    $(call src,$(BACKEND_SCRIPTS)/top_stitch.tcl $(BACKEND_SCRIPTS)/scan_order.tcl) $(BACKEND_COMMON)
+	$(call run_top_backend,top_stitch,6_stitch)
+
+$(TOP_PNR)/scan_chains.txt: $(TOP_PNR)/6_stitch.odb ;
+
+$(TOP_PNR)/7_cts.odb: $(TOP_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/top_cts.tcl) $(BACKEND_COMMON) \
+    $(CELLS)/clock_cells.txt
+	$(call run_top_backend,top_cts,7_cts)
+
+$(TOP_PNR)/8_grt.odb: $(TOP_PNR)/7_cts.odb $(call src,$(BACKEND_SCRIPTS)/top_grt.tcl) $(BACKEND_COMMON)
+	$(call run_top_backend,top_grt,8_grt)
+
+$(TOP_PNR)/9_drt.odb: $(TOP_PNR)/8_grt.odb $(call src,$(BACKEND_SCRIPTS)/drt.tcl) $(BACKEND_COMMON)
+	$(call run_top_backend,drt,9_drt)
+
+$(TOP_PNR)/9_drt.spef: $(TOP_PNR)/9_drt.odb ;
+
+$(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_drt.odb $(TOP_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/eco.tcl) \
+    $(BACKEND_COMMON)
+	$(call run_top_backend,eco,10_eco)
+
+$(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
+    $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
+	$(call run_top_backend,finish,finish)
+
+$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v: $(TOP_PNR)/final.gds ;

@@ -133,8 +133,10 @@ proc remove_dead_branch {net} {
   }
 }
 
+# The net takes a name of its own, since SPEF readers confuse a net and an
+# instance of one name.
 proc new_clock_buffer {name input x y} {
-  set output [new_net $name $input]
+  set output [new_net ${name}_net $input]
   $output setSigType CLOCK
   add_buffer $::clock_buffer $name $input $output $x $y
   return $output

@@ -8,8 +8,7 @@ set reports $pnr_dir/reports
 set drc_report $reports/9_drt_drc.rpt
 
 # The layers of global routing. Metal1 serves pin access only.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
+routing_setup
 
 proc route {} {
   global drc_report
@@ -31,7 +30,7 @@ while {$antennas > 0 && $rounds < 3} {
   incr rounds
 }
 
-set channel [open $reports/9_drt_summary.rpt w]
+set channel [open $reports/9_drt_route.rpt w]
 puts $channel "router violations $violations"
 puts $channel "antenna violations $antennas after $rounds repair rounds"
 close $channel

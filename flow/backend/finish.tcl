@@ -1,8 +1,9 @@
-# Fill, final database, DEF, netlist and GDS
+# Fill, final database, DEF, netlist and GDS, from the ECO's database
 
 source [file join [file dirname [info script]] session.tcl]
 
-open_built 9_drt.odb
+open_built 10_eco.odb
+set reports $pnr_dir/reports
 
 # Fill
 # Plain fill only. Decap cells beside routed wires break the kit's Metal1
@@ -26,13 +27,18 @@ set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_s
 set cell_layouts [list $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
 foreach {lef libs} $macro_views {
   lappend lef_files $lef
-  lappend cell_layouts $sram_dir/gds/[file rootname [file tail $lef]].gds
+  set name [file rootname [file tail $lef]]
+  if {$name eq "hcu_lane"} {
+    lappend cell_layouts $::env(LANE_GDS)
+  } else {
+    lappend cell_layouts $sram_dir/gds/$name.gds
+  }
 }
 exec klayout -zz -r $backend_dir/gds.py \
   -rd design=$level \
   -rd def_file=$pnr_dir/final.def \
   -rd gds_file=$pnr_dir/final.gds \
-  -rd image_file=$pnr_dir/lane.png \
+  -rd image_file=$pnr_dir/$level.png \
   -rd layer_map=$klayout_tech/sg13g2.map \
   -rd layer_properties=$klayout_tech/sg13g2.lyp \
   -rd lef_files=[join $lef_files " "] \

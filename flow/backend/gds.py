@@ -1,4 +1,4 @@
-# Streams the lane's DEF to GDS with the kit's cell layouts, and draws a
+# Streams a level's DEF to GDS with the kit's cell layouts, and draws a
 # small picture of it. Run by finish.tcl through klayout -zz.
 
 import sys
@@ -34,12 +34,17 @@ if top is None:
     fail(f"{def_file} has no cell {design}")
 
 # Cell layouts replace the abstracts. Vias that the DEF instantiates keep
-# their own cells.
+# their own cells. A cleared cell is marked as a ghost, which the next layout
+# that holds it fills. A cell that an earlier layout filled is skipped, so
+# the standard cells inside a hardened block's layout are not drawn twice.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+read_options = pya.LoadLayoutOptions()
+read_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in cell_layouts:
-    layout.read(path)
+    layout.read(path, read_options)
 
 stream = pya.Layout()
 stream.dbu = layout.dbu
@@ -47,7 +52,7 @@ stream_top = stream.create_cell(design)
 stream_top.copy_tree(layout.cell(design))
 
 # Checks
-# Every cell that the lane places must have a layout. The SRAM's own
+# Every cell that the level places must have a layout. The SRAM's own
 # hierarchy holds a few empty cells by the kit's design, which are left alone.
 placed = [stream.cell(index) for index in stream_top.each_child_cell()]
 empty = [cell.name for cell in placed if cell.is_empty()]

@@ -7,18 +7,7 @@ open_built 7_cts.odb
 set block [ord::get_db_block]
 set reports $pnr_dir/reports
 
-# Layers
-# Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries only the
-# supply straps, which are the lane's pins. The upright layers are derated
-# least, because Metal2 and Metal4 in the corridor are the only way past the
-# banks. At 0.3 on Metal2 the corridor beside banks 1 and 2 kept 17 gcells
-# of overflow after 50 iterations, and at 0.2 it cleared in 11.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+routing_setup
 
 # Diodes at the inputs
 # The top reaches the lane's gates through its abstract, which states no gate

@@ -381,6 +381,11 @@ proc route_through_corridor {buffer} {
         foreach load [dict get $far $region] {
           $load disconnect
           $load connect $branch
+          # An output port keeps its name on the net that reaches it
+          if {[$load getName] eq [$net getName]} {
+            $net rename "[$net getName]_source"
+            $branch rename [$load getName]
+          }
         }
         lassign [corridor_place $region $home] x y
         add_buffer $buffer "corridor_entry_${count}_$region" $trunk $branch $x $y
@@ -449,7 +454,7 @@ proc split_clock_nets {buffer port_buffer} {
       set net $driven
     }
     dict for {region sinks} $far {
-      set branch [new_net "clock_region_${count}" $net]
+      set branch [new_net "clock_region_net_${count}" $net]
       $branch setSigType CLOCK
       foreach sink $sinks {
         $sink disconnect
@@ -468,4 +473,19 @@ proc inside_core {x y master_name} {
   set master [[ord::get_db] findMaster $master_name]
   list [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] \
        [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+}
+
+# Routing layers
+# Signals and clocks stay on Metal2 to Metal5. TopMetal1 carries only the
+# supply straps, which are the lane's pins. The upright layers are derated
+# least, because Metal2 and Metal4 in the corridor are the only way past the
+# banks. At 0.3 on Metal2 the corridor beside banks 1 and 2 kept 17 gcells
+# of overflow after 50 iterations, and at 0.2 it cleared in 11.
+proc routing_setup {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_routing_layer-$::max_routing_layer
+  set_global_routing_layer_adjustment Metal2 0.2
+  set_global_routing_layer_adjustment Metal3 0.3
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.1
 }

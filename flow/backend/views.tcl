@@ -40,6 +40,12 @@ extract_corners $view_dir/hcu_lane_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 puts "wrote $view_dir/${level}_$corner.lib"
 
+# The corner's own slack, as sign-off reads it in functional mode, with the
+# shift enable's setup at 120 MHz left out once the model is written
+flow_exceptions
+report_corners views_$corner
+report_paths views_$corner
+
 # Abstract, once. TopMetal1 carries only the supply straps, which are pins,
 # so its blockage is dropped and the top's straps can run over them.
 if {$corner eq "slow"} {

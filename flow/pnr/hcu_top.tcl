@@ -1,14 +1,15 @@
 # hcu_top physical settings (sizes in um)
 
-# Macro views: the lane's abstract and the output buffer SRAM
+# Macro views: the routed lane's abstract and timing views, and the output
+# buffer SRAM
 set lane_master hcu_lane
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set lane_abstract $::env(LANE_ABSTRACT)
+set lane_views $::env(LANE_VIEWS)
 set macro_views [list \
-  $lane_abstract/$lane_master.lef [dict create \
-    slow $lane_abstract/${lane_master}_slow.lib \
-    typ $lane_abstract/${lane_master}_typ.lib \
-    fast $lane_abstract/${lane_master}_fast.lib] \
+  $lane_views/$lane_master.lef [dict create \
+    slow $lane_views/${lane_master}_slow.lib \
+    typ $lane_views/${lane_master}_typ.lib \
+    fast $lane_views/${lane_master}_fast.lib] \
   $sram_dir/lef/$sram_master.lef [dict create \
     slow $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib \
     typ $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib \

@@ -1,11 +1,17 @@
-// Shifts a pseudo-random pattern through every scan chain of the lane's
+// Shifts a pseudo-random pattern through every scan chain of a level's
 // netlist and checks that each bit leaves its chain after exactly the
-// chain's length in clock edges. Lengths come as +length<j>=N.
+// chain's length in clock edges. Lengths come as +length<j>=N. TOP_LEVEL
+// selects hcu_top, whose core chains run through the four lanes.
 module scan_shift_tb;
 
+`ifdef TOP_LEVEL
+  localparam int CHAINS = 8;
+  localparam int MAX_EDGES = 8192;
+`else
   localparam int CHAINS = 5;
-  localparam int PATTERN_BITS = 256;
   localparam int MAX_EDGES = 4096;
+`endif
+  localparam int PATTERN_BITS = 256;
   localparam time HALF_PERIOD = 20ns;
 
   logic clk = 1'b0;
@@ -15,6 +21,41 @@ module scan_shift_tb;
 
   always #HALF_PERIOD clk = ~clk;
 
+`ifdef TOP_LEVEL
+  hcu_top dut (
+    .core_clk(clk),
+    .core_rst_n(1'b1),
+    .link0_clk(clk),
+    .link0_rst_n(1'b1),
+    .link0_data('0),
+    .link0_valid(1'b0),
+    .link1_clk(clk),
+    .link1_rst_n(1'b1),
+    .link1_data('0),
+    .link1_valid(1'b0),
+    .link2_clk(clk),
+    .link2_rst_n(1'b1),
+    .link2_data('0),
+    .link2_valid(1'b0),
+    .link3_clk(clk),
+    .link3_rst_n(1'b1),
+    .link3_data('0),
+    .link3_valid(1'b0),
+    .cfg_in_data('0),
+    .cfg_in_valid(1'b0),
+    .cfg_in_ready(),
+    .cfg_out_data(),
+    .cfg_out_valid(),
+    .cfg_out_ready(1'b0),
+    .out_data(),
+    .out_valid(),
+    .out_ready(1'b0),
+    .scan_en(scan_en),
+    .test_mode(1'b1),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+`else
   hcu_lane dut (
     .core_clk(clk),
     .core_rst_n(1'b1),
@@ -47,6 +88,8 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
+`endif
+
   int length [CHAINS];
   int longest;
   int edges;
@@ -66,11 +109,9 @@ module scan_shift_tb;
 
   initial begin
     length = '{default: 0};
-    void'($value$plusargs("length0=%d", length[0]));
-    void'($value$plusargs("length1=%d", length[1]));
-    void'($value$plusargs("length2=%d", length[2]));
-    void'($value$plusargs("length3=%d", length[3]));
-    void'($value$plusargs("length4=%d", length[4]));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      void'($value$plusargs($sformatf("length%0d=%%d", chain), length[chain]));
+    end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (length[chain] < 1) begin

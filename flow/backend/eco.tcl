@@ -1,0 +1,83 @@
+# ECO on the routed lane: hold repair on extracted parasitics, rerouting of
+# the touched nets, antenna repair. Writes 10_eco.odb and 10_eco.spef.
+
+source [file join [file dirname [info script]] session.tcl]
+
+open_built 9_drt.odb
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $pnr_dir/9_drt.spef
+}
+set reports $pnr_dir/reports
+report_corners 10_eco_before
+
+# Hold on extracted parasitics
+# The tree was balanced on estimated wires. Extracted, the gated branches
+# come out up to 0.4 ns faster than global routing had them, and some
+# shift paths into the ungated registers miss hold. Those are repaired here
+# and routed again. Only the nets of new or moved cells lose their wires.
+if {[sta::worst_slack_cmd min] < 0} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+
+  routing_setup
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.05
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched $net
+        }
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "hold repair touched [llength $touched] nets"
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/10_eco_antennas.rpt]
+  set rounds 0
+  while {$antennas > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/10_eco_antennas.rpt]
+    incr rounds
+  }
+  set channel [open $reports/10_eco_route.rpt w]
+  puts $channel "router violations $violations"
+  puts $channel "antenna violations $antennas"
+  close $channel
+  puts "after hold repair: router violations $violations, antenna violations $antennas"
+  if {![design_is_routed]} {
+    error "unrouted nets remain after hold repair"
+  }
+}
+
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+save_stage 10_eco.odb
+
+# Timing on the ECO's extracted parasitics. The database is saved first,
+# because extraction drops the router's patches.
+extract_corners $pnr_dir/10_eco.spef
+report_corners 10_eco
+report_paths 10_eco
+report_clock_tree 10_eco

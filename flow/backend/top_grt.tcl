@@ -1,0 +1,101 @@
+# Top global routing, repair on routed parasitics and antenna repair
+
+source [file join [file dirname [info script]] session.tcl]
+
+open_built 7_cts.odb
+
+set block [ord::get_db_block]
+set reports $pnr_dir/reports
+
+routing_setup
+
+# Diodes at the lanes' edges
+# The lane's abstract states no gate area, so antenna checks can't see the
+# gates behind its inputs, nor count the lane's drivers. Each lane input gets
+# a diode beside its pin, and each gate that a lane output drives gets one
+# beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "lane_diode_$diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+foreach lane [instances_of $lane_master] {
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+        || [string match *_clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lassign [inside_core [$box xMin] [$box yMax] sg13g2_antennanp] x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "$diodes lane diodes"
+global_connect
+detailed_placement
+
+# Global route
+# The router stops on any overflow that it can't resolve, after writing its
+# congestion report. The database is then kept for a look at the hot spots.
+set congestion_report $reports/8_grt_congestion.rpt
+file delete -force $congestion_report
+pin_access
+if {[catch {global_route -congestion_iterations 50 \
+    -congestion_report_file $congestion_report -verbose} message]} {
+  save_stage 8_grt_overflow.odb
+  error "global route overflows: $message"
+}
+
+# Repair on routed parasitics
+estimate_parasitics -global_routing
+report_corners 8_grt_before_repair
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Antennas, by the technology LEF's rules on the global routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+set antennas [check_antennas -report_file $reports/8_grt_antennas.rpt]
+puts "antenna violations after global route: $antennas"
+
+# Congestion map, macros and heat only. The display settings take effect
+# only inside the viewer, which runs here without a window.
+gui::show [join [list \
+  {foreach group {Layers/* Nets/* Instances/* {Shape Types/*} Misc/*} {
+     gui::set_display_controls $group visible false
+   }} \
+  {gui::set_display_controls "Instances/Macro" visible true} \
+  {gui::set_display_controls "Heat Maps/Routing Congestion" visible true} \
+  {gui::fit} \
+  "save_image -width 600 $reports/8_grt_congestion.png"] "\n"] false
+
+estimate_parasitics -global_routing
+report_corners 8_grt
+report_paths 8_grt
+report_clock_tree 8_grt
+save_stage 8_grt.odb
