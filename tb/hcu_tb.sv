@@ -2164,10 +2164,12 @@ module hcu_tb;
     check_counters();
   endtask
 
-  // One faulty bank in every lane and two faulty buffer SRAMs. The
-  // stuck-at-0 bits are found only by the r1 reads, and the coupling
-  // faults only by the descending elements, because their aggressor lies
-  // below the victim.
+  // One faulty bank in every lane, a second one in lane 0, and three
+  // faulty buffer SRAMs. The stuck-at-0 bits are found only by the r1
+  // reads, and the rising coupling faults only by the descending elements,
+  // because their aggressor lies below the victim. The falling ones set
+  // word 511 after the descending r1,w0 has passed it, so only the last
+  // read of the final r0 element finds them.
   task automatic run_bist_fault();
     logic [31:0] status;
     logic [31:0] expected;
@@ -2180,9 +2182,12 @@ module hcu_tb;
     plant_coupling("u_lane3 u_bank0", 9'h010, 9'h133, 20, 1'b0);
     plant_stuck("u_buffer u_sram3", 9'h1F0, 5, 1'b0);
     plant_coupling("u_buffer u_sram1", 9'h040, 9'h1C2, 17, 1'b0);
+    plant_coupling("u_lane0 u_bank1", 9'h0C3, 9'h1FF, 44, 1'b1, 1'b1);
+    plant_coupling("u_buffer u_sram2", 9'h017, 9'h1FF, 30, 1'b1, 1'b1);
     fault_generation++;
     expected = (32'h1 << (4 * 0 + 2)) | (32'h1 << (4 * 1 + 3)) | (32'h1 << (4 * 2 + 1))
-               | (32'h1 << (4 * 3 + 0)) | (32'h1 << (16 + 3)) | (32'h1 << (16 + 1));
+               | (32'h1 << (4 * 3 + 0)) | (32'h1 << (16 + 3)) | (32'h1 << (16 + 1))
+               | (32'h1 << (4 * 0 + 1)) | (32'h1 << (16 + 2));
 
     power_on();
     check_reg(REG_ID, ID_VALUE);

@@ -8,14 +8,16 @@ package hcu_tb_pkg;
   // A model takes a fault when every word of its place occurs in its
   // instance path. A stuck-at fault forces one bit whenever the address is
   // read. A coupling fault writes the value into the bit at the address
-  // when a write makes the same bit of the aggressor address rise. Bump
-  // fault_generation after changing the list.
+  // when a write makes the same bit of the aggressor address rise, or fall
+  // if the fault is planted as falling. Bump fault_generation after
+  // changing the list.
   typedef struct {
     string       place;
     int unsigned address;
     int unsigned bit_index;
     bit          value;
     bit          coupled;
+    bit          falling;
     int unsigned aggressor;
     int          instances;
   } fault_t;
@@ -55,6 +57,7 @@ package hcu_tb_pkg;
     fault.bit_index = bit_index;
     fault.value = value;
     fault.coupled = 1'b0;
+    fault.falling = 1'b0;
     fault.aggressor = 0;
     fault.instances = 0;
     faults.push_back(fault);
@@ -62,16 +65,21 @@ package hcu_tb_pkg;
 
   function automatic void plant_coupling(input string place, input int unsigned aggressor,
                                          input int unsigned victim, input int unsigned bit_index,
-                                         input bit value);
+                                         input bit value, input bit falling = 1'b0);
     fault_t fault;
     fault.place = place;
     fault.address = victim;
     fault.bit_index = bit_index;
     fault.value = value;
     fault.coupled = 1'b1;
+    fault.falling = falling;
     fault.aggressor = aggressor;
     fault.instances = 0;
     faults.push_back(fault);
+  endfunction
+
+  function automatic bit coupling_fires(input fault_t fault, input bit old_value, input bit new_value);
+    return old_value != new_value && new_value != fault.falling;
   endfunction
 
   // Stimulus random numbers

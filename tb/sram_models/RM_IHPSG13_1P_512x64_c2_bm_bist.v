@@ -81,8 +81,9 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       foreach (own_faults[n])
         if (hcu_tb_pkg::faults[own_faults[n]].coupled
             && address == 9'(hcu_tb_pkg::faults[own_faults[n]].aggressor)
-            && !memory[address][hcu_tb_pkg::faults[own_faults[n]].bit_index]
-            && merged[hcu_tb_pkg::faults[own_faults[n]].bit_index])
+            && hcu_tb_pkg::coupling_fires(hcu_tb_pkg::faults[own_faults[n]],
+                                          memory[address][hcu_tb_pkg::faults[own_faults[n]].bit_index],
+                                          merged[hcu_tb_pkg::faults[own_faults[n]].bit_index]))
           memory[9'(hcu_tb_pkg::faults[own_faults[n]].address)][hcu_tb_pkg::faults[own_faults[n]].bit_index]
             <= hcu_tb_pkg::faults[own_faults[n]].value;
   end

@@ -107,8 +107,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       foreach (own_faults[n])
         if (hcu_tb_pkg::faults[own_faults[n]].coupled
             && address_a == 9'(hcu_tb_pkg::faults[own_faults[n]].aggressor)
-            && !memory[address_a][hcu_tb_pkg::faults[own_faults[n]].bit_index]
-            && merged_a[hcu_tb_pkg::faults[own_faults[n]].bit_index])
+            && hcu_tb_pkg::coupling_fires(hcu_tb_pkg::faults[own_faults[n]],
+                                          memory[address_a][hcu_tb_pkg::faults[own_faults[n]].bit_index],
+                                          merged_a[hcu_tb_pkg::faults[own_faults[n]].bit_index]))
           memory[9'(hcu_tb_pkg::faults[own_faults[n]].address)][hcu_tb_pkg::faults[own_faults[n]].bit_index]
             <= hcu_tb_pkg::faults[own_faults[n]].value;
   end
@@ -127,8 +128,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       foreach (own_faults[n])
         if (hcu_tb_pkg::faults[own_faults[n]].coupled
             && address_b == 9'(hcu_tb_pkg::faults[own_faults[n]].aggressor)
-            && !memory[address_b][hcu_tb_pkg::faults[own_faults[n]].bit_index]
-            && merged_b[hcu_tb_pkg::faults[own_faults[n]].bit_index])
+            && hcu_tb_pkg::coupling_fires(hcu_tb_pkg::faults[own_faults[n]],
+                                          memory[address_b][hcu_tb_pkg::faults[own_faults[n]].bit_index],
+                                          merged_b[hcu_tb_pkg::faults[own_faults[n]].bit_index]))
           memory[9'(hcu_tb_pkg::faults[own_faults[n]].address)][hcu_tb_pkg::faults[own_faults[n]].bit_index]
             <= hcu_tb_pkg::faults[own_faults[n]].value;
   end
