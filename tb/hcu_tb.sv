@@ -178,6 +178,7 @@ module hcu_tb;
   // Output port state
   int  window_hits = 0;
   int  single_beats = 0;
+  bit  last_beat_single = 1'b0;
   bit  window_open = 1'b0;
   bit  out_waiting = 1'b0;
   logic [127:0] out_held = '0;
@@ -908,6 +909,7 @@ module hcu_tb;
     check_hit(beat[63:0]);
     if (window_open)
       window_hits++;
+    last_beat_single = !beat[127];
     if (beat[127]) begin
       check_hit(beat[127:64]);
       if (window_open)
@@ -2340,6 +2342,8 @@ module hcu_tb;
   endtask
 
   task automatic run_merge_half_load();
+    int ended_single;
+
     bring_up(8);
     for (int k = 0; k < 3; k++) begin
       time_step[k] = 9 * 32 + 1;
@@ -2385,6 +2389,31 @@ module hcu_tb;
     #1000;
     traffic_stop();
     drain(6000);
+    check_counters();
+
+    // Held hit under MERGE_DISCARD
+    // Once the blocked output holds a beat, lane 0's lone hits pair up in
+    // the merge, so one of the bursts of 12 and 13 hits leaves one waiting.
+    // It must come out alone, as the last beat, after the buffer drains.
+    ended_single = 0;
+    for (int burst = 12; burst <= 13; burst++) begin
+      cycles(1);
+      out_ready = 1'b0;
+      for (int i = 0; i < burst; i++) begin
+        link_send(0, random_hit(0));
+        link_gap(0);
+      end
+      #1500;
+      reg_write(REG_CTRL, 32'h0000_001F);
+      cycles(1);
+      out_ready = 1'b1;
+      drain(2000);
+      if (last_beat_single)
+        ended_single++;
+      reg_write(REG_CTRL, 32'h0000_000F);
+    end
+    if (ended_single != 1)
+      fail($sformatf("%0d of the two bursts ended with a single-hit beat, expected one", ended_single));
     check_counters();
   endtask
 
