@@ -44,6 +44,7 @@ module hcu_tb;
 
   // After a reset release the link input takes words from this edge on
   localparam int RESUME_EDGE = 6;
+  int resume_edge = RESUME_EDGE;
 
   // March C- length, and the latest STATUS done we accept
   localparam int MARCH_CYCLES = 10 * 512;
@@ -65,6 +66,7 @@ module hcu_tb;
   wire  [127:0] out_data;
   wire          out_valid;
   logic         out_ready = 1'b1;
+  logic         test_mode = 1'b0;
   wire  [7:0]   scan_out;
 
   hcu_top dut (
@@ -96,7 +98,7 @@ module hcu_tb;
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -285,15 +287,15 @@ module hcu_tb;
   endfunction
 
   // A word is taken at the edge that ends its cycle. Edges are counted
-  // from the reset release, and words before RESUME_EDGE are ignored. A
+  // from the reset release, and words before resume_edge are ignored. A
   // release within 1 ns of an edge may shift the count by one, so the two
   // edges around the limit are then optional.
   function automatic void word_offered(input int k, input logic [39:0] word);
     bit optional;
     words_offered[k]++;
-    if (quiet_edges[k] < RESUME_EDGE - 1 || (quiet_edges[k] == RESUME_EDGE - 1 && !near_release[k]))
+    if (quiet_edges[k] < resume_edge - 1 || (quiet_edges[k] == resume_edge - 1 && !near_release[k]))
       return;
-    optional = near_release[k] && quiet_edges[k] <= RESUME_EDGE;
+    optional = near_release[k] && quiet_edges[k] <= resume_edge;
     if (!lane_on[k]) begin
       if (!optional)
         discards_low[k]++;
@@ -1770,6 +1772,38 @@ module hcu_tb;
     #1000;
     traffic_stop();
     drain(4000);
+    check_counters();
+
+    // Test mode
+    // test_mode bypasses the reset synchronizers, so the two synchronizer
+    // edges drop out and the link input takes words from edge 4 on.
+    #1;
+    core_rst_n = 1'b0;
+    expect_core_reset();
+    cycles(3);
+    test_mode = 1'b1;
+    resume_edge = RESUME_EDGE - 2;
+    cycles(3);
+    release_core_probed(RESUME_EDGE);
+    cycles(40);
+    check_reg(REG_ID, ID_VALUE);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_DISCARDS + 8'(k), value);
+      if (value != 32'(RESUME_EDGE - resume_edge + 1))
+        fail($sformatf("lane %0d: %0d words taken from edges 1 to %0d after a core reset in test mode, expected %0d",
+                       k, value, RESUME_EDGE, RESUME_EDGE - resume_edge + 1));
+    end
+    check_counters();
+
+    // Back to functional mode, under reset
+    #1;
+    core_rst_n = 1'b0;
+    expect_core_reset();
+    cycles(3);
+    test_mode = 1'b0;
+    resume_edge = RESUME_EDGE;
+    power_on();
+    check_reg(REG_ID, ID_VALUE);
     check_counters();
   endtask
 
