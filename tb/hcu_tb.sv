@@ -1483,6 +1483,8 @@ module hcu_tb;
   endtask
 
   task automatic run_overflow();
+    logic [31:0] value;
+
     bring_up(8);
     for (int k = 0; k < 4; k++) begin
       skip_class[k] = SKIP_DROP;
@@ -1536,6 +1538,50 @@ module hcu_tb;
       if (lost_low[k] != 1 || flag_seen[k][1] == 0)
         fail($sformatf("lane %0d: the epoch word sent at the full FIFO was not dropped", k));
     end
+    check_counters();
+
+    // Short core reset in test mode
+    // A pulse between two core edges must still clear every counter. Each
+    // lane's drop count is first brought to 1 modulo 4, which sets the low
+    // bit of its Gray copy, so that a synchronizer flop the pulse misses
+    // shows up in DROPS.
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_DROP;
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    cycles(1);
+    out_ready = 1'b0;
+    #6500;
+    traffic_stop();
+    #500;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_DROPS + 8'(k), value);
+      for (int i = 0; i < (5 - int'(value[1:0])) % 4; i++)
+        link_send(k, random_hit(k));
+    end
+    #500;
+    for (int k = 0; k < 4; k++) begin
+      reg_read(REG_DROPS + 8'(k), value);
+      if (value[1:0] != 2'd1)
+        fail($sformatf("bench: lane %0d dropped %0d words, not 1 modulo 4", k, value));
+    end
+    test_mode = 1'b1;
+    cycles(1);
+    #1;
+    core_rst_n = 1'b0;
+    expect_core_reset();
+    out_waiting = 1'b0;
+    cfg_waiting = 1'b0;
+    #2;
+    core_rst_n = 1'b1;
+    cycles(4);
+    test_mode = 1'b0;
+    cycles(1);
+    out_ready = 1'b1;
+    for (int k = 0; k < 4; k++)
+      skip_class[k] = SKIP_NONE;
+    cycles(40);
+    check_reg(REG_CTRL, 32'h0);
     check_counters();
   endtask
 
