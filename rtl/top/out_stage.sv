@@ -2,7 +2,7 @@
 // Reads are issued against a credit of four beats, which covers the SRAM
 // read, the DOUT capture and the prefetch FIFO, so the FIFO never overflows
 // and one beat can leave every cycle. The pins are driven by a two-entry skid
-// register, and out_ready reaches nothing but the skid register's enables.
+// register, and out_ready reaches only its load selects and valid bits.
 module out_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -101,38 +101,39 @@ module out_stage (
 
   // Skid register
   // The FIFO sees only the registered skid_valid, which plays the part of a
-  // registered out_ready. out_ready itself reaches only the two clock-gate
-  // enables and the valid and transfer bits, because it arrives with under
-  // 3 ns of the cycle left.
+  // registered out_ready. out_ready arrives with under 3 ns of the cycle left
+  // and reaches no clock-gate enable, because a gate's clock pin runs 1 to
+  // 2 ns ahead of its registers. The two registers are gated on data being
+  // there, and out_ready picks between loading and holding.
   assign pop = fifo_valid && !skid_valid;
   assign available = skid_valid || pop;
-  assign main_load = (out_ready || !out_valid) && available;
-  assign skid_load = pop && out_valid && !out_ready;
+  assign main_load = out_ready || !out_valid;
+  assign skid_load = !out_ready;
 
   clock_gate u_main_gate (
     .clk(clk),
-    .enable(main_load),
+    .enable(available),
     .scan_en(scan_en),
     .gclk(main_clk)
   );
 
   always_ff @(posedge main_clk) begin
-    if (skid_valid) begin
-      out_data <= skid_data;
-    end else begin
-      out_data <= fifo_head;
+    if (main_load) begin
+      out_data <= skid_valid ? skid_data : fifo_head;
     end
   end
 
   clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(pop && out_valid),
     .scan_en(scan_en),
     .gclk(skid_clk)
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= fifo_head;
+    if (skid_load) begin
+      skid_data <= fifo_head;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
