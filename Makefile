@@ -132,7 +132,7 @@ early:
 
 # The two levels' function checks run side by side, four cores each.
 
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: check-cell-usage-selftest check-selftests test-model check-reset-x lane-latency synth-lane synth-top abstract-lane
 	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top

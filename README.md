@@ -35,7 +35,8 @@ pass at both levels.
 | Lane corridor | at least 60 um | 97.28 um | R02 |
 | Placed setup slack, slow corner, OCV | no worse than -0.42 ns | lane +0.976 ns, top +0.818 ns (ideal clocks) | R02 |
 | Removed cells in any netlist | none | none, synthesis through placement | `make cell-usage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | both levels pass both bars | `signoff --only mutants` |
+| Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
 | Setup and hold, lane after routing | no violation | setup +1.015 ns; hold -0.396 ns (slow), -0.179 ns (fast) | R04 |
 | Setup and hold, top after routing | no violation | not routed | |
 | Hold buffers | at most 10% of cell area | lane 1.52% after routing | R04 |
@@ -46,7 +47,12 @@ pass at both levels.
 ## Known weaknesses
 
 - The output rate is exactly 240.00 Mhit/s in the workload run, with no margin: one idle output cycle in the 10 us window would read 239.8.
-- Mutants that survive the bench: in the lane's draw, 7 and 29 (commands that the top never sends), 14 (a drop-count synchronizer not reset), and 100 and 104 (the lane's march end, hidden behind the buffer march of the same length); in the top's draw, 6 (the COEF_VALID decision, no output difference seen) and 111 (the merge during BIST, which no hit can reach).
+- Four mutants survive the bench in the mutant runs of 2026-12-21, and none of them changes what the top's ports show.
+  - Lane 7 changes only what a command code other than 01 and 10 does, and the top sends no other code.
+  - Lane 29 matters only when a command starts before the last piece of a write, and the top sends the five pieces of a write back to back.
+  - Top 6 marks a COEF_VALID write as a flag command in the decoder's data state instead of at execution. The mark is read only after execution of the same packet, and every header clears it.
+  - Top 111 lets the merge take hits during BIST. BIST starts only with every lane drained and disabled and the merge idle, and it refuses CTRL writes, so no hit reaches a lane queue.
+- The coverage runs of 2026-12-21 leave three points open. The lane's BIST abort, when `bist_mode` falls mid-march, and a command piece without its start piece can't be reached from the top, which holds `bist_mode` until every lane is done and sends whole commands. A 16-bit event counter saturating at 65,535 needs about 0.8 ms of link words, which is too long for the bench.
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
 - The lane's clock tree takes 1,658 buffers and has 0.75 ns of skew at the slow corner.
 - The make stages follow file dates, so a fresh checkout redoes every stage.
