@@ -50,13 +50,19 @@ modes = ["func"]
 reason = "asynchronous resets, released through reset synchronizers in each domain"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "link_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers and reach the flops of both domains directly; the tester moves them only with the clocks stopped"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.*"]
+from = ["u_fifo.write_gray", "u_fifo.write_bin[4]", "u_fifo.drop_gray", "u_fifo.read_gray", "u_fifo.u_link_reset.stage2"]
 reason = "Gray-coded FIFO pointers and drop count, and the link reset level, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.*"]
+from = ["u_fifo.entry*"]
 reason = "FIFO entries are read only behind the synchronized write pointer"
 
 [power]

@@ -30,16 +30,15 @@ set core_clock [at_mean_arrival core_clk]
 set link_clock [at_mean_arrival link_clk]
 set port_delay [expr {0.4 * 40.0}]
 
-# Link side: link word, link reset and the link scan chain
-set link_inputs [get_ports {link_data[*] link_valid link_rst_n scan_in[4]}]
+# Link side: link word and the link scan chain
+set link_inputs [get_ports {link_data[*] link_valid scan_in[4]}]
 set_input_delay {*}$link_clock -max $port_delay $link_inputs
 set_input_delay {*}$link_clock -min 0.0 $link_inputs
 set_output_delay {*}$link_clock -max $port_delay [get_ports {scan_out[4]}]
 set_output_delay {*}$link_clock -min 0.0 [get_ports {scan_out[4]}]
 
-# Core side: reset, hits, coefficients, control, status, BIST and test
+# Core side: hits, coefficients, control, status, BIST and test
 set core_inputs [get_ports {
-  core_rst_n
   hit_credit
   coef_valid coef_start coef_data[*]
   ctl_enable ctl_lane_id[*]
@@ -93,3 +92,12 @@ set_false_path -hold -from [get_clocks core_clk] -to $link_sync_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $fifo_read_inputs
 # A word stays unchanged for two core cycles or more before it is read, and hold has no meaning here
 set_false_path -hold -from [get_clocks link_clk] -to $fifo_read_inputs
+
+# Asynchronous resets
+# In test mode the reset pins bypass their synchronizers and reach the flops
+# of both domains directly. The tester moves them only with the clocks
+# stopped, so they are timed as in functional mode.
+set reset_ports [get_ports {core_rst_n link_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
+# Release comes with the clocks stopped and needs no removal check
+set_false_path -hold -from $reset_ports

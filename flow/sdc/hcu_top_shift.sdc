@@ -37,16 +37,15 @@ set port_delay [expr {0.4 * 40.0}]
 foreach lane {0 1 2 3} {
   set link_clock [at_mean_arrival link${lane}_clk]
   set chain [expr {4 + $lane}]
-  set link_inputs [get_ports "link${lane}_data\[*\] link${lane}_valid link${lane}_rst_n scan_in\[$chain\]"]
+  set link_inputs [get_ports "link${lane}_data\[*\] link${lane}_valid scan_in\[$chain\]"]
   set_input_delay {*}$link_clock -max $port_delay $link_inputs
   set_input_delay {*}$link_clock -min 0.0 $link_inputs
   set_output_delay {*}$link_clock -max $port_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$link_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
-# Core reset, configuration, calibrated hits and core chains
+# Configuration, calibrated hits and core chains
 set core_inputs [get_ports {
-  core_rst_n
   cfg_in_data[*] cfg_in_valid cfg_out_ready
   out_ready
   scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
@@ -60,3 +59,16 @@ set_input_delay {*}$core_clock -max $port_delay $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max $port_delay $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# Asynchronous resets
+# In test mode the reset pins bypass the synchronizers and reach the flops
+# directly. The tester moves them only with the clocks stopped, so they are
+# timed as in functional mode.
+set reset_bound 5.0
+set reset_ports [get_ports {core_rst_n link0_rst_n link1_rst_n link2_rst_n link3_rst_n}]
+set lane_reset_pins [get_pins {u_lane*/core_rst_n u_lane*/link_rst_n}]
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports
+# Release comes with the clocks stopped and needs no removal check
+set_false_path -hold -from $reset_ports
+set_max_delay $reset_bound -ignore_clock_latency -to $lane_reset_pins
+set_false_path -hold -to $lane_reset_pins
