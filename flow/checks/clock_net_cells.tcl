@@ -2,6 +2,10 @@
 
 set clock_gate sg13g2_slgcp_1
 
+# Antenna diodes carry no signal and drive nothing, so they are counted
+# apart from the tree's cells
+set diode sg13g2_antennanp
+
 foreach name {CHECK_DB CLOCK_PORTS CLOCK_CELLS CELL_LIBERTY} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL  clock cells: $name is not set"
@@ -38,6 +42,7 @@ proc is_clock_pin {iterm} {
 set offenders {}
 set sinks 0
 set macro_sinks 0
+set diodes 0
 array set tree_cells {}
 set visited [dict create]
 foreach port $::env(CLOCK_PORTS) {
@@ -65,6 +70,8 @@ foreach port $::env(CLOCK_PORTS) {
       set through 0
       if {[$master isBlock]} {
         incr macro_sinks
+      } elseif {$master_name eq $diode} {
+        incr diodes
       } elseif {$master_name eq $clock_gate && $pin_name eq "CLK"} {
         incr tree_cells($master_name)
         set through 1
@@ -100,7 +107,7 @@ foreach master [lsort [array names tree_cells]] {
   puts [format "%-22s %6d" $master $tree_cells($master)]
   incr tree_total $tree_cells($master)
 }
-puts "clock nets: [dict size $visited] from [llength $::env(CLOCK_PORTS)] ports, $sinks register clock pins, $macro_sinks macro or partition clock pins"
+puts "clock nets: [dict size $visited] from [llength $::env(CLOCK_PORTS)] ports, $sinks register clock pins, $macro_sinks macro or partition clock pins, $diodes antenna diodes"
 foreach offender $offenders {
   puts "offender: $offender"
 }
