@@ -50,8 +50,34 @@ if {[llength $straight] > 0} {
   unset_dont_touch $straight
 }
 
+# Keep-outs beside the lanes
+# The rows below the lanes and the column east of the last one are far from
+# the logic north of the lanes, and cells that the placer spreads into them
+# got wires of a millimetre or more. They are blocked during global
+# placement only, so that diodes and repair buffers can still use them.
+set keepouts {}
+if {[info exists lane_master]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set halo [dbu $macro_halo]
+  set lanes_x2 0
+  set lanes_y1 [$core yMax]
+  set lanes_y2 0
+  foreach lane [instances_of $lane_master] {
+    set box [$lane getBBox]
+    set lanes_x2 [expr {max($lanes_x2, [$box xMax])}]
+    set lanes_y1 [expr {min($lanes_y1, [$box yMin])}]
+    set lanes_y2 [expr {max($lanes_y2, [$box yMax])}]
+  }
+  lappend keepouts [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {$lanes_y1 - $halo}]]
+  lappend keepouts [odb::dbBlockage_create $block [expr {$lanes_x2 + $halo}] [$core yMin] [$core xMax] [expr {$lanes_y2 + $halo}]]
+}
+
 # Global placement
 global_placement -density $place_density -routability_driven -timing_driven
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
 estimate_parasitics -placement
 
 # Repair and legalize
