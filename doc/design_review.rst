@@ -80,28 +80,33 @@ First review
      - high
      - Coefficient words cross as 32-bit pieces and are assembled beside the
        banks. The corridor is at least 60 um and sized from the routed count.
-     - Lane floorplan check, global route of the lane
+     - Lane floorplan check (``make check-floorplan``, in CI), the corridor
+       report of the lane's global route (run R03) and its detailed route
+       with no violation (runs R04 and R05)
    * - R9
      - Outlines sized from the non-scan netlist grow from 53% to about 61%
        after the scan swap and the enable and reset trees.
      - high
      - Utilization is counted after the scan swap, with those trees, before
        the outline is fixed.
-     - Floorplan check on the placed scan netlist
+     - Floorplan check on the placed scan netlist (``make check-floorplan``,
+       run R02)
    * - R10
      - Holding scan_en constant in both modes leaves its tree and the
        capture paths untimed.
      - medium
      - In ``shift`` only test_mode is held, and scan_en has an input delay at
        25 MHz.
-     - Shift-mode timing at sign-off
+     - Shift-mode timing of ``signoff run`` at both levels (lane: run R05,
+       top: run R06)
    * - R11
      - Top-side registers on the link inputs needed about 20,600 um2 of rows
        south of the lanes, where the outline had none.
      - medium
      - The link input runs from the pins straight to the lane's FIFO write
        register, with about 6.5 ns of budget.
-     - Top timing of the link ports at sign-off
+     - Functional-mode timing of the link ports in ``signoff run
+       signoff/hcu_top.toml`` (run R06)
 
 Second reading
 --------------
