@@ -68,3 +68,25 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 582,711
+   * - R05
+     - eb8ec4b
+     - lane
+     - ECO, GDS, views, sign-off (SIGNOFF PASS)
+     - +0.501 (sign-off, both modes)
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 586,510
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_lane_sizing
+   r02_lane_top_placement
+   r03_lane_clock_tree_global_route
+   r04_lane_detailed_route
+   r05_lane_eco_signoff

@@ -41,6 +41,12 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pin bypasses its synchronizer and reaches the flops directly; the tester moves it only with the clocks stopped"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]

@@ -14,12 +14,12 @@ placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
 *The lane partition after detailed routing (run R04): four SRAM strips flush
 with the west edge, the routing corridor on the east side.*
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. The lane is routed with no router violation or antenna fault, and its
-hold misses after routing wait for the ECO stage. The top has no clock tree
-or routing yet, no GDS exists at either level, and no full `signoff run` has
-been made. The function checks that CI runs (lock, design, bench, mutants)
-pass at both levels.
+**Status: not signed off.** The lane partition is signed off: its full
+`signoff run signoff/hcu_lane.toml` gives `SIGNOFF PASS` with 28 checks
+(run R05, figures in `runs/signoff.csv`). The top is not signed off. Its
+clock tree and routing are being brought up (run R06), and no full sign-off
+run of the top has been made yet. CI runs lock, design, bench, mutants and
+coverage at both levels.
 
 ## Targets and results
 
@@ -37,12 +37,15 @@ pass at both levels.
 | Removed cells in any netlist | none | none, synthesis through placement | `make cell-usage` |
 | Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
-| Setup and hold, lane after routing | no violation | setup +1.015 ns; hold -0.396 ns (slow), -0.179 ns (fast) | R04 |
+| Setup and hold, lane, sign-off | no violation | setup +0.501 ns, hold +0.049 ns, both modes, three corners | R05 |
 | Setup and hold, top after routing | no violation | not routed | |
-| Hold buffers | at most 10% of cell area | lane 1.52% after routing | R04 |
+| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO | R05, `make check-hold-buffers` |
 | Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04 |
-| Static IR drop | 2.0% lane, 1.0% top | not run | |
-| DRC and LVS | clean | not run | |
+| Static IR drop | 2.0% lane, 1.0% top | lane passes `ir` in sign-off; top not run | R05 |
+| DRC and LVS | clean | lane clean (`drc`, `lvs`, `antenna` in sign-off); top not run | R05 |
+| Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 28 checks | R05 |
+| Top sign-off | `SIGNOFF PASS` | not run | |
+| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops, no mismatch; top not run | `make scan-shift-lane` |
 
 ## Known weaknesses
 
@@ -54,8 +57,8 @@ pass at both levels.
   - Top 111 lets the merge take hits during BIST. BIST starts only with every lane drained and disabled and the merge idle, and it refuses CTRL writes, so no hit reaches a lane queue.
 - The coverage runs of 2026-12-21 leave three points open. The lane's BIST abort, when `bist_mode` falls mid-march, and a command piece without its start piece can't be reached from the top, which holds `bist_mode` until every lane is done and sends whole commands. A 16-bit event counter saturating at 65,535 needs about 0.8 ms of link words, which is too long for the bench.
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
-- The lane's clock tree takes 1,658 buffers and has 0.75 ns of skew at the slow corner.
-- The make stages follow file dates, so a fresh checkout redoes every stage.
+- The lane's clock tree takes 1,658 buffers and spreads its registers' arrivals over 0.61 ns at the slow corner.
+- The lane's clock tree reaches its registers 3.0 ns after the pin at the slow corner, which the top's tree must match with its own registers.
 
 ## Documents
 
@@ -80,7 +83,7 @@ the `signoff` command, which is the project's sign-off: only its
     make ci
 
 This runs the model's tests, the cell-usage self-test, both syntheses on the
-restricted set, `signoff run --only lock,design,bench,mutants` on both levels,
+restricted set, `signoff run --only lock,design,bench,mutants,coverage` on both levels,
 the lane's flow through global placement with its floorplan check,
 `signoff run --early` on both levels, and the per-stage cell-usage report.
 `.ci/run` installs what it needs and calls it.
