@@ -45,16 +45,40 @@ foreach lane [instances_of $lane_master] {
 }
 
 # Tree
+# Without the macro insertion delays and the long-wire repair the builder
+# left a smaller spread on this long and narrow band of registers, and no
+# net with more than eight loads.
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $clock_buffer \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -balance_levels -dont_use_dummy_load -repair_clock_nets
+  -distance_between_buffers 100 -dont_use_dummy_load -no_insertion_delay
 detailed_placement
 
-# SRAM clock pins on the nearest register-tree buffer with room
+# Buffers of the ungated tree, from the port through buffers only. A pin
+# hung anywhere behind a clock gate would take that gate's enable.
+proc ungated_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM clock pins on the nearest ungated tree buffer with room
 proc tree_buffers_with_room {} {
   set found {}
-  lassign [clock_network] nets cells
-  foreach inst $cells {
+  foreach inst [ungated_buffers] {
     set net [[$inst findITerm X] getNet]
     set loads 0
     set registers 0
@@ -97,6 +121,44 @@ foreach iterm $sram_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree 7_cts_built
+
+# Liberty allows a fanout of 8, and the builder left some gated roots with
+# 16 loads. Each such net drives its loads through buffers of eight, taken
+# in order of x.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    lassign [[[lindex $group 0] getInst] getLocation] x y
+    set branch [new_net "fanout_split_${split}_net" $net]
+    $branch setSigType CLOCK
+    add_buffer $clock_buffer "fanout_split_$split" $net $branch $x $y
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split
+  }
+}
+puts "$split buffers split wide clock nets"
+detailed_placement
+estimate_parasitics -placement
 
 # Gated branches
 # The builder hangs each clock gate where its own subtree fits, and the
@@ -192,25 +254,52 @@ proc clock_gates {} {
   return $gates
 }
 
-set gated [gated_registers]
-set ungated {}
-foreach inst [scan_flops] {
-  if {[lsearch -exact $gated $inst] < 0} {
-    lappend ungated $inst
+# Branch heads: every clock gate, and every buffer of the ungated tree that
+# drives registers itself. The ungated tree came out up to 5 ns apart
+# between registers beside the port and those in the middle of the die, so
+# its leaves are balanced the same way as the gates. The target is the
+# median of the heads' means.
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [ungated_buffers] {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+set heads {}
+foreach gate [clock_gates] {
+  lappend heads $gate CLK GCLK
+}
+foreach leaf [leaf_buffers] {
+  lappend heads $leaf A X
+}
+set means {}
+foreach {head input output} $heads {
+  set registers [branch_registers [[$head findITerm $output] getNet]]
+  if {[llength $registers] > 0} {
+    lappend means [mean_arrival $registers]
   }
 }
-set branch_target [mean_arrival $ungated]
+set means [lsort -real $means]
+set branch_target [lindex $means [expr {[llength $means] / 2}]]
 set stage_delay 0.105
-set branch_lines [list [format "ungated registers %d, mean %.3f ns slow" [llength $ungated] $branch_target]]
+set branch_lines [list [format "%d branch heads, median mean arrival %.3f ns slow (%.3f to %.3f)" \
+  [llength $means] $branch_target [lindex $means 0] [lindex $means end]]]
 set count 0
-foreach gate [clock_gates] {
-  set registers [branch_registers [[$gate findITerm GCLK] getNet]]
+foreach {gate input output} $heads {
+  set registers [branch_registers [[$gate findITerm $output] getNet]]
   if {[llength $registers] == 0} {
     continue
   }
   set built [mean_arrival $registers]
   set shift [expr {$branch_target - $built}]
-  set clock_pin [$gate findITerm CLK]
+  set clock_pin [$gate findITerm $input]
   set gate_net [$clock_pin getNet]
   lassign [$gate getLocation] x y
   set action "kept"
@@ -228,7 +317,7 @@ foreach gate [clock_gates] {
     set action "$stages buffers ahead"
   } elseif {$shift < -$stage_delay / 2} {
     # Up the branch to the first net with room that leaves the gate on time
-    set clock_arrival [arrival [$gate getName]/CLK]
+    set clock_arrival [arrival [$gate getName]/$input]
     set net $gate_net
     set tap ""
     while {[set driver [driver_of $net]] ne ""} {
@@ -259,6 +348,23 @@ foreach gate [clock_gates] {
       $clock_pin connect $feed
       remove_dead_branch $gate_net
       set action "moved up"
+
+      # The new feed's wire is only estimated above, and an early result
+      # gets buffers ahead of the head
+      estimate_parasitics -placement
+      set stages [expr {int(round(($branch_target - [mean_arrival $registers]) / $stage_delay))}]
+      if {$stages > 0} {
+        set net $feed
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set next [new_net "branch_delay_${count}_${stage}_net" $net]
+          $next setSigType CLOCK
+          add_buffer $clock_buffer "branch_delay_${count}_$stage" $net $next $x $y
+          set net $next
+        }
+        $clock_pin disconnect
+        $clock_pin connect $net
+        set action "moved up, $stages buffers ahead"
+      }
     }
   }
   incr count
@@ -470,130 +576,6 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 flow_exceptions
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Clock gates with late enables
-# A gate's own subtree puts its clock pin up to 2 ns ahead of its registers,
-# and out_ready reaches the output stage's gate enables with only about
-# 2.5 ns of the cycle left. Such a gate is split into clones of eight
-# registers each, beside them, fed from a tree net that clocks each clone
-# shortly before the registers' mean arrival.
-set gate_delay 0.45
-
-# Compact groups of at most eight, by halving along the longer side
-proc bisect {insts} {
-  if {[llength $insts] <= 8} {
-    return [list $insts]
-  }
-  set keyed [lmap inst $insts {concat [location $inst] [list $inst]}]
-  set xs [lsort -real [lmap item $keyed {lindex $item 0}]]
-  set ys [lsort -real [lmap item $keyed {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lmap item [lsort -real -index $axis $keyed] {lindex $item 2}]
-  set half [expr {[llength $sorted] / 2}]
-  concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]
-}
-
-proc clone_taps {target} {
-  global gate_delay
-  set taps {}
-  lassign [clock_network] nets cells
-  foreach inst $cells {
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [load_count [$output getNet]] >= 8} {
-      continue
-    }
-    set late [arrival [$inst getName]/X]
-    if {$late > $target - $gate_delay - 0.35 && $late < $target - $gate_delay + 0.05} {
-      lappend taps $inst
-    }
-  }
-  return $taps
-}
-
-set clone_lines {}
-set gate_count 0
-foreach gate [clock_gates] {
-  set slack [get_property [get_pins [$gate getName]/GATE] slack_max]
-  if {$slack >= 0.0} {
-    continue
-  }
-  set gclk [[$gate findITerm GCLK] getNet]
-  set registers [branch_registers $gclk]
-  set built [mean_arrival $registers]
-  set clones 0
-  foreach group [bisect $registers] {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $group {
-      lassign [location $inst] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    set best ""
-    set best_distance 1e9
-    foreach tap [clone_taps $built] {
-      lassign [location $tap] tap_x tap_y
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $tap
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no tree net to feed a clone of [$gate getName]"
-    }
-    set name "gate_clone_${gate_count}_$clones"
-    set clone [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    [$clone findITerm CLK] connect [[$best findITerm X] getNet]
-    set gated [odb::dbNet_create $block "${name}_gclk"]
-    $gated setSigType CLOCK
-    [$clone findITerm GCLK] connect $gated
-    lassign [inside_core [dbu $x] [dbu $y] [[$gate getMaster] getName]] cx cy
-    $clone setLocation $cx $cy
-    $clone setPlacementStatus PLACED
-    # The gate's weak output drives one buffer beside it
-    set output [new_net "${name}_leaf_net" $gated]
-    add_buffer $clock_buffer "${name}_leaf" $gated $output $cx $cy
-    set emptied {}
-    foreach inst $group {
-      set pin [$inst findITerm CLK]
-      lappend emptied [$pin getNet]
-      $pin disconnect
-      $pin connect $output
-    }
-    foreach net [lsort -unique $emptied] {
-      remove_dead_branch $net
-    }
-    incr clones
-  }
-  set gate_name [$gate getName]
-  incr gate_count
-  if {[load_count $gclk] == 0} {
-    set clock_net [[$gate findITerm CLK] getNet]
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $gclk
-    remove_dead_branch $clock_net
-  }
-  estimate_parasitics -placement
-  lappend clone_lines [format "%s: enable slack %.3f ns, %d registers in %d clones, mean %.3f ns, now %.3f ns" \
-    $gate_name $slack [llength $registers] $clones $built [mean_arrival $registers]]
-}
-detailed_placement
-estimate_parasitics -placement
-set channel [open $pnr_dir/reports/7_cts_clones.rpt w]
-puts $channel [join $clone_lines "\n"]
-close $channel
-puts [join $clone_lines "\n"]
-
-# The enables now reach several clones
-repair_design
-detailed_placement
 estimate_parasitics -placement
 report_corners 7_cts_before_repair
 report_paths 7_cts_before_repair

@@ -49,6 +49,15 @@ puts "$diodes lane diodes"
 global_connect
 detailed_placement
 
+# Clock nets without non-default rules
+# The tree's nets came with double spacing, and with some 3,000 of them the
+# router spent its rounds taking the rule off one congested net at a time.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global route
 # The router stops on any overflow that it can't resolve, after writing its
 # congestion report. The database is then kept for a look at the hot spots.
