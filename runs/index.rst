@@ -90,3 +90,4 @@ Records
    r03_lane_clock_tree_global_route
    r04_lane_detailed_route
    r05_lane_eco_signoff
+   r06_top_back_end

@@ -16,10 +16,15 @@ with the west edge, the routing corridor on the east side.*
 
 **Status: not signed off.** The lane partition is signed off: its full
 `signoff run signoff/hcu_lane.toml` gives `SIGNOFF PASS` with 28 checks
-(run R05, figures in `runs/signoff.csv`). The top is not signed off. Its
-clock tree and routing are being brought up (run R06), and no full sign-off
-run of the top has been made yet. CI runs lock, design, bench, mutants and
-coverage at both levels.
+(run R05, figures in `runs/signoff.csv`). The top is not signed off and has
+had no full sign-off run. It is placed, stitched and has a clock tree, but
+the tree spreads the top's register clocks over 2.5 ns and leaves setup and
+hold failing (run R06), and its routing was still running when this was
+written. CI runs lock, design, bench, mutants and coverage at both levels.
+
+**RTL freeze.** The RTL is frozen at commit 53db21b. Any later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets and results
 
@@ -33,13 +38,13 @@ coverage at both levels.
 | Top outline | 1.6:1 | 3657.60 x 2286.00 um (1.600:1) | R02 |
 | Channels between lanes | at most 40 um | 11.52 um | R02 |
 | Lane corridor | at least 60 um | 97.28 um | R02 |
-| Placed setup slack, slow corner, OCV | no worse than -0.42 ns | lane +0.976 ns, top +0.818 ns (ideal clocks) | R02 |
+| Placed setup slack, slow corner, OCV | no worse than -0.42 ns | lane +0.976 ns (R02), top +0.104 ns on the lane's final views (R06), ideal clocks | R02, R06 |
 | Removed cells in any netlist | none | none, synthesis through placement | `make cell-usage` |
 | Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
 | Setup and hold, lane, sign-off | no violation | setup +0.501 ns, hold +0.049 ns, both modes, three corners | R05 |
-| Setup and hold, top after routing | no violation | not routed | |
-| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO | R05, `make check-hold-buffers` |
+| Setup and hold, top after its clock tree | no violation | setup -4.645 ns; hold -0.777 ns (slow), -1.211 ns (fast) | R06 |
+| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 11.61% after its clock tree | R05, R06 |
 | Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04 |
 | Static IR drop | 2.0% lane, 1.0% top | lane passes `ir` in sign-off; top not run | R05 |
 | DRC and LVS | clean | lane clean (`drc`, `lvs`, `antenna` in sign-off); top not run | R05 |
@@ -59,6 +64,8 @@ coverage at both levels.
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
 - The lane's clock tree takes 1,658 buffers and spreads its registers' arrivals over 0.61 ns at the slow corner.
 - The lane's clock tree reaches its registers 3.0 ns after the pin at the slow corner, which the top's tree must match with its own registers.
+- The top's clock tree is not fit for sign-off. OpenROAD's tree builder left the top's registers 4 to 10 ns apart on the long, narrow band north of the lanes, and the project's balancing of the branch heads afterwards brought that to 2.5 ns, with 2,992 clock buffers (run R06).
+- The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
 
 ## Documents
 
