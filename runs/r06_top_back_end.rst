@@ -122,3 +122,33 @@ followed traded setup for hold and left both failing, and the hold buffers
 broke the 10% limit. This tree is not good enough for sign-off, and a tree
 of the project's own along the band (a balanced trunk from the band's
 middle, with local trees per segment) is the next step.
+
+Own checks on the top, run on its placed and clock-tree databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-channels`` (5_place)
+     - pass: three channels of 11.52 um, outline 3657.60 x 2286.00 um (1.6000:1)
+   * - ``make check-clock-cells LEVEL=hcu_top`` (7_cts)
+     - pass: 3,045 cells on clock nets, all buf_8 or slgcp_1
+   * - ``make check-hold-buffers LEVEL=hcu_top`` (7_cts)
+     - fail: 11.61% of cell area, limit 10%
+
+Global route
+------------
+
+The first global route of this tree stopped with overflow after 50 rounds,
+all of it in the merge logic beside lanes 2 and 3 (x 2,000 to 2,900 um, just
+north of the lanes) and on the horizontal layers::
+
+   Metal3   212892  113738  53.43%   3 /  0 /  53
+   Metal5   356606  120872  33.90%   4 /  0 / 136
+   Total   1050917  331455  31.54%   7 /  2 / 193
+
+An earlier attempt had spent its rounds taking the clock nets' double-spacing
+rule off one net at a time; the rule is now removed before routing. The top
+now derates Metal3 by 0.2 and Metal5 by 0.05 instead of the lane's 0.3 and
+0.1.

@@ -8,6 +8,10 @@ set block [ord::get_db_block]
 set reports $pnr_dir/reports
 
 routing_setup
+# The merge logic beside lanes 2 and 3 overflowed Metal3 and Metal5 by 193
+# gcells at the lane's derating (0.3 and 0.1), so the top gives both more.
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Diodes at the lanes' edges
 # The lane's abstract states no gate area, so antenna checks can't see the
