@@ -78,6 +78,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 586,510
+   * - R06
+     - 6d71f04
+     - top
+     - clock tree, global route
+     - -4.645 (after the tree)
+     - -391.158
+     - -1.211 (fast)
+     - 0
+     - -
+     - 499,239
 
 Records
 -------

@@ -152,3 +152,14 @@ An earlier attempt had spent its rounds taking the clock nets' double-spacing
 rule off one net at a time; the rule is now removed before routing. The top
 now derates Metal3 by 0.2 and Metal5 by 0.05 instead of the lane's 0.3 and
 0.1.
+
+With those settings the first global route of the top converged with no
+overflow::
+
+   Metal3   248412  124491  50.11%   0 /  0 /  0
+   Metal5   379841  116381  30.64%   0 /  0 /  0
+   Total   1109672  330138  29.75%   0 /  0 /  0
+
+Repair on the global routes, antenna repair, detailed routing, the ECO, the
+GDS and the top's sign-off had not run when this record was written. No
+figure after global routing exists for the top yet.

@@ -19,8 +19,8 @@ with the west edge, the routing corridor on the east side.*
 (run R05, figures in `runs/signoff.csv`). The top is not signed off and has
 had no full sign-off run. It is placed, stitched and has a clock tree, but
 the tree spreads the top's register clocks over 2.5 ns and leaves setup and
-hold failing (run R06), and its routing was still running when this was
-written. CI runs lock, design, bench, mutants and coverage at both levels.
+hold failing (run R06). Its first global route converges with no overflow,
+and no detailed routing, GDS or sign-off figure of the top exists yet. CI runs lock, design, bench, mutants and coverage at both levels.
 
 **RTL freeze.** The RTL is frozen at commit 53db21b. Any later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -45,7 +45,8 @@ commit.
 | Setup and hold, lane, sign-off | no violation | setup +0.501 ns, hold +0.049 ns, both modes, three corners | R05 |
 | Setup and hold, top after its clock tree | no violation | setup -4.645 ns; hold -0.777 ns (slow), -1.211 ns (fast) | R06 |
 | Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 11.61% after its clock tree | R05, R06 |
-| Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04 |
+| Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04, R05 |
+| Top routing | no violation, no overflow | global route 0 overflow; detailed route not run | R06 |
 | Static IR drop | 2.0% lane, 1.0% top | lane passes `ir` in sign-off; top not run | R05 |
 | DRC and LVS | clean | lane clean (`drc`, `lvs`, `antenna` in sign-off); top not run | R05 |
 | Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 28 checks | R05 |
