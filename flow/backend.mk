@@ -102,11 +102,8 @@ picture-lane:
 TOP_BACKEND_ENV := $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
   LANE_CHAINS=$(LANE_PNR)/scan_chains.txt LANE_GDS=$(LANE_PNR)/final.gds
 
-# Stages up to the clock tree run on four threads, and routing and the
-# stages after it on eight; each count is fixed, so that runs repeat.
-TOP_ROUTE_THREADS := 8
 run_top_backend = mkdir -p $(TOP_PNR)/logs && env $(TOP_BACKEND_ENV) \
-  $(OPENROAD) -no_init -no_splash -threads $(or $(3),4) -exit -log $(TOP_PNR)/logs/$(2).log $(BACKEND_SCRIPTS)/$(1).tcl
+  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_PNR)/logs/$(2).log $(BACKEND_SCRIPTS)/$(1).tcl
 
 .PHONY: stitch-top cts-top grt-top route-top eco-top finish-top
 
@@ -128,19 +125,19 @@ $(TOP_PNR)/7_cts.odb: $(TOP_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/top_
 	$(call run_top_backend,top_cts,7_cts)
 
 $(TOP_PNR)/8_grt.odb: $(TOP_PNR)/7_cts.odb $(call src,$(BACKEND_SCRIPTS)/top_grt.tcl) $(BACKEND_COMMON)
-	$(call run_top_backend,top_grt,8_grt,$(TOP_ROUTE_THREADS))
+	$(call run_top_backend,top_grt,8_grt)
 
 $(TOP_PNR)/9_drt.odb: $(TOP_PNR)/8_grt.odb $(call src,$(BACKEND_SCRIPTS)/drt.tcl) $(BACKEND_COMMON)
-	$(call run_top_backend,drt,9_drt,$(TOP_ROUTE_THREADS))
+	$(call run_top_backend,drt,9_drt)
 
 $(TOP_PNR)/9_drt.spef: $(TOP_PNR)/9_drt.odb ;
 
 $(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_drt.odb $(TOP_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/eco.tcl) \
     $(BACKEND_COMMON)
-	$(call run_top_backend,eco,10_eco,$(TOP_ROUTE_THREADS))
+	$(call run_top_backend,eco,10_eco)
 
 $(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
     $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
-	$(call run_top_backend,finish,finish,$(TOP_ROUTE_THREADS))
+	$(call run_top_backend,finish,finish)
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v: $(TOP_PNR)/final.gds ;
