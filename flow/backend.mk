@@ -132,9 +132,10 @@ $(TOP_PNR)/9_drt.odb: $(TOP_PNR)/8_grt.odb $(call src,$(BACKEND_SCRIPTS)/drt.tcl
 
 $(TOP_PNR)/9_drt.spef: $(TOP_PNR)/9_drt.odb ;
 
-$(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_drt.odb $(TOP_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/eco.tcl) \
+# The top's ECO mends what its first sign-off run found (record R07)
+$(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_drt.odb $(TOP_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/top_eco.tcl) \
     $(BACKEND_COMMON)
-	$(call run_top_backend,eco,10_eco)
+	$(call run_top_backend,top_eco,10_eco)
 
 $(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
     $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)

@@ -35,10 +35,22 @@ gds = "build/pnr/hcu_lane/final.gds"
 lib = { slow = "$lane_views/hcu_lane_slow.lib", typical = "$lane_views/hcu_lane_typ.lib", fast = "$lane_views/hcu_lane_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis"
+reason = "scan flops and chains are added after synthesis; the top's flops are stitched ahead of lane 0 on the core chains, so lane 0's scan inputs come from a top flop, and a lane reads its scan inputs only with scan_en at 1"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+reason = "the core reset goes on to each lane, a hardened block that releases it through reset synchronizers of its own; the lane's sign-off run proves them as its reset crossing"
+
+[[crossing]]
+scheme = "other"
+from = ["link*_rst_n"]
+to = ["u_lane*.link_rst_n"]
+reason = "each link reset goes straight to its lane, which releases it through a reset synchronizer in its link domain; the lane's sign-off run proves it as its reset crossing"
 
 [[crossing]]
 scheme = "other"
