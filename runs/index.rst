@@ -88,6 +88,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - 499,239
+   * - R07
+     - 66ffe58
+     - top
+     - own clock trunk, routing, ECO, GDS, sign-off (SIGNOFF FAIL)
+     - -0.108 (first sign-off, func); -0.394 (shift, reset bound)
+     - -
+     - +0.054 (first sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 435,588
 
 Records
 -------
@@ -101,3 +111,4 @@ Records
    r04_lane_detailed_route
    r05_lane_eco_signoff
    r06_top_back_end
+   r07_top_trunk_route

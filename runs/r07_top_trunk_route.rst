@@ -127,3 +127,123 @@ clock nets, all buf_8 or slgcp_1).
 ``signoff run signoff/hcu_top.toml --early build/pnr/hcu_top/8_grt.odb``:
 SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed (the
 reset ports are timed by set_max_delay alone, as a note says).
+
+Detailed route and the first ECO
+--------------------------------
+
+``make route-top`` (flow/backend/drt.tcl, four threads): the router
+started at 11,840 violations and ended at 0; three rounds of antenna repair
+left check_antennas with 4 violations on two nets of the port logic
+(cumulative Via3 and Via4 ratios of 325 to 395, limit 200). Extracted
+parasitics: setup +0.120 ns, hold -0.059 ns (slow) and -0.064 ns (fast).
+
+``make eco-top`` with the lane's ECO script (hold repair on the extracted
+parasitics, rerouting of 155 touched nets, antenna repair): 0 router and 0
+antenna violations, setup +0.121 ns, hold +0.087 / +0.051 ns, hold
+buffers 1.95%. ``make finish-top`` then wrote the fill, the final database
+and the GDS (the lane's GDS merged in; the picture is
+``runs/top_route.png``).
+
+Own checks on that final database: ``make check-hold-buffers LEVEL=hcu_top``
+passes (1.95%, 516 delay cells), ``make check-clock-cells LEVEL=hcu_top``
+passes, ``make cell-usage`` passes at every stage of both levels, and
+``make scan-shift-top`` passes (SCAN SHIFT PASS: the eight chains of the
+top's netlist with the lanes' netlists, four core chains of 4,553 or 4,554
+flops and four link chains of 701).
+
+First full sign-off of the top
+------------------------------
+
+``signoff run signoff/hcu_top.toml --record`` on that GDS gave SIGNOFF FAIL
+with 25 checks passed, drc (47 minutes), lvs, antenna, routing, ir, power,
+levels, gatesim, bench, coverage and mutants among them. The summary is
+``runs/signoff/hcu_top_r07_first.txt``. What failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item and figure
+     - Cause
+   * - electrical
+     - slew at u_buffer/u_sram2 A_DIN[13] 0.793 ns (limit 0.595) and two
+       more pins; 649.6 fF on one register output (limit 600); ten ports
+       meet logic with no buffer (link0..3_rst_n, scan outputs)
+     - long wires at the slow corner, read with 1.12 times the extracted
+       capacitance; the link resets and scan outputs run straight from the
+       ports to the lanes' pins
+   * - slack
+     - setup, func, slow: -0.108 ns, u_buffer/expect_value to
+       u_buffer/bist_fail[2]; recovery, shift, slow: -0.394 ns,
+       core_rst_n to u_merge/u_queue3.write_ptr[0], 56 endpoints
+     - weak gates on the BIST compare's long nets; the shift-mode reset
+       runs through nine buf_2 stages of 0.4 to 0.8 ns against its 5 ns
+       bound
+   * - crossings
+     - link0..3_rst_n into the lanes unlisted; core_rst_n reaches the
+       lanes' core_rst_n pins, which are no flip-flops
+     - the lanes synchronise both resets inside, which the top can't see
+   * - equiv
+     - u_lane0/scan_in[0..3] differ from the synthesised netlist
+     - the top's flops are stitched ahead of lane 0 on the core chains
+   * - rtl
+     - u_cfg.state unmatched, with u_cfg._1676_ only in the final netlist
+       and beat_data[63] and u_merge.held_word[63] only in the RTL;
+       u_buffer.u_sram1.u_macro/A_DIN[31] unmatched
+     - synthesis left one flop of the configuration decoder's state without
+       its name and removed two registers as constant; the RTL comparison
+       can't pair them
+
+Mends (commit 66ffe58): the top's ECO is now its own script,
+flow/backend/top_eco.tcl. It adds a buffer at every port whose net holds
+more than one cell or a cell that is not a buffer (213 ports: the ten
+that sign-off named, the lanes' link inputs, and configuration inputs whose
+input buffer shared the port's net with a hold buffer), makes every buf_1 and buf_2 of the reset trees a
+buf_8 (126 cells), runs repair_design with 20% slew and capacitance margins
+and setup repair with a 0.3 ns margin, then hold repair, and reroutes. The
+lane reset pins get crossing entries of scheme other (each lane's own
+sign-off proves its synchronizers), and the lanes' scan inputs are held at
+0 in the functional comparison, since a lane reads them only with scan_en
+at 1. Nothing was changed for the rtl failure before the second run.
+
+Second ECO and sign-off
+-----------------------
+
+``make eco-top`` with flow/backend/top_eco.tcl, from the routed database:
+213 port buffers, 126 reset-tree buffers made buf_8, repair_design (10
+slew, 6 fan-out and 4 capacitance violations, 23 buffers), setup repair on
+142 endpoints, 45 hold buffers, 2,112 nets rerouted, three rounds of
+antenna repair (22, 4 and 2 nets), and 0 router and 0 antenna violations at
+the end. Its extracted timing: setup -0.102 ns (slow), hold +0.058 /
++0.039 ns, hold buffers 1.93%. The setup miss is new: repair_design spread
+the enable of u_merge/u_beat_gate to its clones through buf_2 fan-out
+buffers across the band.
+
+``signoff run signoff/hcu_top.toml --record`` on the new GDS (summary
+``runs/signoff/hcu_top_r07_second.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run
+     - Second run
+   * - electrical
+     - fail: 3 slews, 1 load, 10 ports
+     - fail: 2 slews at the slow corner (u_sram2 B_ADDR[6] 0.996 ns,
+       A_DIN[13] 0.597 ns, limit 0.595) and 1 at the typical (B_ADDR[6]
+       0.601 ns, limit 0.476); loads and ports pass
+   * - slack
+     - fail: setup -0.108 ns (func), recovery -0.394 ns (shift)
+     - fail: setup -0.472 ns (func, slow), u_merge/beat_valid to the
+       u_beat_gate clones' enables, 4 of 7,471 endpoints; shift passes
+   * - crossings
+     - fail
+     - pass (the three entries of scheme other are printed as not verified)
+   * - equiv
+     - fail
+     - pass, compared with scan_en, test_mode and the lanes' scan inputs at 0
+   * - rtl
+     - fail
+     - pass (6 of 6); why the first run's unpaired registers paired in the
+       second was not examined

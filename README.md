@@ -16,11 +16,14 @@ with the west edge, the routing corridor on the east side.*
 
 **Status: not signed off.** The lane partition is signed off: its full
 `signoff run signoff/hcu_lane.toml` gives `SIGNOFF PASS` with 28 checks
-(run R05, figures in `runs/signoff.csv`). The top is not signed off and has
-had no full sign-off run. It is placed, stitched and has a clock tree, but
-the tree spreads the top's register clocks over 2.5 ns and leaves setup and
-hold failing (run R06). Its first global route converges with no overflow,
-and no detailed routing, GDS or sign-off figure of the top exists yet. CI runs lock, design, bench, mutants and coverage at both levels.
+(run R05, figures in `runs/signoff.csv`). The top is routed, has its GDS and
+has had two full sign-off runs, neither of which passes (run R07, summaries
+in `runs/signoff/`). Its clock is a balanced trunk of the project's own with
+local trees, which brought its register clocks from 2.5 ns apart to 0.3 ns.
+After the top's ECO, the second run fails only electrical (three slews at
+one buffer SRAM's inputs) and slack (setup -0.472 ns at four clock-gate
+enables); both stand in `signoff/pending` for the next ECO. CI runs lock,
+design, bench, mutants and coverage at both levels.
 
 **RTL freeze.** The RTL is frozen at commit 53db21b. Any later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -43,15 +46,15 @@ commit.
 | Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
 | Setup and hold, lane, sign-off | no violation | setup +0.501 ns, hold +0.049 ns, both modes, three corners | R05 |
-| Setup and hold, top after its clock tree | no violation | setup -4.645 ns; hold -0.777 ns (slow), -1.211 ns (fast) | R06 |
-| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 11.61% after its clock tree | R05, R06 |
+| Setup and hold, top | no violation | second sign-off: setup -0.472 ns (func, 4 endpoints), shift passes; flat timing (`make check-flat-timing`): setup -0.596 ns, hold -0.099 ns (slow) and -0.035 ns (fast) on scan inputs | R07 |
+| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 1.95% on its final database (`make check-hold-buffers LEVEL=hcu_top`) | R05, R07 |
 | Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04, R05 |
-| Top routing | no violation, no overflow | global route 0 overflow; detailed route not run | R06 |
-| Static IR drop | 2.0% lane, 1.0% top | lane passes `ir` in sign-off; top not run | R05 |
-| DRC and LVS | clean | lane clean (`drc`, `lvs`, `antenna` in sign-off); top not run | R05 |
+| Top routing | no violation, no overflow | global route 0 overflow, detailed route and ECO 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07 |
+| Static IR drop | 2.0% lane, 1.0% top | both pass `ir` in sign-off; the split per level (`make check-ir-split`) is not run | R05, R07 |
+| DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R05, R07 |
 | Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 28 checks | R05 |
-| Top sign-off | `SIGNOFF PASS` | not run | |
-| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops, no mismatch; top not run | `make scan-shift-lane` |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL hcu_top`: second run fails electrical and slack, every other check passes | R07 |
+| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops; top: 4 x 4,553 or 4,554 and 4 x 701 flops; no mismatch | `make scan-shift-lane`, `make scan-shift-top` (R07) |
 
 ## Known weaknesses
 
@@ -65,7 +68,8 @@ commit.
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
 - The lane's clock tree takes 1,658 buffers and spreads its registers' arrivals over 0.61 ns at the slow corner.
 - The lane's clock tree reaches its registers 3.0 ns after the pin at the slow corner, which the top's tree must match with its own registers.
-- The top's clock tree is not fit for sign-off. OpenROAD's tree builder left the top's registers 4 to 10 ns apart on the long, narrow band north of the lanes, and the project's balancing of the branch heads afterwards brought that to 2.5 ns, with 2,992 clock buffers (run R06).
+- The top's clock trunk balances its branches with 974 delay buffers at the branch heads (about 23,000 um2 and their clock power), and the clock gates are cloned once per 228 um segment (97 clones), so each gate's enable runs the length of its registers' span (run R07).
+- Flat timing across the hierarchy fails on the top's final layout (run R07): the same clock-gate enable path as sign-off (-0.596 ns), and hold on the scan inputs' first flops (-0.099 ns slow, -0.035 ns fast), which the top's own sign-off passes. In the flat run the scan inputs' delay counts from a lane register's clock arrival (5.064 ns slow, a flop of u_lane2/u_walk); why the SDC picks that reference there was not examined.
 - The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
 
 ## Documents
