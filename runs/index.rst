@@ -91,13 +91,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
    * - R07
      - 66ffe58
      - top
-     - own clock trunk, routing, ECO, GDS, sign-off (SIGNOFF FAIL)
-     - -0.108 (first sign-off, func); -0.394 (shift, reset bound)
-     - -
-     - +0.054 (first sign-off)
+     - own clock trunk, routing, two ECOs, GDS, two sign-off runs (SIGNOFF FAIL)
+     - -0.472 (second sign-off, func); first: -0.108 (func), -0.394 (shift)
+     - -1.433 (second sign-off)
+     - +0.028 (second sign-off)
      - 0
      - 0 (sign-off drc, lvs)
-     - 435,588
+     - 441,370
 
 Records
 -------

@@ -247,3 +247,26 @@ buffers across the band.
      - fail
      - pass (6 of 6); why the first run's unpaired registers paired in the
        second was not examined
+
+The second run ended SIGNOFF FAIL with 28 checks passed (drc in 51
+minutes, lvs, antenna, levels and goals among them) and electrical and slack
+failed; hold +0.028 ns, power 121.09 mW, cell area 441,370 um2. Both
+failures stand in signoff/pending for the next ECO.
+
+Own checks on the final layouts of both levels, read from the second run's
+outputs under build/signoff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-flat-timing``
+     - fail: slow setup -0.596 ns (u_merge/beat_valid to a u_beat_gate clone,
+       as in sign-off), hold -0.099 ns (slow) and -0.035 ns (fast) from
+       scan_in[3] to a merge queue flop's scan input, whose input delay the
+       flat run counts from a lane register's clock arrival
+   * - ``make check-ir-split``
+     - pass: lane 0.084% (VDD) and 0.069% (VSS) against 2.0%, top 0.104% and
+       0.112% against 1.0%, together 0.189% and 0.181% against 3.0%; current
+       density within the kit's DC limits at both levels

@@ -14,6 +14,11 @@ placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
 *The lane partition after detailed routing (run R04): four SRAM strips flush
 with the west edge, the routing corridor on the east side.*
 
+<img src="runs/top_route.png" alt="Routed top" height="320">
+
+*The top after its second ECO (run R07): the four lanes along the south, the
+buffer SRAMs along the north edge, the top's logic in the band between.*
+
 **Status: not signed off.** The lane partition is signed off: its full
 `signoff run signoff/hcu_lane.toml` gives `SIGNOFF PASS` with 28 checks
 (run R05, figures in `runs/signoff.csv`). The top is routed, has its GDS and
@@ -50,7 +55,7 @@ commit.
 | Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 1.95% on its final database (`make check-hold-buffers LEVEL=hcu_top`) | R05, R07 |
 | Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04, R05 |
 | Top routing | no violation, no overflow | global route 0 overflow, detailed route and ECO 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07 |
-| Static IR drop | 2.0% lane, 1.0% top | both pass `ir` in sign-off; the split per level (`make check-ir-split`) is not run | R05, R07 |
+| Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.084% VDD, 0.069% VSS; top 0.104% VDD, 0.112% VSS; current density within the kit's limits | R05, R07 |
 | DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R05, R07 |
 | Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 28 checks | R05 |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL hcu_top`: second run fails electrical and slack, every other check passes | R07 |
