@@ -266,6 +266,10 @@ outputs under build/signoff:
        as in sign-off), hold -0.099 ns (slow) and -0.035 ns (fast) from
        scan_in[3] to a merge queue flop's scan input, whose input delay the
        flat run counts from a lane register's clock arrival
+   * - ``make check-hold-buffers LEVEL=hcu_top``
+     - pass: 1.93% of cell area
+   * - ``make check-clock-cells LEVEL=hcu_top``
+     - pass: 2,233 cells on clock nets, all buf_8 or slgcp_1
    * - ``make check-ir-split``
      - pass: lane 0.084% (VDD) and 0.069% (VSS) against 2.0%, top 0.104% and
        0.112% against 1.0%, together 0.189% and 0.181% against 3.0%; current

@@ -52,7 +52,7 @@ commit.
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
 | Setup and hold, lane, sign-off | no violation | setup +0.501 ns, hold +0.049 ns, both modes, three corners | R05 |
 | Setup and hold, top | no violation | second sign-off: setup -0.472 ns (func, 4 endpoints), shift passes; flat timing (`make check-flat-timing`): setup -0.596 ns, hold -0.099 ns (slow) and -0.035 ns (fast) on scan inputs | R07 |
-| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 1.95% on its final database (`make check-hold-buffers LEVEL=hcu_top`) | R05, R07 |
+| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 1.93% on its final database after the second ECO (`make check-hold-buffers LEVEL=hcu_top`) | R05, R07 |
 | Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04, R05 |
 | Top routing | no violation, no overflow | global route 0 overflow, detailed route and ECO 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07 |
 | Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.084% VDD, 0.069% VSS; top 0.104% VDD, 0.112% VSS; current density within the kit's limits | R05, R07 |
