@@ -105,12 +105,13 @@ TOP_BACKEND_ENV := $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
 run_top_backend = mkdir -p $(TOP_PNR)/logs && env $(TOP_BACKEND_ENV) \
   $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_PNR)/logs/$(2).log $(BACKEND_SCRIPTS)/$(1).tcl
 
-.PHONY: stitch-top cts-top grt-top route-top eco-top finish-top
+.PHONY: stitch-top cts-top grt-top route-top eco1-top eco-top finish-top
 
 stitch-top: $(TOP_PNR)/6_stitch.odb
 cts-top: $(TOP_PNR)/7_cts.odb
 grt-top: $(TOP_PNR)/8_grt.odb
 route-top: $(TOP_PNR)/9_drt.odb
+eco1-top: $(TOP_PNR)/10_eco1.odb
 eco-top: $(TOP_PNR)/10_eco.odb
 finish-top: $(TOP_PNR)/final.gds
 
@@ -132,10 +133,17 @@ $(TOP_PNR)/9_drt.odb: $(TOP_PNR)/8_grt.odb $(call src,$(BACKEND_SCRIPTS)/drt.tcl
 
 $(TOP_PNR)/9_drt.spef: $(TOP_PNR)/9_drt.odb ;
 
-# The top's ECO mends what its first sign-off run found (record R07)
-$(TOP_PNR)/10_eco.odb: $(TOP_PNR)/9_drt.odb $(TOP_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/top_eco.tcl) \
+# The top's first ECO mends what its first sign-off run found, the second
+# what its second run found (record R07)
+$(TOP_PNR)/10_eco1.odb: $(TOP_PNR)/9_drt.odb $(TOP_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/top_eco.tcl) \
     $(BACKEND_COMMON)
-	$(call run_top_backend,top_eco,10_eco)
+	$(call run_top_backend,top_eco,10_eco1)
+
+$(TOP_PNR)/10_eco1.spef: $(TOP_PNR)/10_eco1.odb ;
+
+$(TOP_PNR)/10_eco.odb: $(TOP_PNR)/10_eco1.odb $(TOP_PNR)/10_eco1.spef $(call src,$(BACKEND_SCRIPTS)/top_eco2.tcl) \
+    $(BACKEND_COMMON)
+	$(call run_top_backend,top_eco2,10_eco2)
 
 $(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
     $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)

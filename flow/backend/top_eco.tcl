@@ -1,7 +1,7 @@
 # ECO on the routed top, on its extracted parasitics: buffers at the ports
 # that meet logic directly, drive and slew repair, the reset tree, setup and
 # hold repair, rerouting of the touched nets and antenna repair. Writes
-# 10_eco.odb and 10_eco.spef.
+# 10_eco1.odb and 10_eco1.spef, which the second ECO (top_eco2.tcl) reads.
 #
 # The first full sign-off of the top (record R07) failed on what this stage
 # mends: ten ports without a buffer (the link resets into the lanes and the
@@ -20,7 +20,7 @@ foreach scene [sta::scenes] {
 }
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
-report_corners 10_eco_before
+report_corners 10_eco1_before
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -155,18 +155,18 @@ puts "the ECO touched [llength $touched] nets"
 global_connect
 global_route -end_incremental
 
-detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/10_eco1_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/10_eco_antennas.rpt]
+set antennas [check_antennas -report_file $reports/10_eco1_antennas.rpt]
 set rounds 0
 while {$antennas > 0 && $rounds < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/10_eco1_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $reports/10_eco_antennas.rpt]
+  set antennas [check_antennas -report_file $reports/10_eco1_antennas.rpt]
   incr rounds
 }
-set channel [open $reports/10_eco_route.rpt w]
+set channel [open $reports/10_eco1_route.rpt w]
 puts $channel "port buffers:"
 foreach line $port_lines {
   puts $channel "  $line"
@@ -180,11 +180,11 @@ puts "router violations $violations, antenna violations $antennas"
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO"
 }
-save_stage 10_eco.odb
+save_stage 10_eco1.odb
 
 # Timing on the ECO's extracted parasitics. The database is saved first,
 # because extraction drops the router's patches.
-extract_corners $pnr_dir/10_eco.spef
-report_corners 10_eco
-report_paths 10_eco
-report_clock_tree 10_eco
+extract_corners $pnr_dir/10_eco1.spef
+report_corners 10_eco1
+report_paths 10_eco1
+report_clock_tree 10_eco1
