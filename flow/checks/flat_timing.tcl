@@ -5,7 +5,6 @@ set lane_out [expr {[info exists ::env(FLAT_LANE_OUT)] ? $::env(FLAT_LANE_OUT) :
 set top_out [expr {[info exists ::env(FLAT_TOP_OUT)] ? $::env(FLAT_TOP_OUT) : "build/signoff/hcu_top"}]
 set cells_dir [expr {[info exists ::env(CELLS_DIR)] ? $::env(CELLS_DIR) : "build/cells"}]
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set sdc flow/sdc/hcu_top_func.sdc
 
 # The SRAMs have no -40 C view, so the fast corner takes their -55 C one
 switch $corner {
@@ -22,6 +21,15 @@ switch $corner {
     exit 1
   }
 }
+
+# The top's functional constraints as its own sign-off run resolved them at
+# this corner. hcu_top_func.sdc counts the port budgets from the register
+# whose clock arrival lies nearest the mean. Read flat, that mean takes in
+# every lane register, and the budgets then count from a lane register
+# (run R07: u_lane2/u_walk/s8_high[2], 5.064 ns at the slow corner, where
+# the top's sign-off counted from a top register); the resolved file keeps
+# the top's reference register, so that ports are timed here as there.
+set sdc $top_out/timing/func/$extraction/effective.sdc
 
 set inputs [list \
   $cells_dir/lib/sg13g2_stdcell_$extraction.lib \
@@ -67,9 +75,21 @@ foreach lane $lanes {
   read_spef -path [get_full_name $lane] $lane_spef
 }
 
-# Constraints with the built tree, so that port delays count from the mean arrival
-set ::clock_tree_built 1
+# Constraints with the built tree, the clocks propagated. The resolved file
+# gives port loads in fF (10 for the 0.010 pF of hcu_top_func.sdc) and
+# carries no unit line, so it is read with fF as the command unit, and any
+# other load value stops the check.
+set channel [open $sdc]
+set loads [regexp -all -inline {set_load -pin_load ([0-9.]+)} [read $channel]]
+close $channel
+set odd_loads [lsort -unique [lmap {line value} $loads {expr {$value == 10.0 ? [continue] : $value}}]]
+if {[llength $loads] == 0 || [llength $odd_loads] > 0} {
+  puts "FAIL  flat timing $corner: port loads in $sdc are not the expected 10 fF: [llength $loads] loads, others [join $odd_loads {, }]"
+  exit 1
+}
+set_cmd_units -capacitance fF
 read_sdc $sdc
+set_cmd_units -capacitance pF
 set_propagated_clock [all_clocks]
 
 # Lane crossings
