@@ -98,8 +98,9 @@ First review
      - In ``shift`` only test_mode is held, and scan_en has an input delay at
        25 MHz.
      - Shift-mode timing of ``signoff run`` at both levels (lane: run R05,
-       which passes; top: run R07, whose first run missed the shift-mode
-       reset bound by 0.394 ns)
+       which passes; top: run R08, which passes with setup +1.463 ns in
+       shift mode, after R07's first run had missed the shift-mode reset
+       bound by 0.394 ns)
    * - R11
      - Top-side registers on the link inputs needed about 20,600 um2 of rows
        south of the lanes, where the outline had none.
@@ -107,7 +108,8 @@ First review
      - The link input runs from the pins straight to the lane's FIFO write
        register, with about 6.5 ns of budget.
      - Functional-mode timing of the link ports in ``signoff run
-       signoff/hcu_top.toml`` (run R07: no link port path among the misses)
+       signoff/hcu_top.toml`` (run R08, which passes; no link port path was
+       among R07's misses)
 
 Second reading
 --------------

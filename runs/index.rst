@@ -98,6 +98,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 441,370
+   * - R08
+     - a0b2252
+     - top
+     - second ECO, GDS, third sign-off run (SIGNOFF PASS)
+     - +0.060 (sign-off, func); flat timing -0.054
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 447,856
 
 Records
 -------
@@ -112,3 +122,4 @@ Records
    r05_lane_eco_signoff
    r06_top_back_end
    r07_top_trunk_route
+   r08_top_second_eco_signoff

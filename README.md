@@ -16,19 +16,21 @@ with the west edge, the routing corridor on the east side.*
 
 <img src="runs/top_route.png" alt="Routed top" height="320">
 
-*The top after its second ECO (run R07): the four lanes along the south, the
+*The top after its ECOs (run R08): the four lanes along the south, the
 buffer SRAMs along the north edge, the top's logic in the band between.*
 
-**Status: not signed off.** The lane partition is signed off: its full
+**Status: both levels signed off.** The lane partition's full
 `signoff run signoff/hcu_lane.toml` gives `SIGNOFF PASS` with 28 checks
-(run R05, figures in `runs/signoff.csv`). The top is routed, has its GDS and
-has had two full sign-off runs, neither of which passes (run R07, summaries
-in `runs/signoff/`). Its clock is a balanced trunk of the project's own with
-local trees, which brought its register clocks from 2.5 ns apart to 0.3 ns.
-After the top's ECO, the second run fails only electrical (three slews at
-one buffer SRAM's inputs) and slack (setup -0.472 ns at four clock-gate
-enables); both stand in `signoff/pending` for the next ECO. CI runs lock,
-design, bench, mutants and coverage at both levels.
+(run R05), and the top's full `signoff run signoff/hcu_top.toml` gives
+`SIGNOFF PASS hcu_top` with 30 checks (run R08, summary in
+`runs/signoff/hcu_top_r08.txt`, figures in `runs/signoff.csv`); nothing
+stands in `signoff/pending`. The top's clock is a balanced trunk of the
+project's own with local trees (run R07), and two ECOs on its routed
+database mended what its first two sign-off runs found (runs R07, R08).
+Open: the project's own flat timing across the hierarchy misses setup by
+0.054 ns at the slow corner on one port path that sign-off passes with
++0.060 ns (see Known weaknesses). CI runs lock, design, bench, mutants and
+coverage at both levels.
 
 **RTL freeze.** The RTL is frozen at commit 53db21b. Any later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -51,15 +53,15 @@ commit.
 | Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
 | Setup and hold, lane, sign-off | no violation | setup +0.501 ns, hold +0.049 ns, both modes, three corners | R05 |
-| Setup and hold, top | no violation | second sign-off: setup -0.472 ns (func, 4 endpoints), shift passes; flat timing (`make check-flat-timing`): setup -0.596 ns, hold -0.099 ns (slow) and -0.035 ns (fast) on scan inputs | R07 |
-| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 1.93% on its final database after the second ECO (`make check-hold-buffers LEVEL=hcu_top`) | R05, R07 |
+| Setup and hold, top | no violation | sign-off: setup +0.060 ns, hold +0.077 ns, both modes, three corners; flat timing (`make check-flat-timing`): slow setup -0.054 ns (fails), hold +0.088 ns; fast setup +1.490 ns, hold +0.017 ns | R08 |
+| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO; top 2.06% on its final database (`make check-hold-buffers LEVEL=hcu_top`) | R05, R08 |
 | Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas | R03, R04, R05 |
-| Top routing | no violation, no overflow | global route 0 overflow, detailed route and ECO 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07 |
-| Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.084% VDD, 0.069% VSS; top 0.104% VDD, 0.112% VSS; current density within the kit's limits | R05, R07 |
-| DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R05, R07 |
+| Top routing | no violation, no overflow | global route 0 overflow, detailed route and both ECOs 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07, R08 |
+| Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.084% VDD, 0.069% VSS; top 0.105% VDD, 0.114% VSS; current density within the kit's limits | R05, R08 |
+| DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R05, R08 |
 | Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 28 checks | R05 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL hcu_top`: second run fails electrical and slack, every other check passes | R07 |
-| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops; top: 4 x 4,553 or 4,554 and 4 x 701 flops; no mismatch | `make scan-shift-lane`, `make scan-shift-top` (R07) |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_top`, 30 checks | R08 |
+| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops; top: 4 x 4,553 or 4,554 and 4 x 701 flops; no mismatch | `make scan-shift-lane`, `make scan-shift-top` (R08) |
 
 ## Known weaknesses
 
@@ -74,7 +76,9 @@ commit.
 - The lane's clock tree takes 1,658 buffers and spreads its registers' arrivals over 0.61 ns at the slow corner.
 - The lane's clock tree reaches its registers 3.0 ns after the pin at the slow corner, which the top's tree must match with its own registers.
 - The top's clock trunk balances its branches with 974 delay buffers at the branch heads (about 23,000 um2 and their clock power), and the clock gates are cloned once per 228 um segment (97 clones), so each gate's enable runs the length of its registers' span (run R07).
-- Flat timing across the hierarchy fails on the top's final layout (run R07): the same clock-gate enable path as sign-off (-0.596 ns), and hold on the scan inputs' first flops (-0.099 ns slow, -0.035 ns fast), which the top's own sign-off passes. In the flat run the scan inputs' delay counts from a lane register's clock arrival (5.064 ns slow, a flop of u_lane2/u_walk); why the SDC picks that reference there was not examined.
+- Flat timing across the hierarchy fails on the top's final layout (run R08) at the slow corner: setup -0.054 ns from out_ready into u_out/out_data[118], a path that the top's sign-off passes with +0.060 ns. In the flat run the budget's reference register is clocked 0.04 ns later and the capturing register 0.04 ns earlier than in sign-off, which reads the lanes through their Liberty views; why they differ was not examined. The path's largest stage is a buf_16 driving 1.49 mm of wire from the north edge's middle to u_out at the east end.
+- The flow's extraction is nominal, while sign-off reads the slow corner with 1.12 times its capacitance; the top's second ECO times with sign-off's factors, the stages before it do not (run R08).
+- Hold on the lane-to-top paths is thin in flat timing: +0.017 ns at the fast corner (run R08).
 - The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
 
 ## Documents
