@@ -112,6 +112,35 @@ under build/signoff:
        and 0.114% against 1.0%; together 0.189% and 0.183% against 3.0%;
        current density within the kit's DC limits at both levels
 
+Flat timing against sign-off
+----------------------------
+
+Along the capturing clock of u_out/out_data[118], the flat run's arrivals
+come earlier than sign-off's by about 1 ps a stage, from 0.001 ns at the
+port to 0.040 ns at the register. The two read the same Liberty
+tables (the restricted view's buf_8 table equals the kit's and the flow
+platform's) and the same derates (0.95 and 1.05, in both constraint files);
+what else differs was not found.
+
+A third ECO, dropped
+--------------------
+
+A third ECO stage was written and run against the flat miss: a buf_16
+repeater halfway along each net of a path with under 0.25 ns of slack that
+has a load over 1.0 mm from its driver. Three nets of u_out qualified
+(u_out/net8585 of the miss, 1.49 mm, and net7396 and net7679, 1.59 and 1.50
+mm). With every load moved to the repeater, setup at sign-off's
+capacitance fell from +0.004 to -0.229 ns, since net7396's near load then
+ran out to the repeater and back; with only the far loads moved, to -0.101
+ns (in the flow's nominal timing, u_out/place7680 to eco3_repeater_2 0.130
+ns, the repeater 0.341 ns, the next buffer 0.280 ns: each half of the wire
+still slows its receiver). The
+stage was dropped and its databases removed, so the committed flow and the
+signed-off GDS are those of the second ECO; sign-off was not run on it.
+
+Constraints of the flat check
+------------------------------
+
 The flat check now reads the top's constraints as its sign-off run resolved
 them at each corner (commit e1ff9ba). Read from hcu_top_func.sdc, the port
 budgets counted from the register nearest the mean clock arrival of every

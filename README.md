@@ -76,7 +76,7 @@ commit.
 - The lane's clock tree takes 1,658 buffers and spreads its registers' arrivals over 0.61 ns at the slow corner.
 - The lane's clock tree reaches its registers 3.0 ns after the pin at the slow corner, which the top's tree must match with its own registers.
 - The top's clock trunk balances its branches with 974 delay buffers at the branch heads (about 23,000 um2 and their clock power), and the clock gates are cloned once per 228 um segment (97 clones), so each gate's enable runs the length of its registers' span (run R07).
-- Flat timing across the hierarchy fails on the top's final layout (run R08) at the slow corner: setup -0.054 ns from out_ready into u_out/out_data[118], a path that the top's sign-off passes with +0.060 ns. In the flat run the budget's reference register is clocked 0.04 ns later and the capturing register 0.04 ns earlier than in sign-off, which reads the lanes through their Liberty views; why they differ was not examined. The path's largest stage is a buf_16 driving 1.49 mm of wire from the north edge's middle to u_out at the east end.
+- Flat timing across the hierarchy fails on the top's final layout (run R08) at the slow corner: setup -0.054 ns from out_ready into u_out/out_data[118], a path that the top's sign-off passes with +0.060 ns. In the flat run the budget's reference register is clocked 0.04 ns later and the capturing register 0.04 ns earlier than in sign-off, which reads the lanes through their Liberty views; the difference grows by about 1 ps a clock stage, with the same Liberty tables and derates, and its cause was not found. The path's largest stage is a buf_16 driving 1.49 mm of wire from the north edge's middle to u_out at the east end; repeaters halfway along that wire and two like it made the paths slower (-0.101 ns in the flow's timing, against +0.004 ns), and that third ECO was dropped (run R08).
 - The flow's extraction is nominal, while sign-off reads the slow corner with 1.12 times its capacitance; the top's second ECO times with sign-off's factors, the stages before it do not (run R08).
 - Hold on the lane-to-top paths is thin in flat timing: +0.017 ns at the fast corner (run R08).
 - The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
