@@ -14,7 +14,7 @@ BACKEND_ENV := $(LANE_ENV) QT_QPA_PLATFORM=offscreen
 run_backend = mkdir -p $(LANE_PNR)/logs && flow/stage_timer.sh $(LANE_PNR)/logs/$(3) env $(1) \
   $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(LANE_PNR)/logs/$(3).log $(BACKEND_SCRIPTS)/$(2).tcl
 
-.PHONY: stitch-lane cts-lane grt-lane route-lane eco-lane finish-lane views-lane scan-shift-lane \
+.PHONY: stitch-lane cts-lane grt-lane route-lane eco-lane hold-lane finish-lane views-lane scan-shift-lane \
   scan-shift-top scan-shift-selftest
 
 stitch-lane: $(LANE_PNR)/6_stitch.odb
@@ -22,6 +22,7 @@ cts-lane: $(LANE_PNR)/7_cts.odb
 grt-lane: $(LANE_PNR)/8_grt.odb
 route-lane: $(LANE_PNR)/9_drt.odb
 eco-lane: $(LANE_PNR)/10_eco.odb
+hold-lane: $(LANE_PNR)/11_hold.odb
 finish-lane: $(LANE_PNR)/final.gds
 views-lane: $(LANE_VIEWS)/hcu_lane.lef
 
@@ -49,20 +50,38 @@ $(LANE_PNR)/10_eco.odb: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef $(call src,
 
 $(LANE_PNR)/10_eco.spef: $(LANE_PNR)/10_eco.odb ;
 
-$(LANE_PNR)/final.gds: $(LANE_PNR)/10_eco.odb $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
+# The hold misses that the ECO's rerouting leaves, mended pin by pin on its
+# extraction, as a second ECO with rerouting
+$(LANE_PNR)/11_hold.odb: $(LANE_PNR)/10_eco.odb $(LANE_PNR)/10_eco.spef $(call src,$(BACKEND_SCRIPTS)/hold_eco.tcl) \
+    $(BACKEND_COMMON)
+	$(call run_backend,$(BACKEND_ENV),hold_eco,11_hold)
+
+$(LANE_PNR)/11_hold.spef: $(LANE_PNR)/11_hold.odb ;
+
+$(LANE_PNR)/final.gds: $(LANE_PNR)/11_hold.odb $(LANE_PNR)/11_hold.spef $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
     $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
-	$(call run_backend,$(BACKEND_ENV),finish,finish)
+	$(call run_backend,$(BACKEND_ENV) FINISH_FROM=11_hold,finish,finish)
 
 $(LANE_PNR)/final.odb $(LANE_PNR)/final.def $(LANE_PNR)/final.v: $(LANE_PNR)/final.gds ;
 
 # One corner per session, so that each model keeps its own clock-to-output.
 # The abstract comes with the slow one, last.
-$(LANE_VIEWS)/hcu_lane.lef: $(LANE_PNR)/final.odb $(call src,$(BACKEND_SCRIPTS)/views.tcl) $(BACKEND_COMMON)
+# The views are written into a scratch folder, and a view replaces the one
+# in $(LANE_VIEWS) only where its content differs (the top's stages depend
+# on the LEF and the Liberty files by date). views.done marks the run.
+$(LANE_VIEWS)/views.done: $(LANE_PNR)/final.odb $(call src,$(BACKEND_SCRIPTS)/views.tcl) $(BACKEND_COMMON)
+	rm -rf $(LANE_VIEWS).new && mkdir -p $(LANE_VIEWS).new $(LANE_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
-	  $(call run_backend,$(BACKEND_ENV) VIEW_CORNER=$$corner,views,views_$$corner) || exit 1; \
+	  $(call run_backend,$(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS).new,views,views_$$corner) || exit 1; \
 	done
+	for new in $(LANE_VIEWS).new/*; do \
+	  old=$(LANE_VIEWS)/$$(basename $$new); \
+	  if cmp -s $$new $$old; then echo "unchanged: $$old"; else mv -f $$new $$old; echo "written: $$old"; fi; \
+	done
+	rm -rf $(LANE_VIEWS).new
+	touch $@
 
-$(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/hcu_lane_$(corner).lib): $(LANE_VIEWS)/hcu_lane.lef ;
+$(LANE_VIEWS)/hcu_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/hcu_lane_$(corner).lib): $(LANE_VIEWS)/views.done ;
 
 # Scan shift through every chain of the routed netlists
 scan-shift-lane: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt

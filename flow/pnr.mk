@@ -71,9 +71,11 @@ $(LANE_PNR)/abstract/hcu_lane.lef: $(LANE_PNR)/5_place.odb $(call src,$(PNR_SCRI
 	  $(call run_stage,$(LANE_ENV) PNR_CORNER=$$corner,abstract,abstract_$$corner) || exit 1; \
 	done
 
+$(foreach corner,fast typ slow,$(LANE_PNR)/abstract/hcu_lane_$(corner).lib): $(LANE_PNR)/abstract/hcu_lane.lef ;
+
 # Top
 $(TOP_PNR)/2_floorplan.odb: $(TOP_NETLIST) $(call src,$(TOP_SDC) flow/sdc/port_budget.tcl) $(PNR_COMMON) \
-    $(TOP_LANE_VIEWS)/hcu_lane.lef \
+    $(TOP_LANE_VIEWS)/hcu_lane.lef $(foreach corner,fast typ slow,$(TOP_LANE_VIEWS)/hcu_lane_$(corner).lib) \
     $(call src,$(PNR_SCRIPTS)/floorplan.tcl) $(call src,$(PNR_SCRIPTS)/hcu_top.tcl)
 	$(call run_stage,$(TOP_ENV),floorplan,2_floorplan)
 

@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-open_built 10_eco.odb {slow fast} $pnr_dir/10_eco.spef
+# The last ECO's database: 10_eco (the top) or 11_hold (the lane)
+set from 10_eco
+if {[info exists ::env(FINISH_FROM)]} {
+  set from $::env(FINISH_FROM)
+}
+open_built $from.odb {slow fast} $pnr_dir/$from.spef
 set reports $pnr_dir/reports
 
 # The flow's last word on timing, on the database that sign-off reads (fill

@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
+# make writes into a scratch folder (VIEW_DIR) and keeps only the views
+# whose content changed, so that the top is not rebuilt for a new date
 set view_dir $pnr_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
 
 # One corner per session. With several loaded, every model would get the
