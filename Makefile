@@ -148,6 +148,7 @@ lane-latency:
 -include flow/pnr.mk
 -include flow/checks.mk
 -include flow/backend.mk
+-include flow/handoff.mk
 
 # Sign-off (after the included stages, whose paths it names)
 # make signoff builds both levels' final layouts with make, signs off the

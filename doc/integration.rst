@@ -63,3 +63,83 @@ clocks of lanes 0 to 3.
 BIST is started by a configuration packet and covers all 20 SRAMs. It is
 destructive: the host reloads the coefficients afterwards and sets
 ``COEF_VALID``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/hcu_lane/`` and ``build/handoff/hcu_top/``, and then
+reads every view back with the tool that consumes it. Each level's folder
+contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Notes
+   * - Layout
+     - ``LEVEL.gds``
+     - The top's GDS contains the lanes' layouts.
+   * - Abstract
+     - ``LEVEL.lef``
+     - Every layer the block uses is blocked whole. Signal pins carry
+       ``ANTENNAGATEAREA`` (inputs) and ``ANTENNADIFFAREA`` (outputs), and
+       ``VDD`` and ``VSS`` are the TopMetal1 straps. The lane leaves
+       TopMetal1 unblocked, because it carries only the straps.
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Each corner is written in a session of its own, so the fast model
+       keeps its own clock-to-output times.
+   * - Netlists
+     - ``LEVEL.v``, ``LEVEL_lvs.v``
+     - The logical netlist has no fill, decap or antenna cells. The LVS
+       netlist has every cell and the supply pins.
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - One extraction, with the capacitance unit scaled by 1.12, 1.0 and
+       0.88 as sign-off scales it.
+   * - Constraints
+     - ``LEVEL_MODE_CORNER.sdc``, ``LEVEL_MODE_inner.sdc``
+     - One file for each mode (``func``, ``shift``) and corner, and the
+       exceptions on pins inside the block for each mode.
+
+The corners are those of the kit's Liberty: slow at 1.08 V and 125 C,
+typical at 1.20 V and 25 C, fast at 1.32 V and -40 C (the SRAMs' fast view
+is at -55 C).
+
+The project's own constraints count each port budget from the register
+whose clock arrives nearest the mean arrival of its clock's registers. The
+hand-off constraints give the same budgets as plain numbers that count from
+the clock's edge at the block's clock pin, so they need no helper script.
+Each number is the budget plus the reference register's clock arrival for
+an input, and the budget less it for an output, taking the late arrival for
+``-max`` and the early one for ``-min``. A comment above each group gives
+the budget, the register and its arrivals. For example, in the top's
+functional constraints at the slow corner ``out_ready`` gets
+``-max 11.4549``, which is the 5.4 ns budget plus the 6.0549 ns late clock
+arrival at ``u_out/out_data[60]``. The numbers differ between corners, so
+the constraints of the corner being timed must be read. The link clocks of
+the top reach no register of the top's own, and their budgets count from the
+clock's edge as written.
+
+With the timing models, the corner's constraints are read alone. To time a
+netlist, the inner exceptions are read after them. The SPEF names the
+antenna diodes, so it belongs to the LVS netlist; OpenSTA then reports the
+supply pins of every cell as not found, which is expected.
+
+The read-back fails on any tool error or warning that is not expected, on
+a constraint whose object matches nothing, and on a Liberty pin or arc that
+the LEF or the netlist lacks. It also times the LVS netlist with the SPEF
+and the hand-off constraints and compares every port's worst slack with
+the project's own constraints on the final database, which must agree
+within 1 ps. ``make handoff-selftest`` shows the read-back failing on a lane
+abstract without the pin ``bist_mode`` and on constraints that name a port
+``scan_enable``.
+
+The top's timing models are compared with the top's own timing on the port
+paths. The slow model is timed alone for setup and the fast one for hold,
+with the hand-off constraints, against the top's netlist with the lanes'
+timing models, sign-off's parasitics and the project's constraints. Every
+group must agree within 2% of its clock's period. The table is written to
+``build/handoff/hcu_top/liberty_compare.txt``.
