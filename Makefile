@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 # Tool runs use four threads, so results repeat from run to run
 NUM_CORES = 4
+SIGNOFF_CORES ?= 8
 export NUM_CORES
 PYTHON ?= python3
 
@@ -159,8 +160,8 @@ lane-latency:
 
 signoff: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef $(TOP_PNR)/final.gds
 	@mkdir -p $(CHECKS)/own; status=0; \
-	signoff run signoff/hcu_lane.toml --record -j $(NUM_CORES) > $(CHECKS)/own/signoff_hcu_lane.log 2>&1 || status=1; \
-	signoff run signoff/hcu_top.toml --record -j $(NUM_CORES) > $(CHECKS)/own/signoff_hcu_top.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory signoff-level-hcu_lane || status=1; \
+	$(MAKE) --no-print-directory signoff-level-hcu_top || status=1; \
 	$(MAKE) --no-print-directory own-checks > $(CHECKS)/own/own_checks.log 2>&1 || status=1; \
 	for level in hcu_lane hcu_top; do \
 	  verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(CHECKS)/own/signoff_$$level.log | tail -1); \
@@ -168,6 +169,18 @@ signoff: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef $(TOP_PNR)/final.g
 	done; \
 	grep -E "^(PASS|FAIL)  " $(CHECKS)/own/own_checks.log || echo "FAIL  own checks: no verdict, see $(CHECKS)/own/own_checks.log"; \
 	exit $$status
+
+# One level's recorded run. A level whose last run passed on the same inputs
+# (flow/signoff_resume.py) is not run again.
+signoff-level-%:
+	@mkdir -p $(CHECKS)/own; log=$(CHECKS)/own/signoff_$*.log; \
+	if $(PYTHON) flow/signoff_resume.py check $* > $$log 2>&1; then \
+	  cat $$log; \
+	else \
+	  signoff run signoff/$*.toml --record -j $(SIGNOFF_CORES) >> $$log 2>&1; status=$$?; \
+	  $(PYTHON) flow/signoff_resume.py save $*; \
+	  tail -1 $$log; exit $$status; \
+	fi
 
 signoff-lane: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef
 	signoff run signoff/hcu_lane.toml -j $(NUM_CORES)

@@ -10,7 +10,8 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# repair_timing -hold names its buffers holdN. Delay cells count wherever
+# repair_timing -hold names its buffers holdN, and the lane's pin-by-pin
+# hold ECO hold_eco_N (insert_buffer appends its own count). Delay cells count wherever
 # they are, since only hold repair and hold ECOs place them. A plain match on
 # "hold" would also take the lane's generate block hold[k] and sg13g2_sighold.
 set cell_area 0.0
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   set leaf [lindex [split [$inst getName] /] end]
   set is_delay [string match sg13g2_dlygate* [$master getName]]
-  if {[regexp {^hold[0-9]+$} $leaf] || $is_delay} {
+  if {[regexp {^hold(_eco_)?[0-9]+$} $leaf] || $is_delay} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     incr delay_count $is_delay
