@@ -1,19 +1,19 @@
 name,figure,value
 hcu_lane,bench_lane_latency_cycles,34
 hcu_lane,bench_output_mhits,240
-hcu_lane,cell_area_um2,586510
+hcu_lane,cell_area_um2,587372
 hcu_lane,core_area_um2,1.65986e+06
 hcu_lane,die_area_um2,1.69141e+06
-hcu_lane,excepted_endpoints,640
+hcu_lane,excepted_endpoints,630
 hcu_lane,exceptions,19
-hcu_lane,hold_slack_ns,0.0494
+hcu_lane,hold_slack_ns,0.047911
 hcu_lane,max_delays_ns,5
 hcu_lane,period_ns,8.333
-hcu_lane,power_mw,20.9155
-hcu_lane,setup_slack_ns,0.500831
-hcu_lane,synth_cells,19022
-hcu_lane,timed_endpoints,24156
-hcu_lane,wire_length_um,1.69214e+06
+hcu_lane,power_mw,21.2958
+hcu_lane,setup_slack_ns,0.302987
+hcu_lane,synth_cells,19018
+hcu_lane,timed_endpoints,24151
+hcu_lane,wire_length_um,1.69029e+06
 hcu_top,bench_lane_latency_cycles,34
 hcu_top,bench_output_mhits,240
 hcu_top,cell_area_um2,447856
