@@ -11,7 +11,7 @@ HANDOFF_SRAM_hcu_lane := RM_IHPSG13_1P_512x64_c2_bm_bist
 HANDOFF_SRAM_hcu_top := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 HANDOFF_COMMON := $(call src,$(HANDOFF_SCRIPTS)/layout.tcl $(HANDOFF_SCRIPTS)/liberty.tcl $(HANDOFF_SCRIPTS)/sdc.tcl \
-  $(BACKEND_SCRIPTS)/abstract_antenna.tcl flow/sdc/port_budget.tcl) $(BACKEND_COMMON)
+  $(BACKEND_SCRIPTS)/abstract_antenna.tcl $(BACKEND_SCRIPTS)/timing_model.tcl flow/sdc/port_budget.tcl) $(BACKEND_COMMON)
 
 .PHONY: handoff handoff-selftest
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. backend session.tcl]
 source [file join [file dirname [info script]] .. backend abstract_antenna.tcl]
+source [file join [file dirname [info script]] .. backend timing_model.tcl]
 
 set out_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
@@ -25,5 +26,5 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+write_block_model ${level}_$corner $level $out_dir/${level}_$corner.lib
 puts "wrote $out_dir/${level}_$corner.lib and $out_dir/${level}_$corner.spef"
