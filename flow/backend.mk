@@ -69,7 +69,8 @@ $(LANE_PNR)/final.odb $(LANE_PNR)/final.def $(LANE_PNR)/final.v: $(LANE_PNR)/fin
 # The views are written into a scratch folder, and a view replaces the one
 # in $(LANE_VIEWS) only where its content differs (the top's stages depend
 # on the LEF and the Liberty files by date). views.done marks the run.
-$(LANE_VIEWS)/views.done: $(LANE_PNR)/final.odb $(call src,$(BACKEND_SCRIPTS)/views.tcl) $(BACKEND_COMMON)
+$(LANE_VIEWS)/views.done: $(LANE_PNR)/final.odb $(call src,$(BACKEND_SCRIPTS)/views.tcl $(BACKEND_SCRIPTS)/timing_model.tcl) \
+    $(BACKEND_COMMON)
 	rm -rf $(LANE_VIEWS).new && mkdir -p $(LANE_VIEWS).new $(LANE_VIEWS)
 	for corner in $(VIEW_CORNERS); do \
 	  $(call run_backend,$(BACKEND_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(LANE_VIEWS).new,views,views_$$corner) || exit 1; \

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] abstract_antenna.tcl]
+source [file join [file dirname [info script]] timing_model.tcl]
 
 # make writes into a scratch folder (VIEW_DIR) and keeps only the views
 # whose content changed, so that the top is not rebuilt for a new date
@@ -27,7 +28,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+write_block_model ${level}_$corner $level $view_dir/${level}_$corner.lib
 puts "wrote $view_dir/${level}_$corner.lib"
 
 # The corner's own slack, as sign-off reads it in functional mode, with the
