@@ -128,6 +128,26 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - -
      - -
+   * - R10
+     - b99af44
+     - lane
+     - hold ECO, GDS, views, sign-off (SIGNOFF PASS, recorded)
+     - +0.303 (sign-off, func)
+     - 0
+     - +0.049 (sign-off, slow)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 587,372
+   * - R10
+     - db0a187
+     - top (on the hold ECO's lane views, before the model fix)
+     - placement, tree, global route; detailed route stopped at iteration 12
+     - -0.007 (global route)
+     - -0.007
+     - +0.023 (fast)
+     - 0
+     - 32 (router, iteration 12)
+     - 442,817
 
 Records
 -------
@@ -144,3 +164,4 @@ Records
    r07_top_trunk_route
    r08_top_second_eco_signoff
    r09_flow_as_signoff
+   r10_closure

@@ -20,26 +20,21 @@ side.*
 *The top after its ECOs (run R08): the four lanes along the south, the
 buffer SRAMs along the north edge, the top's logic in the band between.*
 
-**Status: the flow changed, the lane rebuilt; the top to be rebuilt.**
-The flow now times as sign-off does at every stage (the Liberty that
-sign-off reads, its capacitance factors per corner, its pick of the port
-budgets' reference register), and the top keeps its output registers in a
-region at the output pins (run R09). The lane has been rebuilt from
-synthesis by `make` on the new flow; its full sign-off run on the rebuilt
-layout gives `SIGNOFF FAIL hcu_lane` with 28 checks passed, on one hold
-endpoint at the slow corner (-0.0045 ns, listed in `signoff/pending`) and
-on the record of R05's figures (run R09, `runs/signoff/hcu_lane_r09.txt`);
-on that layout the flow's own timing equals sign-off's within 3 ps at
-every corner. The lane's last `SIGNOFF PASS` (28 checks) is R05's, on the
-earlier flow. The top's last sign-off,
+**Status: the lane signed off on the new flow; the top being rebuilt.**
+The lane, rebuilt from synthesis by `make` on the flow that times as
+sign-off does, gives `SIGNOFF PASS hcu_lane` with 29 checks and its
+figures recorded (run R10, commit b99af44), after a hold ECO stage that
+mends the last endpoints pin by pin. Its views for the top now carry
+setup and hold checks with the constraints' derates, which
+`write_timing_model` leaves out; the views as written had been up to
+0.19 ns optimistic on input setup and 0.11 ns on input hold (R10). The top
+is being rebuilt from its floorplan by `make` on those views and has not
+reached detailed routing's end in this session; its last sign-off,
 `SIGNOFF PASS hcu_top` with 30 checks (run R08), was on the earlier flow
-and the earlier lane, and the top has not been rebuilt on the new ones:
-its new placement, tree and global routing were tried on the earlier
-lane's views (R09), where out_ready's paths still miss setup by
-0.099 ns after global routing. `make signoff` now runs both sign-offs and
-every own check (see Sign-off); it has not yet been run whole. CI runs
-lock, design, bench, mutants and coverage at both levels, and the
-floorplan check, the top's output region among it, on both placed levels.
+and lane. The top is therefore not signed off, and `make signoff` has not
+been run whole. CI runs lock, design, bench, mutants and coverage at both
+levels, and the floorplan check, the top's output region among it, on both
+placed levels.
 
 **RTL freeze.** The RTL is frozen at commit 53db21b. Any later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -50,7 +45,7 @@ commit.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Output rate at the link ceiling | at least 240 Mhit/s | 240.00 Mhit/s, no hit lost | bench `workload` run |
-| Lane latency, FIFO read to output register | at most 40 core cycles | 31 | `tests/lane_latency` |
+| Lane latency, FIFO read to output register | at most 40 core cycles | 31 from the FIFO's read register to the lane's output register (`tests/lane_latency`, the lane alone); 34 from the first core edge after the link edge that takes a lone hit to the edge that loads it into `out_data`, less the top's seven fixed edges, so it also counts the FIFO's write-pointer synchronizer (the bench's `lane_latency_cycles`, recorded by sign-off as `bench_lane_latency_cycles`) | `tests/lane_latency`, bench `workload` run (R10) |
 | Lane size (`SQRT_WIDTH` 16) | about 19,000 cells | 19,022 (17,762 without buffers) | R01 |
 | Top's own size | about 11,000 cells | 11,188 (10,347 without buffers) | R02 |
 | Starting utilization | 53% lane, 52% top | 53.0%, 51.7% | R02 |
@@ -61,14 +56,14 @@ commit.
 | Removed cells in any netlist | none | none, synthesis through placement | `make cell-usage` |
 | Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
-| Setup and hold, lane, sign-off | no violation | earlier flow: setup +0.501 ns, hold +0.049 ns, both modes, three corners (R05); rebuilt on the new flow: setup +0.308 ns, hold -0.0045 ns at the slow corner on one SRAM data input (fails), +0.023 ns at the fast corner (R09) | R05, R09 |
+| Setup and hold, lane, sign-off | no violation | setup +0.303 ns and hold +0.049 ns at the slow corner, +3.463 ns and +0.048 ns at the fast one, +2.478 ns and +0.070 ns at the typical one, both modes; the flow's own final timing equals sign-off's within 1 ps (R10). Earlier: -0.0045 ns hold at one SRAM data input before the lane's hold ECO (R09) | R10 |
 | Setup and hold, top | no violation | sign-off: setup +0.060 ns, hold +0.077 ns, both modes, three corners (R08); flat timing (`make check-flat-timing`) on R08's outputs with the kit's Liberty: slow setup -0.054 ns (fails), hold +0.088 ns; with sign-off's Liberty (R09): slow setup +0.060 ns, hold +0.118 ns, fast setup +1.558 ns, hold +0.049 ns (passes) | R08, R09 |
-| Hold buffers | at most 10% of cell area | lane 1.92% after the ECO (R05), 1.64% rebuilt (R09); top 2.06% on its final database (`make check-hold-buffers LEVEL=hcu_top`) | R05, R08, R09 |
-| Lane routing | no violation, no overflow | global route 0 overflow, detailed route 0 violations, 0 antennas (R03 to R05; rebuilt: the same, after three rounds of antenna repair, R09) | R03, R04, R05, R09 |
+| Hold buffers | at most 10% of cell area | lane 1.65% (`make check-hold-buffers LEVEL=hcu_lane`, R10); top 2.06% on R08's final database | R08, R10 |
+| Lane routing | no violation, no overflow | global route 0 overflow; detailed route, ECO and hold ECO 0 violations and 0 antennas; `routing` and `antenna` pass in sign-off (R10) | R09, R10 |
 | Top routing | no violation, no overflow | global route 0 overflow, detailed route and both ECOs 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07, R08 |
 | Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.084% VDD, 0.069% VSS; top 0.105% VDD, 0.114% VSS; current density within the kit's limits | R05, R08 |
 | DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R05, R08 |
-| Lane sign-off | `SIGNOFF PASS` | earlier flow: `SIGNOFF PASS hcu_lane`, 28 checks (R05); rebuilt on the new flow: `SIGNOFF FAIL`, 28 passed, hold -0.0045 ns at one SRAM input at the slow corner and the record of R05's figures (R09) | R05, R09 |
+| Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 29 checks, figures recorded, on the lane rebuilt by `make` on the new flow (R10, commit b99af44) | R10 |
 | Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_top`, 30 checks | R08 |
 | Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops; top: 4 x 4,553 or 4,554 and 4 x 701 flops; no mismatch | `make scan-shift-lane`, `make scan-shift-top` (R08) |
 
@@ -86,8 +81,9 @@ commit.
 - The rebuilt lane's clock tree reaches its registers 3.04 ns after the pin on average at the slow corner (run R09), which the top's tree must match with its own registers.
 - The top's clock trunk balances its branches with 974 delay buffers at the branch heads (about 23,000 um2 and their clock power), and the clock gates are cloned once per 228 um segment (97 clones), so each gate's enable runs the length of its registers' span (run R07).
 - Flat timing differed from sign-off by about 1 ps a clock stage, and failed R08's top at the slow corner (setup -0.054 ns, out_ready into u_out/out_data[118]). The cause was the project's Liberty: cut from the kit's own revision, whose pins carry capacitance ranges that OpenSTA reads as about 0.5 fF more on late paths and less on early ones, while sign-off reads the flow platform's revision. The views are now cut from sign-off's Liberty, and flat timing on R08's outputs gives setup +0.060 ns and hold +0.118 ns (slow), +1.558 ns and +0.049 ns (fast), setup equal to sign-off's (run R09). Flat timing has not been run on a top rebuilt on the new lane, since there is none yet.
-- The top's out_ready paths have a narrow window: 2.93 ns of the period are left after the input budget, less uncertainty, setup time and about 0.55 ns of derate on the clock paths that the reference register and the capturing register do not share, for the port buffer, a fanout of 260 and two or three gates. On the earlier lane's views, after global routing, they miss setup by 0.099 ns (run R09, trial 9); the top's detailed routing and ECOs have not been run on the new flow.
-- The output region's group holds every cell that placement puts in the gap between the middle SRAMs (2,157 beside the 260 registers in R09's trials), since the detailed placer keeps all others out of a region; each later legalization of the top first lets the cells that its stage put in the gap join the group.
+- The top's out_ready paths have a narrow window: 2.93 ns of the period are left after the input budget, less uncertainty, setup time and about 0.55 ns of derate on the clock paths that the reference register and the capturing register do not share, for the port buffer, a fanout of 260 and two or three gates. After global routing they missed setup by 0.099 ns on R05's lane views (R09, trial 9) and by 0.007 ns on the hold ECO's views (R10); the top's detailed routing and ECOs have not yet been finished on the new flow.
+- The output region's group holds every cell that placement puts in the gap between the middle SRAMs, since the detailed placer keeps all others out of a region; each later legalization of the top first lets the cells that its stage put in the gap join the group. After global routing the gap holds 2,826 cells on 83% of its area (2,006 of them u_out's), and the top's detailed routing took over three hours where R08's took 22 minutes (R10, second build, stopped at iteration 12 with 32 violations).
+- The lane's views get their input checks from `write_block_model`, which leaves input hold up to 0.034 ns optimistic on single ports (link_data[27]) against the lane's netlist, and the reset inputs about 1.3 ns optimistic on setup, since a model can't express their `set_max_delay -ignore_clock_latency` (R10). Flat timing and sign-off's reset checks time those paths in full.
 - Wire estimates before routing take the platform's per-layer values with sign-off's capacitance factors, not values fitted to the kit's extraction.
 - The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
 
@@ -139,6 +135,15 @@ simulation. Every part runs whatever an earlier one gave; it prints one
 line for each sign-off verdict and each own check, keeps each output under
 `build/checks/own/`, and fails at the end if any failed. Each physical
 stage appends its wall time and thread count to `build/stage_times.txt`.
+
+A level's sign-off run is made by `make signoff-level-LEVEL`. It is not
+repeated when the level's last run passed and none of its inputs changed
+since: every file that the run's report lists with its hash, the level's
+configuration and limits, `signoff/pending`, the constraints' sourced
+scripts, the `signoff` version and, at the top, the lane's views, GDS and
+run (`flow/signoff_resume.py`). It then prints that run's verdict, marked
+as such. A release run from a clean checkout has no earlier run and runs
+both levels in full.
 
 ## Layout of the repository
 
