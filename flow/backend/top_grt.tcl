@@ -12,11 +12,6 @@ routing_setup
 # gcells at the lane's derating (0.3 and 0.1), so the top gives both more.
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal5 0.05
-# Metal2 is held back for pin access. With the lane's 0.2, the top's guides
-# used 28% of Metal2 and 8% of Metal4, and detailed routing spent over three
-# hours on Metal2 shorts and spacing in the output region, where the cells
-# fill 83% of the rows (R10).
-set_global_routing_layer_adjustment Metal2 0.65
 
 # Diodes at the lanes' edges
 # Each lane input gets a diode beside its pin, and each gate that a lane
