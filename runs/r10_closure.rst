@@ -202,8 +202,8 @@ The top was started from its floorplan by ``make`` three times in this
 session: on the lane views of R09's layout, stopped when the lane's hold
 ECO changed the views; on the hold ECO's views, stopped during detailed
 routing when the model's checks were found optimistic; and on the
-corrected views, which is running at this record's landing. The second
-build gave, on four threads:
+corrected views, which was at global routing, for the second time, at
+this record's landing. The second build gave, on four threads:
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +248,21 @@ The output region is the likely cause: after global routing it holds
 (its other 1,900 cells, the prefetch entries, lie outside), 298 of
 u_merge and 273 clock and balancing buffers. The router's report of where
 its violations lay was not reached, so this is not confirmed.
+
+A global-route trial on the third build (commit be7772f, reverted in
+53be49c) gave Metal2 an adjustment of 0.65 at the top, so that its guides
+would leave Metal2 to pin access, as the closing notes advise for this kit
+at size. Metal2's demand fell from 56,336 to 38,155 and Metal4's rose from
+16,559 to 28,206, with no overflow, but global routing kept the overflow
+away by detours: u_out/_0934_, from an o21ai_1 in the band below buffer
+SRAM 2 to its loads in the output region 250 um away, went east round the
+SRAM and back along the north edge, 5.8 mm of guides and 0.79 pF, and after
+the stage's repair the worst setup slack was -7.317 ns (on the path from
+u_out/read_ptr[1] into out_data[74]). The adjustment went
+back to 0.2 and the third build was started again from global routing.
+The entry to the output region from the band below the SRAMs is the
+bottleneck: only the band's 113 um height joins the region to the rest of
+the top's logic.
 
 ``make signoff`` and resumed runs
 ---------------------------------

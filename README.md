@@ -82,7 +82,7 @@ commit.
 - The top's clock trunk balances its branches with 974 delay buffers at the branch heads (about 23,000 um2 and their clock power), and the clock gates are cloned once per 228 um segment (97 clones), so each gate's enable runs the length of its registers' span (run R07).
 - Flat timing differed from sign-off by about 1 ps a clock stage, and failed R08's top at the slow corner (setup -0.054 ns, out_ready into u_out/out_data[118]). The cause was the project's Liberty: cut from the kit's own revision, whose pins carry capacitance ranges that OpenSTA reads as about 0.5 fF more on late paths and less on early ones, while sign-off reads the flow platform's revision. The views are now cut from sign-off's Liberty, and flat timing on R08's outputs gives setup +0.060 ns and hold +0.118 ns (slow), +1.558 ns and +0.049 ns (fast), setup equal to sign-off's (run R09). Flat timing has not been run on a top rebuilt on the new lane, since there is none yet.
 - The top's out_ready paths have a narrow window: 2.93 ns of the period are left after the input budget, less uncertainty, setup time and about 0.55 ns of derate on the clock paths that the reference register and the capturing register do not share, for the port buffer, a fanout of 260 and two or three gates. After global routing they missed setup by 0.099 ns on R05's lane views (R09, trial 9) and by 0.007 ns on the hold ECO's views (R10); the top's detailed routing and ECOs have not yet been finished on the new flow.
-- The output region's group holds every cell that placement puts in the gap between the middle SRAMs, since the detailed placer keeps all others out of a region; each later legalization of the top first lets the cells that its stage put in the gap join the group. After global routing the gap holds 2,826 cells on 83% of its area (2,006 of them u_out's), and the top's detailed routing took over three hours where R08's took 22 minutes (R10, second build, stopped at iteration 12 with 32 violations).
+- The output region's group holds every cell that placement puts in the gap between the middle SRAMs, since the detailed placer keeps all others out of a region; each later legalization of the top first lets the cells that its stage put in the gap join the group. After global routing the gap holds 2,826 cells on 83% of its area (2,006 of them u_out's), and the top's detailed routing took over three hours where R08's took 22 minutes (R10, second build, stopped at iteration 12 with 32 violations). Taking Metal2 away from the top's global routing (an adjustment of 0.65) made it detour round the buffer SRAMs into the region, 5.8 mm on one net, so the region's entry from the band below the SRAMs is the bottleneck (R10).
 - The lane's views get their input checks from `write_block_model`, which leaves input hold up to 0.034 ns optimistic on single ports (link_data[27]) against the lane's netlist, and the reset inputs about 1.3 ns optimistic on setup, since a model can't express their `set_max_delay -ignore_clock_latency` (R10). Flat timing and sign-off's reset checks time those paths in full.
 - Wire estimates before routing take the platform's per-layer values with sign-off's capacitance factors, not values fitted to the kit's extraction.
 - The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
