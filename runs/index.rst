@@ -148,6 +148,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 32 (router, iteration 12)
      - 442,817
+   * - R10
+     - 53be49c
+     - top (on the corrected lane views)
+     - placement, tree, global route; detailed route stopped at the landing
+     - -0.033 (global route)
+     - -0.067
+     - +0.030 (fast)
+     - 0
+     - -
+     - 441,734
 
 Records
 -------

@@ -202,8 +202,8 @@ The top was started from its floorplan by ``make`` three times in this
 session: on the lane views of R09's layout, stopped when the lane's hold
 ECO changed the views; on the hold ECO's views, stopped during detailed
 routing when the model's checks were found optimistic; and on the
-corrected views, which was at global routing, for the second time, at
-this record's landing. The second build gave, on four threads:
+corrected views, whose detailed routing was running at this record's
+landing. The second build gave, on four threads:
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,26 @@ back to 0.2 and the third build was started again from global routing.
 The entry to the output region from the band below the SRAMs is the
 bottleneck: only the band's 113 um height joins the region to the rest of
 the top's logic.
+
+The third build's global routing, on the corrected views with the
+adjustment back at 0.2 (471 s), has no overflow and leaves slow setup at
+-0.033 ns (TNS -0.067 ns, out_ready into u_out/out_data[101]) and hold at
++0.063 ns (slow) and +0.030 ns (fast), with hold buffers at 3.63% of the
+top's cell area. Its detailed routing started at 04:37 and was stopped by
+this session's landing.
+
+Hand-off views of the lane
+--------------------------
+
+``make build/handoff/hcu_lane/views.done`` wrote the lane's hand-off views
+from its final database in 319 s (four threads, the Liberty through
+``write_block_model``, 355 checks replaced at each corner), and the lane's
+read-back (``flow/handoff/readback.py``, 167 s) passed every check: LEF,
+GDS, both netlists, 338 and 340 port slacks with the hand-off constraints
+equal to the flow's within 0.1 ps in each mode and corner, and every
+Liberty pin and arc in the LEF and the netlist
+(``runs/handoff/hcu_lane_r10_readback.txt``). The top's hand-off waits for
+its rebuild.
 
 ``make signoff`` and resumed runs
 ---------------------------------
