@@ -90,7 +90,10 @@ contains:
    * - Timing models
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - Each corner is written in a session of its own, so the fast model
-       keeps its own clock-to-output times.
+       keeps its own clock-to-output times. The setup and hold values of
+       the inputs are computed again with the constraints' 5% derates,
+       which ``write_timing_model`` leaves out, because the chip derates
+       a model's delay arcs but never its checks.
    * - Netlists
      - ``LEVEL.v``, ``LEVEL_lvs.v``
      - The logical netlist has no fill, decap or antenna cells. The LVS

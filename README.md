@@ -145,6 +145,19 @@ run (`flow/signoff_resume.py`). It then prints that run's verdict, marked
 as such. A release run from a clean checkout has no earlier run and runs
 both levels in full.
 
+## Hand-off views
+
+    make handoff
+
+writes each level's GDS, LEF abstract with antenna data, Liberty at the
+slow, typical and fast corners, logical and LVS netlists, SPEF at each
+corner and the constraints of each mode into `build/handoff/LEVEL/`, reads
+every view back with the tool that consumes it, and compares the top's
+Liberty with the top's own timing on its port paths (see the integration
+notes). `make handoff-selftest` shows the read-back failing on a damaged
+view. On the final lane the views and their read-back pass (R10); the
+top's wait for its rebuild.
+
 ## Layout of the repository
 
 | Folder | Contents |
