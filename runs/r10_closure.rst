@@ -269,7 +269,8 @@ adjustment back at 0.2 (471 s), has no overflow and leaves slow setup at
 -0.033 ns (TNS -0.067 ns, out_ready into u_out/out_data[101]) and hold at
 +0.063 ns (slow) and +0.030 ns (fast), with hold buffers at 3.63% of the
 top's cell area. Its detailed routing started at 04:37 and was stopped by
-this session's landing.
+this session's landing, after its first two iterations had left 16,758
+and 6,490 violations (the second build: 18,181 and 8,375).
 
 Hand-off views of the lane
 --------------------------
