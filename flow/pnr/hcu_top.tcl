@@ -62,7 +62,7 @@ set place_density 0.62
 # Every register that out_ready reaches, and every register that drives
 # out_data or out_valid, is kept at the output pins, in a region that fills
 # the gap between the two buffer SRAMs on either side of the pins, from the
-# lanes' halo up to the core's north edge. Unplaced, these registers spread
+# SRAMs' southern edge up to the core's north edge. Unplaced, these registers spread
 # along the SRAMs, and in R08 out_ready ran 1.49 mm from its pin to
 # u_out/out_data[118] at the east end (flat timing -0.054 ns), while the
 # out_data registers have 5.4 ns of output budget as well. The prefetch
@@ -87,6 +87,16 @@ set place_density 0.62
 # each against the north edge; the logic that global placement then put
 # below the region crowded its southern edge, and global routing did not
 # converge (about 330 and 570 gcells over after five extra iterations).
+#
+# The region stops at the SRAMs' southern edge (R11). Reaching down to the
+# lanes' halo, its box cut through the band's rows, which run on past the
+# gap; on such a region the detailed placer's first pass over the group
+# fails and it falls back to packing the group's cells towards the region's
+# edges (the detailed placer's brick placement), so that in R10 the
+# registers left their columns for the upper rows at full density and the
+# middle of the gap was left almost empty. Legalizing the same placement
+# with a region in the band's rows moved cells up to 94 um; with the
+# region on the gap's own rows it moved none.
 proc output_registers {} {
   set cells [concat \
     [get_fanout -from [get_ports out_ready] -flat -endpoints_only -only_cells] \
@@ -139,13 +149,17 @@ proc output_region_layout {} {
     set y1 [expr {max($y1, [[$lane getBBox] yMax] + [dbu $macro_halo])}]
   }
 
-  # Rows inside the gap, north first. Rows beside a macro end on a site
-  # inside its halo's edge, so the gap narrows to the rows' common span.
+  # Rows inside the gap, north first: the rows that end at both SRAMs'
+  # halos. Rows beside a macro end on a site inside its halo's edge, so the
+  # gap narrows to the rows' common span. The band's rows below the SRAMs,
+  # which run on past the gap, are left out: the detailed placer cannot
+  # legalize a group whose region cuts through rows (see below).
   set slack [dbu 2.0]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $y1 && [$box xMin] <= $x1 + $slack && [$box xMax] >= $x2 - $slack} {
+    if {[$box yMin] >= $y1 && [$box xMin] <= $x1 + $slack && [$box xMax] >= $x2 - $slack
+        && [$box xMin] >= $x1 - $slack && [$box xMax] <= $x2 + $slack} {
       lappend rows [list [$box yMax] $row]
     }
   }
