@@ -76,9 +76,9 @@ set place_density 0.62
 # lowest rows beside the SRAMs instead, nearer the clock trunk, they left
 # global routing to take extra rounds and repair to string a chain of
 # thirteen buffers on out_ready's path (R09). The region
-# and its group are made after global placement: global placement with the
-# region diverged here (GPL-0304, then GPL-0305: the region's target density
-# came out negative). The detailed placer keeps every cell that is not in a
+# and its group are made after global placement and the first legalization:
+# global placement with the region diverged here (GPL-0304, then GPL-0305:
+# the region's target density came out negative). The detailed placer keeps every cell that is not in a
 # region's group out of the region, so the group takes the registers and
 # every other cell that global placement put in the gap, and, before each
 # later legalization, every cell that a later step put there
@@ -88,15 +88,18 @@ set place_density 0.62
 # below the region crowded its southern edge, and global routing did not
 # converge (about 330 and 570 gcells over after five extra iterations).
 #
-# The region stops at the SRAMs' southern edge (R11). Reaching down to the
-# lanes' halo, its box cut through the band's rows, which run on past the
-# gap; on such a region the detailed placer's first pass over the group
-# fails and it falls back to packing the group's cells towards the region's
-# edges (the detailed placer's brick placement), so that in R10 the
+# Where the detailed placer's first pass over a group fails to find a site
+# for one of its cells, it drops the pass and packs all the group's cells
+# towards the region's edges (brick placement). In R10 that happened at the
+# first legalization, on the cells as global placement left them: the
 # registers left their columns for the upper rows at full density and the
-# middle of the gap was left almost empty. Legalizing the same placement
-# with a region in the band's rows moved cells up to 94 um; with the
-# region on the gap's own rows it moved none.
+# middle of the gap was left almost empty (R11). The first legalization
+# therefore runs before the region exists, with the registers still held,
+# and the region and its group are made on the legal placement. The region
+# stops at the SRAMs' southern edge, on rows that end at both SRAMs' halos:
+# a region that cuts through the band's rows, which run on past the gap,
+# made the placer pack its group even on a legal placement (cells moved up
+# to 94 um), while on the gap's own rows legalization moved none.
 proc output_registers {} {
   set cells [concat \
     [get_fanout -from [get_ports out_ready] -flat -endpoints_only -only_cells] \
@@ -262,7 +265,14 @@ proc join_output_region {} {
   return $joined
 }
 
+# After global placement the region waits for the first legalization
+# (detailed_placement below)
 proc after_global_placement {} {
+  global output_region_pending
+  set output_region_pending 1
+}
+
+proc make_output_region {} {
   global output_registers
   set block [ord::get_db_block]
   lassign [output_region_box] x1 y1 x2 y2
@@ -290,6 +300,14 @@ proc after_global_placement {} {
 if {[llength [info commands detailed_placement]] > 0 && [llength [info commands flow_detailed_placement]] == 0} {
   rename detailed_placement flow_detailed_placement
   proc detailed_placement {args} {
+    global output_region_pending
+    if {[info exists output_region_pending]} {
+      # The first legalization, with the registers still held in their
+      # columns, runs before the region exists
+      unset output_region_pending
+      flow_detailed_placement {*}$args
+      make_output_region
+    }
     set joined [join_output_region]
     if {$joined > 0} {
       puts "output region: $joined cells joined its group"
