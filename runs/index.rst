@@ -151,12 +151,14 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
    * - R10
      - 53be49c
      - top (on the corrected lane views)
-     - placement, tree, global route; detailed route stopped at the landing
+     - placement, tree, global route; detailed route stopped at the landing,
+       then run again to 0 violations after 11 iterations (R11) and stopped
+       before its antenna rounds
      - -0.033 (global route)
      - -0.067
      - +0.030 (fast)
      - 0
-     - -
+     - 0 (router, iteration 10)
      - 441,734
 
 Records
@@ -175,3 +177,4 @@ Records
    r08_top_second_eco_signoff
    r09_flow_as_signoff
    r10_closure
+   r11_top_region
