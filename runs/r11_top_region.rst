@@ -169,12 +169,46 @@ ended at 0. The second round found 2 nets and went 188, 5, 3 and 0; the
 third found none. This stall is listed among the README's known
 weaknesses; its cause inside the router was not found.
 
+The second build, on the replaced machine
+-----------------------------------------
+
+Both levels were then built again by ``make finish-top`` from an empty
+build folder, on commit 100c328 (the scripts of 7b8606d and the picture
+tools), four threads per stage, with the lane's sign-off run beside the
+top's detailed routing. Wall times from ``build/stage_times.txt``; the
+replaced machine runs the same stages in a third to a half of the old
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage times (s)
+   * - lane
+     - synthesis 77, floorplan, scan and grid 1 each, placement 81, stitch
+       8, clock tree 83, global route 219, detailed route 2,034, ECO
+       1,179, hold ECO 727, finish 23, views 26 (fast), 30 (typical), 27
+       (slow)
+   * - top
+     - floorplan 1, scan 1, grid 2, placement 42, stitch 6, clock tree
+       88, global route 164, detailed route 3,269, first ECO 1,897, second
+       ECO running at the end of this record
+
+The lane's recorded sign-off run (``make signoff-level-hcu_lane``,
+``signoff run signoff/hcu_lane.toml --record -j 8``) gave SIGNOFF PASS
+hcu_lane, 29 passed, and every figure on its ``figures`` line is the same
+as R10's recorded run (b99af44): the lane rebuilt exactly on another
+machine at the same thread count. The top's detailed routing went
+13,018, 3,678 and 3,147 violations in its first three iterations, as in
+the first build on the fix, and ended with 0 routing and 0 antenna
+violations after two repair rounds.
+
 State at the end of this record
 -------------------------------
 
-The top must be built again from its floorplan, and the lane with it,
-since the lane's databases were in the same build folder: the next build
-folder starts empty. The out_ready and out_data paths after the fix, in
+The top's second ECO, its GDS, its sign-off run and the own checks of
+``make signoff`` remain; ``make signoff`` in the same build folder resumes
+from them (the lane's passing run is not repeated on the same inputs). The out_ready and out_data paths after the fix, in
 sign-off and in flat timing, are to be shown from that build's sign-off
 run; the paths before it are R08's flat timing miss (-0.054 ns,
 out_ready to ``u_out`` ``out_data[118]``, 1.49 mm of wire) and R10's
