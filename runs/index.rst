@@ -161,6 +161,27 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0 (router, iteration 10)
      - 441,734
 
+   * - R11
+     - 100c328
+     - lane (rebuilt from an empty build folder)
+     - synthesis to views, sign-off (SIGNOFF PASS, recorded; every figure equal to R10's)
+     - +0.303 (sign-off, func)
+     - 0
+     - +0.049 (sign-off, slow)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 587,372
+   * - R11
+     - 100c328
+     - top (output region after the first legalization)
+     - floorplan to GDS, ``make signoff`` (SIGNOFF PASS both levels, recorded; every own check passes), hand-off views
+     - +0.284 (sign-off, func); flat timing +0.284
+     - 0
+     - +0.053 (sign-off); flat timing +0.048 (fast)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 455,164
+
 Records
 -------
 

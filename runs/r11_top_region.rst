@@ -176,7 +176,7 @@ Both levels were then built again by ``make finish-top`` from an empty
 build folder, on commit 100c328 (the scripts of 7b8606d and the picture
 tools), four threads per stage, with the lane's sign-off run beside the
 top's detailed routing. Wall times from ``build/stage_times.txt``; the
-replaced machine runs the same stages in a third to a half of the old
+replaced machine runs the same stages in a third to a little over half of the old
 times.
 
 .. list-table::
@@ -190,9 +190,9 @@ times.
        1,179, hold ECO 727, finish 23, views 26 (fast), 30 (typical), 27
        (slow)
    * - top
-     - floorplan 1, scan 1, grid 2, placement 42, stitch 6, clock tree
+     - synthesis 47, floorplan 1, scan 1, grid 2, placement 42, stitch 6, clock tree
        88, global route 164, detailed route 3,269, first ECO 1,897, second
-       ECO running at the end of this record
+       ECO 1,300, finish 28
 
 The lane's recorded sign-off run (``make signoff-level-hcu_lane``,
 ``signoff run signoff/hcu_lane.toml --record -j 8``) gave SIGNOFF PASS
@@ -203,13 +203,74 @@ machine at the same thread count. The top's detailed routing went
 the first build on the fix, and ended with 0 routing and 0 antenna
 violations after two repair rounds.
 
-State at the end of this record
--------------------------------
+Sign-off: ``make signoff``
+--------------------------
 
-The top's second ECO, its GDS, its sign-off run and the own checks of
-``make signoff`` remain; ``make signoff`` in the same build folder resumes
-from them (the lane's passing run is not repeated on the same inputs). The out_ready and out_data paths after the fix, in
-sign-off and in flat timing, are to be shown from that build's sign-off
-run; the paths before it are R08's flat timing miss (-0.054 ns,
-out_ready to ``u_out`` ``out_data[118]``, 1.49 mm of wire) and R10's
-global route (-0.033 ns, out_ready to ``u_out`` ``out_data[101]``).
+The top's second ECO ended in 1,300 s and its GDS in 28 s. ``make
+signoff`` was then run whole in the same build folder (started at commit
+04f202b, which differs from 100c328 only in run records; 24 min 39 s
+wall time, sign-off at eight threads beside the hand-off views at four):
+
+- ``SIGNOFF PASS hcu_lane``: the lane's recorded run of this build folder,
+  on the same inputs, so it was not run again;
+- ``SIGNOFF PASS hcu_top: 30 passed`` with its figures recorded
+  (``runs/signoff.csv``; the run's verdict lines in
+  ``runs/signoff/hcu_top_r11.txt``): setup slack +0.284 ns, hold slack
+  +0.053 ns, the die-area goal passing, drc, lvs, antenna and routing
+  clean;
+- every own check passed (``runs/signoff/own_checks_r11.txt``): flat
+  timing at the slow corner setup +0.284 ns and hold +0.049 ns, at the
+  fast corner +1.716 ns and +0.048 ns; hold buffers 1.65% (lane) and 3.42%
+  (top); cells on clock nets; cell usage at every stage from synthesis to
+  the last ECO; the floorplan and scan check on both final layouts, with
+  the output region's box and its 260 registers; channels 11.52 um; the IR
+  split (top 0.270% VDD, 0.122% VSS) with current density; lane latency;
+  scan shift at both levels; the four-state reset simulation.
+
+The out_ready and out_data paths
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Timing
+     - Worst out_ready path (slow corner, setup)
+   * - R08
+     - flat timing, kit's Liberty
+     - -0.054 ns, out_ready to ``u_out`` ``out_data[118]``, 1.49 mm of
+       wire from the pins to the register
+   * - R10
+     - the flow's, after global routing
+     - -0.033 ns, out_ready to ``u_out`` ``out_data[101]``
+   * - R11
+     - sign-off (``setup.rpt``, functional mode, slow corner)
+     - +0.284 ns, out_ready to ``u_out`` ``skid_data[48]``
+   * - R11
+     - flat timing (``build/checks/flat_timing_slow.log``)
+     - +0.284 ns, the same path
+
+The out_ready path is now the top's worst setup path in both, and the two
+agree to the picosecond. The out_data outputs, from the hand-off views'
+comparison (``runs/handoff/hcu_top_r11_liberty_compare.txt``, the top's
+netlist with sign-off's parasitics), have +0.924 ns setup and +0.260 ns
+hold against their 5.4 ns output budget; R08's and R10's out_data output
+slacks were not recorded, so there is no before figure for them.
+
+The hand-off views
+------------------
+
+``make handoff`` on the same databases wrote both levels' views (lane
+190 s, top 209 s) and read them back with no failed check (lane 91 s, top
+100 s); ``make handoff-selftest`` rejected the damaged lane views as
+meant. The top's Liberty model, timed alone with the hand-off constraints,
+is within 0.061 ns of the top's own timing on every port group, against a
+limit of 2% of the period (0.167 ns):
+``runs/handoff/hcu_top_r11_liberty_compare.txt``.
+
+What is left
+------------
+
+Issue 11's release run from a clean checkout remains. The top's
+balancing buffers, the lane's clock tree and the tie cells are as before
+(the README's known weaknesses).

@@ -16,16 +16,16 @@ hcu_lane,timed_endpoints,24151
 hcu_lane,wire_length_um,1.69029e+06
 hcu_top,bench_lane_latency_cycles,34
 hcu_top,bench_output_mhits,240
-hcu_top,cell_area_um2,447856
+hcu_top,cell_area_um2,455164
 hcu_top,core_area_um2,8.27366e+06
 hcu_top,die_area_um2,8.36127e+06
-hcu_top,excepted_endpoints,1650
+hcu_top,excepted_endpoints,1646
 hcu_top,exceptions,11
-hcu_top,hold_slack_ns,0.077204
+hcu_top,hold_slack_ns,0.052802
 hcu_top,max_delays_ns,5
 hcu_top,period_ns,8.333
-hcu_top,power_mw,121.167
-hcu_top,setup_slack_ns,0.059503
+hcu_top,power_mw,123.213
+hcu_top,setup_slack_ns,0.284356
 hcu_top,synth_cells,12010
-hcu_top,timed_endpoints,20251
-hcu_top,wire_length_um,1.84767e+06
+hcu_top,timed_endpoints,20222
+hcu_top,wire_length_um,1.93035e+06
