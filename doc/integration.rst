@@ -120,8 +120,8 @@ an input, and the budget less it for an output, taking the late arrival for
 ``-max`` and the early one for ``-min``. A comment above each group gives
 the budget, the register and its arrivals. For example, in the top's
 functional constraints at the slow corner ``out_ready`` gets
-``-max 11.4549``, which is the 5.4 ns budget plus the 6.0549 ns late clock
-arrival at ``u_out/out_data[60]``. The numbers differ between corners, so
+``-max 11.6066``, which is the 5.4 ns budget plus the 6.2066 ns late clock
+arrival at ``u_merge/beat_valid`` (run R11's hand-off views). The numbers differ between corners, so
 the constraints of the corner being timed must be read. The link clocks of
 the top reach no register of the top's own, and their budgets count from the
 clock's edge as written.

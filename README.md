@@ -17,24 +17,21 @@ side.*
 
 <img src="runs/top_route.png" alt="Routed top" height="320">
 
-*The top after its ECOs (run R08): the four lanes along the south, the
-buffer SRAMs along the north edge, the top's logic in the band between.*
+*The signed-off top (run R11): the four lanes along the south, the buffer
+SRAMs along the north edge, the top's logic in the band between.*
 
-**Status: the lane signed off on the new flow; the top being rebuilt.**
-The lane, rebuilt from synthesis by `make` on the flow that times as
-sign-off does, gives `SIGNOFF PASS hcu_lane` with 29 checks and its
-figures recorded (run R10, commit b99af44), after a hold ECO stage that
-mends the last endpoints pin by pin. Its views for the top now carry
-setup and hold checks with the constraints' derates, which
-`write_timing_model` leaves out; the views as written had been up to
-0.19 ns optimistic on input setup and 0.11 ns on input hold (R10). The top
-is being rebuilt from its floorplan by `make` on those views and has not
-reached detailed routing's end in this session; its last sign-off,
-`SIGNOFF PASS hcu_top` with 30 checks (run R08), was on the earlier flow
-and lane. The top is therefore not signed off, and `make signoff` has not
-been run whole. CI runs lock, design, bench, mutants and coverage at both
-levels, and the floorplan check, the top's output region among it, on both
-placed levels.
+**Status: both levels signed off by `make signoff` (run R11); release 1.0
+not yet made.** On commit 100c328's files, both levels were built by `make`
+from an empty build folder and one `make signoff` gave `SIGNOFF PASS
+hcu_lane` (29 checks) and `SIGNOFF PASS hcu_top` (30 checks), with the
+die-area goals passing and the figures recorded, and every own check
+passed (run R11, `runs/signoff/own_checks_r11.txt`). The lane rebuilt with
+every recorded figure equal to R10's. The hand-off views of both levels
+read back without a failed check and the top's Liberty agrees with its own
+timing on the port paths within 0.061 ns (R11). The release run from a
+clean checkout has not been made. CI runs lock, design, bench, mutants and
+coverage at both levels, and the floorplan check, the top's output region
+among it, on both placed levels.
 
 **RTL freeze.** The RTL is frozen at commit 53db21b. Any later RTL change
 needs a reason from a report, a review or a failing test, named in its
@@ -57,15 +54,15 @@ commit.
 | Line and branch coverage | 90% of lines and of branches at each level | lane 99.60% of lines and 98.76% of branches, top 99.81% and 99.24% | `signoff run signoff/LEVEL.toml --only design,bench,coverage`, 2026-12-21 |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 29 of 30 and 19 of 20 | `signoff run signoff/LEVEL.toml --only mutants`, 2026-12-21 |
 | Setup and hold, lane, sign-off | no violation | setup +0.303 ns and hold +0.049 ns at the slow corner, +3.463 ns and +0.048 ns at the fast one, +2.478 ns and +0.070 ns at the typical one, both modes; the flow's own final timing equals sign-off's within 1 ps (R10). Earlier: -0.0045 ns hold at one SRAM data input before the lane's hold ECO (R09) | R10 |
-| Setup and hold, top | no violation | sign-off: setup +0.060 ns, hold +0.077 ns, both modes, three corners (R08); flat timing (`make check-flat-timing`) on R08's outputs with the kit's Liberty: slow setup -0.054 ns (fails), hold +0.088 ns; with sign-off's Liberty (R09): slow setup +0.060 ns, hold +0.118 ns, fast setup +1.558 ns, hold +0.049 ns (passes) | R08, R09 |
-| Hold buffers | at most 10% of cell area | lane 1.65% (`make check-hold-buffers LEVEL=hcu_lane`, R10); top 2.06% on R08's final database | R08, R10 |
+| Setup and hold, top | no violation | sign-off: setup +0.284 ns (out_ready into u_out/skid_data[48]), hold +0.053 ns, both modes, three corners; flat timing (`make check-flat-timing`): slow setup +0.284 ns, hold +0.049 ns, fast setup +1.716 ns, hold +0.048 ns (R11). Earlier: flat timing -0.054 ns on R08's outputs with the kit's Liberty | R11 |
+| Hold buffers | at most 10% of cell area | lane 1.65%, top 3.42% (`make signoff`'s own checks, R11) | R11 |
 | Lane routing | no violation, no overflow | global route 0 overflow; detailed route, ECO and hold ECO 0 violations and 0 antennas; `routing` and `antenna` pass in sign-off (R10) | R09, R10 |
-| Top routing | no violation, no overflow | global route 0 overflow, detailed route and both ECOs 0 violations, 0 antennas; `routing` and `antenna` pass in sign-off | R07, R08 |
-| Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.084% VDD, 0.069% VSS; top 0.105% VDD, 0.114% VSS; current density within the kit's limits | R05, R08 |
-| DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R05, R08 |
-| Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 29 checks, figures recorded, on the lane rebuilt by `make` on the new flow (R10, commit b99af44) | R10 |
-| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_top`, 30 checks | R08 |
-| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops; top: 4 x 4,553 or 4,554 and 4 x 701 flops; no mismatch | `make scan-shift-lane`, `make scan-shift-top` (R08) |
+| Top routing | no violation, no overflow | global route 0 overflow, detailed route and both ECOs 0 violations, 0 antennas (the lanes' inputs checked with the lane LEF's antenna data); `routing` and `antenna` pass in sign-off | R11 |
+| Static IR drop | 2.0% lane, 1.0% top | `ir` passes in sign-off at both levels; `make check-ir-split`: lane 0.087% VDD, 0.076% VSS; top 0.270% VDD, 0.122% VSS; current density within the kit's limits | R11 |
+| DRC and LVS | clean | both levels clean (`drc`, `lvs`, `antenna` in sign-off) | R11 |
+| Lane sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_lane`, 29 checks, figures recorded, from `make signoff` on the lane rebuilt from an empty build folder (R11, commit 100c328's files; every figure equal to R10's, b99af44) | R11 |
+| Top sign-off | `SIGNOFF PASS` | `SIGNOFF PASS hcu_top`, 30 checks, figures recorded, from `make signoff` (R11, commit 100c328's files) | R11 |
+| Scan shift through every chain | every bit out after the chain's length | lane: 4 x 934 and 701 flops; top: 4 x 4,553 or 4,554 and 4 x 701 flops; no mismatch | `make scan-shift-lane`, `make scan-shift-top` (R08); both pass again in `make signoff` (R11) |
 
 ## Known weaknesses
 
@@ -80,9 +77,10 @@ commit.
 - The rebuilt lane's clock tree takes 1,712 buffers and spreads its registers' arrivals over 0.68 ns at the slow corner (run R09).
 - The rebuilt lane's clock tree reaches its registers 3.04 ns after the pin on average at the slow corner (run R09), which the top's tree must match with its own registers.
 - The top's clock trunk balances its branches with 974 delay buffers at the branch heads (about 23,000 um2 and their clock power), and the clock gates are cloned once per 228 um segment (97 clones), so each gate's enable runs the length of its registers' span (run R07).
-- Flat timing differed from sign-off by about 1 ps a clock stage, and failed R08's top at the slow corner (setup -0.054 ns, out_ready into u_out/out_data[118]). The cause was the project's Liberty: cut from the kit's own revision, whose pins carry capacitance ranges that OpenSTA reads as about 0.5 fF more on late paths and less on early ones, while sign-off reads the flow platform's revision. The views are now cut from sign-off's Liberty, and flat timing on R08's outputs gives setup +0.060 ns and hold +0.118 ns (slow), +1.558 ns and +0.049 ns (fast), setup equal to sign-off's (run R09). Flat timing has not been run on a top rebuilt on the new lane, since there is none yet.
-- The top's out_ready paths have a narrow window: 2.93 ns of the period are left after the input budget, less uncertainty, setup time and about 0.55 ns of derate on the clock paths that the reference register and the capturing register do not share, for the port buffer, a fanout of 260 and two or three gates. After global routing they missed setup by 0.099 ns on R05's lane views (R09, trial 9) and by 0.007 ns on the hold ECO's views (R10); the top's detailed routing and ECOs have not yet been finished on the new flow.
-- The output region's group holds every cell that placement puts in the gap between the middle SRAMs, since the detailed placer keeps all others out of a region; each later legalization of the top first lets the cells that its stage put in the gap join the group. After global routing the gap holds 2,826 cells on 83% of its area (2,006 of them u_out's), and the top's detailed routing took over three hours where R08's took 22 minutes (R10, second build, stopped at iteration 12 with 32 violations). Taking Metal2 away from the top's global routing (an adjustment of 0.65) made it detour round the buffer SRAMs into the region, 5.8 mm on one net, so the region's entry from the band below the SRAMs is the bottleneck (R10).
+- Flat timing differed from sign-off by about 1 ps a clock stage, and failed R08's top at the slow corner (setup -0.054 ns, out_ready into u_out/out_data[118]). The cause was the project's Liberty, cut from the kit's own revision, whose pins carry capacitance ranges that OpenSTA reads as about 0.5 fF more on late paths and less on early ones, while sign-off reads the flow platform's revision (R09). The views are now cut from sign-off's Liberty, and on R11 flat timing and sign-off give the same worst setup slack, +0.284 ns.
+- The top's out_ready paths have a narrow window: 2.93 ns of the period are left after the input budget, less uncertainty, setup time and about 0.55 ns of derate on unshared clock paths, for the port buffer, a fanout of 260 and two or three gates. With the output registers in their region at the pins they pass with +0.284 ns (R11), the top's worst setup path.
+- The top's detailed routing spends most of its time in antenna repair rounds. On R11's first build one worker's set-up in the first round ran on one thread for about 50 minutes; the cause inside the router was not found. On R11's second build (another machine) the whole stage took 3,269 s.
+- The output region's group holds every cell that placement puts in the gap between the middle SRAMs, since the detailed placer keeps all others out of a region. The region takes only the rows that end at the SRAMs' halos and is made after the first legalization: a region cutting through the band's full-width rows made the detailed placer fall back to packing the group to the region's edges, which left a hole in the gap and slowed routing to eleven iterations (R10; cause and trials in R11).
 - The lane's views get their input checks from `write_block_model`, which leaves input hold up to 0.034 ns optimistic on single ports (link_data[27]) against the lane's netlist, and the reset inputs about 1.3 ns optimistic on setup, since a model can't express their `set_max_delay -ignore_clock_latency` (R10). Flat timing and sign-off's reset checks time those paths in full.
 - Wire estimates before routing take the platform's per-layer values with sign-off's capacitance factors, not values fitted to the kit's extraction.
 - The physical stages of both levels share their scripts, so an edit made for one level also remakes the other's stages from that script on.
@@ -136,6 +134,14 @@ line for each sign-off verdict and each own check, keeps each output under
 `build/checks/own/`, and fails at the end if any failed. Each physical
 stage appends its wall time and thread count to `build/stage_times.txt`.
 
+Wall time (R11, four threads a stage, sign-off at eight): the lane's
+stages from synthesis to its views take 4,517 s and the top's 6,845 s
+(detailed routing 3,269 s, the two ECOs 3,197 s); the lane's sign-off run
+about 33 minutes; the top's sign-off with the own checks 24 min 39 s.
+A full `make signoff` from an empty build folder therefore takes about
+4 hours on the machine of R11's second build; the same stages
+took up to three times as long on the machine before it (R10, R11).
+
 A level's sign-off run is made by `make signoff-level-LEVEL`. It is not
 repeated when the level's last run passed and none of its inputs changed
 since: every file that the run's report lists with its hash, the level's
@@ -155,8 +161,11 @@ corner and the constraints of each mode into `build/handoff/LEVEL/`, reads
 every view back with the tool that consumes it, and compares the top's
 Liberty with the top's own timing on its port paths (see the integration
 notes). `make handoff-selftest` shows the read-back failing on a damaged
-view. On the final lane the views and their read-back pass (R10); the
-top's wait for its rebuild.
+view. On R11's final databases the views of both levels and their
+read-back pass, and the top's Liberty is within 0.061 ns of its own timing
+on every port group, against 2% of the period (0.167 ns):
+`runs/handoff/hcu_top_r11_liberty_compare.txt`. Writing and reading back
+both levels' views took 9 min 51 s (R11).
 
 ## Layout of the repository
 
