@@ -35,6 +35,16 @@ is asynchronous to assert and is released inside the block through a
 synchronizer, so the chip may release resets in any order. A core reset holds
 the link inputs off, so the deserializers can run during it.
 
+``core_clk``'s insertion delay inside the top, from its pin to the clock
+pins of its registers, averages 5.91 ns at the slow corner, 3.65 ns at the
+typical one and 2.43 ns at the fast one (run R11, the reference register's
+comment in each corner's hand-off constraints, with the derates: 6.21 ns
+late and 5.62 ns early at the slow corner). The port budgets count from
+the clock's edge at the pin, with this delay already in their numbers, so
+the chip's clock tree balances the block as one sink at its ``core_clk``
+pin, and the chip's registers that talk to the block's ports meet the
+hand-off constraints' numbers as written.
+
 Timing at the ports
 -------------------
 
