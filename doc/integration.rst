@@ -2,38 +2,136 @@ Integration notes
 =================
 
 ``hcu_top`` is delivered as a hard block with its GDS, LEF abstract, Liberty
-views at the slow, typical and fast corners, the final netlist, SPEF and the
+views at the slow, typical and fast corners, the final netlists, SPEF and the
 SDC of each mode. The notes below are what the chip needs to know beyond
-*Leopon-HCU interface and behaviour*.
+*Leopon-HCU interface and behaviour*. Figures name the run that gave them
+(see the run table).
 
-Placement and pins
-------------------
+Placement and orientation
+-------------------------
 
-The outline is a 1.6:1 rectangle. Links enter on the south edge, with the
-pins of link k below lane k, lane 0 at the west end. The calibrated-hit port
-sits at the centre of the north edge, the configuration port and
-``core_clk``/``core_rst_n`` on the west edge, and the test ports on the east
-edge. The deserializers should sit against the south edge and the frame
-builder's input stage as close as possible to the north edge, because the
-output budgets leave 2.7 ns inside the block.
+The outline is 3657.60 x 2286.00 um (1.6:1), with its origin at the lower
+left corner. The block was built in orientation R0 (N). The four lanes sit
+side by side along the south edge, lane 0 at the west end, and the output
+buffer SRAMs along the north edge. The LEF blocks every layer from Metal1 to
+TopMetal1 over the whole outline, so the chip routes across the block only
+on TopMetal2.
+
+A flip (MX, MY or R180) keeps the TopMetal1 straps upright and is allowed,
+provided the neighbours move with the edges their pins are then on. A
+rotation by 90 degrees is not allowed, because the straps would then run
+parallel with the chip's TopMetal2, which is horizontal in the kit. We
+recommend a placement halo of 10 um around the block, the one it uses
+around its own macros, so that the chip's router can reach the pins.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 1.00 um rectangle on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Position
+   * - South
+     - ``link<k>_clk``, ``link<k>_rst_n``, ``link<k>_data``,
+       ``link<k>_valid``
+     - 172
+     - Metal2
+     - Straight below the matching pins of lane k, in the middle half of
+       the lane's width
+   * - North
+     - ``out_data``, ``out_valid``, ``out_ready``
+     - 130
+     - Metal2
+     - x = 1707.0 to 1950.6 um, the centre of the edge
+   * - West
+     - ``core_clk``, ``core_rst_n``, ``cfg_in_*``, ``cfg_out_*``
+     - 70
+     - Metal3
+     - y = 1988.8 to 2263.1 um, the north end of the edge
+   * - East
+     - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 10
+     - Metal3
+     - y = 1988.8 to 2263.1 um
+   * - East
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - 8
+     - Metal3
+     - y = 9.1 to 22.9 um, beside the south-east corner
+
+The pins of each group are spread evenly over their span on the 0.48 um
+(Metal2) or 0.42 um (Metal3) grid. The LEF abstract gives each pin's exact
+place.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). TopMetal2 is
-left free for the chip's grid, which joins the straps with vias from
-TopMetal2. The block uses 1.0% of static IR drop at its own level and its
-lanes 2.0%, so the chip grid must stay within what is left of its budget down
-to the TopMetal1 straps.
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``. They
+are 2.20 um wide and run upright over the full height of the core, the two
+nets alternating 37.62 um apart (a pitch of 75.24 um for each net). The
+lanes' straps are the same straps, so the chip sees one regular grid.
+TopMetal2 is left free for the chip, whose horizontal TopMetal2 straps join
+the block's straps with TopVia2 wherever they cross. The chip's grid should
+cross every strap of both nets, so that the current enters along the whole
+width.
+
+The supply current comes from sign-off's power analysis, at the typical
+corner (1.20 V, 25 C) with the activity of the testbench's workload run, in
+which all four links run at their ceiling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power of the whole block
+     - 123.21 mW (each lane 21.3 mW of it)
+     - R11
+   * - Mean current in ``VDD``, out of ``VSS``
+     - 102.7 mA
+     - R11
+
+Power at the slow and fast corners was not analysed, and glitch power is
+left out, since the activity comes from a simulation without cell delays.
+
+The specification allows 3% of static IR drop on each rail inside the
+block, shared as 2.0% in the lane and 1.0% at the top, both counted from
+the TopMetal1 straps with the straps held at the supply. Measured drops
+(``make check-ir-split``, R11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Share
+   * - ``hcu_lane``
+     - 0.087%
+     - 0.076%
+     - 2.0%
+   * - ``hcu_top``
+     - 0.270%
+     - 0.122%
+     - 1.0%
+
+The current density of every supply wire and via is within the kit's DC
+limits at both levels (same check). The chip's own drop down to the
+TopMetal1 straps is not part of these figures and must be budgeted by the
+chip.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (120 MHz) and the four link clocks (80 MHz) are asynchronous to
-each other. Each link clock must come from its own deserializer. Every reset
-is asynchronous to assert and is released inside the block through a
-synchronizer, so the chip may release resets in any order. A core reset holds
-the link inputs off, so the deserializers can run during it.
+each other. Each link clock must come from its own deserializer.
 
 ``core_clk``'s insertion delay inside the top, from its pin to the clock
 pins of its registers, averages 5.91 ns at the slow corner, 3.65 ns at the
@@ -43,36 +141,156 @@ late and 5.62 ns early at the slow corner). The port budgets count from
 the clock's edge at the pin, with this delay already in their numbers, so
 the chip's clock tree balances the block as one sink at its ``core_clk``
 pin, and the chip's registers that talk to the block's ports meet the
-hand-off constraints' numbers as written.
+hand-off constraints' numbers as written. A chip that times the block with
+its Liberty view gets the same result, since the models' arcs start at the
+clock pin.
+
+Each link clock drives only its own lane, and no top register. The link
+inputs' budgets count from the link clock's edge at the block's pin, and
+the lane's own clock tree is inside the models' setup and hold times, so
+the deserializer's clock needs no balancing against the block beyond those
+numbers.
+
+Every reset is asserted asynchronously and released inside the block
+through a synchronizer in its own domain, so the chip may release the resets
+in any order and needs no reset synchronizer of its own for them. A core
+reset also holds the link inputs off, so the deserializers can run during
+it. After a core reset or a link reset is released, a link input takes
+words from the sixth rising edge of its link clock on (see *Leopon-HCU
+interface and behaviour*, section Clocks and resets). In test mode the
+synchronizers are bypassed and the reset pins act directly.
 
 Timing at the ports
 -------------------
+
+The budgets below are the specification's, as delay allowed outside the
+block. The slacks are the top's own worst slacks on each port group in
+functional mode, as compared with its Liberty model (R11).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Delay allowed outside the block
+     - Setup slack inside
+     - Hold slack inside
    * - ``link<k>_data``, ``link<k>_valid`` (on ``link<k>_clk``)
      - 5.6 ns input
+     - 4.745 ns
+     - 0.098 ns
    * - ``cfg_in_*``, ``cfg_out_*``
      - 3.3 ns input and output
-   * - ``out_data``, ``out_valid``, ``out_ready``
-     - 5.4 ns output and input
+     - 1.132 ns
+     - 0.112 ns
+   * - ``out_data``, ``out_valid``
+     - 5.4 ns output
+     - 0.924 ns
+     - 0.260 ns
+   * - ``out_ready``
+     - 5.4 ns input
+     - 0.284 ns
+     - 0.053 ns
    * - every other port
      - 40% of the period
+     -
+     -
+
+The neighbours follow from these budgets. The deserializers must sit
+against the south edge, each below its lane's pins, because the link
+inputs run straight from the pins to the lanes' FIFO write registers. The
+output budgets leave about 2.7 ns inside the block, and ``out_ready`` has
+the least slack of any path in the top, so the chip must deliver
+``out_ready`` to the north edge within 5.4 ns of the clock edge and carry
+``out_data`` and ``out_valid`` to the frame builder's input registers
+within 5.4 ns, its setup time included. Where the frame builder sits
+across the die, those nets need the chip's own repeaters, and their delay
+must be checked against these numbers in the chip's timing. The
+configuration port at the north end of the west edge expects its master
+nearby, within 3.3 ns.
 
 Test
 ----
 
-In functional operation ``scan_en`` and ``test_mode`` must be held low. Scan
-shift runs at 25 MHz with ``test_mode`` high, which bypasses the reset
-synchronizers. Chains 0 to 3 run on ``core_clk``, chains 4 to 7 on the link
-clocks of lanes 0 to 3.
+In functional operation ``scan_en`` and ``test_mode`` must be held low. For
+scan, ``test_mode`` is held high for the whole test, ``scan_en`` high
+shifts the chains and low captures. Every clock gate (``sg13g2_slgcp_1``)
+takes ``scan_en`` on its test enable, so every register is clocked during
+shift. The reset pins act directly on the flops in test mode, so they must
+be held high (inactive) during shift, and moved only with the clocks
+stopped.
 
-BIST is started by a configuration packet and covers all 20 SRAMs. It is
-destructive: the host reloads the coefficients afterwards and sets
-``COEF_VALID``.
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in, scan out
+     - Clock
+     - Length
+   * - 0 to 3
+     - ``scan_in[j]``, ``scan_out[j]`` (east edge, north end)
+     - ``core_clk``
+     - 4,553 or 4,554 flops: the top's own registers and chain j of every lane (934 each)
+   * - 4 to 7
+     - ``scan_in[4 + k]``, ``scan_out[4 + k]`` (east edge, south end)
+     - ``link<k>_clk``
+     - 701 flops, the link-side registers of lane k
+
+Shift runs at 25 MHz. The shift constraints time every clock at 40 ns with
+the same waveform and no exception between them, so the tester must drive
+``core_clk`` and the four link clocks from one 25 MHz source, in phase. No
+chain crosses a clock domain, and there are no lockup latches. A shift
+through every chain, with every bit checked at ``scan_out`` after the
+chain's length, passes at both levels on the final netlists (``make
+scan-shift-lane``, ``make scan-shift-top``, R11). No ATPG pattern set is
+delivered, and the fault coverage has not been measured.
+
+BIST
+----
+
+BIST tests all 20 SRAMs with March C- (about 43 us at 120 MHz) and is
+started by a configuration packet. It is destructive, and the host must
+follow this order (see *Leopon-HCU interface and behaviour*, sections BIST,
+Registers and Configuration packets):
+
+1. Clear every lane enable in ``CTRL`` and wait until the lanes are drained
+   and the output buffer is empty.
+2. Send the BIST command with the data word 0xB1570001. It is refused with
+   error 5 if any lane is enabled or not drained, or the buffer is not
+   empty.
+3. Poll ``STATUS`` until bit 6 (done) is set. Bit 7 then means that every
+   SRAM passed, and ``BIST_FAIL`` names the failing ones (bit 4k + b for
+   bank b of lane k, bits 19:16 for the buffer SRAMs). During BIST link
+   words are discarded and counted, and register writes and coefficient
+   writes are answered with error 4.
+4. Reload the coefficients, set ``COEF_VALID`` and enable the lanes again.
+   Until then hits carry the COEF flag.
+
+What the chip must still do
+---------------------------
+
+Each level passes the kit's DRC deck, LVS and the antenna check on its own
+(sign-off, R11). The top's run reads the lanes and the SRAMs as black boxes,
+checked in the lane's own run and by the kit, and holds only the spacing
+and shorts of the top's shapes to their metal. The chip must still do the
+following:
+
+- **Density fill.** The GDS contains filler cells but no metal or active
+  fill, and the kit's density rules were not run on the block. The chip's
+  fill must take the block's shapes into account on every layer, and the
+  chip's density check must run with the block in place.
+- **Antennas.** The LEF gives every signal pin's gate area
+  (``ANTENNAGATEAREA``) and diffusion area (``ANTENNADIFFAREA``), so the
+  chip's router can protect the nets that it routes to the pins. Inside
+  the top, every lane input and every gate that a lane drives has a diode
+  beside it, because the router's check sees a lane only through its
+  abstract. The chip's antenna check must run over the whole die with the
+  block's GDS in it.
+- **DRC and LVS.** The chip's DRC must run with the block's GDS in place,
+  since the spacing between the block's pins and edge shapes and the
+  chip's wires is only known there. LVS uses ``hcu_top_lvs.v`` and the
+  lanes' ``hcu_lane_lvs.v``, which hold every cell and the supply pins.
+- **Seal ring, pads and supplies.** The block has none. The chip provides
+  the TopMetal2 grid and its connection to the pads.
 
 Hand-off views
 --------------
@@ -131,10 +349,10 @@ an input, and the budget less it for an output, taking the late arrival for
 the budget, the register and its arrivals. For example, in the top's
 functional constraints at the slow corner ``out_ready`` gets
 ``-max 11.6066``, which is the 5.4 ns budget plus the 6.2066 ns late clock
-arrival at ``u_merge/beat_valid`` (run R11's hand-off views). The numbers differ between corners, so
-the constraints of the corner being timed must be read. The link clocks of
-the top reach no register of the top's own, and their budgets count from the
-clock's edge as written.
+arrival at ``u_merge/beat_valid`` (run R11's hand-off views). The numbers
+differ between corners, so the constraints of the corner being timed must
+be read. The link clocks of the top reach no register of the top's own, and
+their budgets count from the clock's edge as written.
 
 With the timing models, the corner's constraints are read alone. To time a
 netlist, the inner exceptions are read after them. The SPEF names the
