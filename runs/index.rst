@@ -181,6 +181,26 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 455,164
+   * - R12
+     - 65eac26
+     - lane (release run, fresh clone, empty build folder)
+     - synthesis to views, ``make signoff`` (SIGNOFF PASS, recorded; every figure equal to R11's), ``--release`` (SIGNOFF PASS)
+     - +0.303 (sign-off, func)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 587,372
+   * - R12
+     - 65eac26
+     - top (release run of release 1.0)
+     - floorplan to GDS, ``make signoff`` (SIGNOFF PASS both levels, recorded; every own check passes), ``--release`` (SIGNOFF PASS), hand-off views
+     - +0.285 (sign-off, func); flat timing +0.285
+     - 0
+     - +0.053 (sign-off); flat timing +0.048 (fast)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 455,164
 
 Records
 -------
@@ -199,3 +219,4 @@ Records
    r09_flow_as_signoff
    r10_closure
    r11_top_region
+   r12_release

@@ -21,11 +21,11 @@ hcu_top,core_area_um2,8.27366e+06
 hcu_top,die_area_um2,8.36127e+06
 hcu_top,excepted_endpoints,1646
 hcu_top,exceptions,11
-hcu_top,hold_slack_ns,0.052802
+hcu_top,hold_slack_ns,0.052658
 hcu_top,max_delays_ns,5
 hcu_top,period_ns,8.333
 hcu_top,power_mw,123.213
-hcu_top,setup_slack_ns,0.284356
+hcu_top,setup_slack_ns,0.284745
 hcu_top,synth_cells,12010
 hcu_top,timed_endpoints,20222
 hcu_top,wire_length_um,1.93035e+06
