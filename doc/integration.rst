@@ -93,10 +93,10 @@ which all four links run at their ceiling:
      - Run
    * - Power of the whole block
      - 123.21 mW (each lane 21.3 mW of it)
-     - R11
+     - R12
    * - Mean current in ``VDD``, out of ``VSS``
      - 102.7 mA
-     - R11
+     - R12
 
 Power at the slow and fast corners was not analysed, and glitch power is
 left out, since the activity comes from a simulation without cell delays.
@@ -104,7 +104,7 @@ left out, since the activity comes from a simulation without cell delays.
 The specification allows 3% of static IR drop on each rail inside the
 block, shared as 2.0% in the lane and 1.0% at the top, both counted from
 the TopMetal1 straps with the straps held at the supply. Measured drops
-(``make check-ir-split``, R11):
+(``make check-ir-split``, R12):
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ each other. Each link clock must come from its own deserializer.
 
 ``core_clk``'s insertion delay inside the top, from its pin to the clock
 pins of its registers, averages 5.91 ns at the slow corner, 3.65 ns at the
-typical one and 2.43 ns at the fast one (run R11, the reference register's
+typical one and 2.43 ns at the fast one (run R12, the reference register's
 comment in each corner's hand-off constraints, with the derates: 6.21 ns
 late and 5.62 ns early at the slow corner). The port budgets count from
 the clock's edge at the pin, with this delay already in their numbers, so
@@ -165,7 +165,7 @@ Timing at the ports
 
 The budgets below are the specification's, as delay allowed outside the
 block. The slacks are the top's own worst slacks on each port group in
-functional mode, as compared with its Liberty model (R11).
+functional mode, as compared with its Liberty model (R12).
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,7 @@ functional mode, as compared with its Liberty model (R11).
      - 0.260 ns
    * - ``out_ready``
      - 5.4 ns input
-     - 0.284 ns
+     - 0.285 ns
      - 0.053 ns
    * - every other port
      - 40% of the period
@@ -241,7 +241,7 @@ the same waveform and no exception between them, so the tester must drive
 chain crosses a clock domain, and there are no lockup latches. A shift
 through every chain, with every bit checked at ``scan_out`` after the
 chain's length, passes at both levels on the final netlists (``make
-scan-shift-lane``, ``make scan-shift-top``, R11). No ATPG pattern set is
+scan-shift-lane``, ``make scan-shift-top``, R12). No ATPG pattern set is
 delivered, and the fault coverage has not been measured.
 
 BIST
@@ -269,7 +269,7 @@ What the chip must still do
 ---------------------------
 
 Each level passes the kit's DRC deck, LVS and the antenna check on its own
-(sign-off, R11). The top's run reads the lanes and the SRAMs as black boxes,
+(sign-off, R12). The top's run reads the lanes and the SRAMs as black boxes,
 checked in the lane's own run and by the kit, and holds only the spacing
 and shorts of the top's shapes to their metal. The chip must still do the
 following:
@@ -284,7 +284,12 @@ following:
   the top, every lane input and every gate that a lane drives has a diode
   beside it, because the router's check sees a lane only through its
   abstract. The chip's antenna check must run over the whole die with the
-  block's GDS in it.
+  block's GDS in it. In release 1.0 two hold buffers that the top's ECO
+  added on lane-driven nets, ``u_port3/hold10190`` and
+  ``u_port1/hold10111``, have no diode beside them. A copy of the kit's
+  deck that counts only real diodes as protection gives their gates
+  Metal2 ratios of 300.3 and 223.5 against 200, while sign-off's check and
+  the kit's deck pass them (R12).
 - **DRC and LVS.** The chip's DRC must run with the block's GDS in place,
   since the spacing between the block's pins and edge shapes and the
   chip's wires is only known there. LVS uses ``hcu_top_lvs.v`` and the
@@ -348,8 +353,8 @@ an input, and the budget less it for an output, taking the late arrival for
 ``-max`` and the early one for ``-min``. A comment above each group gives
 the budget, the register and its arrivals. For example, in the top's
 functional constraints at the slow corner ``out_ready`` gets
-``-max 11.6066``, which is the 5.4 ns budget plus the 6.2066 ns late clock
-arrival at ``u_merge/beat_valid`` (run R11's hand-off views). The numbers
+``-max 11.6067``, which is the 5.4 ns budget plus the 6.2067 ns late clock
+arrival at ``u_merge/beat_valid`` (run R12's hand-off views). The numbers
 differ between corners, so the constraints of the corner being timed must
 be read. The link clocks of the top reach no register of the top's own, and
 their budgets count from the clock's edge as written.

@@ -127,10 +127,28 @@ R11's 100c328 only in documents and run records), and both used
 slacks, so sign-off repeats on one database, and the difference lies in
 the top's database. It is a finding: the runs were on different machines,
 and R11's databases were lost with its machine, so the two layouts could
-not be compared and the stage where they part was not found. To see
-whether the top's last stage repeats on one machine, the second ECO was
-run again on a copy of R12's ``10_eco1.odb``; its result is given in the
-README's known weaknesses.
+not be compared and the stage where they part was not found.
+
+To see whether the top's last stage repeats on one machine, the second ECO
+(``flow/backend/top_eco2.tcl``, four threads) was run again on a copy of
+R12's folder, from the same ``10_eco1.odb``, on this machine. Its drive
+repair, routing and extraction printed the same lines as R12's, and its
+hold repair inserted the same one buffer and rerouted the same 2 nets. The
+detailed router then read different guides from the incremental global
+route:
+
+.. code-block:: text
+
+   R12:    [INFO DRT-0157] Number of guides:     185029
+   repeat: [INFO DRT-0157] Number of guides:     185033
+
+and the two ``10_eco.odb`` files, written out as DEF, differ. Both runs
+ended with 0 router and 0 antenna violations and with the same final line,
+``final: worst setup 0.286 ns, worst hold 0.052 ns (sign-off's
+capacitance)``. So the top's second ECO does not repeat exactly at a fixed
+thread count, even on one machine, and a sub-picosecond difference like
+R11's and R12's needs no difference of machine to explain it. Whether the
+earlier stages repeat was not tested.
 
 Probe: a stricter antenna deck
 ------------------------------
