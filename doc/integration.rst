@@ -92,10 +92,10 @@ which all four links run at their ceiling:
      - Value
      - Run
    * - Power of the whole block
-     - 123.21 mW (each lane 21.3 mW of it)
+     - 123.21 mW, with each lane counted at the 21.3 mW of its own sign-off run
      - R12
    * - Mean current in ``VDD``, out of ``VSS``
-     - 102.7 mA
+     - 102.7 mA (the power over 1.20 V)
      - R12
 
 Power at the slow and fast corners was not analysed, and glitch power is
