@@ -98,7 +98,7 @@ commit.
   - Top 6 marks a COEF_VALID write as a flag command in the decoder's data state instead of at execution. The mark is read only after execution of the same packet, and every header clears it.
   - Top 111 lets the merge take hits during BIST. BIST starts only with every lane drained and disabled and the merge idle, and it refuses CTRL writes, so no hit reaches a lane queue.
 - Coverage in R12 leaves three points open, as in the runs of 2026-12-21. The lane's BIST abort, when `bist_mode` falls mid-march, and a command piece without its start piece can't be reached from the top, which holds `bist_mode` until every lane is done and sends whole commands. A 16-bit event counter saturating at 65,535 needs about 0.8 ms of link words, which is too long for the bench.
-- A stricter copy of the kit's antenna deck, which counts only real diodes as protection, finds two gates of the top's logic over the limit of 200: hold buffers `u_port3/hold10190` (Metal2 ratio 300.3) and `u_port1/hold10111` (223.5), each on a net that a lane drives. The top's global routing stage puts a diode beside every gate that a lane drives, but the ECO stages add none beside the gates they insert. Sign-off's antenna check and the kit's deck pass both. The deck's other markers (ratios 202.7 to 222.0) lie inside the kit's SRAM layouts (R12, probe described in its record). Not fixed in release 1.0.
+- A stricter copy of the kit's antenna deck, which counts only real diodes as protection, finds two gates of the top's logic over the limit of 200: hold buffers `u_port3/hold10190` (Metal2 ratio 300.3) and `u_port1/hold10111` (223.5), each on a net that a lane drives. The top's global routing stage puts a diode beside every gate that a lane drives, but the ECO stages add none beside the gates they insert. Sign-off's antenna check and the kit's deck pass both. The deck's other markers (ratios 202.7 to 222.0) lie inside the kit's SRAM layouts (R12, probe described in its record). Not fixed in release 1.0. A trial after the release, in a scratch copy of R12's routed top with a script outside the repository, put a diode beside each of the 133 gates on lane-driven nets that had none within 10 um and rerouted the 133 nets in 7 minutes: 0 router and 0 antenna violations, the flow's slacks +0.283 ns setup and +0.047 ns hold at sign-off's capacitance, and the stricter deck then marked only the SRAMs' own layouts. It is not in the flow, and the trial's layout was not signed off.
 - The top's sign-off slacks in R12 differ from R11's on the same inputs: setup +0.284745 ns against +0.284356 ns, hold +0.052658 ns against +0.052802 ns, and core_clk's late arrival at the reference register by 0.1 ps. Every other figure, the routing's violation counts and the layout picture are the same, and the lane rebuilt exactly. Sign-off repeats on one database, so the top's layouts differ. The top's second ECO, run twice from the same database on one machine at four threads, routed its hold phase's 2 nets with different global-route guides (185,033 and 185,029) and wrote different layouts with the same final slacks, so that stage does not repeat exactly; R11's databases were lost with its machine, and where R11 and R12 part was not found.
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
 - The rebuilt lane's clock tree takes 1,712 buffers and spreads its registers' arrivals over 0.68 ns at the slow corner (run R09).
