@@ -12,6 +12,10 @@ PYTHON ?= python3
 LEVELS = hcu_lane hcu_top
 CELLS = build/cells
 REPORTS = build/reports
+# The top's final layout from release 1.1 on: the antenna ECO's folder
+# (flow/backend.mk), and its sign-off run's
+ECO_PNR := build/pnr/hcu_top_antenna
+ECO_SIGNOFF := build/signoff/hcu_top_antenna
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
@@ -79,16 +83,18 @@ build/synth/hcu_top/1_synth.v: $(call src,$(call design_files,designs/hcu_top.js
 
 # Cell usage
 # One report for every stage that has been built, from the synthesized netlist
-# to the last ECO database. Every report is written before the target fails.
+# to the last ECO database, the top's antenna ECO included. Every report is written before the target fails.
 
 STAGE_DIRS = build/pnr build/eco
 
 cell-usage: cells
 	@status=0; \
 	for level in $(LEVELS); do \
-	  for design in build/synth/$$level/1_synth.v $(foreach dir,$(STAGE_DIRS),$(dir)/$$level/*.odb); do \
+	  eco=; [ $$level = hcu_top ] && eco=$(ECO_PNR)/final.odb; \
+	  for design in build/synth/$$level/1_synth.v $(foreach dir,$(STAGE_DIRS),$(dir)/$$level/*.odb) $$eco; do \
 	    [ -f "$$design" ] || continue; \
 	    stage=$$(basename $$design); stage=$${stage%.*}; stage=$${stage#[0-9]_}; \
+	    [ "$$design" = "$(ECO_PNR)/final.odb" ] && stage=antenna_eco; \
 	    report=$(REPORTS)/$$level/cell_usage_$$stage.txt; \
 	    if $(PYTHON) flow/cells/cell_usage.py $$design --top $$level \
 	         --removed $(CELLS)/removed_cells.txt --report $$report > /dev/null; then \
@@ -131,12 +137,16 @@ early:
 # Continuous integration
 # The physical stages add their own prerequisites to ci in flow/pnr.mk.
 
-# The two levels' function checks run side by side, four cores each.
+# The two levels' function checks run side by side, four cores each. The
+# top's configuration after the antenna ECO shares the top's design and
+# bench, and CI runs its lock check.
 
 CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: check-cell-usage-selftest check-selftests test-model check-reset-x lane-latency synth-lane synth-top abstract-lane
 	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top
+	signoff run signoff/hcu_top_antenna.toml --only lock -D eco_goals=tests/cases/antenna_eco_goals_ci.toml \
+	  --out build/signoff-ci/hcu_top_antenna -j $(NUM_CORES)
 	$(MAKE) --no-print-directory early cell-usage
 
 ci-function-%:
@@ -152,26 +162,32 @@ lane-latency:
 -include flow/handoff.mk
 
 # Sign-off (after the included stages, whose paths it names)
-# make signoff builds both levels' final layouts with make, signs off the
-# lane and then the top (whose levels check needs the lane's passing run),
-# recording the figures, and then runs every own check on the final layouts
-# (own-checks, flow/checks.mk). Every part runs whatever an earlier one gave,
-# one verdict line each at the end, and the target fails if any failed.
+# make signoff builds both levels' final layouts with make, and the top's
+# antenna ECO on release 1.0's top; signs off the lane, then the top as
+# release 1.0 built it (whose levels check needs the lane's passing run),
+# and the top after the ECO (hcu_top_antenna, the released top from
+# release 1.1 on) side by side at seven threads each, recording the
+# figures; and then runs every own check on
+# the final layouts, the top's being the ECO's (own-checks,
+# flow/checks.mk). Every part runs whatever an earlier one gave, one
+# verdict line each at the end, and the target fails if any failed.
 
-signoff: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef $(TOP_PNR)/final.gds
+SIGNOFF_CONFIGS = hcu_lane hcu_top hcu_top_antenna
+
+signoff: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef $(TOP_PNR)/final.gds $(ECO_PNR)/final.gds
 	@mkdir -p $(CHECKS)/own; status=0; \
 	$(MAKE) --no-print-directory signoff-level-hcu_lane || status=1; \
-	$(MAKE) --no-print-directory signoff-level-hcu_top || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=7 signoff-level-hcu_top signoff-level-hcu_top_antenna || status=1; \
 	$(MAKE) --no-print-directory own-checks > $(CHECKS)/own/own_checks.log 2>&1 || status=1; \
-	for level in hcu_lane hcu_top; do \
-	  verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(CHECKS)/own/signoff_$$level.log | tail -1); \
-	  echo "$${verdict:-SIGNOFF FAIL $$level: no verdict, see $(CHECKS)/own/signoff_$$level.log}"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(CHECKS)/own/signoff_$$config.log | tail -1); \
+	  echo "$${verdict:-SIGNOFF FAIL $$config: no verdict, see $(CHECKS)/own/signoff_$$config.log}"; \
 	done; \
 	grep -E "^(PASS|FAIL)  " $(CHECKS)/own/own_checks.log || echo "FAIL  own checks: no verdict, see $(CHECKS)/own/own_checks.log"; \
 	exit $$status
 
-# One level's recorded run. A level whose last run passed on the same inputs
-# (flow/signoff_resume.py) is not run again.
+# One configuration's recorded run. One whose last run passed on the same
+# inputs (flow/signoff_resume.py) is not run again.
 signoff-level-%:
 	@mkdir -p $(CHECKS)/own; log=$(CHECKS)/own/signoff_$*.log; \
 	if $(PYTHON) flow/signoff_resume.py check $* > $$log 2>&1; then \

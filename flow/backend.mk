@@ -88,8 +88,10 @@ $(LANE_VIEWS)/hcu_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/hcu_la
 scan-shift-lane: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
 	tests/scan_shift/run.sh hcu_lane
 
-scan-shift-top: $(TOP_PNR)/final.v $(TOP_PNR)/scan_chains.txt $(LANE_PNR)/final.v
-	tests/scan_shift/run.sh hcu_top
+# The top's final netlist is the antenna ECO's (ECO_PNR, below), which
+# keeps release 1.0's chains
+scan-shift-top: $(ECO_PNR)/final.v $(TOP_PNR)/scan_chains.txt $(LANE_PNR)/final.v
+	TOP_NETLIST=$(ECO_PNR)/final.v tests/scan_shift/run.sh hcu_top
 
 # The shift test must fail on a chain description whose length is one off
 scan-shift-selftest: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
@@ -170,3 +172,19 @@ $(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(B
 	$(call run_top_backend,finish,finish)
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v: $(TOP_PNR)/final.gds ;
+
+# Antenna ECO on the released top (release 1.1)
+# Reads the top's final database, as release 1.0 built it, and writes a new
+# final database, DEF, netlist, SPEF, GDS and picture into $(ECO_PNR). The
+# stages above are left as they are, so that make still rebuilds release
+# 1.0's databases; from here on the ECO's database is the top's final one.
+
+.PHONY: antenna-eco-top
+antenna-eco-top: $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds \
+    $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
+	mkdir -p $(ECO_PNR)/logs && flow/stage_timer.sh $(ECO_PNR)/logs/antenna_eco env $(TOP_BACKEND_ENV) ECO_DIR=$(ECO_PNR) \
+	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(ECO_PNR)/logs/antenna_eco.log $(BACKEND_SCRIPTS)/top_antenna_eco.tcl
+
+$(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.gds ;

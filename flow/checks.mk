@@ -37,13 +37,15 @@ check-channels:
 check-ir-split:
 	$(PYTHON) flow/checks/ir_split.py --work $(CHECKS)/ir_split \
 	  --level hcu_lane build/signoff/hcu_lane build/pnr/hcu_lane/final.odb \
-	  --level hcu_top build/signoff/hcu_top build/pnr/hcu_top/final.odb
+	  --level hcu_top $(ECO_SIGNOFF) $(ECO_PNR)/final.odb
 
-# Both corners are run before the target fails
+# Both corners are run before the target fails. The top is the antenna
+# ECO's, as its sign-off run resolved it.
+FLAT_TOP_OUT ?= $(ECO_SIGNOFF)
 check-flat-timing: cells
 	@mkdir -p $(CHECKS); status=0; \
 	for corner in slow fast; do \
-	  FLAT_CORNER=$$corner $(STA) -no_init -no_splash -threads 4 -exit flow/checks/flat_timing.tcl \
+	  FLAT_CORNER=$$corner FLAT_TOP_OUT=$(FLAT_TOP_OUT) $(STA) -no_init -no_splash -threads 4 -exit flow/checks/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)|^flat timing" $(CHECKS)/flat_timing_$$corner.log || \
 	    { echo "FAIL  flat timing $$corner: no verdict, see $(CHECKS)/flat_timing_$$corner.log"; status=1; }; \
@@ -101,16 +103,17 @@ check-selftests: cells $(SMALL_CASES) $(CHECKS)/cases/channels_wide.odb
 	@$(call expect_failure,env FLAT_LANE_OUT=$(CHECKS)/selftest/no_run FLAT_CORNER=slow \
 	  $(STA) -no_init -no_splash -exit flow/checks/flat_timing.tcl,flat_timing,FAIL  flat timing slow: missing)
 
-# Own checks on the final layouts of both levels (make signoff)
+# Own checks on the final layouts of both levels (make signoff); the top's
+# is the antenna ECO's ($(ECO_PNR)) wherever a check reads a final layout
 # Each check runs to its end, whatever the others gave, with its output in
 # build/checks/own/NAME.log, and prints one line: its verdict and the
 # verdict lines it wrote. The target fails at the end if any failed.
 OWN_CHECKS := \
   flat-timing:check-flat-timing \
   hold-buffers-lane:check-hold-buffers@LEVEL=hcu_lane \
-  hold-buffers-top:check-hold-buffers@LEVEL=hcu_top \
+  hold-buffers-top:check-hold-buffers@LEVEL=hcu_top@CHECK_DB=$(ECO_PNR)/final.odb \
   clock-cells-lane:check-clock-cells@LEVEL=hcu_lane \
-  clock-cells-top:check-clock-cells@LEVEL=hcu_top \
+  clock-cells-top:check-clock-cells@LEVEL=hcu_top@CHECK_DB=$(ECO_PNR)/final.odb \
   cell-usage:cell-usage \
   floorplan-and-scan:check-floorplan-final \
   channels:check-channels \
@@ -118,7 +121,8 @@ OWN_CHECKS := \
   lane-latency:lane-latency \
   scan-shift-lane:scan-shift-lane \
   scan-shift-top:scan-shift-top \
-  reset-x:check-reset-x
+  reset-x:check-reset-x \
+  strict-antenna:check-strict-antenna
 
 .PHONY: own-checks
 own-checks:
@@ -130,4 +134,37 @@ own-checks:
 	  lines=$$(grep -E "^[A-Z_ ]*(PASS|FAIL)|^flat timing|^floorplan check" $$log | tr -s ' ' | paste -sd';' -); \
 	  echo "$$verdict  $$name: $${lines:-no verdict line, see $$log}"; \
 	done; \
+	exit $$status
+
+# The stricter copy of the kit's antenna deck (flow/checks/strict_antenna.sh)
+# on both levels' final GDS, the top's being the antenna ECO's, and on
+# release 1.0's top GDS, on which it must fail at the two hold buffers that
+# the ECO mends. The three runs go side by side; each prints its lines, and
+# the target fails at the end if any verdict is wrong.
+STRICT_ANTENNA := $(CHECKS)/strict_antenna
+strict_antenna = flow/checks/strict_antenna.sh $(1) $(2)/final.gds $(2)/final.def $(STRICT_ANTENNA)/$(3) \
+  > $(STRICT_ANTENNA)/$(3).log 2>&1
+
+.PHONY: check-strict-antenna
+check-strict-antenna:
+	@mkdir -p $(STRICT_ANTENNA); \
+	$(call strict_antenna,hcu_lane,$(LANE_PNR),hcu_lane) & lane=$$!; \
+	$(call strict_antenna,hcu_top,$(ECO_PNR),hcu_top) & top=$$!; \
+	$(call strict_antenna,hcu_top,$(TOP_PNR),release_1.0_top) & old=$$!; \
+	status=0; wait $$lane || status=1; wait $$top || status=1; \
+	for run in hcu_lane hcu_top; do \
+	  grep -E "^(own logic|kit SRAM layout|strict antenna deck)" $(STRICT_ANTENNA)/$$run.log; \
+	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_ANTENNA)/$$run.log || \
+	    { echo "FAIL  strict antenna $$run: no verdict, see $(STRICT_ANTENNA)/$$run.log"; status=1; }; \
+	done; \
+	if wait $$old; then \
+	  echo "FAIL  strict antenna self-test: release 1.0's top GDS passed"; status=1; \
+	elif grep -q "^own logic " $(STRICT_ANTENNA)/release_1.0_top.log; then \
+	  echo "PASS  strict antenna self-test: release 1.0's top GDS fails, at these gates of own logic:"; \
+	  grep "^own logic " $(STRICT_ANTENNA)/release_1.0_top.log; \
+	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_ANTENNA)/release_1.0_top.log; \
+	else \
+	  echo "FAIL  strict antenna self-test: release 1.0's top GDS failed without a marker in own logic"; \
+	  tail -3 $(STRICT_ANTENNA)/release_1.0_top.log; status=1; \
+	fi; \
 	exit $$status

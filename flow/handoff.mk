@@ -40,12 +40,25 @@ $(HANDOFF_DIR)/hcu_lane/views.done: $(LANE_PNR)/final.odb $(LANE_PNR)/final.gds 
 	$(call handoff_views,hcu_lane,$(LANE_ENV),$(LANE_PNR))
 	touch $@
 
-# The top's models and budgets count the lanes by the views it was built on
-$(HANDOFF_DIR)/hcu_top/views.done: $(TOP_PNR)/final.odb $(TOP_PNR)/final.gds $(HANDOFF_COMMON) \
+# The top's models and budgets count the lanes by the views it was built on.
+# The top's views come from the antenna ECO's database (release 1.1);
+# release 1.0's are written as well, into release_1.0/, so that the two
+# releases' pins and port arcs can be compared (release_compare.py).
+TOP_VIEW_INPUTS := $(HANDOFF_COMMON) \
     $(TOP_LANE_VIEWS)/hcu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/hcu_lane_$(corner).lib) \
     $(call src,flow/sdc/hcu_top_func.sdc flow/sdc/hcu_top_shift.sdc)
-	$(call handoff_views,hcu_top,$(TOP_ENV),$(TOP_PNR))
+
+$(HANDOFF_DIR)/hcu_top/views.done: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(TOP_VIEW_INPUTS)
+	$(call handoff_views,hcu_top,$(TOP_ENV) PNR_DIR=$(ECO_PNR),$(ECO_PNR))
 	touch $@
+
+$(HANDOFF_DIR)/release_1.0/hcu_top/views.done: $(TOP_PNR)/final.odb $(TOP_PNR)/final.gds $(TOP_VIEW_INPUTS)
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_DIR)/release_1.0 release-1.0-top-views
+	touch $@
+
+.PHONY: release-1.0-top-views
+release-1.0-top-views:
+	$(call handoff_views,hcu_top,$(TOP_ENV),$(TOP_PNR))
 
 # Read-back
 # level, further options
@@ -54,7 +67,8 @@ handoff_readback = env $(PNR_ENV) $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/readback.
 handoff_top_readback = $(call handoff_readback,hcu_top,--block-views $(HANDOFF_DIR)/hcu_lane --block hcu_lane $(1))
 
 # Every check runs before the target fails
-handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done
+handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done \
+    $(HANDOFF_DIR)/release_1.0/hcu_top/views.done
 	@status=0; \
 	for level in hcu_lane hcu_top; do \
 	  start=$$(date +%s); \
@@ -64,6 +78,8 @@ handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done
 	done; \
 	env $(PNR_ENV) $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/liberty_compare.py --dir $(HANDOFF_DIR)/hcu_top \
 	  --output $(HANDOFF_DIR)/hcu_top/liberty_compare.txt || status=1; \
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/release_compare.py --old $(HANDOFF_DIR)/release_1.0/hcu_top \
+	  --new $(HANDOFF_DIR)/hcu_top --level hcu_top --output $(HANDOFF_DIR)/hcu_top/release_compare.txt || status=1; \
 	exit $$status
 
 # The read-back must fail on a lane abstract without one pin, and on
@@ -95,3 +111,27 @@ handoff-selftest: $(HANDOFF_DIR)/hcu_lane/views.done
 	@sed 's/\bscan_en\b/scan_enable/' $(HANDOFF_DIR)/hcu_lane/hcu_lane_func_slow.sdc \
 	  > $(HANDOFF_SELFTEST)/renamed_port/hcu_lane_func_slow.sdc
 	@$(call handoff_expect_failure,$(HANDOFF_SELFTEST)/renamed_port,constraints that name port scan_enable,scan_enable.* not found)
+
+# The release comparison must fail on the top's views with one pin shape
+# moved by 0.2 um and one hold constraint moved by 10 ps
+handoff-selftest: handoff-release-compare-selftest
+.PHONY: handoff-release-compare-selftest
+handoff-release-compare-selftest: $(HANDOFF_DIR)/hcu_top/views.done
+	@rm -rf $(HANDOFF_SELFTEST)/release_compare && mkdir -p $(HANDOFF_SELFTEST)/release_compare
+	@cp $(HANDOFF_DIR)/hcu_top/hcu_top.lef $(HANDOFF_DIR)/hcu_top/hcu_top_*.lib $(HANDOFF_SELFTEST)/release_compare/
+	@awk '!done && $$1 == "RECT" { $$3 += 0.2; $$5 += 0.2; done = 1 } { print }' $(HANDOFF_DIR)/hcu_top/hcu_top.lef \
+	  > $(HANDOFF_SELFTEST)/release_compare/hcu_top.lef
+	@awk '!done && /timing_type : hold_rising/ { hold = 1 } hold && !done && /values\("/ { \
+	    match($$0, /"[^"]*"/); value = substr($$0, RSTART + 1, RLENGTH - 2) + 0.010; \
+	    sub(/"[^"]*"/, "\"" value "\""); done = 1 } { print }' $(HANDOFF_DIR)/hcu_top/hcu_top_slow.lib \
+	  > $(HANDOFF_SELFTEST)/release_compare/hcu_top_slow.lib
+	@if $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/release_compare.py --old $(HANDOFF_DIR)/hcu_top \
+	     --new $(HANDOFF_SELFTEST)/release_compare --level hcu_top > $(HANDOFF_SELFTEST)/release_compare.log 2>&1; then \
+	  echo "FAIL: the release comparison passed a moved pin shape and a moved hold constraint"; exit 1; \
+	elif grep -q "^LEF pin .* differs" $(HANDOFF_SELFTEST)/release_compare.log && \
+	     grep -q "hold_rising rise_constraint moved past the tolerance" $(HANDOFF_SELFTEST)/release_compare.log; then \
+	  echo "PASS: the release comparison rejects a moved pin shape and a moved hold constraint:"; \
+	  grep -E "^LEF pin|past the tolerance" $(HANDOFF_SELFTEST)/release_compare.log | cut -c1-160; \
+	else \
+	  echo "FAIL: the release comparison failed for another reason"; cat $(HANDOFF_SELFTEST)/release_compare.log; exit 1; \
+	fi

@@ -3,8 +3,9 @@
 
 make signoff runs the command again only for a level whose inputs changed.
 The command's report lists the files it read with their SHA-256; the files
-it reads without listing them (its configuration, the pending list, the
-constraints' sourced scripts and, at the top, the lane's views and run) are
+it reads without listing them (its configuration and the files that it
+includes, the pending list, the constraints' sourced scripts and, at the
+top, the lane's views and run) are
 kept in a manifest beside the run folder when the run ends.
 
     signoff_resume.py check LEVEL   exit 0 if the last run passed on these inputs
@@ -16,6 +17,7 @@ import hashlib
 import json
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 OUT = Path("build/signoff")
@@ -29,11 +31,21 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def config_files(path):
+    """A configuration and every file that it includes, in turn"""
+    with open(path, "rb") as handle:
+        include = tomllib.load(handle).get("include", [])
+    files = [path]
+    for name in [include] if isinstance(include, str) else include:
+        files += config_files(name)
+    return files
+
+
 def unlisted_inputs(level):
-    files = [f"signoff/{level}.toml", f"signoff/{level}.limits.toml", "signoff/pending"]
+    files = config_files(f"signoff/{level}.toml") + ["signoff/pending"]
     files += sorted(glob.glob("flow/sdc/*.tcl"))
     files += ["/opt/signoff/sdc.tcl"]
-    if level == "hcu_top":
+    if level.startswith("hcu_top"):
         files += sorted(glob.glob("build/pnr/hcu_lane/views/hcu_lane*.l*"))
         files += ["build/pnr/hcu_lane/final.gds", str(OUT / "hcu_lane" / "report.json")]
     return files

@@ -11,8 +11,9 @@ case "$level" in
     chain_count=5
     defines="" ;;
   hcu_top)
-    # The top's netlist instantiates the routed lane's
-    netlists="build/pnr/hcu_top/final.v build/pnr/hcu_lane/final.v"
+    # The top's netlist (TOP_NETLIST, by default release 1.0's) instantiates
+    # the routed lane's
+    netlists="${TOP_NETLIST:-build/pnr/hcu_top/final.v} build/pnr/hcu_lane/final.v"
     chain_count=8
     defines="+define+TOP_LEVEL" ;;
   *)
