@@ -15,6 +15,7 @@ kept in a manifest beside the run folder when the run ends.
 import glob
 import hashlib
 import json
+import os
 import subprocess
 import sys
 import tomllib
@@ -32,12 +33,17 @@ def sha256(path):
 
 
 def config_files(path):
-    """A configuration and every file that it includes, in turn"""
+    """A configuration and every file that it includes, in turn, with the
+    configuration's [vars] entries put into the included paths"""
     with open(path, "rb") as handle:
-        include = tomllib.load(handle).get("include", [])
+        config = tomllib.load(handle)
+    include = config.get("include", [])
+    names = [include] if isinstance(include, str) else include
+    for key, value in config.get("vars", {}).items():
+        names = [name.replace(f"${key}", str(value)) for name in names]
     files = [path]
-    for name in [include] if isinstance(include, str) else include:
-        files += config_files(name)
+    for name in names:
+        files += config_files(os.path.expandvars(name))
     return files
 
 

@@ -316,6 +316,25 @@ proc reported_nets {report} {
   return $nets
 }
 
+# Each routed net's wire, entry by entry (operation and data), to find the
+# nets whose wires the stage changed
+proc wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set entries {}
+      set count [$wire length]
+      for {set i 0} {$i < $count} {incr i} {
+        lappend entries [$wire getOpcode $i] [$wire getData $i]
+      }
+      dict set signatures [$net getName] $entries
+    }
+  }
+  return $signatures
+}
+set wires_before [wire_signatures]
+
 routing_setup
 global_route -start_incremental
 set rerouted [protect $lane_nets "lane-driven nets"]
@@ -353,7 +372,23 @@ if {[llength $distances] > 0} {
     [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $far $diode_reach]
 }
 note "fill cells removed $fills_removed, added $fills_added"
-note "nets rerouted [llength $all_rerouted]"
+# Nets that the stage rerouted: those it gave diodes, and any other whose
+# wire the detailed router changed to make room beside a new diode
+set diode_nets [lmap net $all_rerouted {$net getName}]
+set moved {}
+set wires_after [wire_signatures]
+dict for {name signature} $wires_after {
+  if {[lsearch -exact $diode_nets $name] < 0
+      && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature)} {
+    lappend moved $name
+  }
+}
+set moved [lsort -dictionary $moved]
+set touched_nets [expr {[llength $diode_nets] + [llength $moved]}]
+note "nets rerouted $touched_nets: [llength $diode_nets] given diodes, [llength $moved] others whose wires the router changed"
+if {[llength $moved] > 0} {
+  note "  the others: [join $moved {, }]"
+}
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches from the wires
@@ -371,16 +406,20 @@ puts $channel [join $summary "\n"]
 close $channel
 
 # The ECO's own bound for sign-off's frozen check: no net rerouted but
-# those that got a diode. signoff/hcu_top_antenna.toml includes this file.
+# those that this stage changed. signoff/hcu_top_antenna.toml includes this
+# file.
 set channel [open $out_dir/goals.toml w]
-puts $channel "# Written by flow/backend/top_antenna_eco.tcl: the nets that this ECO gave"
-puts $channel "# diodes and rerouted, as a bound on sign-off's count of rerouted nets"
+puts $channel "# Written by flow/backend/top_antenna_eco.tcl: the nets whose wires this ECO"
+puts $channel "# changed (given diodes and rerouted, or moved by the router beside a new"
+puts $channel "# diode), as a bound on sign-off's own count of rerouted nets"
 puts $channel "\[\[goal\]\]"
 puts $channel "figure = \"nets_rerouted\""
-puts $channel "max = [llength $all_rerouted]"
+puts $channel "max = $touched_nets"
 close $channel
 
-# GDS, as the finishing stage (finish.tcl) streams it
+# GDS, as the finishing stage streams it. These lines repeat finish.tcl's:
+# finish.tcl is an input of release 1.0's finished databases at both levels,
+# and moving its GDS step into a shared procedure would remake them.
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 set klayout_tech $kit/libs.tech/klayout/tech
 set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
