@@ -139,13 +139,15 @@ early:
 
 # The two levels' function checks run side by side, four cores each. The
 # top's configuration after the antenna ECO shares the top's design and
-# bench, and CI runs its lock check.
+# bench; CI runs its lock check, with its design check, since a run in which
+# lock has nothing to compare (no locked limits beside the checkout) and
+# nothing else is judged fails.
 
 CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: check-cell-usage-selftest check-selftests test-model check-reset-x lane-latency synth-lane synth-top abstract-lane
 	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top
-	signoff run signoff/hcu_top_antenna.toml --only lock -D eco_goals=tests/cases/antenna_eco_goals_ci.toml \
+	signoff run signoff/hcu_top_antenna.toml --only lock,design -D eco_goals=tests/cases/antenna_eco_goals_ci.toml \
 	  --out build/signoff-ci/hcu_top_antenna -j $(NUM_CORES)
 	$(MAKE) --no-print-directory early cell-usage
 
