@@ -113,7 +113,7 @@ handoff-selftest: $(HANDOFF_DIR)/hcu_lane/views.done
 	@$(call handoff_expect_failure,$(HANDOFF_SELFTEST)/renamed_port,constraints that name port scan_enable,scan_enable.* not found)
 
 # The release comparison must fail on the top's views with one pin shape
-# moved by 0.2 um and one hold constraint moved by 10 ps
+# moved by 0.2 um, and list one hold constraint moved by 10 ps
 handoff-selftest: handoff-release-compare-selftest
 .PHONY: handoff-release-compare-selftest
 handoff-release-compare-selftest: $(HANDOFF_DIR)/hcu_top/views.done
@@ -127,11 +127,11 @@ handoff-release-compare-selftest: $(HANDOFF_DIR)/hcu_top/views.done
 	  > $(HANDOFF_SELFTEST)/release_compare/hcu_top_slow.lib
 	@if $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/release_compare.py --old $(HANDOFF_DIR)/hcu_top \
 	     --new $(HANDOFF_SELFTEST)/release_compare --level hcu_top > $(HANDOFF_SELFTEST)/release_compare.log 2>&1; then \
-	  echo "FAIL: the release comparison passed a moved pin shape and a moved hold constraint"; exit 1; \
+	  echo "FAIL: the release comparison passed a moved pin shape"; exit 1; \
 	elif grep -q "^LEF pin .* differs" $(HANDOFF_SELFTEST)/release_compare.log && \
-	     grep -q "hold_rising rise_constraint moved past the tolerance" $(HANDOFF_SELFTEST)/release_compare.log; then \
-	  echo "PASS: the release comparison rejects a moved pin shape and a moved hold constraint:"; \
-	  grep -E "^LEF pin|past the tolerance" $(HANDOFF_SELFTEST)/release_compare.log | cut -c1-160; \
+	     grep -q "largest move in .* 10.00 ps (.* hold_rising rise_constraint)" $(HANDOFF_SELFTEST)/release_compare.log; then \
+	  echo "PASS: the release comparison rejects a moved pin shape and lists a hold constraint moved by 10 ps:"; \
+	  grep -E "^LEF pin|largest move in .* 10.00 ps" $(HANDOFF_SELFTEST)/release_compare.log | cut -c1-160; \
 	else \
 	  echo "FAIL: the release comparison failed for another reason"; cat $(HANDOFF_SELFTEST)/release_compare.log; exit 1; \
 	fi

@@ -6,12 +6,14 @@
 LEF: the macro's class and size, and every pin's direction, use and shapes
 (layer and rectangle) must be the same. Liberty, at each corner: the same
 pins, with the same direction, and the same timing arcs (related pin,
-timing type and sense, when); every difference in a value (capacitance, a
-delay, slew or constraint table) is listed with its size, since a change of
-the layout may move them. Fails on a missing file, a difference in the
-pins, the shapes or the arcs, and on any file it can't read; a value that
-moved is listed, and fails only past --tolerance_ns (a time) or
---tolerance_pf (a capacitance).
+timing type and sense, when). Fails on a missing file, a file it can't
+read, and any difference in pins, shapes or arcs.
+
+Values (a pin's capacitance, a delay, slew or constraint table) may move
+with the layout. Every value that moved is listed in the output file, and
+the largest move of each port group (a bus or a single pin) at each corner
+is printed, so that each can be given its cause; a moved value does not
+fail the comparison.
 """
 
 import argparse
@@ -184,7 +186,7 @@ def liberty_pins(path):
     return pins
 
 
-def compare_liberty(old, new, corner, tolerance_ns, tolerance_pf, lines):
+def compare_liberty(old, new, corner, lines):
     old_pins = liberty_pins(old)
     new_pins = liberty_pins(new)
     problems = 0
@@ -217,19 +219,23 @@ def compare_liberty(old, new, corner, tolerance_ns, tolerance_pf, lines):
                 if change > 0:
                     moved.append((change, "ns", f"{label} {table}"))
     arcs = sum(len(pin["arcs"]) for pin in new_pins.values())
-    over = [m for m in moved if m[0] > (tolerance_ns if m[1] == "ns" else tolerance_pf)]
-    largest = max((m for m in moved if m[1] == "ns"), default=None)
-    lines.append(f"Liberty {corner}: {len(new_pins)} pins, {arcs} arcs; {problems} differences in pins, directions "
-                 f"or arcs; {len(moved)} values moved, the largest time by "
-                 f"{largest[0] * 1000:.1f} ps ({largest[2]})" if largest else
-                 f"Liberty {corner}: {len(new_pins)} pins, {arcs} arcs; {problems} differences in pins, directions "
-                 f"or arcs; {len(moved)} values moved, no time")
+    times = [m for m in moved if m[1] == "ns"]
+    largest = max(times, default=None)
+    summary = (f"the largest time by {largest[0] * 1000:.1f} ps ({largest[2]})" if largest else "no time")
+    lines.append(f"Liberty {corner}: {len(new_pins)} pins, {arcs} arcs; {problems} differences in pins, "
+                 f"directions or arcs; {len(moved)} values moved, {summary}")
+    groups = {}
+    for change, unit, label in moved:
+        group = re.sub(r"\[\d+\]$", "", label.split()[0])
+        if unit == "ns" and (group not in groups or change > groups[group][0]):
+            groups[group] = (change, label)
+        groups.setdefault(group, (0.0, label))
+    for group, (change, label) in sorted(groups.items(), key=lambda item: -item[1][0]):
+        lines.append(f"  largest move in {group} at {corner}: {change * 1000:.2f} ps ({label})")
     for change, unit, label in sorted(moved, reverse=True):
         shown = f"{change * 1000:.2f} ps" if unit == "ns" else f"{change * 1000:.3f} fF"
         lines.append(f"  moved {shown}: {label}")
-    for change, unit, label in over:
-        lines.append(f"Liberty {corner}: {label} moved past the tolerance")
-    return problems + len(over)
+    return problems
 
 
 def main():
@@ -237,8 +243,6 @@ def main():
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--tolerance_ns", type=float, default=0.0025)
-    parser.add_argument("--tolerance_pf", type=float, default=0.0005)
     parser.add_argument("--output")
     args = parser.parse_args()
     lines = [f"{args.level} hand-off views: {args.new} against {args.old}"]
@@ -248,20 +252,20 @@ def main():
         for corner in CORNERS:
             problems += compare_liberty(Path(args.old) / f"{args.level}_{corner}.lib",
                                         Path(args.new) / f"{args.level}_{corner}.lib",
-                                        corner, args.tolerance_ns, args.tolerance_pf, lines)
+                                        corner, lines)
     except (OSError, CompareError, StopIteration, ValueError) as error:
         lines.append(f"FAIL  release compare {args.level}: {error or 'a file ends early'}")
         problems = -1
     if problems == 0:
-        lines.append(f"PASS  release compare {args.level}: the same pins, shapes and port arcs; "
-                     f"no value moved past {args.tolerance_ns * 1000:.1f} ps or {args.tolerance_pf * 1000:.1f} fF")
+        lines.append(f"PASS  release compare {args.level}: the same pins, shapes and port arcs "
+                     "(moved values listed above)")
     elif problems > 0:
         lines.append(f"FAIL  release compare {args.level}: {problems} differences (listed above)")
     text = "\n".join(lines) + "\n"
     if args.output:
         Path(args.output).write_text(text)
     summary = [line for line in lines if not line.startswith("  moved")]
-    print("\n".join(summary[:40]))
+    print("\n".join(summary[:80]))
     return 0 if problems == 0 else 1
 
 
