@@ -5,7 +5,11 @@ Integration notes
 views at the slow, typical and fast corners, the final netlists, SPEF and the
 SDC of each mode. The notes below are what the chip needs to know beyond
 *Leopon-HCU interface and behaviour*. Figures name the run that gave them
-(see the run table).
+(see the run table). The hand-off views are release 1.1's (run R13): release
+1.0's top after an antenna ECO that changes nothing at the ports, as the
+section *Release 1.1 against release 1.0* says. Figures from R12 are those
+of release 1.0's top, and still hold for release 1.1's wherever that
+section does not say otherwise.
 
 Placement and orientation
 -------------------------
@@ -269,7 +273,7 @@ What the chip must still do
 ---------------------------
 
 Each level passes the kit's DRC deck, LVS and the antenna check on its own
-(sign-off, R12). The top's run reads the lanes and the SRAMs as black boxes,
+(sign-off, R12; release 1.1's top, R13). The top's run reads the lanes and the SRAMs as black boxes,
 checked in the lane's own run and by the kit, and holds only the spacing
 and shorts of the top's shapes to their metal. The chip must still do the
 following:
@@ -284,12 +288,10 @@ following:
   the top, every lane input and every gate that a lane drives has a diode
   beside it, because the router's check sees a lane only through its
   abstract. The chip's antenna check must run over the whole die with the
-  block's GDS in it. In release 1.0 two hold buffers that the top's ECO
-  added on lane-driven nets, ``u_port3/hold10190`` and
-  ``u_port1/hold10111``, have no diode beside them. A copy of the kit's
-  deck that counts only real diodes as protection gives their gates
-  Metal2 ratios of 300.3 and 223.5 against 200, while sign-off's check and
-  the kit's deck pass them (R12).
+  block's GDS in it. Release 1.0 left two hold buffers on lane-driven
+  nets without a diode (see *Release 1.1 against release 1.0* below);
+  release 1.1 has none left, by the stricter copy of the kit's deck that
+  counts only real diodes (R13).
 - **DRC and LVS.** The chip's DRC must run with the block's GDS in place,
   since the spacing between the block's pins and edge shapes and the
   chip's wires is only known there. LVS uses ``hcu_top_lvs.v`` and the
@@ -297,11 +299,62 @@ following:
 - **Seal ring, pads and supplies.** The block has none. The chip provides
   the TopMetal2 grid and its connection to the pads.
 
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 changes only the top's layout, by an ECO on release 1.0's
+final top (``flow/backend/top_antenna_eco.tcl``, signed off as
+``signoff/hcu_top_antenna.toml``). The lane, the RTL, the constraints and
+every earlier stage are release 1.0's.
+
+- **What changed.** Every gate of the top's logic on a net that a lane's
+  output drives, with no antenna diode within 10 um, got an
+  ``sg13g2_antennanp`` on fill cells beside it: 133 diodes on 133 nets in the release run (R13). The fill
+  cells under them were removed and the rest of their width filled again.
+  The wires of those nets were destroyed and routed again, and the router
+  moved the wires of 23 other nets beside the new diodes, to make room
+  for the diodes' pins. No logic cell was added, removed, resized or moved,
+  and the ports, pins, pin order, outline, logic, clock tree and placement
+  are release 1.0's: sign-off's ``frozen`` check compares them with
+  release 1.0's final database from the same build (R13: 0 changes in
+  each; 0 logic cells added, removed, resized or moved; 156 nets
+  rerouted, the ECO's own count).
+- **Ports.** The LEF's pins (names, directions, uses and shapes), the
+  outline and the constraints are release 1.0's, so the chip's floorplan
+  and routing to the block stand.
+- **Timing models.** The Liberty models have release 1.0's pins and arcs,
+  but values moved, because the ECO routed nets again and the router moved
+  others beside the new diodes. At the slow corner in R13
+  (``runs/handoff/hcu_top_r13_release_compare.txt``): up to 523 ps on
+  ``scan_out[6]``, 84 ps on ``scan_in[4]``, 78 ps on ``scan_en``, 21 ps on
+  ``core_rst_n``, 10.6 ps on ``core_clk``'s own arcs and 8.0 to 8.4 ps on
+  every other ``core_clk`` port, 2.5 ps on ``link3_data`` and under 0.1 ps
+  on the other link ports; at the fast corner a third of that. The
+  model still agrees with the top's own timing within 0.061 ns on every
+  port group (``runs/handoff/hcu_top_r13_liberty_compare.txt``, limit
+  0.167 ns). The chip must time the
+  block with release 1.1's models. The causes, traced on the first run of
+  the ECO (on R12's databases): the input net of a scan output's port
+  buffer is driven by a lane, so it got a diode and was routed again, on
+  other tracks with other neighbours (``port_buffer_scan_out_6__net``:
+  250 fF before, 102 fF after, at the slow corner), which moved that scan
+  output's clock-to-output by up to 0.52 ns; and the clock nets beside
+  the rerouted nets gained or lost up to 6 fF of coupling, which moved the
+  mean clock arrival of ``core_clk`` by 6.5 ps and with it every
+  ``core_clk`` port arc by up to about 10 ps. The scan inputs' and
+  ``scan_en``'s checks moved by up to 84 ps; their paths were not traced.
+- **What the chip must redo.** Take the new GDS (``hcu_top.gds``), the new
+  LVS netlist (``hcu_top_lvs.v``, which lists the diodes), the new SPEF
+  and the new timing models, and run its DRC, LVS, antenna check and
+  timing again with the block in place. Placement, pins, abstract and
+  constraints stay as they were.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/hcu_lane/`` and ``build/handoff/hcu_top/``, and then
+(the top's being the antenna ECO's from release 1.1 on) into
+``build/handoff/hcu_lane/`` and ``build/handoff/hcu_top/``, and then
 reads every view back with the tool that consumes it. Each level's folder
 contains:
 

@@ -201,6 +201,26 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 455,164
+   * - R13
+     - c287a66, then b3c1247
+     - lane (release run of release 1.1, fresh clone, empty build folder)
+     - synthesis to views, ``make signoff`` (SIGNOFF PASS, recorded; the layout equal to R12's), ``--release`` (SIGNOFF PASS)
+     - +0.303 (sign-off, func)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 587,372
+   * - R13
+     - c287a66, then b3c1247
+     - top (release 1.0's top rebuilt, then the antenna ECO)
+     - floorplan to GDS (the layout equal to R12's), antenna ECO, ``make signoff`` at hcu_top and hcu_top_antenna (recorded; every own check passes), ``--release``, hand-off views
+     - +0.284 after the ECO, +0.285 before (sign-off, func); flat timing +0.284
+     - 0
+     - +0.053 (sign-off, before and after); flat timing +0.048 (fast)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 455,888 after the ECO (the diodes), 455,164 before
 
 Records
 -------
@@ -220,3 +240,4 @@ Records
    r10_closure
    r11_top_region
    r12_release
+   r13_release_1_1
