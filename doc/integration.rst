@@ -349,6 +349,34 @@ every earlier stage are release 1.0's.
   timing again with the block in place. Placement, pins, abstract and
   constraints stay as they were.
 
+The ECO on main against release 1.0 (not released)
+--------------------------------------------------
+
+Since release 1.1 the ECO stage on main keeps every net's released wire
+and joins each diode to its gate by a short stub, routed on its own and
+merged into the gate's net; the router then repairs what the stubs break
+(run R15, on the development build's copy of release 1.0's top). It has
+had no release run, so release 1.1 is still the one to integrate. Against
+release 1.0, in R15:
+
+- **What changed.** 134 ``sg13g2_antennanp`` diodes on 133 lane-driven
+  nets, on fill cells as in release 1.1. 172 nets have changed wires: the
+  133, which keep their released wire and gain the stub, and 39 others
+  that the repair routed again beside the stubs, where a stub broke a
+  spacing or cut rule (one clock net, ``clknet_0_gated_clock_58``, among
+  them). Sign-off's ``frozen`` check: 0 changes in ports, pins, pin order,
+  outline, logic, clock tree and placement; 0 logic cells added, removed,
+  resized or moved; 171 nets rerouted by its own count.
+- **Timing models.** Release 1.0's pins and arcs; values moved by at most
+  9.1 ps at the slow corner (``scan_en``'s setup against ``core_clk``),
+  5.3 ps at the typical and 3.0 ps at the fast corner
+  (``runs/handoff/hcu_top_r15_release_compare.txt``). The largest moves
+  follow the clock: the clock trunk's nets keep their wires but gained
+  0.9 to 2.4 fF of coupling from the stubs and the rerouted nets beside
+  them, and the lanes' clock pins are reached 7 ps later at the slow
+  corner, which moves the ``core_clk`` clock-tree arcs by 8.5 ps and the
+  port arcs timed against that clock by up to about 4 ps.
+
 Hand-off views
 --------------
 

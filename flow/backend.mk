@@ -173,18 +173,37 @@ $(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(B
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v: $(TOP_PNR)/final.gds ;
 
-# Antenna ECO on the released top (release 1.1)
+# Antenna ECO on the released top
 # Reads the top's final database, as release 1.0 built it, and writes a new
 # final database, DEF, netlist, SPEF, GDS and picture into $(ECO_PNR). The
 # stages above are left as they are, so that make still rebuilds release
 # 1.0's databases; from here on the ECO's database is the top's final one.
+# Two sessions a round: the diodes and their stubs (stubs_ROUND.odb), then
+# the router's repair on the merged nets and, once check_antennas reports
+# none, the outputs; a gate that it still reports takes another round (at
+# most three). A last session reports the timing after on the extraction.
+# The folder is emptied first, so that no output of an earlier run stands
+# in for one of this run.
 
 .PHONY: antenna-eco-top
 antenna-eco-top: $(ECO_PNR)/final.gds
 
-$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds \
-    $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
-	mkdir -p $(ECO_PNR)/logs && flow/stage_timer.sh $(ECO_PNR)/logs/antenna_eco env $(TOP_BACKEND_ENV) ECO_DIR=$(ECO_PNR) \
-	  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(ECO_PNR)/logs/antenna_eco.log $(BACKEND_SCRIPTS)/top_antenna_eco.tcl
+ECO_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIPTS)/top_antenna_eco_repair.tcl \
+  $(BACKEND_SCRIPTS)/top_antenna_eco_timing.tcl $(BACKEND_SCRIPTS)/wire_signatures.tcl $(BACKEND_SCRIPTS)/gds.py)
+
+# session script, log name (the round is $$round in the recipe's shell)
+run_eco_session = flow/stage_timer.sh $(ECO_PNR)/logs/$(2)_$$round env $(TOP_BACKEND_ENV) ECO_DIR=$(ECO_PNR) \
+  ECO_ROUND=$$round $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(ECO_PNR)/logs/$(2)_$$round.log \
+  $(BACKEND_SCRIPTS)/$(1).tcl
+
+$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds $(ECO_SCRIPTS) $(BACKEND_COMMON)
+	rm -rf $(ECO_PNR) && mkdir -p $(ECO_PNR)/logs
+	for round in 1 2 3; do \
+	  $(call run_eco_session,top_antenna_eco,antenna_eco) || exit 1; \
+	  $(call run_eco_session,top_antenna_eco_repair,antenna_eco_repair) || exit 1; \
+	  [ -f $@ ] && break; \
+	done; \
+	[ -f $@ ] || { echo "the antenna ECO wrote no $@"; exit 1; }
+	round=final; $(call run_eco_session,top_antenna_eco_timing,antenna_eco_timing)
 
 $(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.gds ;

@@ -221,6 +221,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 455,888 after the ECO (the diodes), 455,164 before
+   * - R15
+     - the commit that adds its record
+     - top (the antenna ECO that keeps every net's wire, on the development build's copy of release 1.0's top)
+     - antenna ECO in two rounds, ``make signoff`` (hcu_top_antenna run in full, recorded in the build only; every own check passes), hand-off views; not a release run
+     - +0.284 (sign-off, func)
+     - 0
+     - +0.053 (sign-off); flat timing +0.048 (fast)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 455,893 (134 diodes)
 
 Records
 -------
@@ -241,3 +251,4 @@ Records
    r11_top_region
    r12_release
    r13_release_1_1
+   r15_wire_keeping_eco

@@ -1,8 +1,11 @@
-# Antenna ECO on the released top (release 1.1)
+# Antenna ECO on the released top, first session: diodes and their stubs
 #
 # Reads the top's final database (final.odb, with fill) and the second
-# ECO's extraction, and writes a new final database, DEF, netlist, SPEF,
-# GDS and picture into a folder of its own (ECO_DIR). The released
+# ECO's extraction, places the diodes, routes a short stub from each diode
+# to its gate's pin, merges each stub into the gate's net and saves
+# stubs.odb in a folder of its own (ECO_DIR). The second session
+# (top_antenna_eco_repair.tcl) repairs what the merge leaves and writes the
+# final database, DEF, netlist, SPEF, GDS and picture. The released
 # databases are left as they are.
 #
 # Why: a lane's output pins lie on Metal3 and above inside the lane, so a
@@ -24,19 +27,30 @@
 #   is filled again. A place that the fill cells cover exactly is taken
 #   before a nearer one that needs new fill. No other cell is moved,
 #   resized or removed;
-# - the wires of the nets that got a diode are destroyed and routed again
-#   (incremental global route, then detailed route); where check_antennas
-#   then reports a net, its gates get diodes the same way and the round is
-#   repeated, up to three times;
-# - timing is reported before and after at sign-off's corner capacitance.
+# - every net keeps its wires. The diode is joined to its gate by a stub:
+#   for the routing, the gate's pin and the diode form a net of their own
+#   (the stub), with route guides on Metal1 and Metal2 only, and the
+#   detailed router runs its first pass, which routes the nets that have no
+#   wires (the stubs) and leaves routed ones alone. Each stub's wire is then
+#   appended to its gate's net's wire and the stub net removed, so that the
+#   gate's net keeps its released wire and gains the branch to the diode.
+#   While the stubs are routed the router counts each stub against its own
+#   gate's net (a short at the gate's pin, where the net's wire lands): those
+#   counts mean nothing, and the second session's router run, on the merged
+#   nets, gives the real ones. A net that would keep a single pin while its
+#   gate is on a stub stops the router (a pin that no guide visits), so its
+#   last pin leaves it until the merge too.
 #
-# A metal-only repair (a jump to a higher layer just ahead of each gate)
-# would keep the base layers, but the router makes jumps only where its own
-# antenna check fails, and that check counts the lane's output diffusion
-# and passes these nets. The diodes replace fill cells only, and so change
-# no logic cell's place.
+# Keeping each net's wire keeps its parasitics: the first form of this
+# stage destroyed the touched nets' wires and routed them again, and the
+# top's timing model then moved by up to 523 ps (scan_out[6], whose net
+# lost 148 fF of coupling). A metal-only repair (a jump to a higher layer
+# just ahead of each gate) would move wires too, and the router makes
+# jumps only where its own antenna check fails, which counts the lane's
+# output diffusion and passes these nets.
 
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] wire_signatures.tcl]
 
 set start_dir $pnr_dir
 set out_dir $::env(ECO_DIR)
@@ -44,7 +58,16 @@ file mkdir $out_dir/reports
 set diode_reach 10.0
 set search_reach {10.0 20.0 40.0}
 
-open_built final.odb {slow fast} $start_dir/10_eco.spef
+# Round 1 starts from the released top; a later round from the database
+# that the last round's repair left, whose check_antennas report names the
+# gates that are still over the limit
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  open_built final.odb {slow fast} $start_dir/10_eco.spef
+} else {
+  set pnr_dir $out_dir
+  open_built repaired_[expr {$round - 1}].odb {slow fast}
+}
 # Reports and saved databases go to the ECO's folder from here on
 set pnr_dir $out_dir
 set reports $out_dir/reports
@@ -67,8 +90,12 @@ proc worst_slacks {label} {
   note [format "%s: worst setup %.6f ns, worst hold %.6f ns (sign-off's corner capacitance)" $label $setup $hold]
 }
 
-worst_slacks "before"
-report_corners antenna_eco_before
+if {$round == 1} {
+  worst_slacks "before"
+  report_corners antenna_eco_before
+  # The released wires, for the second session's count of changed nets
+  write_wire_signatures $out_dir/wires_start.txt
+}
 
 proc is_fill {inst} {
   expr {[lsearch -exact $::fill_names [[$inst getMaster] getName]] >= 0}
@@ -145,6 +172,35 @@ proc diode_place {gx gy reach} {
 }
 
 set diodes_placed 0
+# A later round numbers its cells on from the last round's
+proc next_index {prefix} {
+  set next 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> index] && $index >= $next} {
+      set next [expr {$index + 1}]
+    }
+  }
+  return $next
+}
+set diode_base [next_index antenna_eco_diode_]
+set fill_base [next_index antenna_eco_fill_]
+# {net stub diode gate-pin} for each diode placed
+set stubs {}
+
+# Route guides for a stub: one box over the diode and the gate's pin, 2 um
+# wider on each side, on Metal1 and Metal2, so that the diode joins the
+# gate at Metal2 or below and guards every layer above
+proc stub_guides {stub diode load} {
+  set tech [[ord::get_db] getTech]
+  set d [$diode getBBox]
+  set p [$load getBBox]
+  set margin [dbu 2.0]
+  set box [odb::Rect]
+  $box init [expr {min([$d xMin], [$p xMin]) - $margin}] [expr {min([$d yMin], [$p yMin]) - $margin}] \
+    [expr {max([$d xMax], [$p xMax]) + $margin}] [expr {max([$d yMax], [$p yMax]) + $margin}]
+  odb::dbGuide_create $stub [$tech findLayer Metal1] [$tech findLayer Metal2] $box 0
+  odb::dbGuide_create $stub [$tech findLayer Metal2] [$tech findLayer Metal1] $box 0
+}
 set exact_places 0
 set fills_removed 0
 set fills_added 0
@@ -179,12 +235,18 @@ proc place_diode {net load} {
     odb::dbInst_destroy $inst
     incr fills_removed
   }
-  set name "antenna_eco_diode_$diodes_placed"
+  set name "antenna_eco_diode_[expr {$::diode_base + $diodes_placed}]"
   set diode [odb::dbInst_create $block $diode_master $name]
   $diode setOrient $orient
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
+  # The gate leaves its net while the stub is routed (see the header)
+  set stub [odb::dbNet_create $block "antenna_eco_stub_[expr {$::diode_base + $diodes_placed}]"]
+  $load disconnect
+  $load connect $stub
+  [$diode findITerm A] connect $stub
+  lappend ::stubs [list $net $stub $diode $load]
+  stub_guides $stub $diode $load
   incr diodes_placed
   if {$leftover == 0} {
     incr exact_places
@@ -196,7 +258,7 @@ proc place_diode {net load} {
   foreach fill_name $fill_names {
     set master [[ord::get_db] findMaster $fill_name]
     while {$leftover >= [$master getWidth]} {
-      set fill [odb::dbInst_create $block $master "antenna_eco_fill_$fills_added"]
+      set fill [odb::dbInst_create $block $master "antenna_eco_fill_[expr {$::fill_base + $fills_added}]"]
       $fill setOrient $orient
       $fill setLocation $at $y
       $fill setPlacementStatus PLACED
@@ -213,6 +275,16 @@ proc place_diode {net load} {
 proc diode_near {net load} {
   global diode_name diode_reach
   lassign [centre [$load getBBox]] gx gy
+  # Diodes placed in this run sit on their stubs until the merge
+  foreach entry $::stubs {
+    lassign $entry stub_net stub diode
+    if {$stub_net eq $net} {
+      lassign [centre [$diode getBBox]] dx dy
+      if {abs($dx - $gx) + abs($dy - $gy) <= [dbu $diode_reach]} {
+        return 1
+      }
+    }
+  }
   foreach other [$net getITerms] {
     if {[[[$other getInst] getMaster] getName] eq $diode_name} {
       lassign [centre [[$other getInst] getBBox]] dx dy
@@ -282,83 +354,41 @@ foreach net $lane_nets {
 set lane_nets [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
 note "[llength $lane_nets] nets driven by lane outputs ($clock_nets of them clock nets)"
 
-# Reroutes the nets' wires after their diodes are placed
-proc reroute {nets round} {
-  global reports
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_connect
-  global_route -end_incremental
-  detailed_route -output_drc $reports/antenna_eco_drc_$round.rpt -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  set antennas [check_antennas -report_file $reports/antenna_eco_antennas_$round.rpt]
-  note "round $round: [llength $nets] nets rerouted, router violations $violations, check_antennas violations $antennas"
-  return [list $violations $antennas]
-}
-
-# Nets that a check_antennas report names
-proc reported_nets {report} {
-  set nets {}
+routing_setup
+if {$round == 1} {
+  set protected [protect $lane_nets "lane-driven nets"]
+} else {
+  # Each gate that the last repair's check_antennas names gets a diode of
+  # its own beside it, whatever diode its net has: one that the repair
+  # joined above Metal2 does not guard it
+  set protected {}
+  set report $reports/antenna_eco_antennas_[expr {$round - 1}].rpt
   set channel [open $report]
+  set net ""
+  set pins 0
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^Net: (\S+)} $line -> name]} {
-      set net [[ord::get_db_block] findNet $name]
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
         error "$report names net $name, which the database lacks"
       }
-      lappend nets $net
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$net eq "" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "$report names pin $inst_name/$pin_name, which the database lacks"
+      }
+      place_diode $net [$inst findITerm $pin_name]
+      lappend protected $net
+      incr pins
     }
   }
   close $channel
-  return $nets
-}
-
-# Each routed net's wire, entry by entry (operation and data), to find the
-# nets whose wires the stage changed
-proc wire_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set entries {}
-      set count [$wire length]
-      for {set i 0} {$i < $count} {incr i} {
-        lappend entries [$wire getOpcode $i] [$wire getData $i]
-      }
-      dict set signatures [$net getName] $entries
-    }
+  if {$pins == 0} {
+    error "$report names no pin"
   }
-  return $signatures
+  set protected [lsort -unique $protected]
+  note "round $round: $pins gates that check_antennas named get a diode each"
 }
-set wires_before [wire_signatures]
-
-routing_setup
-global_route -start_incremental
-set rerouted [protect $lane_nets "lane-driven nets"]
-set all_rerouted $rerouted
-lassign [reroute $rerouted 1] violations antennas
-set round 1
-# Nets that check_antennas still reports get diodes in turn; with none, a
-# round is a plain detailed route against the router's own violations
-while {($antennas > 0 || $violations > 0) && $round < 4} {
-  incr round
-  global_route -start_incremental
-  set more [protect [reported_nets $reports/antenna_eco_antennas_[expr {$round - 1}].rpt] \
-    "round $round, nets that check_antennas reports"]
-  set all_rerouted [lsort -unique [concat $all_rerouted $more]]
-  lassign [reroute $more $round] violations antennas
-}
-if {$violations > 0 || $antennas > 0} {
-  error "router violations $violations and antenna violations $antennas remain after $round rounds"
-}
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
-check_placement -verbose
-
 note "diodes placed $diodes_placed ($exact_places on fill cells that they cover exactly), widest search $widest_reach um"
 set distances [lsort -real $distances]
 if {[llength $distances] > 0} {
@@ -372,74 +402,55 @@ if {[llength $distances] > 0} {
     [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end] $far $diode_reach]
 }
 note "fill cells removed $fills_removed, added $fills_added"
-# Nets that the stage rerouted: those it gave diodes, and any other whose
-# wire the detailed router changed to make room beside a new diode
-set diode_nets [lmap net $all_rerouted {$net getName}]
-set moved {}
-set wires_after [wire_signatures]
-dict for {name signature} $wires_after {
-  if {[lsearch -exact $diode_nets $name] < 0
-      && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature)} {
-    lappend moved $name
+check_placement -verbose
+
+# A net left with a single pin while its gate is on a stub: that pin
+# leaves it until the merge
+set parked {}
+foreach entry $stubs {
+  set net [lindex $entry 0]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    lappend parked [list $net $iterm]
   }
 }
-set moved [lsort -dictionary $moved]
-set touched_nets [expr {[llength $diode_nets] + [llength $moved]}]
-note "nets rerouted $touched_nets: [llength $diode_nets] given diodes, [llength $moved] others whose wires the router changed"
-if {[llength $moved] > 0} {
-  note "  the others: [join $moved {, }]"
+note "[llength $parked] nets with a single pin left had it taken off while the stubs were routed"
+
+# The first pass only: it routes the stubs, and leaves the routed nets as
+# they are
+global_connect
+detailed_route -output_drc $reports/antenna_eco_drc_stubs_$round.rpt -verbose 1 -droute_end_iter 1
+note "[llength $stubs] stubs routed; the router's count, which includes each stub against its own gate's net, [drt::detailed_route_num_drvs]"
+
+# Merge: each stub's wire joins its gate's net's wire
+foreach entry $parked {
+  lassign $entry net iterm
+  $iterm connect $net
 }
+set merged 0
+foreach entry $stubs {
+  lassign $entry net stub diode load
+  set wire [$stub getWire]
+  if {$wire eq "NULL"} {
+    error "stub [$stub getName] from [$diode getName] to [[$load getInst] getName]/[[$load getMTerm] getName] has no wire"
+  }
+  set net_wire [$net getWire]
+  if {$net_wire eq "NULL"} {
+    error "net [$net getName] has no wire"
+  }
+  $net_wire append $wire
+  $load disconnect
+  [$diode findITerm A] disconnect
+  $load connect $net
+  [$diode findITerm A] connect $net
+  odb::dbNet_destroy $stub
+  incr merged
+}
+note "$merged stubs merged into [llength $protected] nets"
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches from the wires
-save_stage final.odb
-write_def $out_dir/final.def
-write_verilog -remove_cells $fill_names $out_dir/final.v
-
-extract_corners $out_dir/final.spef
-worst_slacks "after"
-report_corners antenna_eco_after
-report_paths antenna_eco_after
-
-set channel [open $reports/antenna_eco.txt w]
+save_stage stubs_$round.odb
+set channel [open $reports/antenna_eco.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $channel [join $summary "\n"]
 close $channel
-
-# The ECO's own bound for sign-off's frozen check: no net rerouted but
-# those that this stage changed. signoff/hcu_top_antenna.toml includes this
-# file.
-set channel [open $out_dir/goals.toml w]
-puts $channel "# Written by flow/backend/top_antenna_eco.tcl: the nets whose wires this ECO"
-puts $channel "# changed (given diodes and rerouted, or moved by the router beside a new"
-puts $channel "# diode), as a bound on sign-off's own count of rerouted nets"
-puts $channel "\[\[goal\]\]"
-puts $channel "figure = \"nets_rerouted\""
-puts $channel "max = $touched_nets"
-close $channel
-
-# GDS, as the finishing stage streams it. These lines repeat finish.tcl's:
-# finish.tcl is an input of release 1.0's finished databases at both levels,
-# and moving its GDS step into a shared procedure would remake them.
-set kit $::env(PDK_ROOT)/ihp-sg13g2
-set klayout_tech $kit/libs.tech/klayout/tech
-set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
-set cell_layouts [list $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach {lef libs} $macro_views {
-  lappend lef_files $lef
-  set name [file rootname [file tail $lef]]
-  if {$name eq $lane_master} {
-    lappend cell_layouts $::env(LANE_GDS)
-  } else {
-    lappend cell_layouts $sram_dir/gds/$name.gds
-  }
-}
-exec klayout -zz -r $backend_dir/gds.py \
-  -rd design=$level \
-  -rd def_file=$out_dir/final.def \
-  -rd gds_file=$out_dir/final.gds \
-  -rd image_file=$out_dir/$level.png \
-  -rd layer_map=$klayout_tech/sg13g2.map \
-  -rd layer_properties=$klayout_tech/sg13g2.lyp \
-  -rd lef_files=[join $lef_files " "] \
-  -rd cell_layouts=[join $cell_layouts " "] \
-  >@ stdout 2>@ stderr

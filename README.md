@@ -81,6 +81,27 @@ and every own check passed. `signoff run
 signoff/NAME.toml --release` passed at all three configurations on the
 same build, and `make handoff` wrote and read back the views.
 
+**On main since release 1.1: an ECO that keeps every net's wire.**
+Release 1.1's ECO routed every net it gave a diode again, and its timing
+models moved by up to 0.52 ns (see below). The ECO stage on main now
+joins each diode to its gate by a short stub instead, and keeps every
+net's released wire: the stub is routed as a net of its own with the
+router's first pass only, which leaves routed nets alone, then appended
+to the gate's net, and the detailed router repairs what the stubs break
+in a fresh session (`flow/backend/top_antenna_eco.tcl`,
+`top_antenna_eco_repair.tcl`, `top_antenna_eco_timing.tcl`). On the
+development build's copy of release 1.0's top (R15,
+`runs/r15_wire_keeping_eco.rst`): 134 diodes on 133 nets in two rounds,
+172 nets with changed wires (the 133, and 39 others that the repair
+routed again beside the stubs), 0 router and antenna violations,
+`SIGNOFF PASS hcu_top_antenna` (31 checks; `frozen` 0 changes, 171 nets
+rerouted by sign-off's count, at most 172), setup +0.284331 ns and hold
++0.052584 ns at sign-off. Its timing models keep release 1.0's pins and
+arcs, and their values move by at most 9.1 ps at the slow corner and 3.0
+ps at the fast one. R15 is a development run, not a release run: this
+form of the ECO is not released until one `make signoff` from a clean
+checkout signs it off.
+
 Signed off by `signoff`, at the lane, at the top as release 1.0 built it
 and at the top after the ECO: the testbench on RTL and gate netlists,
 coverage, mutants, equivalence, structure, clock-domain crossings, setup
@@ -134,7 +155,9 @@ Not signed off, and open after release 1.1:
   same pins and arcs with values moved by up to 0.52 ns on a scan output
   and about 10 ps on the `core_clk` ports, through the nets it routed
   again (see the known weaknesses and the integration notes), so a chip
-  that integrates release 1.0 must time the block again.
+  that integrates release 1.0 must time the block again. The ECO on main
+  (R15, above) moves them by at most 9.1 ps, but it has had no release
+  run.
 - The known weaknesses below.
 
 CI runs lock, design, bench, mutants and coverage at both levels, lock on
@@ -155,8 +178,9 @@ commit.
   - Top 111 lets the merge take hits during BIST. BIST starts only with every lane drained and disabled and the merge idle, and it refuses CTRL writes, so no hit reaches a lane queue.
 - Coverage in R13 leaves three points open, as in R12 and the runs of 2026-12-21. The lane's BIST abort, when `bist_mode` falls mid-march, and a command piece without its start piece can't be reached from the top, which holds `bist_mode` until every lane is done and sends whole commands. A 16-bit event counter saturating at 65,535 needs about 0.8 ms of link words, which is too long for the bench.
 - The top's sign-off slacks in R12 differ from R11's on the same inputs: setup +0.284745 ns against +0.284356 ns, hold +0.052658 ns against +0.052802 ns, and core_clk's late arrival at the reference register by 0.1 ps. Every other figure, the routing's violation counts and the layout picture are the same, and the lane rebuilt exactly. Sign-off repeats on one database, so the top's layouts differ. The top's second ECO, run twice from the same database on one machine at four threads, routed its hold phase's 2 nets with different global-route guides (185,033 and 185,029) and wrote different layouts with the same final slacks, so that stage does not repeat exactly; R11's databases were lost with its machine, and where R11 and R12 part was not found. The release run of release 1.1 (R13) rebuilt release 1.0's layouts from a clean checkout and landed on R12's exactly (the same final DEF at both levels), while a rebuild of 27d7525 reported with the request for release 1.1 landed on R11's slacks; what decides between the two was not found. The antenna ECO itself repeated exactly on R12's databases and R13's (the same diodes, nets and slacks).
-- The antenna ECO routes again every net it gives a diode, and the detailed router moved 23 other nets beside the new diodes (R13), so release 1.1's timing models differ from release 1.0's in value, though not in pins or arcs: up to 0.52 ns on a scan output whose port buffer's lane-driven input net was rerouted, up to 84 ps on scan inputs and `scan_en`, and up to about 10 ps on the `core_clk` ports, whose clock nets gained or lost coupling from the rerouted nets (see the integration notes). The chip must time the block again with release 1.1's models. Keeping each net's old route and adding only the diode's branch was tried once on R12's databases, with guide boxes for the diodes and no incremental global route: the detailed router then left every diode unconnected, and that way was not pursued.
-- 50 of the 133 diodes stand more than 10 um from the gate they protect (largest 39.5 um), where no free fill run lay nearer (R13). The stricter antenna deck finds no marker at any gate of the top's logic, so each is joined on a low enough layer, but no margin was computed.
+- Release 1.1's antenna ECO routes again every net it gives a diode, and the detailed router moved 23 other nets beside the new diodes (R13), so release 1.1's timing models differ from release 1.0's in value, though not in pins or arcs: up to 0.52 ns on a scan output whose port buffer's lane-driven input net was rerouted, up to 84 ps on scan inputs and `scan_en`, and up to about 10 ps on the `core_clk` ports, whose clock nets gained or lost coupling from the rerouted nets (see the integration notes). The chip must time the block again with release 1.1's models. Keeping each net's old route with the diode on the net, guide boxes for the diodes and no incremental global route left every diode unconnected, since the router treats a net with a wire as routed. The ECO on main (R15) keeps the wires by routing each diode's stub as a net of its own and merging it afterwards; its models move by at most 9.1 ps (`scan_en`'s setup at the slow corner), 8.5 ps on the `core_clk` clock-tree arcs, where the clock trunk's nets, whose wires it keeps, gained 0.9 to 2.4 fF of coupling from the stubs and the 39 nets routed again beside them (7 ps later at the lanes' clock pins), and under 6.5 ps elsewhere. One clock net, `clknet_0_gated_clock_58`, is among those 39.
+- 50 of the 133 diodes stand more than 10 um from the gate they protect (largest 39.5 um), where no free fill run lay nearer (R13, and the same places in R15). The stricter antenna deck finds no marker at any gate of the top's logic, so each is joined on a low enough layer, but no margin was computed.
+- In the ECO on main (R15) the repair joined one diode to its gate through a Metal3 jog, so it no longer guarded the gate's Metal2 (`u_port3/hold10199`, ratio 316.2 by `check_antennas`); a second round gave that gate a second diode, and the first stays on the net.
 - Every flop without a reset gets its own tie cell, about 4,770 in the lane.
 - The rebuilt lane's clock tree takes 1,712 buffers and spreads its registers' arrivals over 0.68 ns at the slow corner (run R09).
 - The rebuilt lane's clock tree reaches its registers 3.04 ns after the pin on average at the slow corner (run R09), which the top's tree must match with its own registers.
@@ -249,7 +273,8 @@ other runs on the machine), then the ECO stage (670 s), the lane's
 sign-off (10 min), the two tops' sign-off side by side (18 min) and the
 own checks (15 min, of which the stricter antenna deck took 10.5). In
 R12, on a quieter machine, the release 1.0 part took 3 h 49 min with its
-sign-off.
+sign-off. The ECO stage on main, which keeps the nets' wires, took 927 s
+in two rounds (R15).
 
 A configuration's sign-off run is made by `make signoff-level-NAME`. It is
 not repeated when its last run passed and none of its inputs changed
@@ -283,7 +308,10 @@ views from the same build, the top's LEF has the same 392 pins and 774
 shapes, and each Liberty model the same 392 pins and 614 arcs; 732 values
 moved at the slow corner, by up to 523 ps at `scan_out[6]` and 8 to 10 ps
 on the `core_clk` ports, with the causes in the integration notes
-(`runs/handoff/hcu_top_r13_release_compare.txt`). Writing both levels'
+(`runs/handoff/hcu_top_r13_release_compare.txt`). With the ECO on main
+(R15), 542 values moved at the slow corner, by at most 9.1 ps
+(`runs/handoff/hcu_top_r15_release_compare.txt`), and the top's Liberty
+is within 0.061 ns of its own timing. Writing both levels'
 views and release 1.0's top views took 585 s and reading them back 180 s
 (R13); the self-tests took 28 s.
 
