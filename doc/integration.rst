@@ -5,7 +5,8 @@ Integration notes
 views at the slow, typical and fast corners, the final netlists, SPEF and the
 SDC of each mode. The notes below are what the chip needs to know beyond
 *Leopon-HCU interface and behaviour*. Figures name the run that gave them
-(see the run table). The hand-off views are release 1.1's (run R13): release
+(see the run table). The hand-off views are release 1.1's (run R13, and
+R14, which signed it off again in one run on the top's other layout): release
 1.0's top after an antenna ECO that changes nothing at the ports, as the
 section *Release 1.1 against release 1.0* says. Figures from R12 are those
 of release 1.0's top, and still hold for release 1.1's wherever that

@@ -221,8 +221,18 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 455,888 after the ECO (the diodes), 455,164 before
+   * - R14
+     - ba3c2fb (release 1.1's stage inputs)
+     - both levels and the top after the antenna ECO, from a clean checkout
+     - one ``make signoff`` (both levels, the ECO, sign-off at the three configurations, recorded; every own check passes), ``--release``, hand-off views; the top on R11's layout
+     - +0.284 after the ECO and before (sign-off, func); flat timing +0.284
+     - 0
+     - +0.053 after the ECO (sign-off); flat timing +0.048 (fast)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 455,888 after the ECO, 455,164 before
    * - R15
-     - the commit that adds its record
+     - dfeafaf
      - top (the antenna ECO that keeps every net's wire, on the development build's copy of release 1.0's top)
      - antenna ECO in two rounds, ``make signoff`` (hcu_top_antenna run in full, recorded in the build only; every own check passes), hand-off views; not a release run
      - +0.284 (sign-off, func)
@@ -251,4 +261,5 @@ Records
    r11_top_region
    r12_release
    r13_release_1_1
+   r14_release_1_1_one_run
    r15_wire_keeping_eco

@@ -14,7 +14,8 @@ R15 is not a release run: release 1.0's stages were not rebuilt in it (the
 development build's databases from 2026-12-22 and 2026-12-23 were reused by
 the content of their inputs), and it was one ``make antenna-eco-top``
 followed by one ``make signoff`` and one ``make handoff`` with the
-stage inputs of the commit that adds this record, on 2026-12-23.
+stage inputs of dfeafaf (the commit that added this record), on
+2026-12-23.
 
 How the stage works
 -------------------
@@ -121,6 +122,18 @@ Round 2 gave the gate a second diode, 2.9 um away, and ended with 0.
 the same databases (13:30 to 13:46 UTC, before the timing report moved to a
 session of its own, and 14:31 to 14:47 UTC); both wrote the same
 diodes, fill counts, router counts and changed nets.
+
+**On the other layout of release 1.0's top.** The release run R14
+(``runs/r14_release_1_1_one_run.rst``) rebuilt release 1.0's top onto
+the other of its two layouts (setup +0.284356 ns, R11's). The stage's
+three scripts, as committed with this record, were run on R14's
+databases by hand, into a scratch folder outside both builds, with the
+same sessions and rounds as the make recipe (15:43 to 16:01 UTC). Its
+report equals R15's line for line but for the timing (the same 134
+diodes in two rounds, the same 172 changed nets, the same 39 others, 0
+router and antenna violations), with setup +0.283961 ns and hold
++0.053387 ns after, against +0.284356 ns and +0.053387 ns before.
+Sign-off, own checks and hand-off views were not run on that result.
 
 Sign-off and own checks
 -----------------------

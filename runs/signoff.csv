@@ -21,11 +21,11 @@ hcu_top,core_area_um2,8.27366e+06
 hcu_top,die_area_um2,8.36127e+06
 hcu_top,excepted_endpoints,1646
 hcu_top,exceptions,11
-hcu_top,hold_slack_ns,0.052658
+hcu_top,hold_slack_ns,0.052802
 hcu_top,max_delays_ns,5
 hcu_top,period_ns,8.333
 hcu_top,power_mw,123.213
-hcu_top,setup_slack_ns,0.284745
+hcu_top,setup_slack_ns,0.284356
 hcu_top,synth_cells,12010
 hcu_top,timed_endpoints,20222
 hcu_top,wire_length_um,1.93035e+06
@@ -36,11 +36,11 @@ hcu_top_antenna,core_area_um2,8.27366e+06
 hcu_top_antenna,die_area_um2,8.36127e+06
 hcu_top_antenna,excepted_endpoints,1646
 hcu_top_antenna,exceptions,11
-hcu_top_antenna,hold_slack_ns,0.052953
+hcu_top_antenna,hold_slack_ns,0.053095
 hcu_top_antenna,max_delays_ns,5
 hcu_top_antenna,period_ns,8.333
 hcu_top_antenna,power_mw,123.222
-hcu_top_antenna,setup_slack_ns,0.28442
+hcu_top_antenna,setup_slack_ns,0.28402
 hcu_top_antenna,synth_cells,12010
 hcu_top_antenna,timed_endpoints,20222
 hcu_top_antenna,wire_length_um,1.9307e+06

@@ -81,6 +81,19 @@ and every own check passed. `signoff run
 signoff/NAME.toml --release` passed at all three configurations on the
 same build, and `make handoff` wrote and read back the views.
 
+The release run R14 (`runs/r14_release_1_1_one_run.rst`) then signed off
+release 1.1 in one part: a fresh clone of ba3c2fb (b3c1247 with
+documents and run records only) beside the locked limits, an empty build
+folder, and one `make signoff` (3 h 58 min), which built both levels, the
+ECO, sign-off at all three configurations (`SIGNOFF PASS hcu_lane`,
+`hcu_top`, `hcu_top_antenna`, recorded in `runs/signoff.csv`) and every
+own check (all PASS, the stricter antenna deck with 0 markers at the
+project's own gates); then `--release` at all three (PASS, 30, 31 and 32
+checks), `make handoff` and `make handoff-selftest` (PASS). Its top
+landed on the other of the two layouts below (setup +0.284356 ns before
+the ECO), and the ECO found and did the same on it, line for line; after
+the ECO, sign-off gives setup +0.28402 ns and hold +0.053095 ns.
+
 **On main since release 1.1: an ECO that keeps every net's wire.**
 Release 1.1's ECO routed every net it gave a diode again, and its timing
 models moved by up to 0.52 ns (see below). The ECO stage on main now
@@ -145,9 +158,9 @@ Not signed off, and open after release 1.1:
   machine (R12), and rebuilds from a clean checkout gave setup slacks of
   +0.284356 ns (R11, and a rebuild of 27d7525 reported with the request
   for release 1.1) and +0.284745 ns (R12, and R13, which rebuilt R12's
-  layout exactly). The ECO must pass on either layout; it was run only on
-  R12's, so whether it passes on the other is not known. The fourth
-  decimal of a top figure holds only for the run that gave it.
+  layout exactly), +0.284356 ns again in R14. The ECO passes on either
+  layout: R14 signed it off on the other one. The fourth decimal of a top
+  figure holds only for the run that gave it.
 - The stricter antenna deck stands in for a check that sign-off can't
   make (above); it is the project's own.
 - The ECO leaves the block's pins, abstract and constraints as release
@@ -177,7 +190,7 @@ commit.
   - Top 6 marks a COEF_VALID write as a flag command in the decoder's data state instead of at execution. The mark is read only after execution of the same packet, and every header clears it.
   - Top 111 lets the merge take hits during BIST. BIST starts only with every lane drained and disabled and the merge idle, and it refuses CTRL writes, so no hit reaches a lane queue.
 - Coverage in R13 leaves three points open, as in R12 and the runs of 2026-12-21. The lane's BIST abort, when `bist_mode` falls mid-march, and a command piece without its start piece can't be reached from the top, which holds `bist_mode` until every lane is done and sends whole commands. A 16-bit event counter saturating at 65,535 needs about 0.8 ms of link words, which is too long for the bench.
-- The top's sign-off slacks in R12 differ from R11's on the same inputs: setup +0.284745 ns against +0.284356 ns, hold +0.052658 ns against +0.052802 ns, and core_clk's late arrival at the reference register by 0.1 ps. Every other figure, the routing's violation counts and the layout picture are the same, and the lane rebuilt exactly. Sign-off repeats on one database, so the top's layouts differ. The top's second ECO, run twice from the same database on one machine at four threads, routed its hold phase's 2 nets with different global-route guides (185,033 and 185,029) and wrote different layouts with the same final slacks, so that stage does not repeat exactly; R11's databases were lost with its machine, and where R11 and R12 part was not found. The release run of release 1.1 (R13) rebuilt release 1.0's layouts from a clean checkout and landed on R12's exactly (the same final DEF at both levels), while a rebuild of 27d7525 reported with the request for release 1.1 landed on R11's slacks; what decides between the two was not found. The antenna ECO itself repeated exactly on R12's databases and R13's (the same diodes, nets and slacks).
+- The top's sign-off slacks in R12 differ from R11's on the same inputs: setup +0.284745 ns against +0.284356 ns, hold +0.052658 ns against +0.052802 ns, and core_clk's late arrival at the reference register by 0.1 ps. Every other figure, the routing's violation counts and the layout picture are the same, and the lane rebuilt exactly. Sign-off repeats on one database, so the top's layouts differ. The top's second ECO, run twice from the same database on one machine at four threads, routed its hold phase's 2 nets with different global-route guides (185,033 and 185,029) and wrote different layouts with the same final slacks, so that stage does not repeat exactly; R11's databases were lost with its machine, and where R11 and R12 part was not found. The release run of release 1.1 (R13) rebuilt release 1.0's layouts from a clean checkout and landed on R12's exactly (the same final DEF at both levels), while a rebuild of 27d7525 reported with the request for release 1.1 landed on R11's slacks; what decides between the two was not found. The antenna ECO itself repeated exactly on R12's databases and R13's (the same diodes, nets and slacks). The single-run release run R14 landed on R11's layout again (setup +0.284356 ns, hold +0.052802 ns), and the ECO gave the same diodes and nets on it.
 - Release 1.1's antenna ECO routes again every net it gives a diode, and the detailed router moved 23 other nets beside the new diodes (R13), so release 1.1's timing models differ from release 1.0's in value, though not in pins or arcs: up to 0.52 ns on a scan output whose port buffer's lane-driven input net was rerouted, up to 84 ps on scan inputs and `scan_en`, and up to about 10 ps on the `core_clk` ports, whose clock nets gained or lost coupling from the rerouted nets (see the integration notes). The chip must time the block again with release 1.1's models. Keeping each net's old route with the diode on the net, guide boxes for the diodes and no incremental global route left every diode unconnected, since the router treats a net with a wire as routed. The ECO on main (R15) keeps the wires by routing each diode's stub as a net of its own and merging it afterwards; its models move by at most 9.1 ps (`scan_en`'s setup at the slow corner), 8.5 ps on the `core_clk` clock-tree arcs, where the clock trunk's nets, whose wires it keeps, gained 0.9 to 2.4 fF of coupling from the stubs and the 39 nets routed again beside them (7 ps later at the lanes' clock pins), and under 6.5 ps elsewhere. One clock net, `clknet_0_gated_clock_58`, is among those 39.
 - 50 of the 133 diodes stand more than 10 um from the gate they protect (largest 39.5 um), where no free fill run lay nearer (R13, and the same places in R15). The stricter antenna deck finds no marker at any gate of the top's logic, so each is joined on a low enough layer, but no margin was computed.
 - In the ECO on main (R15) the repair joined one diode to its gate through a Metal3 jog, so it no longer guarded the gate's Metal2 (`u_port3/hold10199`, ratio 316.2 by `check_antennas`); a second round gave that gate a second diode, and the first stays on the net.
