@@ -19,6 +19,8 @@ top's logic in the band between.*
 
 Every figure below comes from the release run of release 1.1, R13
 (`runs/r13_release_1_1.rst`), unless the last column names another run.
+R14 (`runs/r14_release_1_1_one_run.rst`) gave the same figures at this
+precision, but for release 1.0's top's setup in the same run (+0.284 ns).
 The top's figures are those of its final layout, after the antenna ECO
 (`signoff/hcu_top_antenna.toml`).
 
@@ -49,7 +51,10 @@ The top's figures are those of its final layout, after the antenna ECO
 ## Status: release 1.1
 
 Release 1.1 is commit b3c1247, on which its release run R13 signed it
-off; the commits after it on main change only documents and run records.
+off, and which R14 signed off again in one `make signoff` from a clean
+checkout of ba3c2fb (the same stage inputs). The commits after b3c1247 on
+main change documents and run records and, from dfeafaf on, the antenna
+ECO's stage (below), which is not released.
 Release 1.0 is commit 27d7525 (its release run R12 built 65eac26, whose
 stage inputs are the same). Only branch main is published, so a release is
 named by its commit.
@@ -57,7 +62,8 @@ named by its commit.
 Release 1.1 is an ECO on release 1.0's top, and changes nothing else: the
 RTL, the lane, the constraints and every stage that builds release 1.0's
 databases are as they were, so `make` still rebuilds release 1.0's
-layouts. A scripted stage (`flow/backend/top_antenna_eco.tcl`) then reads
+layouts. A scripted stage (`flow/backend/top_antenna_eco.tcl`, in its
+form at b3c1247) then reads
 the top's final database and writes a new one, with its GDS and SPEF, in
 `build/pnr/hcu_top_antenna/`: every gate of the top's logic on a net that a
 lane's output drives, with no diode within 10 um, gets an
