@@ -226,3 +226,118 @@ chain j of each lane, and the link chain of lane k has its own port pair.
 Clock gates take ``scan_en`` on their test pin. In ``shift`` mode
 ``test_mode`` is held at 1, which bypasses the reset synchronizers, and
 ``scan_en`` is timed with an input delay at 25 MHz.
+
+Antenna protection at the top
+-----------------------------
+
+A lane's output pins lie on Metal3 and above inside the lane. A gate of the
+top on a net that a lane drives is therefore joined to the lane's driver
+only once the router has made the higher metal, and until then the top's
+own Metal2 wire charges the gate with nothing to drain it. The top's
+global-route stage puts a diode beside every lane input and every gate
+that a lane drives at that point. The ECO stages after it add gates
+(hold buffers among them) without one. Sign-off's antenna check and the
+router's own repair both count the lane's driver diffusion from the output
+pins of the lane's LEF, and the kit's deck counts a driver that only a
+higher metal joins, so none of them sees these gates.
+
+We protect them with an ECO on release 1.0's final top. It reads the
+top's final database and writes the released top into a folder of its
+own, signed off as ``hcu_top_antenna``, and leaves release 1.0's databases
+as they are.
+
+Diodes
+~~~~~~
+
+Every input pin of a standard cell on a lane-driven net that has no antenna
+diode within 10 um gets an ``sg13g2_antennanp``. The diode goes on the fill
+cells next to the gate, searched within 10 um, then 20 um and 40 um. A run
+of fill cells that the diode covers exactly is taken before a nearer one
+that would need new fill, and what the diode leaves of a run is filled
+again, widest cell first. No other cell is moved, resized or removed. The
+nets are taken in order of name, because a database handle is an address
+and its order changes between runs.
+
+Stubs
+~~~~~
+
+Every net keeps its released wire. A net that is routed again takes other
+tracks beside other neighbours, and the top's timing models move with it.
+Release 1.1's form of the ECO did that, and its models moved by up to
+523 ps at ``scan_out[6]``, whose port buffer's input net lost 148 fF of
+coupling (run R13).
+
+Each diode is joined to its gate by a stub instead. While the stubs are
+routed, the gate's pin and the diode form a net of their own, with a route
+guide over both, 2 um wider on each side, on Metal1 and Metal2 only. The
+diode then joins the gate at Metal2 or below and guards every layer above.
+The detailed router runs its first pass only, which routes the nets that
+have no wire and leaves routed nets alone. Each stub's wire is then
+appended to its gate's net, and the stub net is removed.
+
+Two things go wrong while the stubs are routed. The router counts each
+stub against its own gate's net, as a short at the gate's pin where the
+net's wire lands, and those counts mean nothing. A net whose only load was
+the gate keeps a single pin, and the router stops on a pin that no guide
+visits, so that pin leaves its net until the merge.
+
+Repair
+~~~~~~
+
+A second router run in the same session does not see the merge, so the
+repair runs in a fresh session. The router then sees each stub and its net
+as one net, and repairs what the stubs break (spacing to the net's own wire
+or a neighbour's, and overlapping cuts). Its first three passes leave
+routed nets alone. From the fourth on it rips up and routes again the nets
+at a violation, only around the violation. The repair may join a diode to
+its gate above Metal2, where it no longer guards the gate's Metal2. A gate
+that ``check_antennas`` still names after the repair gets a diode of its
+own in another round of both sessions, and the stage fails after three
+rounds, on any router violation and on an unrouted net.
+
+A metal-only repair, with a jump to a higher layer just ahead of each gate,
+would move wires too. The router makes such jumps only where its own
+antenna check fails, and that check passes these nets.
+
+The repair session reads its constraints before any extraction, so its
+port budgets count from estimated clock arrivals. The timing after the ECO
+is reported by a last session that opens the final database with its
+extraction, as the other stages open a routed database.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO compares every wire with the released database's and counts the
+nets it changed: the nets given diodes and those that the repair routed
+again. It writes that count as a goal on sign-off's count of rerouted nets
+for ``hcu_top_antenna``. Sign-off's ``frozen`` check compares the result
+with release 1.0's final top from the same build, and no logic cell may be
+added, removed, resized or moved.
+
+The stricter antenna deck
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since sign-off can't see these gates, the project's own check does. The
+stricter copy of the kit's antenna deck, as ``signoff help closing``
+derives it, counts a diffusion (a diode or a driver) only at the layers
+that join it to the gate. It is made at run time from the installed kit's
+deck, and no copy is kept in the repository. The derivation must change
+exactly four lines of the kit's deck (the diode flag, the ratio's inputs
+and formula, and the deck's own folder). Any other count means that the
+kit's deck is not the one it was written for, and the check fails.
+
+A marker at a gate of the project's own logic fails the check. A marker
+inside one of the kit's SRAM layouts, which are placed whole, is listed
+with its ratio and place and does not fail it. Release 1.0's top is the
+check's bad input, with its two unprotected hold buffers.
+
+The stricter deck marks only gates at or over the limit, so a pass says
+nothing of how close the gates come. The antenna margin report runs the
+same deck with the limits of the cumulative metal and via rules (Ant.b and
+Ant.d) scaled to a quarter, so every gate at a quarter of a limit or more
+is marked with its ratios. The poly and contact rules (Ant.a and Ant.c)
+keep the kit's limits, since no diode can guard them and their markers
+carry no ratio. The report lists the largest ratios at gates of the
+project's own logic and the marked gates that the ECO gave a diode. It
+fails where a deck or its report can't be made or read, and where an own
+gate reaches the kit's limit.
