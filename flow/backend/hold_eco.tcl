@@ -1,20 +1,8 @@
-# Last hold misses on the routed lane, mended pin by pin (ECO on 10_eco.odb)
-#
-# The ECO's hold repair (eco.tcl) works on the parasitics of the routing
-# before it, and rerouting its nets moves some paths again. On the R09 lane
-# one endpoint came out at -0.0045 ns at the slow corner (bank 3's
-# A_DIN[16], whose hold time grows with the slew that the new wire gives
-# it), and a second repair_timing round put no buffer there. Here every
-# endpoint whose hold slack on the ECO's extraction, scaled per corner as
-# sign-off scales it, lies under the margin gets a delay cell ahead of that
-# pin alone (insert_buffer -load_pins), chosen so that the pin's setup slack
-# keeps the same margin. Other cells are locked while the new ones are
-# legalised; only the split nets lose their wires before rerouting.
-# Writes 11_hold.odb and 11_hold.spef. With no endpoint under the margin
-# the database is saved unchanged.
+# Lane hold ECO: a delay cell ahead of each pin still under the hold margin
 
 source [file join [file dirname [info script]] session.tcl]
 
+# The ECO's extraction, scaled per corner as sign-off scales it
 open_built 10_eco.odb {slow fast} $pnr_dir/10_eco.spef
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
@@ -59,6 +47,7 @@ set channel [open $reports/11_hold_pins.rpt w]
 puts $channel "hold endpoints under $margin ns on the ECO's extraction: [dict size $misses]"
 puts "hold endpoints under $margin ns: [dict size $misses]"
 
+# With no endpoint under the margin the database is saved unchanged
 if {[dict size $misses] > 0} {
   set locked {}
   foreach inst [$block getInsts] {

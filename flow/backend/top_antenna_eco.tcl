@@ -1,53 +1,4 @@
 # Antenna ECO on the released top, first session: diodes and their stubs
-#
-# Reads the top's final database (final.odb, with fill) and the second
-# ECO's extraction, places the diodes, routes a short stub from each diode
-# to its gate's pin, merges each stub into the gate's net and saves
-# stubs.odb in a folder of its own (ECO_DIR). The second session
-# (top_antenna_eco_repair.tcl) repairs what the merge leaves and writes the
-# final database, DEF, netlist, SPEF, GDS and picture. The released
-# databases are left as they are.
-#
-# Why: a lane's output pins lie on Metal3 and above inside the lane, so a
-# gate of the top on a lane-driven net is joined to the lane's driver only
-# once a higher metal is made; until then the top's own Metal2 wire
-# charges the gate unprotected. The top's global-route stage put a diode
-# beside every gate that a lane drove then, but the ECO stages after it add
-# gates (hold buffers among them) without one. Sign-off's antenna check
-# counts the lane's output pins' diffusion area from its LEF, and so does
-# the router's repair, so neither sees these gates; the stricter copy of
-# the kit's antenna deck (flow/checks/strict_antenna.sh) does.
-#
-# What it does, found by query on the database:
-# - every input pin of a standard cell on a net that a lane's output pin
-#   drives, with no antenna diode on its net within diode_reach of it,
-#   gets an sg13g2_antennanp;
-# - a diode goes where fill cells lie, next to the gate: the fill cells
-#   under it are removed, and where they were wider than the diode the rest
-#   is filled again. A place that the fill cells cover exactly is taken
-#   before a nearer one that needs new fill. No other cell is moved,
-#   resized or removed;
-# - every net keeps its wires. The diode is joined to its gate by a stub:
-#   for the routing, the gate's pin and the diode form a net of their own
-#   (the stub), with route guides on Metal1 and Metal2 only, and the
-#   detailed router runs its first pass, which routes the nets that have no
-#   wires (the stubs) and leaves routed ones alone. Each stub's wire is then
-#   appended to its gate's net's wire and the stub net removed, so that the
-#   gate's net keeps its released wire and gains the branch to the diode.
-#   While the stubs are routed the router counts each stub against its own
-#   gate's net (a short at the gate's pin, where the net's wire lands): those
-#   counts mean nothing, and the second session's router run, on the merged
-#   nets, gives the real ones. A net that would keep a single pin while its
-#   gate is on a stub stops the router (a pin that no guide visits), so its
-#   last pin leaves it until the merge too.
-#
-# Keeping each net's wire keeps its parasitics: the first form of this
-# stage destroyed the touched nets' wires and routed them again, and the
-# top's timing model then moved by up to 523 ps (scan_out[6], whose net
-# lost 148 fF of coupling). A metal-only repair (a jump to a higher layer
-# just ahead of each gate) would move wires too, and the router makes
-# jumps only where its own antenna check fails, which counts the lane's
-# output diffusion and passes these nets.
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] wire_signatures.tcl]
@@ -55,6 +6,8 @@ source [file join [file dirname [info script]] wire_signatures.tcl]
 set start_dir $pnr_dir
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir/reports
+# A gate with a diode within diode_reach is covered. A new diode is looked
+# for within each search reach in turn, in um.
 set diode_reach 10.0
 set search_reach {10.0 20.0 40.0}
 
@@ -240,7 +193,8 @@ proc place_diode {net load} {
   $diode setOrient $orient
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  # The gate leaves its net while the stub is routed (see the header)
+  # The gate moves to the stub until the merge, so that the router sees a
+  # net without wires and routes it
   set stub [odb::dbNet_create $block "antenna_eco_stub_[expr {$::diode_base + $diodes_placed}]"]
   $load disconnect
   $load connect $stub
@@ -404,8 +358,8 @@ if {[llength $distances] > 0} {
 note "fill cells removed $fills_removed, added $fills_added"
 check_placement -verbose
 
-# A net left with a single pin while its gate is on a stub: that pin
-# leaves it until the merge
+# A net left with a single pin while its gate is on a stub would stop the
+# router (a pin that no guide visits), so that pin leaves it until the merge
 set parked {}
 foreach entry $stubs {
   set net [lindex $entry 0]
@@ -419,12 +373,14 @@ foreach entry $stubs {
 note "[llength $parked] nets with a single pin left had it taken off while the stubs were routed"
 
 # The first pass only: it routes the stubs, and leaves the routed nets as
-# they are
+# they are. Its count takes each stub against its own gate's net, so only
+# the repair session's count is real.
 global_connect
 detailed_route -output_drc $reports/antenna_eco_drc_stubs_$round.rpt -verbose 1 -droute_end_iter 1
 note "[llength $stubs] stubs routed; the router's count, which includes each stub against its own gate's net, [drt::detailed_route_num_drvs]"
 
-# Merge: each stub's wire joins its gate's net's wire
+# Merge: each stub's wire is appended to its gate's net, which keeps its
+# released wire
 foreach entry $parked {
   lassign $entry net iterm
   $iterm connect $net

@@ -1,22 +1,4 @@
-# Antenna ECO on the released top, second session: repair, checks, views
-#
-# Reads stubs_ROUND.odb, which the first session (top_antenna_eco.tcl) wrote into
-# ECO_DIR with each diode's stub merged into its gate's net. The detailed
-# router, run on it in a fresh session, sees each stub and its net as one
-# net again, and repairs what the stubs break: spacing to their own net's
-# wire or to a neighbour's, cuts that overlap the net's own. It rips up and
-# routes again only the nets at a violation, and only there, from its
-# fourth pass on. The stage fails on any router violation left and on an
-# unrouted net. Where check_antennas reports a gate (the repair may have
-# joined a diode above Metal2), the database is saved as repaired_ROUND.odb
-# and the make recipe runs another round of both sessions, in which each
-# named gate gets a diode of its own; with violations after the third
-# round the stage fails.
-#
-# Then: the nets whose wires differ from the released database's, counted
-# by wire (the first session wrote the released wires), the final
-# database, DEF and netlist, the extraction, the goals file for sign-off's
-# frozen check, and the GDS.
+# Antenna ECO on the released top, second session: repair, checks and views
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] wire_signatures.tcl]
@@ -43,6 +25,9 @@ set last_round 3
 open_built stubs_$round.odb {slow fast}
 routing_setup
 
+# A session of its own, because a second router run in the stubs' session
+# does not see the merge. The router reroutes nets only at a violation,
+# from its fourth pass on.
 detailed_route -output_drc $reports/antenna_eco_drc_$round.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/antenna_eco_antennas_$round.rpt]
@@ -50,6 +35,8 @@ note "round $round, repair on the merged nets: router violations $violations, ch
 if {$violations > 0} {
   error "router violations $violations remain"
 }
+# A gate that check_antennas still names gets a diode of its own in another
+# round of both sessions, at most three
 if {$antennas > 0} {
   set channel [open $reports/antenna_eco.txt w]
   puts $channel [join $summary "\n"]

@@ -1,14 +1,11 @@
 # Antenna ECO on the released top, last session: timing after
-#
-# Opens the ECO's final database with its extraction, as the flow's other
-# stages open a routed database, so that the constraints' port budgets
-# count from the extracted clock arrivals, and reports timing at sign-off's
-# corner capacitance beside the first session's "before".
 
 source [file join [file dirname [info script]] session.tcl]
 
 set out_dir $::env(ECO_DIR)
 set pnr_dir $out_dir
+# Opened as the other stages open a routed database, so that the port
+# budgets count from the extracted clock arrivals
 open_built final.odb {slow fast} $out_dir/final.spef
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -1,16 +1,4 @@
-# ECO on the routed top, on its extracted parasitics: buffers at the ports
-# that meet logic directly, drive and slew repair, the reset tree, setup and
-# hold repair, rerouting of the touched nets and antenna repair. Writes
-# 10_eco1.odb and 10_eco1.spef, which the second ECO (top_eco2.tcl) reads.
-#
-# The first full sign-off of the top (record R07) failed on what this stage
-# mends: ten ports without a buffer (the link resets into the lanes and the
-# scan outputs from the lanes), three SRAM inputs over their slew limit and a
-# register over its capacitance limit, one setup path in the buffer's BIST
-# compare (-0.108 ns), and the shift mode's reset paths over their 5 ns
-# bound (-0.394 ns) through a reset tree of buf_2 cells that each drove up
-# to 260 fF. Sign-off reads the slow corner with 1.12 times the extracted
-# capacitance, so the repairs here keep margins.
+# First ECO on the routed top
 
 source [file join [file dirname [info script]] session.tcl]
 

@@ -1,39 +1,10 @@
-# Second ECO on the routed top: drive strength on long routed nets, timed
-# with sign-off's corner capacitances, then hold, each followed by rerouting
-# of the touched nets and antenna repair. Reads 10_eco1.odb and
-# 10_eco1.spef (top_eco.tcl); writes 10_eco.odb and 10_eco.spef, which the
-# finishing stage reads.
-#
-# The top's second full sign-off run (record R07) failed on what this stage
-# mends: setup -0.472 ns at four enables of u_merge/u_beat_gate's clones and
-# at u_buffer/bist_fail[2], and the slew at u_sram2's B_ADDR[6] (0.996 ns
-# against 0.595 at the slow corner) and A_DIN[13]. Every failing stage was a
-# weak driver on a long routed wire: buf_2 cells that the first ECO's
-# repair_design placed with 180 to 420 fF of routed load, o21ai_1 gates with
-# 90 to 140 fF, and flops driving 200 fF. The first ECO timed its new nets
-# without wires, and the flow's extraction is nominal, while sign-off reads
-# the slow corner with 1.12 times the extracted capacitance (0.88 at the
-# fast corner); on the first ECO's database that alone moved the worst setup
-# slack from -0.10 to -0.47 ns. This stage times with those factors.
-#
-# A driver is strengthened where its net is slow and matters:
-# - the slowest pin of its net (driver or load) is over 1.0 ns at the slow
-#   corner, anywhere;
-# - over 0.3 ns on a net whose worst setup slack is under 0.4 ns, where the
-#   driver is a buffer or inverter that can be upsized, and over 0.45 ns
-#   where a buffer must be added (below that, a buffer's own delay eats the
-#   gain);
-# - over 0.35 ns at an input of a hardened block (SRAM or lane), whose
-#   limits are 0.595 ns at the slow corner and 0.476 ns at the typical one.
-# A buffer or inverter of drive 1 to 4 becomes drive 8 in place. Any other
-# driver gets a buf_8 that takes over its loads, since most cells of the
-# restricted set have one drive strength only: beside a weak driver, and
-# amid the loads where the driver is already of drive 8 or more, since there
-# the wire's own resistance makes the slew. Hardened blocks, tie cells,
-# clock gates, the clock network and ports' nets are left alone.
+# Second ECO on the routed top: drive strength on long routed nets, then hold
 
 source [file join [file dirname [info script]] session.tcl]
 
+# Slew limits for a stronger driver, in ns at the slow corner. Below
+# 0.45 ns an added buffer's own delay eats the gain. The hardened blocks'
+# inputs are limited to 0.595 ns (slow) and 0.476 ns (typical).
 set slew_anywhere 1.0
 set slew_critical 0.3
 set slew_critical_added 0.45
@@ -41,6 +12,8 @@ set slack_critical 0.4
 set slew_block_input 0.35
 set hold_margin 0.05
 
+# Timed at sign-off's corner capacitances, 1.12 and 0.88 times the
+# nominal extraction
 open_built 10_eco1.odb {slow fast} $pnr_dir/10_eco1.spef
 set reports $pnr_dir/reports
 set block [ord::get_db_block]
@@ -145,7 +118,9 @@ proc pin_of {iterm} {
   get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Nets to strengthen, with their reason, in the block's net order
+# Nets to strengthen, with their reason, in the block's net order.
+# Hardened blocks, tie cells, clock gates and the clock network keep their
+# drivers.
 proc slow_nets {} {
   global clock_nets stronger slew_anywhere slew_critical slew_critical_added slack_critical slew_block_input
   set found {}
@@ -204,6 +179,9 @@ proc slow_nets {} {
   return $found
 }
 
+# A buffer or inverter becomes drive 8 in place. Any other driver gets a
+# buf_8 that takes over its loads, since most cells of the restricted set
+# have one drive strength only.
 set drive_lines {}
 proc strengthen {found prefix} {
   global stronger drive_lines
@@ -232,7 +210,7 @@ proc strengthen {found prefix} {
         }
       }
       if {[regexp {_(8|16)$} $name]} {
-        # amid the loads
+        # Amid the loads, where the wire's own resistance makes the slew
         set x 0
         set y 0
         set loads [$inner getITerms]

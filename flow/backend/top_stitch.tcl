@@ -1,8 +1,4 @@
 # Top scan chains
-# The RTL already runs each core chain through the four lanes in turn
-# (scan_in[k] to lane 0, lane 3 to scan_out[k]) and each link chain through
-# its own lane. The top's flops are stitched by location into a stretch of
-# their own ahead of lane 0 on each core chain.
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
@@ -33,7 +29,8 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   dict set stretches $chain [lrange $order $first $last]
 }
 
-# Stitching
+# Stitching, ahead of lane 0 on each core chain. The RTL already runs the
+# core chains through the four lanes and each link chain through its lane.
 set input_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set lane0 [$block findInst u_lane0]

@@ -1,18 +1,5 @@
 #!/usr/bin/env bash
-# Antenna margin report (not a check) under the stricter antenna deck
-#
-#   antenna_margin.sh LEVEL GDS DEF WORK [FRACTION]
-#
-# The stricter deck (strict_antenna.sh) marks only gates at or over the
-# kit's limits, so its pass says nothing of how close the gates come. We
-# derive the same deck and scale the limits of the cumulative metal and via
-# rules (Ant.b, Ant.d) by FRACTION (default 0.25), so every gate at a
-# quarter of a limit or more is marked with its ratios. antenna_margin.py
-# then lists the largest ratios at gates of the project's own logic, and
-# the marked gates that the antenna ECO gave a diode.
-#
-# Exits non-zero when the deck or its report can't be made or read, or when
-# an own gate reaches the kit's limit itself.
+# Antenna margin report under the stricter antenna deck (a report, not a check)
 set -uo pipefail
 if [ $# -lt 4 ] || [ $# -gt 5 ]; then
   echo "usage: antenna_margin.sh LEVEL GDS DEF WORK [FRACTION]" >&2; exit 2
@@ -42,5 +29,8 @@ start=$(date +%s)
 klayout -b -r "$work/margin.drc" -rd input="$gds" -rd topcell="$level" -rd report="$work/antenna.lyrdb" -rd threads=4 \
   > "$work/deck.log" 2>&1 || fail "the deck stopped (exit $?), see $work/deck.log"
 echo "antenna margin deck (limits x $fraction) on $gds: $(( $(date +%s) - start )) s"
+# Lists the largest ratios at own gates and the marked gates that the ECO
+# gave a diode. Besides a deck that can't run, it fails only where an own
+# gate reaches the kit's limit.
 "${PYTHON_EXE:-python3}" "$(dirname "$0")/antenna_margin.py" --level "$level" --gds "$gds" --def "$def" \
   --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" --fraction "$fraction" "$work/antenna.lyrdb"

@@ -1,21 +1,5 @@
 #!/usr/bin/env bash
-# Own check: the stricter copy of the kit's antenna deck on a final GDS.
-#
-#   strict_antenna.sh LEVEL GDS DEF WORK
-#
-# Sign-off's antenna check reads a lane through its LEF, whose output pins
-# carry the lane's driver diffusion, and the kit's antenna deck counts a
-# driver that only a higher metal joins. Neither sees a gate of the top on
-# a lane-driven net that its own Metal2 charges before the lane's driver is
-# joined. The stricter copy, as 'signoff help closing' derives it, counts
-# a diffusion (a diode or a driver) only at the layers that join it to the
-# gate; it is made here at run time in WORK from the installed kit's deck,
-# and no copy is kept in the repository.
-#
-# strict_antenna.py then sorts the markers: one at a gate of the project's
-# own logic fails the check; one inside a kit SRAM layout is printed with
-# its ratio and place, and does not fail it (the SRAMs are the kit's
-# layouts, placed whole).
+# Own check: the stricter copy of the kit's antenna deck on a final GDS
 set -uo pipefail
 if [ $# -ne 4 ]; then
   echo "usage: strict_antenna.sh LEVEL GDS DEF WORK" >&2; exit 2
@@ -30,6 +14,9 @@ fail() { echo "FAIL  strict antenna $level: $*"; exit 1; }
 command -v klayout > /dev/null || fail "klayout not found"
 mkdir -p "$work" && rm -f "$work/strict.drc" "$work/antenna.lyrdb"
 
+# Derived at run time from the installed kit's deck as 'signoff help closing'
+# gives it, and never committed. A diffusion counts only at the layers that
+# join it to the gate.
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck_dir/antenna.drc" > "$work/strict.drc"
 # The derivation changes four lines of the kit's deck: the diode flag, the
@@ -42,5 +29,7 @@ start=$(date +%s)
 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$level" -rd report="$work/antenna.lyrdb" -rd threads=4 \
   > "$work/deck.log" 2>&1 || fail "the deck stopped (exit $?), see $work/deck.log"
 echo "strict antenna deck on $gds: $(( $(date +%s) - start )) s"
+# A marker at a gate of the project's own logic fails. One inside a kit SRAM
+# layout is listed with its ratio and place only.
 "${PYTHON_EXE:-python3}" "$(dirname "$0")/strict_antenna.py" --level "$level" --gds "$gds" --def "$def" \
   --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" "$work/antenna.lyrdb"
