@@ -164,6 +164,14 @@ words from the sixth rising edge of its link clock on (see *Leopon-HCU
 interface and behaviour*, section Clocks and resets). In test mode the
 synchronizers are bypassed and the reset pins act directly.
 
+A lone hit takes 31 core cycles in a lane, from the link FIFO's read
+register to the lane's output register (``tests/lane_latency``, the lane
+alone). The testbench counts 34 (``lane_latency_cycles``, which sign-off
+records as ``bench_lane_latency_cycles``, R16) from the first core edge
+after the link edge that takes the hit to the edge that loads it into
+``out_data``, less the top's seven fixed edges, so its count also takes in
+the FIFO's write-pointer synchronizer.
+
 Timing at the ports
 -------------------
 
@@ -473,3 +481,151 @@ with the hand-off constraints, against the top's netlist with the lanes'
 timing models, sign-off's parasitics and the project's constraints. Every
 group must agree within 2% of its clock's period. The table is written to
 ``build/handoff/hcu_top/liberty_compare.txt``.
+
+The views of release 1.0's top are written beside them into
+``build/handoff/release_1.0/hcu_top/``, and the two releases' LEF pins and
+shapes and Liberty pins, arcs and values are compared
+(``flow/handoff/release_compare.py``). The comparison fails on any
+difference in pins, shapes or arcs, and lists every moved value. ``make
+handoff-selftest`` also shows it failing on a pin shape moved by 0.2 um
+and on a hold constraint moved by 10 ps. In R16 the views of both levels
+and their read-back pass, and the top's Liberty is within 0.061 ns of its
+own timing on every port group. Against release 1.0's views from the same
+build, the top's LEF has the same 392 pins and 774 shapes, and each
+Liberty model the same 392 pins and 614 arcs, with 542 values moved at the
+slow corner by at most 9.1 ps. Writing both levels' views and release
+1.0's top views took 717 s, and reading them back 181 s (R16).
+
+Known weaknesses
+----------------
+
+These are the known weaknesses of release 1.2. Each figure names the run
+that gave it.
+
+- Density rules and metal fill, power at the slow and fast corners, and
+  ATPG or fault coverage were not run. The section *What the chip must
+  still do* says what the chip takes over.
+- The output rate is exactly 240.00 Mhit/s in the workload run, with no
+  margin. One idle output cycle in the 10 us window would read 239.8.
+- Four mutants survive the bench in R16's sign-off runs, the same four as
+  in R12's, R13's and the runs of 2026-12-21 (the top's two at both tops'
+  runs). None of them changes what the top's ports show.
+
+  - Lane 7 changes only what a command code other than 01 and 10 does, and
+    the top sends no other code.
+  - Lane 29 matters only when a command starts before the last piece of a
+    write, and the top sends the five pieces of a write back to back.
+  - Top 6 marks a ``COEF_VALID`` write as a flag command in the decoder's
+    data state instead of at execution. The mark is read only after
+    execution of the same packet, and every header clears it.
+  - Top 111 lets the merge take hits during BIST. BIST starts only with
+    every lane drained and disabled and the merge idle, and it refuses
+    ``CTRL`` writes, so no hit reaches a lane queue.
+
+- Coverage in R16 leaves three points open, as in R12, R13 and the runs of
+  2026-12-21. The lane's BIST abort, when ``bist_mode`` falls mid-march,
+  and a command piece without its start piece can't be reached from the
+  top, which holds ``bist_mode`` until every lane is done and sends whole
+  commands. A 16-bit event counter saturating at 65,535 needs about 0.8 ms
+  of link words, which is too long for the bench.
+- A rebuild of the top lands on one of at least two layouts. Rebuilds from
+  a clean checkout gave setup slacks before the ECO of +0.284356 ns (R11, a
+  rebuild of 27d7525, R14 and R16) and +0.284745 ns (R12, R13). The ECO
+  passes on either layout, and the fourth decimal of a top figure holds
+  only for the run that gave it. R12's slacks differ from R11's on the same
+  inputs (hold +0.052658 ns against +0.052802 ns, and ``core_clk``'s late
+  arrival at the reference register by 0.1 ps), while every other figure,
+  the routing's violation counts and the layout picture are the same, and
+  the lane rebuilt exactly. Sign-off repeats on one database, so the top's
+  layouts differ. The top's second ECO, run twice from the same database
+  on one machine at four threads, routed its hold phase's 2 nets with
+  different global-route guides (185,033 and 185,029) and wrote different
+  layouts with the same final slacks, so that stage does not repeat
+  exactly. R11's databases were lost with its machine, and where R11 and
+  R12 part was not found. R13 rebuilt release 1.0's layouts from a clean
+  checkout and landed on R12's exactly (the same final DEF at both
+  levels), while a rebuild of 27d7525 reported with the request for
+  release 1.1 landed on R11's slacks. What decides between the two was not
+  found. The antenna ECO repeated exactly on R12's databases and R13's
+  (the same diodes, nets and slacks). R14 and R16 landed on R11's layout
+  (the same final top DEF), and R16's ECO wrote the same final DEF, byte
+  for byte, as the same scripts had written by hand on R14's databases.
+- The stricter antenna deck stands in for a check that sign-off can't make
+  (see *What the chip must still do*). It is the project's own check, not
+  sign-off's.
+- Release 1.2's ECO keeps every net's wire, but its timing models still
+  move against release 1.0's, by at most 9.1 ps at the slow corner
+  (``scan_en``'s setup against ``core_clk``), 8.5 ps on the ``core_clk``
+  clock-tree arcs and under 6.5 ps elsewhere (R16). A chip that integrates
+  release 1.0 or 1.1 must time the block again with release 1.2's models.
+  The clock trunk's nets keep their wires but gained 0.9 to 2.4 fF of
+  coupling from the stubs and from the nets that the repair routed again
+  beside them, so the lanes' clock pins are reached 7 ps later (traced in
+  R15). One clock net, ``clknet_0_gated_clock_58``, is among the 39 nets
+  routed again. Release 1.1's ECO routed every touched net again, and its
+  models moved by up to 0.52 ns (R13).
+- 50 of the 133 diodes of the ECO's first round stand more than 10 um from
+  their gate (largest 39.5 um), where no free fill run lay nearer. The
+  repair joins some diodes to their gate only above Metal2.
+  ``check_antennas`` named one such gate over the limit after the first
+  round (``u_port3/hold10199``, ratio 316.2), and a second round gave it a
+  second diode, while the first stays on the net. Under the stricter deck
+  10 of the 133 gates given a diode still carry a Metal1-to-Metal2 ratio
+  of 53 to 161 (``u_port3/hold10182``, 81% of the limit) against 200
+  (``make report-antenna-margin``, R16).
+- The block's own logic has almost no antenna margin under the stricter
+  deck. 15 gates of the top and 7 of the lane are at 90% of the limit or
+  more, the largest at 199.6 (``u_merge/u_queue1.g_entry[1].u_gate.u_cell``,
+  a clock gate) and 199.2 (``corridor_entry_8_2`` in the lane), against
+  200 (``make report-antenna-margin``, R16). These are release 1.0's nets,
+  which the router's own antenna check passes and the ECO leaves alone. A
+  chip rule with any margin below the kit's would fail them.
+- Every flop without a reset gets its own tie cell, about 4,770 in the
+  lane.
+- The rebuilt lane's clock tree takes 1,712 buffers and spreads its
+  registers' arrivals over 0.68 ns at the slow corner (R09).
+- The rebuilt lane's clock tree reaches its registers 3.04 ns after the pin
+  on average at the slow corner (R09), which the top's tree must match
+  with its own registers.
+- The top's clock trunk balances its branches with 974 delay buffers at
+  the branch heads (about 23,000 um2 and their clock power), and the clock
+  gates are cloned once per 228 um segment (97 clones), so each gate's
+  enable runs the length of its registers' span (R07).
+- Flat timing differed from sign-off by about 1 ps a clock stage, and
+  failed R08's top at the slow corner (setup -0.054 ns, ``out_ready`` into
+  ``u_out/out_data[118]``). The cause was the project's Liberty, cut from
+  the kit's own revision, whose pins carry capacitance ranges that OpenSTA
+  reads as about 0.5 fF more on late paths and less on early ones, while
+  sign-off reads the flow platform's revision (R09). The views are now cut
+  from sign-off's Liberty, and on R12 flat timing and sign-off give the
+  same worst setup slack, +0.285 ns.
+- The top's ``out_ready`` paths have a narrow window. 2.93 ns of the period
+  are left after the input budget, less uncertainty, setup time and about
+  0.55 ns of derate on unshared clock paths, for the port buffer, a fanout
+  of 260 and two or three gates. With the output registers in their region
+  at the pins they pass with +0.285 ns (R12), and +0.284 ns after the
+  antenna ECO (R13), the top's worst setup path.
+- The top's detailed routing spends most of its time in antenna repair
+  rounds. On R11's first build one worker's set-up in the first round ran
+  on one thread for about 50 minutes, and the cause inside the router was
+  not found. On R11's second build (another machine) the whole stage took
+  3,269 s, on R12 3,363 s and on R13 3,573 s (beside other runs), with no
+  stall.
+- The output region's group holds every cell that placement puts in the
+  gap between the middle SRAMs, since the detailed placer keeps all others
+  out of a region. The region takes only the rows that end at the SRAMs'
+  halos and is made after the first legalization. A region cutting through
+  the band's full-width rows made the detailed placer fall back to packing
+  the group to the region's edges, which left a hole in the gap and slowed
+  routing to eleven iterations (R10, with the cause and trials in R11).
+- The lane's views get their input checks from ``write_block_model``,
+  which leaves input hold up to 0.034 ns optimistic on single ports
+  (``link_data[27]``) against the lane's netlist, and the reset inputs
+  about 1.3 ns optimistic on setup, since a model can't express their
+  ``set_max_delay -ignore_clock_latency`` (R10). Flat timing and sign-off's
+  reset checks time those paths in full.
+- Wire estimates before routing take the platform's per-layer values with
+  sign-off's capacitance factors, not values fitted to the kit's
+  extraction.
+- The physical stages of both levels share their scripts, so an edit made
+  for one level also remakes the other's stages from that script on.

@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. Figures are at the slow corner
+One row for each run that decided something. Releases and their release
+runs are listed in *Release history*. Figures are at the slow corner
 (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty unless a record says
 otherwise. A dash means the run did not reach the stage that gives the figure.
 
@@ -252,6 +253,65 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0 (sign-off drc, lvs)
      - 455,893 after the ECO (134 diodes), 455,164 before
 
+Sign-off runs
+-------------
+
+``make signoff`` builds both levels and the top's antenna ECO, and signs
+off three configurations: ``hcu_lane``, ``hcu_top`` (the top as release 1.0
+built it, whose ``levels`` check needs the lane's passing run) and
+``hcu_top_antenna`` (the top after the ECO). The two tops run side by side
+at seven threads each. The project's own checks then run on the final
+layouts, the top's being the ECO's (``make own-checks``):
+
+- flat timing at both corners
+- hold-buffer area and cells on clock nets at each level
+- cell usage at every stage, from synthesis to the antenna ECO
+- floorplan and scan on both final databases (start utilization, halos,
+  pins, the top's output region, layers, scan flops)
+- channel widths, and the IR split with current density
+- lane latency, scan shift through every chain at both levels, and the
+  four-state reset simulation
+- the stricter antenna deck on both levels (``flow/checks/strict_antenna.sh``,
+  made in ``build/`` at run time), with its self-test on release 1.0's top
+
+Sign-off covers, at the lane, at the top as release 1.0 built it and at the
+top after the ECO, the testbench on RTL and gate netlists, coverage,
+mutants, equivalence, structure, clock-domain crossings, setup and hold in
+both modes at three corners with extracted parasitics, port budgets, slew,
+capacitance and fanout, placement, routing, the power grid, power and
+static IR drop, antennas as the router's checker sees them, DRC and LVS,
+the die-area goals and, after the ECO, what the ECO must leave unchanged.
+The own checks cover what it does not measure.
+
+Every part runs whatever an earlier one gave. ``make signoff`` prints one
+line for each sign-off verdict and each own check, keeps each output under
+``build/checks/own/``, and fails at the end if any failed. Each physical
+stage appends its wall time and thread count to
+``build/stage_times.txt``. ``make report-antenna-margin``
+(``flow/checks/antenna_margin.sh``) is a report and not part of ``make
+signoff``. It runs three decks side by side at four threads each, on both
+levels' final GDS and on release 1.0's top, where it fails at the two hold
+buffers, in about 11 minutes.
+
+``signoff/hcu_top_antenna.toml`` includes the top's locked limits and the
+settings that both tops share (``signoff/hcu_top.common.toml``). It adds a
+``[frozen]`` table whose start is release 1.0's final top from the same
+build, and two goals. No logic cell may be added, removed, resized or
+moved (sign-off counts logic cells, so the diodes are not among them), and
+no more nets may be rerouted than the ECO changed, a bound that the ECO
+writes into ``build/pnr/hcu_top_antenna/goals.toml`` from its own count of
+changed wires. CI's lock run names an empty goals file instead
+(``tests/cases/antenna_eco_goals_ci.toml``).
+
+A configuration's run is made by ``make signoff-level-NAME``. It is not
+repeated when its last run passed and none of its inputs changed since.
+The inputs are every file that the run's report lists with its hash, the
+configuration and every file it includes, ``signoff/pending``, the
+constraints' sourced scripts, the ``signoff`` version and, at the top, the
+lane's views, GDS and run (``flow/signoff_resume.py``). The last run's
+verdict is then printed, marked as such. A release run from a clean
+checkout has no earlier run and runs every configuration in full.
+
 Records
 -------
 
@@ -274,3 +334,4 @@ Records
    r14_release_1_1_one_run
    r15_wire_keeping_eco
    r16_release_1_2
+   history
