@@ -65,8 +65,8 @@ Results
    SIGNOFF PASS hcu_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults   (--release)
    SIGNOFF PASS hcu_top: 30 passed; not applicable: lock, frozen, rebuilt, faults            (--release)
 
-``lock`` is not applicable in the clone, because no locked limits lie
-beside it ("there is no ../shared/lock, so nothing was compared"). In the
+``lock`` is not applicable in the clone, because no locked limits lay
+beside it, so the command compared nothing. In the
 working checkout, whose ``signoff/`` files are the same as 65eac26's,
 ``signoff run signoff/LEVEL.toml --only lock`` passed at both levels
 (2 of 2 items each). That is the one check that R11 counted and R12 did
