@@ -29,8 +29,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 
-# One tie cell per tied pin. Flops without a reset in the RTL have their
-# reset pin tied high, since every flop in the restricted set has one.
+# One tie cell per tied pin for global placement, which puts each beside its
+# pin; placement then shares them, eight pins a tie (place.tcl). Flops
+# without a reset in the RTL have their reset pin tied high, since every
+# flop in the restricted set has one.
 foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   set library [get_name [get_property [lindex [get_lib_cells [file dirname $tie_pin]] 0] library]]
   repair_tie_fanout -separation 2 $library/$tie_pin

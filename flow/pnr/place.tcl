@@ -91,14 +91,271 @@ foreach keepout $keepouts {
 level_hook after_global_placement
 estimate_parasitics -placement
 
-# Repair and legalize
+# Repair
 with_test_ports_live {
   repair_design
 }
+
+# Tie sharing
+# The floorplan gives every tied pin a tie of its own, which global placement
+# puts beside its pin. Here the tied pins of each tie cell are grouped by
+# location, eight at most (Liberty's max_fanout) and none further than
+# tie_reach from the middle of its group's box. Each group gets one tie at
+# that middle, which legalization then places, and the floorplan's ties are
+# removed. In R17's lane placement the eight tied pins nearest a register
+# span 58 um (median), so a reach of 50 um lets nearly every group fill up,
+# while a tie net still spans only a few routing cells. A tie net never
+# spans one of the lane's banks, which leave no row and no track across the
+# lane but the corridor's. Ties that drive a port are left alone. Sharing
+# comes after repair_design, which leaves constant nets alone: ties removed
+# ahead of it crashed it, on a driver list kept from the timing-driven
+# global placement.
+set tie_reach [dbu 50.0]
+set tie_fanout 8
+set block [ord::get_db_block]
+
+# Banks as spans of y, back-to-back banks as one (bank_spans in the back
+# end's session), and the stretches between them
+set bank_middles {}
+set banks {}
+if {$level eq "hcu_lane"} {
+  set banks [instances_of $sram_master]
+  set spans {}
+  foreach bank $banks {
+    set box [$bank getBBox]
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] > 0 && [lindex $span 0] - [lindex $merged end 1] < [dbu [expr {3 * $macro_halo}]]} {
+      lset merged end 1 [lindex $span 1]
+    } else {
+      lappend merged $span
+    }
+  }
+  set bank_middles [lmap span $merged {expr {([lindex $span 0] + [lindex $span 1]) / 2}}]
+}
+
+proc stretch_of {y} {
+  set stretch 0
+  foreach middle $::bank_middles {
+    if {$y > $middle} {
+      incr stretch
+    }
+  }
+  return $stretch
+}
+
+proc tie_output {tie} {
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "tie [$tie getName] has no output"
+}
+
+# Pins are {x y iterm}, in database units
+proc pin_box {pins} {
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]
+}
+
+# The point nearest to the furthest pin, as a Manhattan distance, lies at
+# the middle of the pins' box turned by 45 degrees
+proc pin_centre {pins} {
+  set us [lsort -integer [lmap pin $pins {expr {[lindex $pin 0] + [lindex $pin 1]}}]]
+  set vs [lsort -integer [lmap pin $pins {expr {[lindex $pin 0] - [lindex $pin 1]}}]]
+  set u [expr {([lindex $us 0] + [lindex $us end]) / 2}]
+  set v [expr {([lindex $vs 0] + [lindex $vs end]) / 2}]
+  list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}] \
+    [expr {(max([lindex $us end] - [lindex $us 0], [lindex $vs end] - [lindex $vs 0]) + 1) / 2}]
+}
+
+proc pin_reach {pins} {
+  lindex [pin_centre $pins] 2
+}
+
+# Halves along the longer side, the first a whole number of full groups
+proc bisect_pins {pins} {
+  set count [llength $pins]
+  if {$count <= $::tie_fanout} {
+    return [list $pins]
+  }
+  lassign [pin_box $pins] x1 y1 x2 y2
+  set sorted [lsort -integer -index [expr {$x2 - $x1 >= $y2 - $y1 ? 0 : 1}] $pins]
+  set groups [expr {($count + $::tie_fanout - 1) / $::tie_fanout}]
+  set split [expr {$groups / 2 * $::tie_fanout}]
+  concat [bisect_pins [lrange $sorted 0 $split-1]] [bisect_pins [lrange $sorted $split end]]
+}
+
+# The pin furthest from the group's median leaves it until the box's middle
+# is within the reach of every pin. Returns the group and the pins that left.
+proc fit_reach {group} {
+  set spilled {}
+  while {[pin_reach $group] > $::tie_reach} {
+    set middle [expr {[llength $group] / 2}]
+    set mx [lindex [lsort -integer [lmap pin $group {lindex $pin 0}]] $middle]
+    set my [lindex [lsort -integer [lmap pin $group {lindex $pin 1}]] $middle]
+    set furthest 0
+    set distance -1
+    set index 0
+    foreach pin $group {
+      lassign $pin x y
+      if {abs($x - $mx) + abs($y - $my) > $distance} {
+        set distance [expr {abs($x - $mx) + abs($y - $my)}]
+        set furthest $index
+      }
+      incr index
+    }
+    lappend spilled [lindex $group $furthest]
+    set group [lreplace $group $furthest $furthest]
+  }
+  list $group $spilled
+}
+
+# A spilled pin joins the group with room that stays tightest with it, and
+# those that find none are grouped among themselves, until none is left
+proc share_groups {pins} {
+  set groups {}
+  while {[llength $pins] > 0} {
+    set spilled {}
+    foreach group [bisect_pins $pins] {
+      lassign [fit_reach $group] group left
+      lappend groups $group
+      lappend spilled {*}$left
+    }
+    set pins {}
+    foreach pin $spilled {
+      set best -1
+      set best_reach 0
+      set index 0
+      foreach group $groups {
+        if {[llength $group] < $::tie_fanout} {
+          set reach [pin_reach [concat $group [list $pin]]]
+          if {$reach <= $::tie_reach && ($best < 0 || $reach < $best_reach)} {
+            set best $index
+            set best_reach $reach
+          }
+        }
+        incr index
+      }
+      if {$best >= 0} {
+        lset groups $best [concat [lindex $groups $best] [list $pin]]
+      } else {
+        lappend pins $pin
+      }
+    }
+  }
+  return $groups
+}
+
+# Tied pins by tie cell and stretch
+set tied [dict create]
+set tied_pins 0
+set floorplan_ties 0
+foreach tie [instances_of {sg13g2_tiehi sg13g2_tielo}] {
+  set net [[tie_output $tie] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set master [[$tie getMaster] getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend tied [list $master [stretch_of $y]] [list $x $y $iterm]
+    $iterm disconnect
+    incr tied_pins
+  }
+  odb::dbNet_destroy $net
+  odb::dbInst_destroy $tie
+  incr floorplan_ties
+}
+
+set shared_ties 0
+foreach key [lsort [dict keys $tied]] {
+  set master [[ord::get_db] findMaster [lindex $key 0]]
+  foreach group [share_groups [dict get $tied $key]] {
+    set name "tie_share_$shared_ties"
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [tie_output $tie] connect $net
+    foreach pin $group {
+      [lindex $pin 2] connect $net
+    }
+    lassign [pin_centre $group] x y
+    $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $tie setPlacementStatus PLACED
+    incr shared_ties
+  }
+}
+puts [format "tie sharing: %d tied pins on %d ties, %d before" $tied_pins $shared_ties $floorplan_ties]
+
+# Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+
+# Tie nets as placed: fanout, and reach from the tie's pin to each load. A
+# net whose tie and load span a bank's box fails the stage, the box less a
+# micron at each edge, where the bank's own pins lie.
+proc crosses_bank {x1 y1 x2 y2} {
+  set inset [dbu 1.0]
+  foreach bank $::banks {
+    set box [$bank getBBox]
+    if {min($x1, $x2) < [$box xMax] - $inset && max($x1, $x2) > [$box xMin] + $inset
+        && min($y1, $y2) < [$box yMax] - $inset && max($y1, $y2) > [$box yMin] + $inset} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tie_lines {}
+set reaches {}
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  set ties [instances_of $master]
+  set pins 0
+  set largest 0
+  foreach tie $ties {
+    set output [tie_output $tie]
+    set box [$output getBBox]
+    set tx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ty [expr {([$box yMin] + [$box yMax]) / 2}]
+    set fanout 0
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[crosses_bank $tx $ty $x $y]} {
+        error "the net from tie [$tie getName] to [[$iterm getInst] getName] crosses a bank"
+      }
+      lappend reaches [microns [expr {abs($x - $tx) + abs($y - $ty)}]]
+      incr fanout
+    }
+    incr pins $fanout
+    set largest [expr {max($largest, $fanout)}]
+  }
+  lappend tie_lines [format "%-12s %5d ties for %5d tied pins, largest fanout %d" $master [llength $ties] $pins $largest]
+}
+set reaches [lsort -real $reaches]
+if {[llength $reaches] > 0} {
+  lappend tie_lines [format "reach from tie to tied pin: median %.1f um, 99th percentile %.1f um, largest %.1f um (bound %.1f um before legalization)" \
+    [lindex $reaches [expr {[llength $reaches] / 2}]] [lindex $reaches [expr {int(0.99 * ([llength $reaches] - 1))}]] \
+    [lindex $reaches end] [microns $tie_reach]]
+}
 
 # Reports at the worse of the two corners
 set reports $pnr_dir/reports
@@ -112,7 +369,22 @@ set channel [open $reports/5_place_area.rpt w]
 puts $channel [placed_utilization [ord::get_db_block]]
 close $channel
 
-foreach file {5_place_wns.rpt 5_place_tns.rpt 5_place_area.rpt} {
+set corner_lines {}
+foreach scene [sta::scenes] {
+  foreach {check side} {setup max hold min} {
+    lappend corner_lines [format "%-6s %-5s wns %8.3f ns  tns %9.3f ns" $scene $check \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+set channel [open $reports/5_place_corners.rpt w]
+puts $channel [join $corner_lines "\n"]
+close $channel
+set channel [open $reports/5_place_ties.rpt w]
+puts $channel [join $tie_lines "\n"]
+close $channel
+
+foreach file {5_place_wns.rpt 5_place_tns.rpt 5_place_area.rpt 5_place_corners.rpt 5_place_ties.rpt} {
   set channel [open $reports/$file]
   puts [string trim [read $channel]]
   close $channel
