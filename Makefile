@@ -162,6 +162,8 @@ lane-latency:
 -include flow/checks.mk
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/power.mk
+-include flow/structure.mk
 
 # Sign-off (after the included stages, whose paths it names)
 # make signoff builds both levels' final layouts with make, and the top's

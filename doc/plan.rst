@@ -148,6 +148,91 @@ the slow corner, so DOUT is captured in registers right at the pins, with no
 logic in between, and the SRAM clock pins are clocked ahead of their capture
 registers.
 
+Lane clock tree
+---------------
+
+The lane has 4,437 registers. ``core_clk`` enters on the north edge and
+clocks 3,736 of them, ``link_clk`` enters on the south edge and clocks the
+701 of the link FIFO. After placement (release 1.2's placement, run R17)
+they sit by region as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - ``core_clk`` registers
+     - ``link_clk`` registers
+   * - 0, FIFO (south)
+     - FIFO entries
+     - 0
+     - 681
+   * - 1, energy
+     - energy unit, decoder, epoch tracker, read and capture stages, banks 0
+       and 1
+     - 2,229
+     - 20
+   * - 2, walk
+     - walk unit, energy unit's last stages, banks 2 and 3
+     - 1,070
+     - 0
+   * - 3, output (north)
+     - output register, control, BIST, the walk unit's last stages
+     - 437
+     - 0
+
+Nearly every register sits behind one of 64 clock gates, one per pipeline
+stage or register group, and the four bank gates clock only the SRAMs. A
+gate's registers spread over its whole region: the 155 registers of the
+energy unit's first stage cover about 700 x 430 um. A cluster of eight
+sinks within 60 um, as the generic tree builder makes them, then holds four
+or five registers, and its binary branching adds about one buffer per leaf.
+Release 1.2's tree had 1,712 buffers (886 leaves, 504 branch points, 322
+single-load stages) and 3.04 ns of insertion at the slow corner (run R09).
+
+We build the tree ourselves in ``flow/backend/cts.tcl``, with the same
+stages above every register:
+
+#. the port buffer (``sg13g2_buf_16``) beside the pin,
+#. a trunk tap (``sg13g2_buf_16``) in the corridor of each region away from
+   the port, so that the trunk passes the banks where Metal2 and Metal4 are
+   free,
+#. one distribution level in the region, eight heads a buffer at most,
+#. the head: the clock gate, or a buffer for a region's ungated registers,
+#. the head's driver (``sg13g2_buf_8``) beside it, because the gate cell
+   drives little,
+#. two levels of clusters of at most eight, made by halving a group along
+   its longer side until each part holds eight or fewer. Halving keeps the
+   clusters full and compact even when a group is spread out.
+
+A gate whose registers lie on both sides of a bank gets a clone in each far
+region (14 clones), so that no gated branch crosses a bank. The clone shares
+the gate's enable and test enable, which cross in the corridor like any
+other signal. The expected count is one leaf per eight registers of a group
+(4,437 / 8 plus about half a leaf for each of the 83 groups, so about 600),
+one mid-level buffer per eight leaves (about 105), 83 drivers, about 14
+distribution buffers, three taps and two port buffers: about 810 before
+balancing.
+
+The stages cost about 0.13 ns for the port buffer, 0.35 to 0.5 ns for each
+trunk tap and 0.5 ns for the distribution buffer with the corridor wire
+ahead of it, 0.2 ns for the gate, 0.16 ns for the driver and 0.25 to 0.3 ns
+for each cluster level, at the slow corner on placement estimates. Region 1,
+two taps from the port, then sees about 2.5 ns, and region 3, at the port,
+about 1.5 ns. The nearer regions get delay stages of about 0.12 ns ahead of
+their distribution buffers, and small heads, which are early, get stages
+ahead of their driver up to the 80th percentile of the heads. We expect
+about 60 delay stages and so about 870 buffers, a mean insertion near
+2.5 ns at the clock tree stage and somewhat less once routed, and a spread
+of 0.4 ns. Repeaters every 300 um on the trunk were tried and added
+0.3 ns, since the stages cost more than the wire they shortened.
+
+Each bank's clock gate hangs on its region's distribution input. The bank
+is then clocked ahead of its capture registers by the distribution, driver
+and cluster stages (about 0.8 ns at the slow corner), which covers the
+bank's input hold of about 1 ns together with the hold margin of its input
+registers. The flow stops if a lead leaves 0.6 to 2.2 ns.
+
 Output budget
 -------------
 

@@ -6,57 +6,379 @@ open_backend 6_stitch.odb
 
 set block [ord::get_db_block]
 
-# Clock cells
-set channel [open $cells_dir/clock_cells.txt]
-set clock_cells [split [string trim [read $channel]]]
-close $channel
-set clock_buffer sg13g2_buf_8
-set port_buffer sg13g2_buf_16
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
-foreach cell [concat $tree_buffers $port_buffer] {
-  if {[lsearch -exact $clock_cells $cell] < 0} {
-    error "$cell is not a clock cell of the restricted set"
+# Clock gates by region
+# A gate whose registers lie on both sides of a bank gets a clone in each
+# far region, sharing its enable and test enable. Every gated branch then
+# stays inside one region, and the enables cross the banks in the corridor
+# like any other signal (below).
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+proc clone_gate {gate region sinks} {
+  set block [ord::get_db_block]
+  set name "[$gate getName]_region_$region"
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set output [new_net "${name}_gclk" [[$gate findITerm GCLK] getNet]]
+  $output setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  [$clone findITerm GCLK] connect $output
+  lassign [centre_of [lmap sink $sinks {pin_centre $sink}]] x y
+  $clone setLocation [expr {round($x)}] [expr {round($y)}]
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
+proc register_pin {iterm} {
+  expr {[[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"}
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+set bank_spans [bank_spans]
+set clones 0
+foreach gate [clock_gates] {
+  lassign [pin_centre [$gate findITerm CLK]] gate_x gate_y
+  set home [region_of $gate_y]
+  set far [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [register_pin $iterm] && [region_of [lindex [pin_centre $iterm] 1]] != $home} {
+      dict lappend far [region_of [lindex [pin_centre $iterm] 1]] $iterm
+    }
+  }
+  dict for {region sinks} $far {
+    clone_gate $gate $region $sinks
+    incr clones
   }
 }
+puts "$clones clock gate clones"
 
 # Nets that pass a bank
 # Each gets buffers in the corridor (see session.tcl), and the long trunks
 # there are then repaired like any other net.
-set bank_spans [bank_spans]
 lassign [route_through_corridor sg13g2_buf_4] crossing exits
 puts "$crossing nets pass a bank, through $exits corridor trunks"
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Clock nets by region
-# The tree builder knows nothing of the banks' blocked layers, and its
-# branches across them could not be routed. It balances the port, region
-# and gate buffers like clock gates.
-set region_buffers [split_clock_nets $clock_buffer $port_buffer]
-puts "$region_buffers region clock buffers"
-detailed_placement
-
 # Tree
-# Liberty's fanout limit of 8 binds the clock nets too, so leaves take eight
-# sinks at most, and long branches get a buffer every 150 um. Stronger
-# buffers gave the same skew for 40% more clock area.
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -dont_use_dummy_load -repair_clock_nets
+# Every register sits below the same stages: the port buffer, the trunk
+# taps in the corridor, one distribution level in its region, the clock
+# gate (a buffer for ungated registers), the gate's driver and two levels
+# of clusters of at most eight, which is Liberty's fanout limit. Clusters
+# come from halving each group along its longer side, so they stay compact
+# and full. The design plan derives it (section Clock tree).
+set clock_buffer sg13g2_buf_8
+set port_buffer sg13g2_buf_16
+set fanout_limit 8
+set channel [open $cells_dir/clock_cells.txt]
+set clock_cells [split [string trim [read $channel]]]
+close $channel
+foreach cell [list $clock_buffer $port_buffer] {
+  if {[lsearch -exact $clock_cells $cell] < 0} {
+    error "$cell is not a clock cell of the restricted set"
+  }
+}
 
+# Groups of at most `limit` items {x y payload}, by halving
+proc halve {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  set sorted [lsort -real -index $axis $items]
+  concat [halve [lrange $sorted 0 [expr {$cut - 1}]] $limit] [halve [lrange $sorted $cut end] $limit]
+}
+
+set tree_count 0
+proc tree_buffer {prefix x y {master ""}} {
+  global clock_buffer tree_count
+  if {$master eq ""} {
+    set master $clock_buffer
+  }
+  set name "${prefix}_$tree_count"
+  incr tree_count
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Loads (iterms) below `levels` levels of cluster buffers; returns the top
+# level's input pins
+proc cluster_levels {loads levels prefix} {
+  global fanout_limit
+  for {set level 1} {$level <= $levels} {incr level} {
+    set inputs {}
+    foreach group [halve [lmap load $loads {concat [pin_centre $load] [list $load]}] $fanout_limit] {
+      lassign [centre_of $group] x y
+      set buffer [tree_buffer "${prefix}_level$level" $x $y]
+      set output [[$buffer findITerm X] getNet]
+      foreach item $group {
+        set load [lindex $item 2]
+        $load disconnect
+        $load connect $output
+      }
+      lappend inputs [$buffer findITerm A]
+    }
+    set loads $inputs
+  }
+  return $loads
+}
+
+proc drive {net loads} {
+  global fanout_limit
+  if {[llength $loads] > $fanout_limit} {
+    error "[$net getName] would drive [llength $loads] loads"
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+# Branch below a gate, or below a buffer for ungated registers: a driver
+# beside the head, and two cluster levels
+proc build_branch {head_net registers x y prefix} {
+  set driver [tree_buffer "${prefix}_driver" $x $y]
+  drive [[$driver findITerm X] getNet] [cluster_levels $registers 2 $prefix]
+  [$driver findITerm A] connect $head_net
+}
+
+set block [ord::get_db_block]
+set bank_gates {}
+set region_roots {}
+foreach clock [all_clocks] {
+  set clock_name [get_full_name $clock]
+  set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+  set port_net [$port getNet]
+
+  # Heads by region: the gates, and a buffer for the ungated registers
+  set heads [dict create]
+  set ungated [dict create]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    lassign [pin_centre $iterm] x y
+    set region [region_of $y]
+    if {[register_pin $iterm]} {
+      dict lappend ungated $region $iterm
+    } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      set output [[$inst findITerm GCLK] getNet]
+      set registers [lmap load [lindex [net_terms $output] 1] {
+        if {[register_pin $load]} {set load} else continue
+      }]
+      if {[llength $registers] == 0} {
+        lappend bank_gates $inst $region $clock_name
+        continue
+      }
+      build_branch $output $registers $x $y "clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+      dict lappend heads $region $iterm
+    } else {
+      error "[$inst getName] on [$port_net getName] is neither a register nor a clock gate"
+    }
+  }
+  dict for {region registers} $ungated {
+    lassign [centre_of [lmap pin $registers {pin_centre $pin}]] x y
+    set head [tree_buffer "clock_${clock_name}_region${region}_ungated" $x $y]
+    build_branch [[$head findITerm X] getNet] $registers $x $y "clock_${clock_name}_region${region}_ungated"
+    dict lappend heads $region [$head findITerm A]
+  }
+
+  # Distribution level
+  set roots {}
+  dict for {region pins} $heads {
+    set inputs [cluster_levels $pins 1 "clock_${clock_name}_region${region}_distribution"]
+    lappend roots $region $inputs
+    lappend region_roots $clock_name $region $inputs
+  }
+
+  # Trunk
+  # A tap in the corridor of each region away from the port drives the
+  # region's distribution buffers and the next tap. Repeaters on these
+  # wires were tried and cost more in stages than they saved.
+  set driven [new_net "[$port getName]_buffered" $port_net]
+  $driven setSigType CLOCK
+  set box [$port getBBox]
+  lassign [inside_core [$box xMin] [$box yMin] $port_buffer] x y
+  add_buffer $port_buffer "[$port getName]_port_buffer" $port_net $driven $x $y
+  set port_region [region_of $y]
+  set feeds [dict create $port_region $driven]
+  foreach direction {-1 1} {
+    set far [lmap region [dict keys $roots] {
+      expr {($region - $port_region) * $direction > 0 ? $region : [continue]}
+    }]
+    if {[llength $far] == 0} {
+      continue
+    }
+    set last [expr {$direction > 0 ? [tcl::mathfunc::max {*}$far] : [tcl::mathfunc::min {*}$far]}]
+    set feed $driven
+    for {set region [expr {$port_region + $direction}]} {$region != $last + $direction} {incr region $direction} {
+      lassign [corridor_place $region [expr {$region - $direction}]] x y
+      set tap [tree_buffer "clock_${clock_name}_trunk_region$region" $x $y $port_buffer]
+      [$tap findITerm A] connect $feed
+      set feed [[$tap findITerm X] getNet]
+      dict set feeds $region $feed
+    }
+  }
+  dict for {region inputs} $roots {
+    foreach input $inputs {
+      $input connect [dict get $feeds $region]
+    }
+  }
+}
+puts "[expr {[llength $bank_gates] / 3}] bank clock gates"
 detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balancing
+# The regions nearer the port get delay stages ahead of their distribution
+# buffers, from the mean register arrival below each.
+proc registers_below {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[register_pin $iterm]} {
+        lappend registers $inst
+      } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] findMTerm X] ne "NULL"} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+proc delay_ahead {pins stages prefix} {
+  global delay_count
+  if {$stages <= 0} {
+    return
+  }
+  set net [[lindex $pins 0] getNet]
+  lassign [centre_of [lmap pin $pins {pin_centre $pin}]] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [tree_buffer "${prefix}_delay" $x $y]
+    [$delay findITerm A] connect $net
+    set net [[$delay findITerm X] getNet]
+    incr delay_count
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc pins_mean {pins} {
+  set registers {}
+  foreach pin $pins {
+    lappend registers {*}[registers_below [[[$pin getInst] findITerm X] getNet]]
+  }
+  mean_arrival $registers
+}
+
+set stage_delay 0.12
+set delay_count 0
+set balance_lines {}
+foreach clock [lsort -unique [lmap {clock region inputs} $region_roots {set clock}]] {
+  set means {}
+  foreach {root_clock region inputs} $region_roots {
+    if {$root_clock eq $clock} {
+      lappend means $region $inputs [pins_mean $inputs]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {region inputs mean} $means {set mean}]]
+  foreach {region inputs mean} $means {
+    set stages [expr {int(round(($latest - $mean) / $stage_delay))}]
+    lappend balance_lines [format "%s region %d  mean arrival %.3f ns, %d delay stages" $clock $region $mean $stages]
+    delay_ahead $inputs $stages "clock_${clock}_region$region"
+  }
+}
+estimate_parasitics -placement
+
+# Heads whose registers come early, mostly small ones, get delay stages
+# ahead of their driver, up to the clock's 80th percentile head
+foreach clock [lsort -unique [lmap {clock region inputs} $region_roots {set clock}]] {
+  set heads {}
+  foreach driver [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_.*_driver_\d+$} [$driver getName]]} {
+      continue
+    }
+    set clocks [get_property [get_pins [$driver getName]/A] clocks]
+    if {[get_full_name [lindex $clocks 0]] eq $clock} {
+      lappend heads $driver [mean_arrival [registers_below [[$driver findITerm X] getNet]]]
+    }
+  }
+  set means [lsort -real [lmap {driver mean} $heads {set mean}]]
+  set target [lindex $means [expr {int(0.8 * ([llength $means] - 1))}]]
+  set added 0
+  foreach {driver mean} $heads {
+    set stages [expr {int(floor(($target - $mean) / $stage_delay))}]
+    delay_ahead [list [$driver findITerm A]] $stages "[$driver getName]"
+    incr added [expr {max(0, $stages)}]
+  }
+  lappend balance_lines [format "%s heads  target %.3f ns, %d delay stages" $clock $target $added]
+}
+puts [join $balance_lines "\n"]
+puts "$delay_count trunk delay stages"
+detailed_placement
 estimate_parasitics -placement
 report_clock_tree 7_cts_built
 
 # SRAM clock lead
-# The tree balances each bank's clock pin like a register pin. The read data
-# then reaches its capture registers late, and the bank's own input hold
-# (about 1 ns at the slow corner) fails. Each bank's clock gate is moved up
-# its branch to the first tree net whose arrival leaves the planned lead, and
-# is fed from there through a clock buffer of its own.
-set lead_target 1.2
+# A bank's inputs need about 1 ns of hold at the slow corner. Its clock
+# gate is fed from the region's distribution input, so the bank is clocked
+# ahead of its registers by the distribution, driver and cluster stages.
 set lead_range {0.6 2.2}
 
 proc driver_of {net} {
@@ -66,21 +388,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
-# Late arrival, which is the slow corner's, or early, which is the fast one's
-proc arrival {pin {side max}} {
-  get_property [get_pins $pin] arrival_${side}_rise
 }
 
 # Registers that take the bank's read data, through buffers at most
@@ -113,109 +420,40 @@ proc capture_flops {sram} {
 proc bank_lead {sram flops {side max}} {
   set sum 0.0
   foreach flop $flops {
-    set sum [expr {$sum + [arrival [$flop getName]/CLK $side]}]
+    set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_${side}_rise]}]
   }
-  expr {$sum / [llength $flops] - [arrival [$sram getName]/A_CLK $side]}
+  expr {$sum / [llength $flops] - [get_property [get_pins [$sram getName]/A_CLK] arrival_${side}_rise]}
 }
 
-# Buffers left without a load after the move are removed, up the branch
-proc remove_dead_branch {net} {
-  while {[load_count $net] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return
+foreach {gate region clock} $bank_gates {
+  puts "bank gate [$gate getName] region $region clock $clock"
+  foreach {root_clock root_region pins} $region_roots {
+    if {$root_clock eq $clock && $root_region == $region} {
+      set inputs $pins
     }
-    set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
   }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[lindex $inputs 0] getNet]
 }
-
-# The net takes a name of its own, since SPEF readers confuse a net and an
-# instance of one name.
-proc new_clock_buffer {name input x y} {
-  set output [new_net ${name}_net $input]
-  $output setSigType CLOCK
-  add_buffer $::clock_buffer $name $input $output $x $y
-  return $output
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+estimate_parasitics -placement
 
 set lead_lines {}
 set banks {}
 foreach sram [instances_of $sram_master] {
-  set bank [instance_index $sram bank]
-  set gate [$block findInst "u_banks/bank_gate\\\[$bank\\\].u_gate.u_cell"]
-  if {$gate eq "NULL"} {
-    error "no clock gate for [$sram getName]"
-  }
   set flops [capture_flops $sram]
   if {[llength $flops] != 64} {
     error "[$sram getName] has [llength $flops] capture registers, expected 64"
   }
-  set built_lead [bank_lead $sram $flops]
   lappend banks $sram $flops
-
-  # Tap: the first net up the branch that leaves the lead, counting each new
-  # buffer stage as long as the one that now drives the gate
-  set gate_pin [$gate findITerm CLK]
-  set gate_net [$gate_pin getNet]
-  set leaf [[driver_of $gate_net] getInst]
-  set stage_delay [expr {[arrival [$leaf getName]/X] - [arrival [$leaf getName]/A]}]
-  set offset [expr {[arrival [$sram getName]/A_CLK] - [arrival [$gate getName]/CLK]}]
-  set capture_mean [expr {$built_lead + [arrival [$sram getName]/A_CLK]}]
-  set gate_region [region_of [lindex [centre $gate] 1]]
-  set tap ""
-  set net $gate_net
-  while {[set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    set stages [expr {[region_of [lindex [centre $inst] 1]] == $gate_region ? 1 : 2}]
-    set predicted [expr {$capture_mean - [arrival [$inst getName]/X] - $stages * $stage_delay - $offset}]
-    if {[load_count $net] < 8 && $net ne $gate_net} {
-      set tap $inst
-      if {$predicted >= $lead_target} {
-        break
-      }
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  if {$tap eq ""} {
-    error "no tap for [$gate getName] on its branch"
-  }
-
-  # Feed, through the corridor when the tap lies across a bank
-  lassign [centre $tap] tap_x tap_y
-  lassign [centre $gate] gate_x gate_y
-  set distance [microns [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
-  set tap_region [region_of $tap_y]
-  if {$tap_region == $gate_region} {
-    set feed [new_clock_buffer "sram_clock_$bank" [[$tap findITerm X] getNet] $tap_x $tap_y]
-  } else {
-    lassign [corridor_place $tap_region $gate_region] x y
-    set feed [new_clock_buffer "sram_clock_$bank" [[$tap findITerm X] getNet] $x $y]
-    lassign [corridor_place $gate_region $tap_region] x y
-    set feed [new_clock_buffer "sram_clock_${bank}_entry" $feed $x $y]
-  }
-  $gate_pin disconnect
-  $gate_pin connect $feed
-  remove_dead_branch $gate_net
-
-  estimate_parasitics -placement
   set lead [bank_lead $sram $flops]
-  lappend lead_lines [format "bank %d  lead %.3f ns (tree %.3f ns), tapped after %s, %.0f um away" \
-    $bank $lead $built_lead [$tap getName] $distance]
+  lappend lead_lines [format "bank %d  lead %.3f ns" [instance_index $sram bank] $lead]
   if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
     puts [join $lead_lines "\n"]
-    error [format "bank %d lead %.3f ns is outside %s ns" $bank $lead $lead_range]
+    error [format "bank %d lead %.3f ns is outside %s ns" [instance_index $sram bank] $lead $lead_range]
   }
 }
-detailed_placement
+puts [join $lead_lines "\n"]
 
 # Constraints against the built tree
 set ::clock_tree_built 1

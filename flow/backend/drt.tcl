@@ -21,9 +21,21 @@ puts "router violations: $violations"
 
 # Antennas
 # Each round of diodes needs another routing pass, so the rounds are few.
+# The first round runs whatever check_antennas says, with a margin of 20%,
+# so that no gate is left near the limit.
+proc diode_count {} {
+  llength [instances_of sg13g2_antennanp]
+}
 set rounds 0
+set diodes [diode_count]
+repair_antennas sg13g2_antennanp -ratio_margin 20
+if {[diode_count] > $diodes} {
+  puts "margin round: [expr {[diode_count] - $diodes}] diodes"
+  set violations [route]
+  incr rounds
+}
 set antennas [check_antennas -report_file $reports/9_drt_antennas.rpt]
-while {$antennas > 0 && $rounds < 3} {
+while {$antennas > 0 && $rounds < 4} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   set violations [route]
   set antennas [check_antennas -report_file $reports/9_drt_antennas.rpt]
