@@ -100,16 +100,16 @@ with_test_ports_live {
 # The floorplan gives every tied pin a tie of its own, which global placement
 # puts beside its pin. Here the tied pins of each tie cell are grouped by
 # location, eight at most (Liberty's max_fanout) and none further than
-# tie_reach from the middle of its group's box. Each group gets one tie at
-# that middle, which legalization then places, and the floorplan's ties are
-# removed. In R17's lane placement the eight tied pins nearest a register
-# span 58 um (median), so a reach of 50 um lets nearly every group fill up,
-# while a tie net still spans only a few routing cells. A tie net never
-# spans one of the lane's banks, which leave no row and no track across the
-# lane but the corridor's. Ties that drive a port are left alone. Sharing
-# comes after repair_design, which leaves constant nets alone: ties removed
-# ahead of it crashed it, on a driver list kept from the timing-driven
-# global placement.
+# tie_reach from the group's tie, as a Manhattan distance. Each group gets
+# one new tie, which legalization then places, and the floorplan's ties are
+# removed. The eight tied pins nearest a lane register span 58 um at the
+# median (R17's placement), so a reach of 50 um lets most groups fill up: in
+# R17's lane 615 ties serve 4,771 pins, where eight a tie would take 599,
+# and a reach of 135 um would get there. A tie net never spans one of the
+# lane's banks, which leave no row and no track across the lane but the
+# corridor's. Ties that drive a port are left alone. Sharing comes after
+# repair_design, which leaves constant nets alone: ties removed ahead of it
+# crashed it, on a driver list kept from the timing-driven global placement.
 set tie_reach [dbu 50.0]
 set tie_fanout 8
 set block [ord::get_db_block]
@@ -117,11 +117,9 @@ set block [ord::get_db_block]
 # Banks as spans of y, back-to-back banks as one (bank_spans in the back
 # end's session), and the stretches between them
 set bank_middles {}
-set banks {}
 if {$level eq "hcu_lane"} {
-  set banks [instances_of $sram_master]
   set spans {}
-  foreach bank $banks {
+  foreach bank [instances_of $sram_master] {
     set box [$bank getBBox]
     lappend spans [list [$box yMin] [$box yMax]]
   }
@@ -155,6 +153,11 @@ proc tie_output {tie} {
   error "tie [$tie getName] has no output"
 }
 
+proc term_centre {term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Pins are {x y iterm}, in database units
 proc pin_box {pins} {
   set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
@@ -162,8 +165,9 @@ proc pin_box {pins} {
   list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]
 }
 
-# The point nearest to the furthest pin, as a Manhattan distance, lies at
-# the middle of the pins' box turned by 45 degrees
+# The point whose Manhattan distance to the furthest pin is least lies at
+# the middle of the pins' box turned by 45 degrees. Returns the point and
+# that distance.
 proc pin_centre {pins} {
   set us [lsort -integer [lmap pin $pins {expr {[lindex $pin 0] + [lindex $pin 1]}}]]
   set vs [lsort -integer [lmap pin $pins {expr {[lindex $pin 0] - [lindex $pin 1]}}]]
@@ -190,8 +194,8 @@ proc bisect_pins {pins} {
   concat [bisect_pins [lrange $sorted 0 $split-1]] [bisect_pins [lrange $sorted $split end]]
 }
 
-# The pin furthest from the group's median leaves it until the box's middle
-# is within the reach of every pin. Returns the group and the pins that left.
+# The pin furthest from the group's median leaves it until the group fits
+# the reach. Returns the group and the pins that left.
 proc fit_reach {group} {
   set spilled {}
   while {[pin_reach $group] > $::tie_reach} {
@@ -265,9 +269,7 @@ foreach tie [instances_of {sg13g2_tiehi sg13g2_tielo}] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [term_centre $iterm] x y
     dict lappend tied [list $master [stretch_of $y]] [list $x $y $iterm]
     $iterm disconnect
     incr tied_pins
@@ -298,25 +300,85 @@ puts [format "tie sharing: %d tied pins on %d ties, %d before" $tied_pins $share
 
 # Legalize
 detailed_placement
+
+# Legalization can move a tied pin across a bank's middle (region_of in the
+# back end's session), in the corridor beside a bank, where the clock tree
+# stage would route its net through corridor buffers. Such pins get a tie of
+# their own on their side, and a tie left without a pin on its own side
+# follows its pins. Either is put two rows clear of the middle and
+# legalized again.
+proc nearest_middle {y} {
+  set nearest ""
+  foreach middle $::bank_middles {
+    if {$nearest eq "" || abs($y - $middle) < abs($y - $nearest)} {
+      set nearest $middle
+    }
+  }
+  return $nearest
+}
+
+proc place_tie_beside {tie pins} {
+  lassign [pin_centre $pins] x y
+  set master [$tie getMaster]
+  set middle [nearest_middle $y]
+  set clear [expr {2 * [$master getHeight]}]
+  if {$middle ne "" && $y > $middle} {
+    set y [expr {max($y, $middle + $clear)}]
+  } elseif {$middle ne ""} {
+    set y [expr {min($y, $middle - $clear)}]
+  }
+  $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+set split_nets 0
+foreach tie [instances_of {sg13g2_tiehi sg13g2_tielo}] {
+  set output [tie_output $tie]
+  if {[$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
+    continue
+  }
+  set sides [dict create]
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lassign [term_centre $iterm] x y
+      dict lappend sides [stretch_of $y] [list $x $y $iterm]
+    }
+  }
+  set own [stretch_of [lindex [term_centre $output] 1]]
+  if {[dict keys $sides] eq [list $own]} {
+    continue
+  }
+  incr split_nets
+  dict for {stretch pins} $sides {
+    if {$stretch == $own} {
+      continue
+    }
+    if {![dict exists $sides $own]} {
+      set own $stretch
+      place_tie_beside $tie $pins
+      continue
+    }
+    set name "tie_share_$shared_ties"
+    set copy [odb::dbInst_create $block [$tie getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [tie_output $copy] connect $net
+    foreach pin $pins {
+      [lindex $pin 2] disconnect
+      [lindex $pin 2] connect $net
+    }
+    place_tie_beside $copy $pins
+    $copy setPlacementStatus PLACED
+    incr shared_ties
+  }
+}
+if {$split_nets > 0} {
+  puts "$split_nets tie nets across a bank's middle after legalization, split or moved"
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-# Tie nets as placed: fanout, and reach from the tie's pin to each load. A
-# net whose tie and load span a bank's box fails the stage, the box less a
-# micron at each edge, where the bank's own pins lie.
-proc crosses_bank {x1 y1 x2 y2} {
-  set inset [dbu 1.0]
-  foreach bank $::banks {
-    set box [$bank getBBox]
-    if {min($x1, $x2) < [$box xMax] - $inset && max($x1, $x2) > [$box xMin] + $inset
-        && min($y1, $y2) < [$box yMax] - $inset && max($y1, $y2) > [$box yMin] + $inset} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Tie nets as placed: fanout, and reach from the tie's pin to each load
 set tie_lines {}
 set reaches {}
 foreach master {sg13g2_tiehi sg13g2_tielo} {
@@ -325,9 +387,7 @@ foreach master {sg13g2_tiehi sg13g2_tielo} {
   set largest 0
   foreach tie $ties {
     set output [tie_output $tie]
-    set box [$output getBBox]
-    set tx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set ty [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [term_centre $output] tx ty
     set fanout 0
     if {[$output getNet] eq "NULL"} {
       continue
@@ -336,11 +396,9 @@ foreach master {sg13g2_tiehi sg13g2_tielo} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {[crosses_bank $tx $ty $x $y]} {
-        error "the net from tie [$tie getName] to [[$iterm getInst] getName] crosses a bank"
+      lassign [term_centre $iterm] x y
+      if {[stretch_of $y] != [stretch_of $ty]} {
+        error "tie [$tie getName] and its pin on [[$iterm getInst] getName] lie either side of a bank's middle"
       }
       lappend reaches [microns [expr {abs($x - $tx) + abs($y - $ty)}]]
       incr fanout
