@@ -31,7 +31,8 @@ $(LANE_PNR)/6_stitch.odb: $(LANE_PNR)/5_place.odb $(call src,$(BACKEND_SCRIPTS)/
 
 $(LANE_PNR)/scan_chains.txt: $(LANE_PNR)/6_stitch.odb ;
 
-$(LANE_PNR)/7_cts.odb: $(LANE_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/cts.tcl) $(BACKEND_COMMON) \
+$(LANE_PNR)/7_cts.odb: $(LANE_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/cts.tcl $(BACKEND_SCRIPTS)/clock_tree.tcl) \
+    $(BACKEND_COMMON) \
     $(CELLS)/clock_cells.txt
 	$(call run_backend,$(BACKEND_ENV),cts,7_cts)
 
@@ -143,7 +144,8 @@ $(TOP_PNR)/6_stitch.odb: $(TOP_PNR)/5_place.odb $(LANE_PNR)/scan_chains.txt \
 
 $(TOP_PNR)/scan_chains.txt: $(TOP_PNR)/6_stitch.odb ;
 
-$(TOP_PNR)/7_cts.odb: $(TOP_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/top_cts.tcl) $(BACKEND_COMMON) \
+$(TOP_PNR)/7_cts.odb: $(TOP_PNR)/6_stitch.odb $(call src,$(BACKEND_SCRIPTS)/top_cts.tcl $(BACKEND_SCRIPTS)/clock_tree.tcl) \
+    $(BACKEND_COMMON) \
     $(CELLS)/clock_cells.txt
 	$(call run_top_backend,top_cts,7_cts)
 

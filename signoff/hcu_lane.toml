@@ -67,3 +67,20 @@ reason = "FIFO entries are read only behind the synchronized write pointer"
 
 [power]
 workload = "test=workload"
+
+# Release 1.3's own targets: power and area recovery
+[[goal]]
+figure = "power_mw"
+max = 19.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 555000.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030

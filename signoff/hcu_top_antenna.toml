@@ -42,3 +42,20 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Release 1.3's own targets for the final top: power and area recovery
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 440000.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030

@@ -1,6 +1,7 @@
 # Clock trees, SRAM clock lead and timing repair
 
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 open_backend 6_stitch.odb
 
@@ -41,25 +42,6 @@ proc clone_gate {gate region sinks} {
   return $clone
 }
 
-proc register_pin {iterm} {
-  expr {[[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"}
-}
-
-proc pin_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc centre_of {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-}
-
 set bank_spans [bank_spans]
 set clones 0
 foreach gate [clock_gates] {
@@ -97,6 +79,15 @@ detailed_placement
 set clock_buffer sg13g2_buf_8
 set port_buffer sg13g2_buf_16
 set fanout_limit 8
+
+# Clock wire estimates at Metal4's resistance, where the long trunk wires
+# are routed. With the platform's clock estimate the first routed lane
+# (R18) came out with its north region 0.28 ns late: balancing had
+# overstated the trunk by nearly half.
+foreach scene [sta::scenes] {
+  set factor [capacitance_factor $scene]
+  set_wire_rc -corner $scene -clock -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * $factor}]
+}
 set channel [open $cells_dir/clock_cells.txt]
 set clock_cells [split [string trim [read $channel]]]
 close $channel
@@ -104,81 +95,6 @@ foreach cell [list $clock_buffer $port_buffer] {
   if {[lsearch -exact $clock_cells $cell] < 0} {
     error "$cell is not a clock cell of the restricted set"
   }
-}
-
-# Groups of at most `limit` items {x y payload}, by halving
-proc halve {items limit} {
-  set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set groups [expr {($count + $limit - 1) / $limit}]
-  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-  set sorted [lsort -real -index $axis $items]
-  concat [halve [lrange $sorted 0 [expr {$cut - 1}]] $limit] [halve [lrange $sorted $cut end] $limit]
-}
-
-set tree_count 0
-proc tree_buffer {prefix x y {master ""}} {
-  global clock_buffer tree_count
-  if {$master eq ""} {
-    set master $clock_buffer
-  }
-  set name "${prefix}_$tree_count"
-  incr tree_count
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$inst findITerm X] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Loads (iterms) below `levels` levels of cluster buffers; returns the top
-# level's input pins
-proc cluster_levels {loads levels prefix} {
-  global fanout_limit
-  for {set level 1} {$level <= $levels} {incr level} {
-    set inputs {}
-    foreach group [halve [lmap load $loads {concat [pin_centre $load] [list $load]}] $fanout_limit] {
-      lassign [centre_of $group] x y
-      set buffer [tree_buffer "${prefix}_level$level" $x $y]
-      set output [[$buffer findITerm X] getNet]
-      foreach item $group {
-        set load [lindex $item 2]
-        $load disconnect
-        $load connect $output
-      }
-      lappend inputs [$buffer findITerm A]
-    }
-    set loads $inputs
-  }
-  return $loads
-}
-
-proc drive {net loads} {
-  global fanout_limit
-  if {[llength $loads] > $fanout_limit} {
-    error "[$net getName] would drive [llength $loads] loads"
-  }
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-}
-
-# Branch below a gate, or below a buffer for ungated registers: a driver
-# beside the head, and two cluster levels
-proc build_branch {head_net registers x y prefix} {
-  set driver [tree_buffer "${prefix}_driver" $x $y]
-  drive [[$driver findITerm X] getNet] [cluster_levels $registers 2 $prefix]
-  [$driver findITerm A] connect $head_net
 }
 
 set block [ord::get_db_block]
@@ -267,68 +183,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balancing
-# The regions nearer the port get delay stages ahead of their distribution
-# buffers, from the mean register arrival below each.
-proc registers_below {net} {
-  set registers {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[register_pin $iterm]} {
-        lappend registers $inst
-      } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif {[[$inst getMaster] findMTerm X] ne "NULL"} {
-        lappend queue [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $registers
-}
-
-proc mean_arrival {registers} {
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
-  }
-  expr {$sum / [llength $registers]}
-}
-
-proc delay_ahead {pins stages prefix} {
-  global delay_count
-  if {$stages <= 0} {
-    return
-  }
-  set net [[lindex $pins 0] getNet]
-  lassign [centre_of [lmap pin $pins {pin_centre $pin}]] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set delay [tree_buffer "${prefix}_delay" $x $y]
-    [$delay findITerm A] connect $net
-    set net [[$delay findITerm X] getNet]
-    incr delay_count
-  }
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-}
-
-proc pins_mean {pins} {
-  set registers {}
-  foreach pin $pins {
-    lappend registers {*}[registers_below [[[$pin getInst] findITerm X] getNet]]
-  }
-  mean_arrival $registers
-}
-
-set stage_delay 0.12
-set delay_count 0
 set balance_lines {}
 foreach clock [lsort -unique [lmap {clock region inputs} $region_roots {set clock}]] {
   set means {}
@@ -349,28 +203,10 @@ estimate_parasitics -placement
 # Heads whose registers come early, mostly small ones, get delay stages
 # ahead of their driver, up to the clock's 80th percentile head
 foreach clock [lsort -unique [lmap {clock region inputs} $region_roots {set clock}]] {
-  set heads {}
-  foreach driver [[ord::get_db_block] getInsts] {
-    if {![regexp {^clock_.*_driver_\d+$} [$driver getName]]} {
-      continue
-    }
-    set clocks [get_property [get_pins [$driver getName]/A] clocks]
-    if {[get_full_name [lindex $clocks 0]] eq $clock} {
-      lappend heads $driver [mean_arrival [registers_below [[$driver findITerm X] getNet]]]
-    }
-  }
-  set means [lsort -real [lmap {driver mean} $heads {set mean}]]
-  set target [lindex $means [expr {int(0.8 * ([llength $means] - 1))}]]
-  set added 0
-  foreach {driver mean} $heads {
-    set stages [expr {int(floor(($target - $mean) / $stage_delay))}]
-    delay_ahead [list [$driver findITerm A]] $stages "[$driver getName]"
-    incr added [expr {max(0, $stages)}]
-  }
-  lappend balance_lines [format "%s heads  target %.3f ns, %d delay stages" $clock $target $added]
+  lappend balance_lines [balance_heads $clock 0.8]
 }
 puts [join $balance_lines "\n"]
-puts "$delay_count trunk delay stages"
+puts "$delay_count delay stages"
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree 7_cts_built
@@ -426,7 +262,6 @@ proc bank_lead {sram flops {side max}} {
 }
 
 foreach {gate region clock} $bank_gates {
-  puts "bank gate [$gate getName] region $region clock $clock"
   foreach {root_clock root_region pins} $region_roots {
     if {$root_clock eq $clock && $root_region == $region} {
       set inputs $pins
@@ -438,19 +273,48 @@ foreach {gate region clock} $bank_gates {
 }
 estimate_parasitics -placement
 
+proc load_count {net} {
+  expr {[llength [lindex [net_terms $net] 1]]}
+}
+
+# A bank short of the planned lead moves its gate up the trunk, a buffer
+# stage at a time
+set lead_target 0.8
 set lead_lines {}
 set banks {}
 foreach sram [instances_of $sram_master] {
+  set bank [instance_index $sram bank]
   set flops [capture_flops $sram]
   if {[llength $flops] != 64} {
     error "[$sram getName] has [llength $flops] capture registers, expected 64"
   }
   lappend banks $sram $flops
+  set gate [$block findInst "u_banks/bank_gate\\\[$bank\\\].u_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    error "no clock gate for [$sram getName]"
+  }
+  set clock_pin [$gate findITerm CLK]
   set lead [bank_lead $sram $flops]
-  lappend lead_lines [format "bank %d  lead %.3f ns" [instance_index $sram bank] $lead]
+  set moves 0
+  while {$lead < $lead_target} {
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    if {[load_count $feed] >= $fanout_limit} {
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    estimate_parasitics -placement
+    set lead [bank_lead $sram $flops]
+    incr moves
+  }
+  lappend lead_lines [format "bank %d  lead %.3f ns, %d stages up the trunk" $bank $lead $moves]
   if {$lead < [lindex $lead_range 0] || $lead > [lindex $lead_range 1]} {
     puts [join $lead_lines "\n"]
-    error [format "bank %d lead %.3f ns is outside %s ns" [instance_index $sram bank] $lead $lead_range]
+    error [format "bank %d lead %.3f ns is outside %s ns" $bank $lead $lead_range]
   }
 }
 puts [join $lead_lines "\n"]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 open_backend 6_stitch.odb
 
@@ -53,8 +54,7 @@ foreach lane [instances_of $lane_master] {
 # binary tree from the band's middle to sixteen taps, one for each 228 um
 # segment of the band. Both trees are symmetric by construction: the two
 # arms of every node have the same length and the same number of buffers.
-# The builder then makes only the local trees below the taps and below the
-# clock gates, each within one segment.
+# Below the taps each clock gate heads a branch of its own (Branches).
 set trunk_step 200.0
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
@@ -209,7 +209,6 @@ foreach iterm $lane_pins {
 set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
 set middle_net [trunk_chain $root_net $root_x $lane_pin_y $middle_x $trunk_y top_trunk_feed]
 set tap_nets [binary_tree $middle_net $middle_x $trunk_y [expr {$core_x1 - $core_x0}] 4 top_trunk]
-set clk_nets {}
 for {set k 0} {$k < $segments} {incr k} {
   set tap [lindex $tap_nets $k]
   if {![dict exists $segment_sinks $k]} {
@@ -219,25 +218,73 @@ for {set k 0} {$k < $segments} {incr k} {
     $iterm disconnect
     $iterm connect $tap
   }
-  lappend clk_nets [$tap getName]
 }
-# The builder looks the nets up by name in a plain list: the gated nets get
-# names without the escapes and brackets that synthesis gave them
-set gated 0
-foreach gate [instances_of sg13g2_slgcp_1] {
-  set net [[$gate findITerm GCLK] getNet]
-  $net rename "gated_clock_$gated"
-  lappend clk_nets [$net getName]
-  incr gated
-}
-puts "$trunk_count trunk buffers, [llength $clk_nets] nets for local trees"
+puts "$trunk_count trunk buffers"
 detailed_placement
 
-# Local trees below the taps and the clock gates
-clock_tree_synthesis -clk_nets $clk_nets -buf_list $tree_buffers -root_buf $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -dont_use_dummy_load -no_insertion_delay
+# Branches
+# Below each tap every clock gate, and a buffer for the segment's ungated
+# registers, heads a branch built as in the lane (clock_tree.tcl): a driver
+# beside the head and two levels of clusters of eight. One distribution
+# level joins the heads to the tap.
+set fanout_limit 8
+set port_buffer sg13g2_buf_16
+set branch_count 0
+for {set k 0} {$k < $segments} {incr k} {
+  set tap [lindex $tap_nets $k]
+  set heads {}
+  set ungated {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[register_pin $iterm]} {
+      lappend ungated $iterm
+    } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      set output [[$inst findITerm GCLK] getNet]
+      set registers [lmap load [lindex [net_terms $output] 1] {
+        if {[register_pin $load]} {set load} else continue
+      }]
+      if {[llength $registers] > 0} {
+        lassign [pin_centre $iterm] x y
+        build_branch $output $registers $x $y "clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+        incr branch_count
+      }
+      lappend heads $iterm
+    } else {
+      error "[$inst getName] on tap [$tap getName] is neither a register nor a clock gate"
+    }
+  }
+  if {[llength $ungated] > 0} {
+    lassign [centre_of [lmap pin $ungated {pin_centre $pin}]] x y
+    set head [tree_buffer "clock_segment${k}_ungated" $x $y]
+    build_branch [[$head findITerm X] getNet] $ungated $x $y "clock_segment${k}_ungated"
+    lappend heads [$head findITerm A]
+    incr branch_count
+  }
+  if {[llength $heads] == 0} {
+    continue
+  }
+  foreach input [cluster_levels $heads 1 "clock_segment${k}_distribution"] {
+    $input connect $tap
+  }
+}
+puts "$branch_count branches"
 detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree 7_cts_built
+
+# Early heads, mostly small ones, get delay stages up to the 80th percentile
+set branch_line [balance_heads core_clk 0.8]
+puts $branch_line
+detailed_placement
+estimate_parasitics -placement
+set channel [open $pnr_dir/reports/7_cts_branches.rpt w]
+puts $channel $branch_line
+close $channel
+report_clock_tree 7_cts_branches
 
 # Buffers of the ungated tree, from the port through buffers only. A pin
 # hung anywhere behind a clock gate would take that gate's enable.
@@ -261,86 +308,6 @@ proc ungated_buffers {} {
   return $found
 }
 
-# SRAM clock pins on the nearest ungated tree buffer with room
-proc tree_buffers_with_room {} {
-  set found {}
-  foreach inst [ungated_buffers] {
-    set net [[$inst findITerm X] getNet]
-    set loads 0
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        incr loads
-        if {[[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
-          incr registers
-        }
-      }
-    }
-    if {$loads < 8 && $registers > 0} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_tree 7_cts_built
-
-# Liberty allows a fanout of 8, and the builder left some gated roots with
-# 16 loads. Each such net drives its loads through buffers of eight, taken
-# in order of x.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
-    }
-  }
-  if {[llength $loads] <= 8 || $driver eq ""} {
-    continue
-  }
-  set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    lassign [[[lindex $group 0] getInst] getLocation] x y
-    set branch [new_net "fanout_split_${split}_net" $net]
-    $branch setSigType CLOCK
-    add_buffer $clock_buffer "fanout_split_$split" $net $branch $x $y
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    incr split
-  }
-}
-puts "$split buffers split wide clock nets"
-detailed_placement
-estimate_parasitics -placement
-
-# Branch heads
-# Below the trunk the builder's local trees and the clock gates leave the
-# heads of the branches (each clock gate, and each buffer that drives
-# registers itself) some tenths of a nanosecond apart. Early heads get clock
-# buffers ahead of them, placed at the head, so that the nets above keep the
-# load they had. Late heads are left where they are: moving a head up the
-# tree loads the trunk and shifts every branch below it (record R06).
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc load_count {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -351,193 +318,9 @@ proc load_count {net} {
   return $loads
 }
 
-proc remove_dead_branch {net} {
-  while {[load_count $net] == 0} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return
-    }
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 proc arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
-
-# Registers behind a clock net, through buffers only
-proc branch_registers {net} {
-  set registers {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend queue [[$inst findITerm X] getNet]
-      } elseif {[$master findMTerm SCD] ne "NULL"} {
-        lappend registers $inst
-      }
-    }
-  }
-  return $registers
-}
-
-proc mean_arrival {registers} {
-  set sum 0.0
-  foreach inst $registers {
-    set sum [expr {$sum + [arrival [$inst getName]/CLK]}]
-  }
-  expr {$sum / [llength $registers]}
-}
-
-proc gated_registers {} {
-  set registers {}
-  foreach gate [clock_gates] {
-    lappend registers {*}[branch_registers [[$gate findITerm GCLK] getNet]]
-  }
-  return $registers
-}
-
-proc clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-      lappend gates $inst
-    }
-  }
-  return $gates
-}
-
-# Heads: every clock gate, and every buffer of the ungated tree that drives
-# registers itself. The target is the 90th percentile of the heads' mean
-# arrivals at the slow corner; two passes take up what the first leaves.
-proc leaf_buffers {} {
-  set leaves {}
-  foreach inst [ungated_buffers] {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
-        lappend leaves $inst
-        break
-      }
-    }
-  }
-  return $leaves
-}
-
-# Heads nest: a buffer that drives registers may also drive a clock gate or
-# another such buffer. A gate's delay goes ahead of its clock pin, and covers
-# every register behind it; a buffer's delay goes between it and its own
-# registers only, so that nothing below it is delayed twice.
-proc direct_registers {net} {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
-      lappend registers $iterm
-    }
-  }
-  return $registers
-}
-
-proc branch_heads {} {
-  set heads {}
-  foreach gate [clock_gates] {
-    set registers [branch_registers [[$gate findITerm GCLK] getNet]]
-    if {[llength $registers] > 0} {
-      lappend heads gate $gate $registers
-    }
-  }
-  foreach leaf [leaf_buffers] {
-    set registers {}
-    foreach iterm [direct_registers [[$leaf findITerm X] getNet]] {
-      lappend registers [$iterm getInst]
-    }
-    lappend heads leaf $leaf $registers
-  }
-  return $heads
-}
-
-proc delay_chain {net stages x y} {
-  global clock_buffer delay_count
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set next [new_net "branch_delay_${delay_count}_net" $net]
-    $next setSigType CLOCK
-    add_buffer $clock_buffer "branch_delay_$delay_count" $net $next $x $y
-    set net $next
-    incr delay_count
-  }
-  return $net
-}
-
-set stage_delay 0.105
-set branch_lines {}
-set delay_count 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set heads [branch_heads]
-  set means {}
-  set head_means {}
-  foreach {kind head registers} $heads {
-    set mean [mean_arrival $registers]
-    lappend means $mean
-    lappend head_means $kind $head $mean
-  }
-  set means [lsort -real $means]
-  if {$pass == 1} {
-    set branch_target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]]
-  }
-  set added 0
-  foreach {kind head mean} $head_means {
-    set stages [expr {int(round(($branch_target - $mean) / $stage_delay))}]
-    if {$stages <= 0} {
-      continue
-    }
-    lassign [$head getLocation] x y
-    if {$kind eq "gate"} {
-      set clock_pin [$head findITerm CLK]
-      set net [delay_chain [$clock_pin getNet] $stages $x $y]
-      $clock_pin disconnect
-      $clock_pin connect $net
-    } else {
-      set output [[$head findITerm X] getNet]
-      set pins [direct_registers $output]
-      set net [delay_chain $output $stages $x $y]
-      foreach iterm $pins {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
-    incr added $stages
-  }
-  lappend branch_lines [format "pass %d: %d heads, target %.3f ns slow, means %.3f to %.3f ns, %d delay buffers added" \
-    $pass [expr {[llength $head_means] / 3}] $branch_target [lindex $means 0] [lindex $means end] $added]
-  detailed_placement
-  estimate_parasitics -placement
-}
-set means {}
-foreach {kind head registers} [branch_heads] {
-  lappend means [mean_arrival $registers]
-}
-set means [lsort -real $means]
-lappend branch_lines [format "after: %d heads, means %.3f to %.3f ns slow" [llength $means] \
-  [lindex $means 0] [lindex $means end]]
-set channel [open $pnr_dir/reports/7_cts_branches.rpt w]
-puts $channel [join $branch_lines "\n"]
-close $channel
-puts [join $branch_lines "\n"]
-report_clock_tree 7_cts_branches
-# Checkpoint for work on the steps below
-write_db $pnr_dir/7_cts_heads.odb
 
 # Lane balance
 # A lane's registers see its clock pin's arrival plus the insertion delay
@@ -619,22 +402,24 @@ proc chain_buffer {name input x y} {
 lane_balance 7_cts_trunk
 
 # Register tree delay
-# Buffers between the root and the register tree's feed move every top
-# register together against the lanes. Their number is the one that leaves
-# the smallest gap at either corner, because the lanes' own trees scale with
-# the corner a little differently from a chain of buffers.
+# Buffers between the root and either the register tree's feed or the lane
+# tree move the top's registers and the lanes against each other. Their
+# number is the one that leaves the smallest gap at either corner, because
+# the lanes' own trees scale with the corner a little differently from a
+# chain of buffers.
+lassign [lane_gaps] slow_gap fast_gap
+set delayed [expr {$slow_gap > 0 ? "top_trunk_feed_1" : "lane_trunk*_1"}]
 set tree_loads {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] eq "top_trunk_feed_1"} {
+  if {[$iterm isInputSignal] && [string match $delayed [[$iterm getInst] getName]]} {
     lappend tree_loads $iterm
   }
 }
-if {[llength $tree_loads] != 1} {
-  error "the register tree's feed is not on the root net"
+if {[llength $tree_loads] == 0} {
+  error "no $delayed on the root net"
 }
 set delay_x [dbu $root_x]
 set delay_y [dbu $lane_pin_y]
-lassign [lane_gaps] slow_gap fast_gap
 set worst [expr {max(abs($slow_gap), abs($fast_gap))}]
 puts [format "tree delay 0 buffers: gap %+.3f ns slow, %+.3f ns fast" $slow_gap $fast_gap]
 set output $root_net
@@ -663,7 +448,7 @@ while {$added < 60} {
   set output $next
   incr added
 }
-puts "$added tree delay buffers"
+puts "$added tree delay buffers ahead of $delayed"
 detailed_placement
 estimate_parasitics -placement
 lane_balance 7_cts_balanced
@@ -773,6 +558,10 @@ report_paths 7_cts_before_repair
 
 # Timing repair at the slow and fast corners
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_hold -hold_margin 0.05
+
+# The first hold pass can stop early (RSZ-0064) on out_ready's narrow
+# window and leave the link inputs short; a second pass takes them up.
 repair_hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

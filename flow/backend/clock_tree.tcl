@@ -1,0 +1,186 @@
+# Clock tree builder shared by both levels
+
+set tree_count 0
+set delay_count 0
+set stage_delay 0.12
+
+proc register_pin {iterm} {
+  expr {[[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"}
+}
+
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centre_of {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# Groups of at most `limit` items {x y payload}, by halving
+proc halve {items limit} {
+  set count [llength $items]
+  if {$count <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  set sorted [lsort -real -index $axis $items]
+  concat [halve [lrange $sorted 0 [expr {$cut - 1}]] $limit] [halve [lrange $sorted $cut end] $limit]
+}
+
+proc tree_buffer {prefix x y {master ""}} {
+  global clock_buffer tree_count
+  if {$master eq ""} {
+    set master $clock_buffer
+  }
+  set name "${prefix}_$tree_count"
+  incr tree_count
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Loads (iterms) below `levels` levels of cluster buffers; returns the top
+# level's input pins
+proc cluster_levels {loads levels prefix} {
+  global fanout_limit
+  for {set level 1} {$level <= $levels} {incr level} {
+    set inputs {}
+    foreach group [halve [lmap load $loads {concat [pin_centre $load] [list $load]}] $fanout_limit] {
+      lassign [centre_of $group] x y
+      set buffer [tree_buffer "${prefix}_level$level" $x $y]
+      set output [[$buffer findITerm X] getNet]
+      foreach item $group {
+        set load [lindex $item 2]
+        $load disconnect
+        $load connect $output
+      }
+      lappend inputs [$buffer findITerm A]
+    }
+    set loads $inputs
+  }
+  return $loads
+}
+
+proc drive {net loads} {
+  global fanout_limit
+  if {[llength $loads] > $fanout_limit} {
+    error "[$net getName] would drive [llength $loads] loads"
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+# Branch below a gate, or below a buffer for ungated registers: a driver
+# beside the head, and two cluster levels
+proc build_branch {head_net registers x y prefix} {
+  set driver [tree_buffer "${prefix}_driver" $x $y]
+  drive [[$driver findITerm X] getNet] [cluster_levels $registers 2 $prefix]
+  [$driver findITerm A] connect $head_net
+}
+
+# Balancing
+# The regions nearer the port get delay stages ahead of their distribution
+# buffers, from the mean register arrival below each.
+proc registers_below {net} {
+  set registers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[register_pin $iterm]} {
+        lappend registers $inst
+      } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {[[$inst getMaster] findMTerm X] ne "NULL"} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $registers]}
+}
+
+proc delay_ahead {pins stages prefix} {
+  global delay_count
+  if {$stages <= 0} {
+    return
+  }
+  set net [[lindex $pins 0] getNet]
+  lassign [centre_of [lmap pin $pins {pin_centre $pin}]] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set delay [tree_buffer "${prefix}_delay" $x $y]
+    [$delay findITerm A] connect $net
+    set net [[$delay findITerm X] getNet]
+    incr delay_count
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc pins_mean {pins} {
+  set registers {}
+  foreach pin $pins {
+    lappend registers {*}[registers_below [[[$pin getInst] findITerm X] getNet]]
+  }
+  mean_arrival $registers
+}
+
+# Heads whose registers come early get delay stages ahead of their driver,
+# up to the given fraction of the clock's heads. Returns a report line.
+proc balance_heads {clock fraction} {
+  global stage_delay
+  set heads {}
+  foreach driver [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_.*_driver_\d+$} [$driver getName]]} {
+      continue
+    }
+    set clocks [get_property [get_pins [$driver getName]/A] clocks]
+    if {[get_full_name [lindex $clocks 0]] eq $clock} {
+      lappend heads $driver [mean_arrival [registers_below [[$driver findITerm X] getNet]]]
+    }
+  }
+  if {[llength $heads] == 0} {
+    error "no heads on $clock"
+  }
+  set means [lsort -real [lmap {driver mean} $heads {set mean}]]
+  set target [lindex $means [expr {int($fraction * ([llength $means] - 1))}]]
+  set added 0
+  foreach {driver mean} $heads {
+    set stages [expr {int(floor(($target - $mean) / $stage_delay))}]
+    delay_ahead [list [$driver findITerm A]] $stages [$driver getName]
+    incr added [expr {max(0, $stages)}]
+  }
+  format "%s heads  target %.3f ns, %d delay stages" $clock $target $added
+}
