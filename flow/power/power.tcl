@@ -78,7 +78,9 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 # Each corner reads a copy of the nominal extraction with its capacitance
-# unit scaled, as read_signoff_spef does in the back end.
+# unit scaled, as read_signoff_spef does in the back end. A read_spef for a
+# corner replaces that corner's parasitics, so the first read of a corner
+# makes its set (named after the corner) and the lanes' reads add to it.
 proc read_scaled_spef {spef_file corner factor paths} {
   global work
   set channel [open $spef_file]
@@ -96,7 +98,7 @@ proc read_scaled_spef {spef_file corner factor paths} {
       read_spef -corner $corner $scaled_file
       puts "read $spef_file for corner $corner (capacitance x $factor)"
     } else {
-      read_spef -corner $corner -path $path $scaled_file
+      read_spef -name $corner -corner $corner -path $path $scaled_file
       puts "read $spef_file into $path for corner $corner (capacitance x $factor)"
     }
   }
@@ -259,38 +261,40 @@ foreach lane $lanes {
 # Drivers without parasitics
 # The only drivers that the extraction leaves out should be those of nets
 # with no load, such as the registers' unused inverted outputs.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set listing [sta::redirect_string_end]
-set parasitics [lindex [split [string trim $listing] "\n"] 0]
-set loaded_unannotated {}
-foreach line [lrange [split [string trim $listing] "\n"] 1 end] {
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" && [get_ports -quiet $name] ne ""} {
-    set pin [sta::get_port_pin [get_ports $name]]
-  }
-  if {$pin eq ""} {
-    fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
-  }
-  set connected [$pin connected_pin_iterator]
-  while {[$connected has_next]} {
-    set other [$connected next]
-    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
-      lappend loaded_unannotated $name
-      break
+proc parasitic_annotation {corner} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $corner -report_unannotated
+  set lines [split [string trim [sta::redirect_string_end]] "\n"]
+  set loaded {}
+  set partial 0
+  foreach line $lines {
+    regexp {Found (\d+) partially} $line -> partial
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
     }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      set pin [sta::get_port_pin [get_ports $name]]
+    }
+    if {$pin eq ""} {
+      fail "report_parasitic_annotation names $name, which is neither a pin nor a port"
+    }
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        lappend loaded $name
+        break
+      }
+    }
+    $connected finish
   }
-  $connected finish
-}
-if {[regexp {Found (\d+) partially} $listing -> partial]} {
-  append parasitics "\npartially annotated drivers $partial"
-}
-append parasitics "\ndrivers of a loaded net without parasitics [llength $loaded_unannotated]"
-if {[llength $loaded_unannotated] > 0} {
-  append parasitics ", such as [join [lrange $loaded_unannotated 0 4] {, }]"
+  set text "[lindex $lines 0]\npartially annotated drivers $partial"
+  append text "\ndrivers of a loaded net without parasitics [llength $loaded]"
+  if {[llength $loaded] > 0} {
+    append text ", such as [join [lrange $loaded 0 4] {, }]"
+  }
+  return $text
 }
 
 # Reports
@@ -312,8 +316,8 @@ foreach corner $corners {
   puts $channel [string trimright $annotation]
   puts $channel [format "clock pins %d, annotated %d" $clock_pins $clock_annotated]
   puts $channel ""
-  puts $channel "Parasitic annotation (report_parasitic_annotation)"
-  puts $channel [string trimright $parasitics]
+  puts $channel "Parasitic annotation (report_parasitic_annotation -name $corner)"
+  puts $channel [parasitic_annotation $corner]
   puts $channel ""
   puts $channel "Design (report_power -corner $corner -digits 5)"
   sta::redirect_string_begin

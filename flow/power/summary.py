@@ -40,7 +40,7 @@ def read_corner(path, groups, problems):
     activity = section(text, "Activity annotation (report_activity_annotation)")
     design = section(text, f"Design (report_power -corner {path.stem.split('_')[-1]} -digits 5)")
     group_rows = section(text, "Groups (W)")
-    parasitics = section(text, "Parasitic annotation (report_parasitic_annotation)")
+    parasitics = section(text, f"Parasitic annotation (report_parasitic_annotation -name {path.stem.split('_')[-1]})")
     sections = (("activity annotation", activity), ("report_power", design), ("groups", group_rows),
                 ("parasitic annotation", parasitics))
     for name, body in sections:
@@ -122,9 +122,11 @@ def main():
                     problems.append(f"the groups' {label} power at {corner_name} adds up to {sums[column]:.5e} W, "
                                     f"report_power gives {reference:.5e} W")
 
+        for corner_name, corner in corners.items():
+            if corner["unannotated_drivers"]:
+                problems.append(f"{corner['unannotated_drivers']} drivers of a loaded net have no parasitics "
+                                f"at {corner_name}")
         typ = corners["typ"]
-        if typ["unannotated_drivers"]:
-            problems.append(f"{typ['unannotated_drivers']} drivers of a loaded net have no parasitics")
         pins = typ["annotated"] + typ["unannotated"]
         # Shares are cut, not rounded, so that 94.996% does not print as 95.00%
         pin_share = math.floor(1e4 * typ["annotated"] / pins) / 1e4 if pins else 0.0
