@@ -203,10 +203,14 @@ What was not run
 - The top. Its layouts were at detailed routing when this record was
   written, and the antenna ECO's final files were expected around 04:00
   UTC. ``make report-power-top`` has run only on the development build,
-  on a netlist of the top written after its global route and without the
-  top's extraction, where it failed as it should on the missing wires.
-  There the Verilator build of the top with four lane netlists took
-  309 s, the workload run 10 s and the OpenSTA session 108 to 118 s.
+  at 02:10 UTC on copies of the clone's routed top (``9_drt``, before the
+  top's two ECOs and the antenna ECO) and its extraction, with the lane's
+  final files. It passed in 442 s (Verilator build and workload run
+  314 s, OpenSTA 121 s), with every pin and clock pin annotated, no
+  loaded driver without parasitics and no partly annotated one. Each lane
+  instance took 40.06 to 40.20 mW at typical, against 40.03 mW in the
+  lane's own report. These are not release 1.2's figures and are left out
+  of the table.
 - Glitch power is left out, because the dump comes from a simulation
   without cell delays.
 - The lane's activity is that of lane 0 in the workload's window alone.
