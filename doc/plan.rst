@@ -233,6 +233,37 @@ and cluster stages (about 0.8 ns at the slow corner), which covers the
 bank's input hold of about 1 ns together with the hold margin of its input
 registers. The flow stops if a lead leaves 0.6 to 2.2 ns.
 
+Top clock tree
+--------------
+
+The top's 3,270 registers lie in a band about 115 um high and 3.6 mm long,
+north of the lanes. Its clock keeps the trunk of release 1.0: a chain from
+the ``core_clk`` port down the west edge and along the band to a root
+between lanes 1 and 2, a balanced binary tree from the root to the four
+lanes' pins, and another from the band's middle to sixteen taps, one in
+each 228 um segment. A clock gate whose registers lie in several segments
+gets a clone in each (about 95 clones).
+
+Below the taps the branches are built as in the lane. Every clock gate and
+a buffer for each segment's ungated registers heads a branch with a driver
+and two cluster levels, and one distribution level joins the heads to
+their tap. A gate that placement left more than 100 um from its registers
+is moved to them first: in the first trial one output-stage gate drove a
+0.34 pF wire to its registers and came out 1 ns late. Release 1.2 built
+these local trees with the generic builder and then needed 974 delay
+buffers to bring its branch heads together.
+
+The delay cells that remain have two causes. The heads below the 80th
+percentile of the heads' mean arrival get delay stages ahead of their
+driver, mostly small heads whose clusters are light (16 stages in the
+first trial). The top's registers and the lanes' registers must line up
+for the paths between them. The lanes' registers see the pin arrival plus
+the lane's insertion delay from its timing view, and the chain between
+the root and the side that comes early is lengthened, one buffer at a
+time, until the gap stops shrinking (6 buffers ahead of the register tree
+in the first trial, against the new lane). About 20 delay cells then
+remain, against the target of 300.
+
 Output budget
 -------------
 

@@ -45,7 +45,8 @@ $(LANE_PNR)/9_drt.odb: $(LANE_PNR)/8_grt.odb $(call src,$(BACKEND_SCRIPTS)/drt.t
 $(LANE_PNR)/9_drt.spef: $(LANE_PNR)/9_drt.odb ;
 
 # Hold repair on the extracted routed lane, as an ECO with rerouting
-$(LANE_PNR)/10_eco.odb: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef $(call src,$(BACKEND_SCRIPTS)/eco.tcl) \
+$(LANE_PNR)/10_eco.odb: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef \
+    $(call src,$(BACKEND_SCRIPTS)/eco.tcl $(BACKEND_SCRIPTS)/clock_tree.tcl) \
     $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),eco,10_eco)
 

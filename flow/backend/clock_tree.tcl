@@ -184,3 +184,85 @@ proc balance_heads {clock fraction} {
   }
   format "%s heads  target %.3f ns, %d delay stages" $clock $target $added
 }
+
+# Trunk balance again on extracted parasitics
+# Each region's chain of delay stages ahead of its distribution buffers is
+# lengthened or shortened so that the regions' mean register arrivals meet
+# at the latest region without its stages.
+proc region_chain {clock region} {
+  set block [ord::get_db_block]
+  set inputs {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_${clock}_region${region}_distribution_level1_\\d+\$" [$inst getName]]} {
+      lappend inputs [$inst findITerm A]
+    }
+  }
+  set chain {}
+  if {[llength $inputs] == 0} {
+    return [list $inputs $chain]
+  }
+  set net [[lindex $inputs 0] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp "^clock_${clock}_region${region}_delay_\\d+\$" [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  list $inputs $chain
+}
+
+proc remove_stage {buffer} {
+  global rebalanced_nets
+  set input [[$buffer findITerm A] getNet]
+  lappend rebalanced_nets $input
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+proc rebalance_regions {stage_delay} {
+  global delay_count
+  set lines {}
+  set clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(.+)_region(\d+)_distribution_level1_\d+$} [$inst getName] -> clock region]} {
+      dict set clocks $clock $region 1
+    }
+  }
+  dict for {clock regions} $clocks {
+    set raw {}
+    foreach region [lsort -integer [dict keys $regions]] {
+      lassign [region_chain $clock $region] inputs chain
+      set mean [pins_mean $inputs]
+      lappend raw $region [llength $chain] $mean [expr {$mean - [llength $chain] * $stage_delay}]
+    }
+    set target [tcl::mathfunc::max {*}[lmap {region stages mean bare} $raw {set bare}]]
+    foreach {region stages mean bare} $raw {
+      set wanted [expr {int(round(($target - $bare) / $stage_delay))}]
+      lassign [region_chain $clock $region] inputs chain
+      for {set stage $stages} {$stage > $wanted} {incr stage -1} {
+        remove_stage [lindex $chain [expr {$stage - 1}]]
+      }
+      if {$wanted > $stages} {
+        delay_ahead $inputs [expr {$wanted - $stages}] "clock_${clock}_region$region"
+        lappend ::rebalanced_nets [[lindex $inputs 0] getNet]
+      }
+      lappend lines [format "%s region %d  mean arrival %.3f ns with %d delay stages, now %d" \
+        $clock $region $mean $stages $wanted]
+    }
+  }
+  return $lines
+}

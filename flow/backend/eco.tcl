@@ -2,27 +2,51 @@
 # the touched nets, antenna repair. Writes 10_eco.odb and 10_eco.spef.
 
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 open_built 9_drt.odb {slow fast} $pnr_dir/9_drt.spef
 set reports $pnr_dir/reports
 report_corners 10_eco_before
 
-# Hold on extracted parasitics
-# The tree was balanced on estimated wires. Extracted, the gated branches
-# come out up to 0.4 ns faster than global routing had them, and some
-# shift paths into the ungated registers miss hold. Those are repaired here
-# and routed again. Only the nets of new or moved cells lose their wires.
-if {[sta::worst_slack_cmd min] < 0} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-
-  routing_setup
-  global_route -start_incremental
+# Clock trunk and hold on extracted parasitics
+# The trunk's delay stages were counted on estimated wires, and both the
+# placement and the global-route estimates miss the long trunk wires (in
+# R18 the north region came out 0.28 ns late, and 0.44 ns early with another
+# wire estimate). Each region's chain is set again here from the extracted
+# arrivals. The tree was balanced on estimated wires, and extracted, some
+# shift paths into the ungated registers miss hold. Both are repaired here
+# and routed again. Only the nets of new, moved or rewired cells lose their
+# wires.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+routing_setup
+global_route -start_incremental
+set clock_buffer sg13g2_buf_8
+set rebalanced_nets {}
+set balance_lines [rebalance_regions 0.10]
+puts [join $balance_lines "\n"]
+set channel [open $reports/10_eco_trunk.rpt w]
+puts $channel [join $balance_lines "\n"]
+close $channel
+if {[llength $rebalanced_nets] > 0 || [sta::worst_slack_cmd min] < 0} {
   repair_timing -hold -hold_margin 0.05
+
+  # Only new cells are legalized. A moved cell would reroute its nets, and
+  # a rerouted trunk net changed its delay by 0.3 ns in R18.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -36,7 +60,7 @@ if {[sta::worst_slack_cmd min] < 0} {
       }
     }
   }
-  set touched [lsort -unique $touched]
+  set touched [lsort -unique [concat $touched $rebalanced_nets]]
   foreach net $touched {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -64,6 +88,8 @@ if {[sta::worst_slack_cmd min] < 0} {
   if {![design_is_routed]} {
     error "unrouted nets remain after hold repair"
   }
+} else {
+  global_route -end_incremental
 }
 
 

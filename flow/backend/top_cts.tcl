@@ -230,6 +230,8 @@ detailed_placement
 set fanout_limit 8
 set port_buffer sg13g2_buf_16
 set branch_count 0
+set gate_reach 100.0
+set moved_gates 0
 for {set k 0} {$k < $segments} {incr k} {
   set tap [lindex $tap_nets $k]
   set heads {}
@@ -247,7 +249,16 @@ for {set k 0} {$k < $segments} {incr k} {
         if {[register_pin $load]} {set load} else continue
       }]
       if {[llength $registers] > 0} {
+        # A gate placed away from its registers is moved to them, so that
+        # its driver does not pull a long wire to the first cluster level.
         lassign [pin_centre $iterm] x y
+        lassign [centre_of [lmap pin $registers {pin_centre $pin}]] centre_x centre_y
+        if {abs($centre_x - $x) + abs($centre_y - $y) > [dbu $gate_reach]} {
+          $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+          set x $centre_x
+          set y $centre_y
+          incr moved_gates
+        }
         build_branch $output $registers $x $y "clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
         incr branch_count
       }
@@ -270,7 +281,7 @@ for {set k 0} {$k < $segments} {incr k} {
     $input connect $tap
   }
 }
-puts "$branch_count branches"
+puts "$branch_count branches, $moved_gates gates moved to their registers"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
