@@ -78,6 +78,9 @@ proc pin_centre {term} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Antenna diodes on tie nets (the top's diode at every lane input) carry no
+# signal and are not counted as tied pins
+set diode sg13g2_antennanp
 set ties 0
 set tied [dict create]
 set largest 0
@@ -91,10 +94,13 @@ foreach tie [instances_of {sg13g2_tiehi sg13g2_tielo}] {
     }
     lassign [pin_centre $iterm] tx ty
     set fanout 0
-    foreach load [concat [[$iterm getNet] getITerms] [[$iterm getNet] getBTerms]] {
-      if {$load eq $iterm} {
-        continue
+    set loads [[$iterm getNet] getBTerms]
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && [[[$load getInst] getMaster] getName] ne $diode} {
+        lappend loads $load
       }
+    }
+    foreach load $loads {
       lassign [pin_centre $load] x y
       dict incr tied [list $master [region_of $y]]
       set reach [expr {max($reach, abs($x - $tx) + abs($y - $ty))}]
