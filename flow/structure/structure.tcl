@@ -187,12 +187,14 @@ switch $level {
     set branch_delay_limit 300
     set branch_delays 0
     foreach inst [$block getInsts] {
-      if {[regexp {(^|/)branch_delay_[0-9]+$} [$inst getName]]} {
+      # Release 1.2 named them branch_delay_N; the shared builder names the
+      # head and lane-balance stages *_delay_N and tree_delay_N
+      if {[regexp {(^|/)(branch_delay|tree_delay)_[0-9]+$|^clock_.*_delay_[0-9]+$} [$inst getName]]} {
         incr branch_delays
       }
     }
     judge [expr {$branch_delays <= $branch_delay_limit}] \
-      "branch delays: $branch_delays balancing buffers (branch_delay_*), at most $branch_delay_limit"
+      "branch delays: $branch_delays balancing buffers (branch_delay_*, tree_delay_*, clock_*_delay_*), at most $branch_delay_limit"
     note "clock cells: $cell_text"
 
     # Each lane's registers see its core_clk pin plus the insertion delay
