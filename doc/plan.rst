@@ -222,16 +222,27 @@ two taps from the port, then sees about 2.5 ns, and region 3, at the port,
 about 1.5 ns. The nearer regions get delay stages of about 0.12 ns ahead of
 their distribution buffers, and small heads, which are early, get stages
 ahead of their driver up to the 80th percentile of the heads. We expect
-about 60 delay stages and so about 870 buffers, a mean insertion near
-2.5 ns at the clock tree stage and somewhat less once routed, and a spread
-of 0.4 ns. Repeaters every 300 um on the trunk were tried and added
-0.3 ns, since the stages cost more than the wire they shortened.
+about 50 delay stages and so about 860 buffers, a mean insertion near
+2.3 ns at the clock tree stage and about 2 ns once routed, and a spread of
+0.35 ns. Repeaters every 300 um on the trunk were tried and added 0.3 ns,
+since the stages cost more than the wire they shortened.
 
-Each bank's clock gate hangs on its region's distribution input. The bank
-is then clocked ahead of its capture registers by the distribution, driver
-and cluster stages (about 0.8 ns at the slow corner), which covers the
-bank's input hold of about 1 ns together with the hold margin of its input
-registers. The flow stops if a lead leaves 0.6 to 2.2 ns.
+The trunk's long corridor wires are what the estimates get wrong. The
+platform's clock wire estimate has about four times Metal4's resistance,
+where these wires are routed, and with it the first routed lane (R18) had
+its north region 0.28 ns late. The tree stage therefore estimates clock
+wires at Metal4's resistance. Even so, one trunk net of 730 um took 0.62 ns
+in one route and 0.33 ns in another, so the trunk nets are routed at double
+width, and the lane's ECO sets each region's delay stages again from the
+extracted arrivals. Only the new delay cells are legalized there, so that
+no trunk net is routed again. With both, the third lane of R18 came out at
+1.92 ns of mean insertion and 0.34 ns of spread.
+
+Each bank's clock gate hangs on its region's distribution input, and moves
+up the trunk a buffer stage at a time until the bank is clocked at least
+0.8 ns ahead of its capture registers at the slow corner. The lead covers
+the bank's input hold of about 1 ns together with the hold margin of its
+input registers. The flow stops if a lead leaves 0.6 to 2.2 ns.
 
 Top clock tree
 --------------
