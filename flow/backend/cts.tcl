@@ -179,17 +179,6 @@ foreach clock [all_clocks] {
   }
 }
 puts "[expr {[llength $bank_gates] / 3}] bank clock gates"
-
-# Trunk wires at double width. Routed at the minimum width, one
-# corridor trunk net took 0.62 ns in one route and 0.33 ns in another (R18).
-# Double spacing as well overflowed the corridor in global route.
-create_ndr -name clock_trunk -width {Metal2:Metal5 0.4}
-foreach net [$block getNets] {
-  if {[regexp {^(core_clk|link_clk)_buffered$|^clock_.*_trunk_region\d+_\d+_net$} [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    puts "trunk net [$net getName] at double width"
-  }
-}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
