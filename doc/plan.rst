@@ -232,11 +232,11 @@ platform's clock wire estimate has about four times Metal4's resistance,
 where these wires are routed, and with it the first routed lane (R18) had
 its north region 0.28 ns late. The tree stage therefore estimates clock
 wires at Metal4's resistance. Even so, one trunk net of 730 um took 0.62 ns
-in one route and 0.33 ns in another, so the trunk nets are routed at double
-width, and the lane's ECO sets each region's delay stages again from the
-extracted arrivals. Only the new delay cells are legalized there, so that
-no trunk net is routed again. With both, the third lane of R18 came out at
-1.92 ns of mean insertion and 0.34 ns of spread.
+in one route and 0.33 ns in another, so the lane's ECO sets each region's
+delay stages again from the extracted arrivals. Only the new delay cells
+are legalized there, so that no trunk net is routed again. On the second
+lane of R18 that gave 2.26 ns of mean insertion and 0.37 ns of spread. The
+mean is set by region 1's path, which the balance cannot shorten.
 
 Each bank's clock gate hangs on its region's distribution input, and moves
 up the trunk a buffer stage at a time until the bank is clocked at least
