@@ -252,6 +252,26 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 455,893 after the ECO (134 diodes), 455,164 before
+   * - R17
+     - 5fd32c1 in a scratch clone
+     - both levels, release 1.2 rebuilt on this machine
+     - layouts only, own power and structure reports (release 1.3's before figures); no sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R18
+     - 62dc876 to 5d6e952 (development)
+     - lane (four builds, two ECO trials), top on the second lane
+     - to views (lane) and through the antenna ECO (top); sign-off of the second lane (FAIL, output hold) and of its top (FAIL only on levels and record)
+     - lane +0.248, top +0.161 (sign-off)
+     - 0
+     - lane -0.060 (fast, output), top +0.048 (sign-off)
+     - 0
+     - 0
+     - lane 530,680, top 405,870 (sign-off)
 
 Sign-off runs
 -------------
@@ -334,4 +354,6 @@ Records
    r14_release_1_1_one_run
    r15_wire_keeping_eco
    r16_release_1_2
+   r17_power_before
+   r18_clock_trees
    history

@@ -7,8 +7,8 @@ and how it moves with the corner, so the project now has its own report,
 ``make report-power`` (``make report-power-lane`` and
 ``make report-power-top`` for one level). R17 ran it on release 1.2's
 layouts, rebuilt from 5fd32c1, to give the figures that recovery starts
-from. Only the lane was reported, because the top's layouts were still
-being built.
+from. The lane was reported first, and the top once its layouts were
+built.
 
 How the report works
 --------------------
@@ -197,20 +197,62 @@ annotation at every corner. After it each lane instance took 40.02 mW
 there. The lane's own report reads one extraction per corner and was not
 affected.
 
+Top
+---
+
+``make report-power-top`` then ran in the same clone on the antenna ECO's
+final top, once its files existed (typical corner, mW; 537 s of which the
+simulation took 381 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow
+     - Typical
+     - Fast
+     - Share at typical
+   * - Clock network
+     - 15.805
+     - 19.852
+     - 24.657
+     - 8.3%
+   * - Registers
+     - 11.039
+     - 13.142
+     - 15.899
+     - 5.5%
+   * - Combinational logic
+     - 5.979
+     - 7.046
+     - 8.215
+     - 3.0%
+   * - SRAMs (four buffer banks)
+     - 31.085
+     - 37.942
+     - 48.716
+     - 15.9%
+   * - Lanes (four instances)
+     - 132.228
+     - 160.447
+     - 196.984
+     - 67.3%
+   * - Total
+     - 196.135
+     - 238.428
+     - 294.473
+     -
+
+All 434,347 pins and 39,855 clock pins took their activity from the dump.
+The top's own clock network is its largest group after the SRAMs, and the
+lanes carry two thirds of its power.
+
 What was not run
 ----------------
 
-- The top. Its layouts were at detailed routing when this record was
-  written, and the antenna ECO's final files were expected around 04:00
-  UTC. ``make report-power-top`` has run only on the development build,
-  at 02:10 UTC on copies of the clone's routed top (``9_drt``, before the
-  top's two ECOs and the antenna ECO) and its extraction, with the lane's
-  final files. It passed in 442 s (Verilator build and workload run
-  314 s, OpenSTA 121 s), with every pin and clock pin annotated, no
-  loaded driver without parasitics and no partly annotated one. Each lane
-  instance took 40.06 to 40.20 mW at typical, against 40.03 mW in the
-  lane's own report. These are not release 1.2's figures and are left out
-  of the table.
+- The top's report before the antenna ECO's final files existed, which
+  was run only on a development copy of the routed top (``9_drt``) and is
+  left out of the table.
 - Glitch power is left out, because the dump comes from a simulation
   without cell delays.
 - The lane's activity is that of lane 0 in the workload's window alone.

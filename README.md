@@ -18,8 +18,8 @@ the band between.*
 Release 1.2, the current release, is commit 5fd32c1, signed off by its
 release run [R16](runs/r16_release_1_2.rst). It adds to release 1.0's top
 an antenna ECO that keeps every net's wire. Release 1.3 (power and area
-recovery at both levels) is in development on main and is not yet built or
-signed off. Release 1.2 stays named by commit 5fd32c1 and buildable from
+recovery at both levels) is in development on main and is not yet built
+from one commit or signed off (below). Release 1.2 stays named by commit 5fd32c1 and buildable from
 it. Earlier releases are in the [release history](runs/history.rst).
 
 ## Targets and results of release 1.2
@@ -47,6 +47,32 @@ The top's figures are those after the antenna ECO (`hcu_top_antenna`).
 | Hand-off views | read back, top's Liberty within 2% of the period | pass, within 0.061 ns on every port group (limit 0.167 ns) | R16 |
 | Antenna ratio at own gates, stricter deck | at most 200 | none over (`make check-strict-antenna`), the 58 markers (24 lane, 34 top) all in the kit's SRAMs (202.7 to 222.0). Largest 199.6 top, 199.2 lane (`make report-antenna-margin`) | R16 |
 
+## Release 1.3 in development
+
+Release 1.3 rebuilds both levels with new clock and tie structure. The
+lane's clock tree is built from its register map and balanced again on
+extracted parasitics, the top's branches use the same builder, and tie
+cells serve up to eight pins each. The targets and the best figures of the
+development builds ([R18](runs/r18_clock_trees.rst); release 1.2's from
+[R17](runs/r17_power_before.rst) and R16) are:
+
+| Target | Release 1.2 | Best so far | Build |
+|---|---|---|---|
+| Lane `power_mw`, at most 19.0 mW | 21.296 | 17.625 | R18b |
+| Top `power_mw`, at most 110.0 mW | 123.213 | 97.316 | R18b |
+| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 530,680 | R18b |
+| Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 405,870 | R18b |
+| Lane clock buffers, at most 1,000 | 1,712 | 851 | R18b |
+| Lane mean insertion, at most 2.2 ns; spread, at most 0.45 ns | 3.042 and 0.684 ns | 1.964 and 0.516 ns (R18a); 2.263 and 0.370 ns (e2) | R18 |
+| Top balancing delay buffers, at most 300 | 972 | 29 | R18b |
+| Tie cells, one per eight tied pins (597 lane, 413 top) | one per pin | 614 and 432 | R18b |
+| Setup and hold, at least +0.100 and +0.030 ns | see below | lane +0.248 and -0.060 ns, top +0.161 and +0.048 ns | R18b |
+
+The lane's sign-off of R18b fails on one output hold (`hit_data[60]`, fast
+corner), which came from the trunk's region balance that the ECO now sets
+again. No build has yet run main's scripts at both levels, and none is
+signed off.
+
 ## Status
 
 Closed since release 1.0:
@@ -56,7 +82,7 @@ Closed since release 1.0:
 
 Open, with details under Known weaknesses in the [integration notes](doc/integration.rst):
 
-- Density rules and metal fill, power at the slow and fast corners, and ATPG were not run.
+- Density rules and metal fill, and ATPG were not run. Power by group at the three corners is `make report-power` (R17, R18).
 - A top rebuild lands on one of two or more layouts, so a top figure's fourth decimal holds only for its run.
 - The stricter antenna deck is an own check, since sign-off can't see the gates it judges.
 - A chip that integrates release 1.0 or 1.1 must time the block with release 1.2's models.
