@@ -33,8 +33,9 @@ Builds
      - lane from the clock tree with the trunk nets at double width
      - f74f272, reverted in 296cc68
    * - R18d
-     - lane from the clock tree with main's scripts at 5d6e952
-     - running when this record was written
+     - lane from the clock tree with main's lane scripts at 5d6e952, then
+       sign-off
+     - 5d6e952
 
 Lane
 ----
@@ -120,6 +121,23 @@ Tried and dropped:
   drivers and loads on those nets without parasitics: the extraction of a
   double-width net has no connected path from driver to loads. R18c's
   figures are void and the rule was reverted.
+
+R18d ran main's lane scripts from R18b's placement. Its detailed route
+came out as R18b's (the regions' extracted means before the ECO were the
+same to the picosecond), and its ECO set the same stages as e2. Sign-off
+(``signoff run signoff/hcu_lane.toml -j 8``, excerpt
+``runs/signoff/hcu_lane_r18d.txt``) passed 29 checks and failed only
+``record``, whose figures are release 1.2's. The output hold that R18b
+missed now passes, and every release 1.3 goal is met:
+
+.. code-block:: text
+
+   power_mw=17.701 cell_area_um2=5.3084e+05 setup_slack_ns=0.30004 hold_slack_ns=0.050474
+   SIGNOFF FAIL hcu_lane (not signed off): 29 passed; failed: record
+
+Its structure report: 858 clock buffers, ``core_clk`` mean 2.263 ns (FAIL
+against 2.2 ns) and spread 0.370 ns (PASS), ``link_clk`` 1.103 and
+0.144 ns, 614 ties (FAIL).
 
 ``signoff run signoff/hcu_lane.toml`` on R18b (four threads, 17 min):
 27 checks passed, ``slack`` failed on the output hold above, ``goals`` on
@@ -226,8 +244,8 @@ R18b's top.
 Not run or open
 ---------------
 
-- R18d, the lane with main's scripts, and a top on it. A release run must
-  rebuild both levels.
+- A top on R18d's lane, and so the top with main's scripts. A release run
+  must rebuild both levels from one commit.
 - The tie target: 614 ties for 4,766 pins in the lane and 432 for 3,300
   at the top, 3% and 5% over, at a reach of 50 um. Reaching it takes a
   reach of about 140 um in the lane and 220 um at the top.

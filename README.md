@@ -58,20 +58,20 @@ development builds ([R18](runs/r18_clock_trees.rst); release 1.2's from
 
 | Target | Release 1.2 | Best so far | Build |
 |---|---|---|---|
-| Lane `power_mw`, at most 19.0 mW | 21.296 | 17.625 | R18b |
+| Lane `power_mw`, at most 19.0 mW | 21.296 | 17.701 | R18d |
 | Top `power_mw`, at most 110.0 mW | 123.213 | 97.316 | R18b |
-| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 530,680 | R18b |
+| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 530,840 | R18d |
 | Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 405,870 | R18b |
-| Lane clock buffers, at most 1,000 | 1,712 | 851 | R18b |
-| Lane mean insertion, at most 2.2 ns; spread, at most 0.45 ns | 3.042 and 0.684 ns | 1.964 and 0.516 ns (R18a); 2.263 and 0.370 ns (e2) | R18 |
+| Lane clock buffers, at most 1,000 | 1,712 | 858 | R18d |
+| Lane mean insertion, at most 2.2 ns; spread, at most 0.45 ns | 3.042 and 0.684 ns | 2.263 and 0.370 ns (mean missed) | R18d |
 | Top balancing delay buffers, at most 300 | 972 | 29 | R18b |
 | Tie cells, one per eight tied pins (597 lane, 413 top) | one per pin | 614 and 432 | R18b |
-| Setup and hold, at least +0.100 and +0.030 ns | see below | lane +0.248 and -0.060 ns, top +0.161 and +0.048 ns | R18b |
+| Setup and hold, at least +0.100 and +0.030 ns | see below | lane +0.300 and +0.050 ns (R18d), top +0.161 and +0.048 ns (R18b) | R18 |
 
-The lane's sign-off of R18b fails on one output hold (`hit_data[60]`, fast
-corner), which came from the trunk's region balance that the ECO now sets
-again. No build has yet run main's scripts at both levels, and none is
-signed off.
+R18d, the lane with main's scripts, passes every sign-off check but
+`record` (its figures moved from release 1.2's). The top was built only
+on an earlier lane (R18b), and no build has run main's scripts at both
+levels, so nothing of release 1.3 is signed off.
 
 ## Status
 
