@@ -265,13 +265,13 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
    * - R18
      - 62dc876 to 5d6e952 (development)
      - lane (four builds, two ECO trials), top on the second lane
-     - to views (lane) and through the antenna ECO (top); sign-off of the second lane (FAIL, output hold) and of its top (FAIL only on levels and record)
-     - lane +0.248, top +0.161 (sign-off)
+     - to views (lane) and through the antenna ECO (top); sign-off of R18b's lane (FAIL, output hold), of its top (FAIL only on levels and record) and of R18d's lane with main's scripts (FAIL only on record)
+     - lane +0.300 (R18d), top +0.161 (sign-off)
      - 0
-     - lane -0.060 (fast, output), top +0.048 (sign-off)
+     - lane +0.050 (R18d), top +0.048 (sign-off)
      - 0
      - 0
-     - lane 530,680, top 405,870 (sign-off)
+     - lane 530,840 (R18d), top 405,870 (sign-off)
 
 Sign-off runs
 -------------
