@@ -38,7 +38,7 @@ proc cell_states {} {
 }
 
 # Nets of new, moved or resized cells lose their wires, and are routed again
-proc reroute_touched {before stage} {
+proc reroute_touched {before stage {one_by_one 0}} {
   global reports
   set block [ord::get_db_block]
   set touched {}
@@ -62,7 +62,13 @@ proc reroute_touched {before stage} {
   }
   puts "$stage: [llength $touched] nets rerouted"
   global_connect
-  global_route -end_incremental
+  if {$one_by_one} {
+    foreach net [lsort -command compare_names $touched] {
+      route_alone $net
+    }
+  } else {
+    global_route -end_incremental
+  }
 
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   set violations [drt::detailed_route_num_drvs]
@@ -80,6 +86,30 @@ proc reroute_touched {before stage} {
     error "$stage: unrouted nets remain"
   }
   return [list [llength $touched] $violations $antennas $rounds]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# One net in a router window of its own, with congestion allowed. In a
+# shared window the global router takes the nets in the order of their
+# memory addresses, which move with the paths and variables the tool starts
+# with, and it tears up other nets for congestion in the same order. The
+# hold buffer's two nets share a gcell, so that order set their layers, and
+# the top had two final layouts. The net is made dirty by taking one pin
+# off before the window opens and putting it back inside.
+proc route_alone {net} {
+  set iterm [lindex [lsort -command compare_names [$net getITerms]] 0]
+  $net clearGuides
+  $iterm disconnect
+  global_route -start_incremental
+  $iterm connect $net
+  global_route -end_incremental -allow_congestion
+  grt::set_allow_congestion 0
+  if {[llength [$net getGuides]] == 0} {
+    error "[$net getName] has no route guides"
+  }
 }
 
 # Only new and changed cells move in legalisation; the rest stay locked
@@ -249,11 +279,13 @@ set hold_nets 0
 set hold_violations $drive_violations
 set hold_antennas $drive_antennas
 if {$hold_drive < $hold_margin} {
+  # The repair's nets are routed one at a time afterwards, so no router
+  # window is open. The drive nets keep their shared window, since routed
+  # one at a time their detailed route took over 30 minutes instead of 5.
   set before [cell_states]
-  global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin
   legalise $before
-  lassign [reroute_touched $before 10_eco2_hold] hold_nets hold_violations hold_antennas
+  lassign [reroute_touched $before 10_eco2_hold 1] hold_nets hold_violations hold_antennas
 }
 
 set channel [open $reports/10_eco2_route.rpt w]
