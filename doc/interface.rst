@@ -245,14 +245,16 @@ disabled, every coefficient-valid flag is clear and every epoch tracker is
 unlocked.
 
 A **link reset** of lane k acts on the write side of that lane's FIFO only.
-It blocks writes and leaves the write pointer, the drop marks and the drop
-count at their values. The core side sees the link reset through a
-synchronizer and, while it sees it, discards every word up to the
-synchronized write pointer and holds the epoch tracker unlocked. Writes
-resume four link cycles after the synchronized link reset is released, which
-is later than the core side stops discarding. Words written before the reset
-are therefore discarded (counted in ``DISCARDS``), no old word is read twice,
-and the first word written after the reset is the first one processed. Hits
+It closes writes two link edges after it asserts, in step with the link
+clock, and leaves the write pointer, the drop marks and the drop count at
+their values. Words offered at those two edges may still be written. The core
+side sees the link reset through a synchronizer and, while it sees it,
+discards the word in its read register and every word up to the synchronized
+write pointer, and holds the epoch tracker unlocked. Writes resume four link
+cycles after the synchronized link reset is released, which is later than the
+core side stops discarding. Words written before or during the reset are
+therefore discarded (counted in ``DISCARDS``), no old word is read twice, and
+the first word written after the reset is the first one processed. Hits
 already in the pipeline are calibrated and sent normally. Other lanes are
 not affected.
 
@@ -312,7 +314,9 @@ and a seen-high bit. Coarse times fall into three regions: LOW (c < 1024),
 HIGH (c >= 3072) and MID (the rest).
 
 An epoch word with number N sets ``E`` = N, locked = 1, fresh = 1 and
-seen-high = 0.
+seen-high = 0. A hit is in the late window when fresh is set and the link
+FIFO took the hit at one of the first 1,024 link edges after the last epoch
+word that it took.
 
 A hit while unlocked gets epoch ``E`` and the EPOCH flag. A hit while locked:
 
@@ -322,33 +326,40 @@ A hit while unlocked gets epoch ``E`` and the EPOCH flag. A hit while locked:
    * - Condition
      - Epoch of the hit
      - Tracker update
-   * - fresh and c in HIGH
+   * - in the window and c in HIGH
      - ``E`` - 1 (mod 2^15), LATE flag
      - none
-   * - fresh and c in MID
+   * - in the window and c in MID
      - ``E``
      - fresh = 0
-   * - fresh and c in LOW
+   * - in the window and c in LOW
      - ``E``
      - none
-   * - not fresh and c in HIGH
+   * - outside the window and c in HIGH
      - ``E``
-     - seen-high = 1
-   * - not fresh and c in MID
+     - fresh = 0, seen-high = 1
+   * - outside the window and c in MID
      - ``E``
-     - none
-   * - not fresh, seen-high and c in LOW
+     - fresh = 0
+   * - outside the window, seen-high and c in LOW
      - ``E``, EPOCH flag
-     - locked = 0 (the rollover came without its epoch word)
-   * - not fresh, not seen-high and c in LOW
+     - fresh = 0, locked = 0 (the rollover came without its epoch word)
+   * - outside the window, not seen-high and c in LOW
      - ``E``
-     - none
+     - fresh = 0
 
-The late window is therefore the HIGH region until the first MID hit after an
-epoch word. A hit outside the window is never dropped; it leaves with the
-EPOCH flag. ``EPOCH_LOST`` counts every change from locked to unlocked caused
-by an epoch-drop mark or by a rollover without an epoch word. The timestamp
-is ``{epoch[14:0], c[11:0], fine[4:0]}`` (32 bits, in fine-phase units).
+The late window therefore closes at the first MID hit after an epoch word,
+or 1,024 link cycles after it, however few hits the link sends. Every hit
+gets its own epoch when the link sends the hits of each epoch in time order
+and within 1,024 link cycles after the next epoch word, and sends no HIGH
+hit of an epoch within 1,024 link cycles after that epoch's word. With a
+coarse tick of one link cycle, a link meets this when it sends each hit at
+most 1,023 ticks after the hit and each epoch word at most 2,048 ticks after
+its rollover. A hit that does not fit the tracker's state is never dropped;
+it leaves with the EPOCH flag. ``EPOCH_LOST`` counts every change from
+locked to unlocked caused by an epoch-drop mark or by a rollover without an
+epoch word. The timestamp is ``{epoch[14:0], c[11:0], fine[4:0]}`` (32 bits,
+in fine-phase units).
 
 After a core reset ``E`` is 0. Unlocking keeps ``E``, so a hit while unlocked
 carries the last epoch with the EPOCH flag. Unlocking because the lane is

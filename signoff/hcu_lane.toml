@@ -46,8 +46,9 @@ reason = "scan flops and chains are added after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n"]
+to = ["u_core_reset.stage*", "u_fifo.u_write_reset.stage*", "u_fifo.u_link_reset.stage*"]
 modes = ["func"]
-reason = "asynchronous resets, released through reset synchronizers in each domain"
+reason = "asynchronous resets into their reset synchronizers, whose outputs clear only their own domain's registers; the link reset's synchronizer feeds only two more synchronizers"
 
 [[crossing]]
 scheme = "other"
@@ -57,8 +58,8 @@ reason = "in test mode the reset pins bypass their synchronizers and reach the f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_gray", "u_fifo.write_bin[4]", "u_fifo.drop_gray", "u_fifo.read_gray", "u_fifo.u_link_reset.stage2"]
-reason = "Gray-coded FIFO pointers and drop count, and the link reset level, each through two flops"
+from = ["u_fifo.write_gray", "u_fifo.write_bin[4]", "u_fifo.drop_gray", "u_fifo.read_gray", "u_fifo.u_link_reset.stage2", "u_fifo.u_write_run.q"]
+reason = "Gray-coded FIFO pointers and drop count, and the link reset and write-side levels, each through two flops"
 
 [[crossing]]
 scheme = "qualified"

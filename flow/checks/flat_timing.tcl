@@ -97,6 +97,7 @@ set_propagated_clock [all_clocks]
 # from hcu_lane_func.sdc are applied here to each instance, with the link
 # clock of that lane. Bound, pins and reasons are the same as there.
 set crossing_bound 5.0
+set drop_count_bound 3.0
 
 proc lane_pins {lane patterns} {
   set pins {}
@@ -119,16 +120,21 @@ foreach lane $lanes {
   set link_clock [get_clocks link${index}_clk]
   set core_sync_inputs [lane_pins $name {
     u_fifo/write_sync*.u_sync.stage1*/D
-    u_fifo/drop_sync*.u_sync.stage1*/D
     u_fifo/u_link_state_sync.stage1*/D
+    u_fifo/u_write_state_sync.stage1*/D
   }]
+  set drop_sync_inputs [lane_pins $name {u_fifo/drop_sync*.u_sync.stage1*/D}]
   set link_sync_inputs [lane_pins $name {u_fifo/read_sync*.u_sync.stage1*/D}]
-  set fifo_read_inputs [lane_pins $name {u_fifo/read_word*/D}]
+  set fifo_read_inputs [lane_pins $name {u_fifo/read_word*/D u_fifo/flush_mark*/D}]
 
-  # Write pointer, drop count and link reset state into the core synchronizers
+  # Write pointer and link reset state into the core synchronizers
   set_max_delay $crossing_bound -ignore_clock_latency -from $link_clock -to $core_sync_inputs
   # The synchronizer resolves a change in any cycle, which leaves no hold relation
   set_false_path -hold -from $link_clock -to $core_sync_inputs
+
+  # Drop count into the core synchronizers
+  set_max_delay $drop_count_bound -ignore_clock_latency -from $link_clock -to $drop_sync_inputs
+  set_false_path -hold -from $link_clock -to $drop_sync_inputs
 
   # Read pointer into the link synchronizers
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $link_sync_inputs

@@ -77,10 +77,18 @@ set_output_delay {*}$core_clock -max $core_delay $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # Clock-domain crossings
-# Each bound keeps a crossing well inside one core period, so every bit of a
-# Gray word lands in the same cycle of its first synchronizer stage, and a
-# FIFO word settles before the write pointer that announces it can be seen.
+# The bound keeps a crossing well inside one core period. The bits of a Gray
+# pointer then reach their first synchronizer stages less than one period of
+# the source clock apart, so the synchronized pointer is always a value that
+# the pointer held, and a FIFO word settles before the write pointer that
+# announces it can be seen.
 set crossing_bound 5.0
+# The core side takes each step of the synchronized drop count as one drop.
+# Two drops leave the link side at least one link period (12.5 ns) apart, so
+# with each bit's path under 3.0 ns they reach the first stages at least
+# 9.5 ns apart: one core period (8.333 ns) and 1.17 ns for the setup window
+# and the clock skew at the four flops.
+set drop_count_bound 3.0
 
 proc crossing_pins {patterns} {
   set pins [get_pins -quiet $patterns]
@@ -92,23 +100,30 @@ proc crossing_pins {patterns} {
 
 set core_sync_inputs [crossing_pins {
   u_fifo/write_sync*.u_sync.stage1*/D
-  u_fifo/drop_sync*.u_sync.stage1*/D
   u_fifo/u_link_state_sync.stage1*/D
+  u_fifo/u_write_state_sync.stage1*/D
 }]
+set drop_sync_inputs [crossing_pins {u_fifo/drop_sync*.u_sync.stage1*/D}]
 set link_sync_inputs [crossing_pins {u_fifo/read_sync*.u_sync.stage1*/D}]
-set fifo_read_inputs [crossing_pins {u_fifo/read_word*/D}]
+set fifo_read_inputs [crossing_pins {u_fifo/read_word*/D u_fifo/flush_mark*/D}]
 
-# Write pointer, drop count and link reset state into the core synchronizers
+# Write pointer and link reset state into the core synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $core_sync_inputs
 # The synchronizer resolves a change in any cycle, which leaves no hold relation
 set_false_path -hold -from [get_clocks link_clk] -to $core_sync_inputs
+
+# Drop count into the core synchronizers
+set_max_delay $drop_count_bound -ignore_clock_latency -from [get_clocks link_clk] -to $drop_sync_inputs
+# The synchronizer resolves a change in any cycle, which leaves no hold relation
+set_false_path -hold -from [get_clocks link_clk] -to $drop_sync_inputs
 
 # Read pointer into the link synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $link_sync_inputs
 # The synchronizer resolves a change in any cycle, which leaves no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $link_sync_inputs
 
-# FIFO words into the core read register, read only behind the synchronized pointer
+# FIFO words into the core read register and the discarded words' drop mark,
+# read only behind the synchronized pointer
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $fifo_read_inputs
 # A word stays unchanged for two core cycles or more before it is read, and hold has no meaning here
 set_false_path -hold -from [get_clocks link_clk] -to $fifo_read_inputs

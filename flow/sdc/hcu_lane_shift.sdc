@@ -64,6 +64,7 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 # The FIFO crossings keep their functional bounds, since the capture cycles of
 # a scan test exercise them too.
 set crossing_bound 5.0
+set drop_count_bound 3.0
 
 proc crossing_pins {patterns} {
   set pins [get_pins -quiet $patterns]
@@ -75,23 +76,30 @@ proc crossing_pins {patterns} {
 
 set core_sync_inputs [crossing_pins {
   u_fifo/write_sync*.u_sync.stage1*/D
-  u_fifo/drop_sync*.u_sync.stage1*/D
   u_fifo/u_link_state_sync.stage1*/D
+  u_fifo/u_write_state_sync.stage1*/D
 }]
+set drop_sync_inputs [crossing_pins {u_fifo/drop_sync*.u_sync.stage1*/D}]
 set link_sync_inputs [crossing_pins {u_fifo/read_sync*.u_sync.stage1*/D}]
-set fifo_read_inputs [crossing_pins {u_fifo/read_word*/D}]
+set fifo_read_inputs [crossing_pins {u_fifo/read_word*/D u_fifo/flush_mark*/D}]
 
-# Write pointer, drop count and link reset state into the core synchronizers
+# Write pointer and link reset state into the core synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $core_sync_inputs
 # The synchronizer resolves a change in any cycle, which leaves no hold relation
 set_false_path -hold -from [get_clocks link_clk] -to $core_sync_inputs
+
+# Drop count into the core synchronizers
+set_max_delay $drop_count_bound -ignore_clock_latency -from [get_clocks link_clk] -to $drop_sync_inputs
+# The synchronizer resolves a change in any cycle, which leaves no hold relation
+set_false_path -hold -from [get_clocks link_clk] -to $drop_sync_inputs
 
 # Read pointer into the link synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $link_sync_inputs
 # The synchronizer resolves a change in any cycle, which leaves no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to $link_sync_inputs
 
-# FIFO words into the core read register, read only behind the synchronized pointer
+# FIFO words into the core read register and the discarded words' drop mark,
+# read only behind the synchronized pointer
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks link_clk] -to $fifo_read_inputs
 # A word stays unchanged for two core cycles or more before it is read, and hold has no meaning here
 set_false_path -hold -from [get_clocks link_clk] -to $fifo_read_inputs

@@ -16,9 +16,9 @@ package hcu_pkg;
   localparam logic [1:0] KIND_HIT = 2'b01;
   localparam logic [1:0] KIND_EPOCH = 2'b10;
 
-  // Link FIFO entry: word plus drop marks
+  // Link FIFO entry: word, drop mark, epoch-drop mark and late-window bit
   localparam int FIFO_DEPTH = 16;
-  localparam int FIFO_WIDTH = LINK_WIDTH + 2;
+  localparam int FIFO_WIDTH = LINK_WIDTH + 3;
 
   // Calibrated hit word
   localparam int ENERGY_WIDTH = 14;

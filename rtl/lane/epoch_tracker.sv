@@ -1,6 +1,8 @@
 // Epoch tracker for the 12-bit coarse counter.
 // An epoch word locks the tracker and opens the late window, in which HIGH
-// coarse times still belong to the previous epoch until the first MID hit.
+// coarse times still belong to the previous epoch. The window closes at the
+// first MID hit after the epoch word, or at the first hit that the link FIFO
+// took more than 1,024 link edges after it (its late-window bit is clear).
 // After a HIGH hit, a LOW hit means the counter rolled over without its epoch
 // word. The tracker then unlocks, as it does on an epoch-drop mark, and both
 // count as an epoch loss.
@@ -14,6 +16,7 @@ module epoch_tracker (
   input  logic [14:0] epoch_number,
   input  logic [1:0]  coarse_top,
   input  logic        epoch_drop_mark,
+  input  logic        late_window,
   output logic [14:0] hit_epoch,
   output logic        hit_epoch_flag,
   output logic        hit_late,
@@ -36,11 +39,13 @@ module epoch_tracker (
 
   // Hit classification
   logic locked_now;
+  logic in_window;
   logic rollover;
 
   assign locked_now = locked & !epoch_drop_mark;
-  assign rollover = locked_now & !fresh & seen_high & low;
-  assign hit_late = locked_now & fresh & high;
+  assign in_window = fresh & late_window;
+  assign rollover = locked_now & !in_window & seen_high & low;
+  assign hit_late = locked_now & in_window & high;
   assign hit_epoch = hit_late ? epoch - 15'd1 : epoch;
   assign hit_epoch_flag = !locked_now | rollover;
   assign lost_event = track & !hold & ((locked & epoch_drop_mark) | (word_hit & rollover));
@@ -66,10 +71,10 @@ module epoch_tracker (
         if (rollover) begin
           locked <= 1'b0;
         end
-        if (fresh & mid) begin
+        if (!in_window | mid) begin
           fresh <= 1'b0;
         end
-        if (!fresh & high) begin
+        if (!in_window & high) begin
           seen_high <= 1'b1;
         end
       end

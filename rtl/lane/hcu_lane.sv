@@ -175,6 +175,7 @@ module hcu_lane
   // Link FIFO
   logic [FIFO_WIDTH-1:0] fifo_word;
   logic                  flush;
+  logic                  flush_mark;
 
   link_fifo u_fifo (
     .link_clk(link_clk),
@@ -192,6 +193,7 @@ module hcu_lane
     .empty(fifo_empty),
     .flush(flush),
     .flush_words(flush_words),
+    .flush_mark(flush_mark),
     .drop_event(drop_event)
   );
 
@@ -203,6 +205,7 @@ module hcu_lane
   logic [14:0] epoch_number;
   logic [1:0]  coarse_top;
   logic        epoch_drop_mark;
+  logic        late_window;
   logic [14:0] hit_epoch;
   logic        hit_epoch_flag;
   logic        hit_late_flag;
@@ -223,12 +226,14 @@ module hcu_lane
     .enable(decode_enable),
     .word_valid(fifo_valid),
     .word(fifo_word),
+    .flush_mark(flush_mark),
     .track(track),
     .word_hit(word_hit),
     .word_epoch(word_epoch),
     .epoch_number(epoch_number),
     .coarse_top(coarse_top),
     .epoch_drop_mark(epoch_drop_mark),
+    .late_window(late_window),
     .hit_epoch(hit_epoch),
     .hit_epoch_flag(hit_epoch_flag),
     .hit_late_flag(hit_late_flag),
@@ -253,6 +258,7 @@ module hcu_lane
     .epoch_number(epoch_number),
     .coarse_top(coarse_top),
     .epoch_drop_mark(epoch_drop_mark),
+    .late_window(late_window),
     .hit_epoch(hit_epoch),
     .hit_epoch_flag(hit_epoch_flag),
     .hit_late(hit_late_flag),

@@ -2,7 +2,8 @@
 // We split each word by kind, convert the coarse time from Gray code and build
 // the hit record with the epoch that the tracker gives it. Epoch and error words
 // end here, and every word is discarded while the lane is disabled or in BIST.
-// A drop mark stays pending until the next hit leaves with its OVF flag.
+// A drop mark stays pending until the next hit leaves with its OVF flag, as
+// does the drop mark of a word that a link-reset flush discards.
 module hit_decode
   import hcu_pkg::*;
 (
@@ -13,12 +14,14 @@ module hit_decode
   input  logic                  enable,
   input  logic                  word_valid,
   input  logic [FIFO_WIDTH-1:0] word,
+  input  logic                  flush_mark,
   output logic                  track,
   output logic                  word_hit,
   output logic                  word_epoch,
   output logic [14:0]           epoch_number,
   output logic [1:0]            coarse_top,
   output logic                  epoch_drop_mark,
+  output logic                  late_window,
   input  logic [14:0]           hit_epoch,
   input  logic                  hit_epoch_flag,
   input  logic                  hit_late_flag,
@@ -46,6 +49,7 @@ module hit_decode
   assign kind = word[39:38];
   assign drop_mark = word[40];
   assign epoch_drop_mark = word[41];
+  assign late_window = word[42];
   assign coarse_gray = word[27:16];
   assign epoch_number = word[37:23];
   assign word_hit = kind == KIND_HIT;
@@ -70,8 +74,8 @@ module hit_decode
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ovf_pending <= 1'b0;
-    end else if (take) begin
-      ovf_pending <= ovf & !hit_leaves;
+    end else if (take | flush_mark) begin
+      ovf_pending <= (take ? ovf & !hit_leaves : ovf_pending) | flush_mark;
     end
   end
 

@@ -2,8 +2,11 @@
 // Link words go straight from the pins into flop storage with one clock gate
 // per entry, and the core side reads them into a registered output. Gray
 // pointers and a Gray drop count cross through bit synchronizers. A link reset
-// only closes the write side, and the core side flushes up to the synchronized
-// write pointer for as long as it sees that reset.
+// only closes the write side, in step with the link clock, and the core side
+// flushes up to the synchronized write pointer for as long as it sees that
+// reset, discarding the word in its read register as well. Each entry also
+// carries the late-window bit of the epoch tracker, set for words written at
+// the first LATE_WINDOW link edges after an epoch word.
 module link_fifo
   import hcu_pkg::*;
 (
@@ -22,12 +25,13 @@ module link_fifo
   output logic                  empty,
   output logic                  flush,
   output logic [4:0]            flush_words,
+  output logic                  flush_mark,
   output logic                  drop_event
 );
 
   localparam int INDEX_WIDTH = $clog2(FIFO_DEPTH);
   localparam int POINTER_WIDTH = INDEX_WIDTH + 1;
-  localparam int RESUME_EDGES = 4;
+  localparam int LATE_WINDOW = 1024;
 
   function automatic logic [POINTER_WIDTH-1:0] to_gray(input logic [POINTER_WIDTH-1:0] value);
     return value ^ (value >> 1);
@@ -45,10 +49,9 @@ module link_fifo
   // Write side resets
   logic write_rst_n;
   logic link_sync_rst_n;
-  logic resume_rst_n;
 
   // The core reset has its own copy in the link domain, which alone clears the
-  // write pointer, the drop marks and the drop count.
+  // write pointer, the drop marks, the drop count and the late-window count.
   reset_sync u_write_reset (
     .clk(link_clk),
     .rst_in_n(core_rst_n),
@@ -56,6 +59,8 @@ module link_fifo
     .rst_out_n(write_rst_n)
   );
 
+  // The link reset asserts at once here, so that the core side sees it even
+  // without a link clock, and only feeds synchronizers.
   reset_sync u_link_reset (
     .clk(link_clk),
     .rst_in_n(link_rst_n),
@@ -63,22 +68,31 @@ module link_fifo
     .rst_out_n(link_sync_rst_n)
   );
 
-  assign resume_rst_n = write_rst_n & link_sync_rst_n;
+  // Writes open and close in step with the link clock: the link reset reaches
+  // the write side only through two more flops, and no register that the link
+  // reset leaves alone sees its asynchronous assertion. Writes close two link
+  // edges after the assertion. After either reset the first word is taken at
+  // the sixth link edge after the release (the fourth in test mode).
+  logic write_run;
+  logic write_open;
+  logic writing;
 
-  // Write resume delay. The first word after either reset is taken on the
-  // fourth link edge after the synchronized release.
-  logic [1:0] resume_count;
-  logic       write_open;
+  sync_bit u_write_run (
+    .clk(link_clk),
+    .rst_n(write_rst_n),
+    .d(link_sync_rst_n),
+    .q(write_run)
+  );
 
-  always_ff @(posedge link_clk or negedge resume_rst_n) begin
-    if (!resume_rst_n) begin
-      resume_count <= '0;
-    end else if (!write_open) begin
-      resume_count <= resume_count + 2'd1;
+  always_ff @(posedge link_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_open <= 1'b0;
+    end else begin
+      write_open <= write_run;
     end
   end
 
-  assign write_open = resume_count == 2'(RESUME_EDGES - 1);
+  assign writing = write_open & write_run;
 
   // Full test and drop
   logic [POINTER_WIDTH-1:0] write_bin;
@@ -92,7 +106,7 @@ module link_fifo
   logic                     drop;
 
   assign full = write_gray == {~read_gray_link[POINTER_WIDTH-1:POINTER_WIDTH-2], read_gray_link[POINTER_WIDTH-3:0]};
-  assign offered = link_valid & write_open;
+  assign offered = link_valid & writing;
   assign write = offered & !full;
   assign drop = offered & full;
   assign write_bin_next = write_bin + 1'b1;
@@ -135,6 +149,24 @@ module link_fifo
     end
   end
 
+  // Late window: link edges since the last epoch word taken, up to
+  // LATE_WINDOW. Words taken at the first LATE_WINDOW edges after an epoch
+  // word carry the window bit.
+  logic [$clog2(LATE_WINDOW):0] since_epoch;
+  logic                         late_window;
+
+  assign late_window = !since_epoch[$clog2(LATE_WINDOW)];
+
+  always_ff @(posedge link_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      since_epoch <= ($clog2(LATE_WINDOW) + 1)'(LATE_WINDOW);
+    end else if (offered & (link_data[39:38] == KIND_EPOCH)) begin
+      since_epoch <= '0;
+    end else if (late_window) begin
+      since_epoch <= since_epoch + 1'b1;
+    end
+  end
+
   // Storage
   logic [FIFO_DEPTH-1:0][FIFO_WIDTH-1:0] entries;
 
@@ -150,7 +182,7 @@ module link_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {epoch_drop_mark, drop_mark, link_data};
+      word <= {late_window, epoch_drop_mark, drop_mark, link_data};
     end
 
     assign entries[i] = word;
@@ -191,13 +223,24 @@ module link_fifo
     );
   end
 
-  // Link reset in the core domain. It also reads as a link reset for two
-  // cycles after a core reset, when both pointers are still zero.
+  // Link reset in the core domain. The first synchronizer sees the assertion
+  // at once; the second holds the flush until the write side has closed, so
+  // that the flush takes in the last words written. After a core reset both
+  // read as a link reset for a few cycles, while both pointers are still zero.
+  logic write_running;
+
   sync_bit u_link_state_sync (
     .clk(core_clk),
     .rst_n(rst_n),
     .d(link_sync_rst_n),
     .q(link_running)
+  );
+
+  sync_bit u_write_state_sync (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .d(write_run),
+    .q(write_running)
   );
 
   assign write_bin_core = from_gray(write_gray_core);
@@ -211,36 +254,72 @@ module link_fifo
     end
   end
 
-  // The synchronized count moves by at most one step per core cycle, because
-  // the core clock is faster than the link clock.
+  // The synchronized count moves by at most one step per core cycle: two
+  // drops leave the link side at least one link period (12.5 ns) apart, and
+  // the constraints hold each bit's path to its first synchronizer stage
+  // under 3.0 ns, so the two changes reach the core side more than one core
+  // period (8.333 ns) apart.
   assign drop_event = drop_gray_core != drop_gray_seen;
 
   // Read pointer and flush
+  // The flush starts when the core side sees the link reset. The read
+  // pointer follows the synchronized write pointer only once the core side
+  // also sees the write side closed, so the link side, whose full test reads
+  // this pointer, takes no word while it moves by several Gray steps at once.
+  // The flush ends when the write side runs again, two link edges before it
+  // takes its first word.
   logic [POINTER_WIDTH-1:0] read_bin;
   logic [POINTER_WIDTH-1:0] read_bin_next;
+  logic [POINTER_WIDTH-1:0] skipped;
+  logic                     jump;
+  logic                     read_held;
   logic                     can_read;
   logic                     read;
 
-  assign flush = !link_running;
+  assign flush = !(link_running & write_running);
+  assign jump = !write_running;
   assign empty = read_gray == write_gray_core;
   assign can_read = !empty & !flush;
   assign read = advance & can_read;
   assign read_bin_next = read_bin + 1'b1;
-  assign flush_words = flush ? write_bin_core - read_bin : '0;
+  assign skipped = jump ? write_bin_core - read_bin : '0;
 
-  // The flush moves the read pointer by several Gray steps at once. This is
-  // safe because writes stay closed from the link reset until four link edges
-  // after its release, long after the synchronized pointer has settled.
+  // A flush discards the entries it skips and, in its first cycle, the word
+  // in the read register, which the decoder then never takes.
+  assign read_valid = read_held & !flush;
+  assign flush_words = 5'(skipped) + 5'(flush & read_held);
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
-    end else if (flush) begin
+    end else if (jump) begin
       read_bin <= write_bin_core;
       read_gray <= write_gray_core;
     end else if (read) begin
       read_bin <= read_bin_next;
       read_gray <= to_gray(read_bin_next);
+    end
+  end
+
+  // Drop marks on discarded words. The marks of the skipped entries and of
+  // the discarded read register go to the decoder's pending OVF.
+  logic [FIFO_DEPTH-1:0] skipped_marks;
+  logic                  discarded_mark;
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : skip
+    logic [INDEX_WIDTH-1:0] offset;
+    assign offset = INDEX_WIDTH'(i) - read_bin[INDEX_WIDTH-1:0];
+    assign skipped_marks[i] = entries[i][LINK_WIDTH] & (POINTER_WIDTH'(offset) < skipped);
+  end
+
+  assign discarded_mark = (|skipped_marks) | (flush & read_held & read_word[LINK_WIDTH]);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_mark <= 1'b0;
+    end else begin
+      flush_mark <= discarded_mark;
     end
   end
 
@@ -257,7 +336,7 @@ module link_fifo
 
   clock_gate u_valid_gate (
     .clk(core_clk),
-    .enable(advance),
+    .enable(advance | flush),
     .scan_en(scan_en),
     .gclk(valid_clk)
   );
@@ -268,9 +347,9 @@ module link_fifo
 
   always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
+      read_held <= 1'b0;
     end else begin
-      read_valid <= can_read;
+      read_held <= can_read;
     end
   end
 
