@@ -159,10 +159,18 @@ Every reset is asserted asynchronously and released inside the block
 through a synchronizer in its own domain, so the chip may release the resets
 in any order and needs no reset synchronizer of its own for them. A core
 reset also holds the link inputs off, so the deserializers can run during
-it. After a core reset or a link reset is released, a link input takes
+it. A link reset closes its lane's writes two link edges after it asserts,
+so words that the deserializer sends at those edges are discarded with the
+rest. After a core reset or a link reset is released, a link input takes
 words from the sixth rising edge of its link clock on (see *Leopon-HCU
 interface and behaviour*, section Clocks and resets). In test mode the
-synchronizers are bypassed and the reset pins act directly.
+reset synchronizers are bypassed and the reset pins act directly.
+
+The epoch tracker's late window lasts 1,024 link cycles after each epoch
+word. With a coarse tick of one link cycle, the front end must send each
+hit within 1,023 ticks of its time and each epoch word within 2,048 ticks
+of its rollover (the rule in link cycles is in *Leopon-HCU interface and
+behaviour*, section Epoch tracking).
 
 A lone hit takes 31 core cycles in a lane, from the link FIFO's read
 register to the lane's output register (``tests/lane_latency``, the lane

@@ -60,6 +60,11 @@ $(HANDOFF_DIR)/release_1.0/hcu_top/views.done: $(TOP_PNR)/final.odb $(TOP_PNR)/f
 release-1.0-top-views:
 	$(call handoff_views,hcu_top,$(TOP_ENV),$(TOP_PNR))
 
+# Release 1.3's views are also compared with release 1.2's, written by
+# 'make handoff' in a checkout of release 1.2 (commit 5fd32c1): give their
+# folder as PREVIOUS_VIEWS.
+PREVIOUS_VIEWS ?=
+
 # Read-back
 # level, further options
 handoff_readback = env $(PNR_ENV) $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/readback.py --level $(1) \
@@ -80,6 +85,12 @@ handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done \
 	  --output $(HANDOFF_DIR)/hcu_top/liberty_compare.txt || status=1; \
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/release_compare.py --old $(HANDOFF_DIR)/release_1.0/hcu_top \
 	  --new $(HANDOFF_DIR)/hcu_top --level hcu_top --output $(HANDOFF_DIR)/hcu_top/release_compare.txt || status=1; \
+	if [ -z "$(PREVIOUS_VIEWS)" ]; then \
+	  echo "FAIL  release compare: no views of the previous release (PREVIOUS_VIEWS)"; status=1; \
+	else for level in hcu_lane hcu_top; do \
+	  $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/release_compare.py --old $(PREVIOUS_VIEWS)/$$level \
+	    --new $(HANDOFF_DIR)/$$level --level $$level --output $(HANDOFF_DIR)/$$level/previous_compare.txt || status=1; \
+	done; fi; \
 	exit $$status
 
 # The read-back must fail on a lane abstract without one pin, and on

@@ -18,7 +18,7 @@ run_structure = rm -f $(4); mkdir -p $(dir $(4))structure; \
   if ! tail -1 $(4) 2>/dev/null | grep -q "^[A-Z]*  structure "; then \
     echo "FAIL  structure: no verdict, see $(dir $(4))structure/structure.log" >> $(4); \
   fi; \
-  cat $(4); tail -1 $(4) | grep -q "^PASS"
+  cat $(4); tail -1 $(4) | grep -qE "^(PASS|OPEN)"
 
 report-structure-lane:
 	@$(call run_structure,$(LANE_ENV),$(STRUCTURE_LANE_DB),$(STRUCTURE_LANE_SPEF),$(REPORTS)/hcu_lane/structure.txt)
@@ -73,5 +73,15 @@ report-structure-selftest:
 	  echo "FAIL: the structure report failed for another reason without an extraction"; \
 	  cat $(STRUCTURE_SELFTEST)/missing.log; exit 1; \
 	fi
-	@$(call worse_structure,$(LANE_ENV),$(STRUCTURE_LANE_DB),hcu_lane,$(STRUCTURE_LANE_SPEF),$(STRUCTURE_LANE_FAILS))
-	@$(call worse_structure,$(TOP_ENV),$(STRUCTURE_TOP_DB),hcu_top,$(STRUCTURE_TOP_SPEF),$(STRUCTURE_TOP_FAILS))
+	@$(call worse_structure,$(LANE_ENV) STRUCTURE_PENDING=/dev/null,$(STRUCTURE_LANE_DB),hcu_lane,$(STRUCTURE_LANE_SPEF),$(STRUCTURE_LANE_FAILS))
+	@$(call worse_structure,$(TOP_ENV) STRUCTURE_PENDING=/dev/null,$(STRUCTURE_TOP_DB),hcu_top,$(STRUCTURE_TOP_SPEF),$(STRUCTURE_TOP_FAILS))
+	@printf 'structure-hcu_lane-lanes  a row under an item that the lane does not have\n' > $(STRUCTURE_SELFTEST)/stale_pending; \
+	if ( $(call run_structure,$(LANE_ENV) STRUCTURE_PENDING=$(STRUCTURE_SELFTEST)/stale_pending,$(STRUCTURE_LANE_DB),$(STRUCTURE_LANE_SPEF),$(STRUCTURE_SELFTEST)/stale/structure.txt) ) \
+	    > $(STRUCTURE_SELFTEST)/stale.log 2>&1; then \
+	  echo "FAIL: the structure report passed a pending row that names no item"; exit 1; \
+	elif grep -q "^FAIL  lanes: pending row structure-hcu_lane-lanes names no item" $(STRUCTURE_SELFTEST)/stale.log; then \
+	  echo "PASS: the structure report fails a pending row that names no item"; \
+	else \
+	  echo "FAIL: the structure report failed for another reason with a stale pending row"; \
+	  cat $(STRUCTURE_SELFTEST)/stale.log; exit 1; \
+	fi

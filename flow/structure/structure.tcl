@@ -13,18 +13,55 @@ proc note {text} {
 }
 
 # Verdict last, then the report and the exit status
+# A missed item listed in the pending file (key structure-LEVEL-ITEM, the
+# item's name with dots for spaces) reads OPEN with its reason; a row under
+# an item that passes fails the report, since it must be removed.
 proc finish {} {
   global results level report_file
+  set pending {}
+  set pending_file [expr {[info exists ::env(STRUCTURE_PENDING)] ? $::env(STRUCTURE_PENDING) : "signoff/pending"}]
+  if {[file exists $pending_file]} {
+    set channel [open $pending_file]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp "^structure-$level-(\\S+)\\s+(.*)\$" $line -> key reason]} {
+        dict set pending $key $reason
+      }
+    }
+    close $channel
+  }
+  set judged {}
   set items 0
   set failed 0
+  set open 0
   foreach line $results {
-    if {[regexp {^(PASS|FAIL)  } $line -> verdict]} {
+    if {[regexp {^(PASS|FAIL)  ([^:]+):} $line -> verdict item]} {
       incr items
-      incr failed [expr {$verdict eq "FAIL"}]
+      set key [string map {" " .} $item]
+      if {[dict exists $pending $key]} {
+        if {$verdict eq "FAIL"} {
+          set line "OPEN  [string range $line 6 end] (pending: [dict get $pending $key])"
+          incr open
+        } else {
+          lappend judged $line
+          set line "FAIL  $item: pending row structure-$level-$key stands under an item that passes"
+          incr failed
+        }
+        dict unset pending $key
+      } else {
+        incr failed [expr {$verdict eq "FAIL"}]
+      }
     }
+    lappend judged $line
   }
+  dict for {key reason} $pending {
+    lappend judged "FAIL  $key: pending row structure-$level-$key names no item of this report"
+    incr failed
+  }
+  set results $judged
   if {$failed > 0} {
-    lappend results "FAIL  structure $level: $failed of $items items miss their targets"
+    lappend results "FAIL  structure $level: $failed of $items items miss their targets or have a stale pending row"
+  } elseif {$open > 0} {
+    lappend results "OPEN  structure $level: $open of $items items miss their targets, each on the pending list"
   } else {
     lappend results "PASS  structure $level: all $items items within their targets"
   }
