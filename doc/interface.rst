@@ -236,13 +236,15 @@ its own domain. In test mode (``test_mode`` = 1) the synchronizers are
 bypassed and the reset pins act directly.
 
 A **core reset** clears all core-domain state at both levels: both FIFO
-pointers of every lane, the epoch trackers, the pipelines, the credits, the
-output buffer, the configuration decoder, every register and the BIST
-controller. It also holds the write side of every link FIFO, through a copy
-of the core reset synchronized into that link domain, so the link inputs take
-no word while the core is in reset. After a core reset every lane is
-disabled, every coefficient-valid flag is clear and every epoch tracker is
-unlocked.
+pointers, the drop marks and the drop count of every lane, the epoch
+trackers, the pipelines, the credits, the output buffer, the configuration
+decoder, every register and the BIST controller. It also holds the write side
+of every link FIFO, through a copy of the core reset synchronized into that
+link domain, so the link inputs take no word while the core is in reset.
+After a core reset every lane is disabled, every coefficient-valid flag is
+clear and every epoch tracker is unlocked. The coefficient banks keep their
+contents, but a pixel whose write was under way may hold its old words, its
+new words or a mix, and must be written again.
 
 A **link reset** of lane k acts on the write side of that lane's FIFO only.
 It closes writes two link edges after it asserts, in step with the link
