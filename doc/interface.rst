@@ -293,7 +293,9 @@ Link words
 Kinds 00 and 11 are error words. They are discarded and counted in
 ``ERR_WORDS``. A word is taken at a rising edge of the link clock where
 ``link<k>_valid`` is high. The links send at most one word per link cycle and
-at most three hits in every four words, so a lane receives at most 60 Mhit/s.
+at most three hits in each group of four words, the groups counted from any
+fixed start. Up to six hits can therefore come in a row, and a lane receives
+at most 60 Mhit/s.
 
 Link FIFO and overflow
 ^^^^^^^^^^^^^^^^^^^^^^
