@@ -524,8 +524,9 @@ time. The latency from the FIFO read to the lane's output register is at most
 40 core cycles.
 
 While ``ctl_enable`` is low, or while the lane is in BIST mode, every word
-read from the FIFO is discarded and counted in ``DISCARDS``, and the epoch
-tracker is held unlocked. Slots already in the pipeline finish normally.
+read from the FIFO is discarded and counted in ``DISCARDS`` only, so an error
+word among them is not counted in ``ERR_WORDS``. The epoch tracker is held
+unlocked, and slots already in the pipeline finish normally.
 
 Hit port credits
 ^^^^^^^^^^^^^^^^
