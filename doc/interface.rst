@@ -589,12 +589,16 @@ lane and is free across lanes. Slot 0 of a beat (bits 63:0) precedes slot 1
 (bits 127:64). While the buffer holds any beat, a single waiting hit is kept
 in the merge until a second hit arrives, so that the buffer is written with
 full beats. A beat with one hit is written only when the buffer is empty. Its
-hit is in slot 0 and slot 1 is all zero (present = 0). The merge writes the
-lane number into bits 62:61 of each hit.
+hit is in slot 0 and slot 1 is all zero (present = 0). The buffer here means
+its SRAMs. The output stage behind them holds up to six beats (its four-beat
+read credit and its two-entry skid register), so up to seven one-hit beats
+can be written while ``out_ready`` is low. The merge writes the lane number
+into bits 62:61 of each hit.
 
 When the ``MERGE_DISCARD`` bit is set, hits are taken from the queues and
 dropped, and counted in ``MERGE_DISCARDS``. This lets the lanes advance while
-the output is blocked.
+the output is blocked. A hit that the merge already holds is not dropped. It
+is written as a one-hit beat once the buffer is empty.
 
 Output buffer and output port
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
