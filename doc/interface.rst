@@ -719,7 +719,10 @@ packet after it, and a data word whose top byte happens to be 0xA5 can be
 taken as a header, so the host resends the packets around an error. Type 0 is
 unknown. Unused argument bits are ignored. The decoder handles one packet at a
 time and holds ``cfg_in_ready`` low while a response waits for
-``cfg_out_ready`` or a command waits for a lane credit.
+``cfg_out_ready`` or a command waits for a lane credit. A response header is
+offered within 8 cycles of the check word, unless the packet first waits for
+a lane credit. A ``CTRL`` write takes effect within 8 cycles of its check
+word.
 
 A coefficient-write packet waits up to 4,096 cycles for the lane's command
 credit. If the credit does not come back, the write is not sent, error 4 is
@@ -801,14 +804,16 @@ starts it only when its data word is 0xB1570001, BIST is not running, every
 lane enable in ``CTRL`` is 0, every lane is drained and the output buffer and
 output stage are empty. Otherwise error 5 is answered. During BIST the lanes
 discard link words, and every register write (to any address) and every
-coefficient write is answered with error 4. Register reads work.
+coefficient write whose check word passes is answered with error 4. Register
+reads work.
 
 Every SRAM runs March C− (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇑r0) with all
-data bits equal, which takes 10 x 512 cycles (about 43 us) plus a few cycles
-for entry and exit. The lanes expand the march locally on their four banks
-and report each bank's result. The output buffer SRAMs are written through
-port A and read through port B. Each SRAM switches between its functional and
-BIST ports only with both enables low for a cycle on each side.
+data bits equal. From the check word until ``STATUS`` shows done, BIST takes
+10 x 512 cycles (about 43 us) plus at most 64. The lanes expand the march
+locally on their four banks and report each bank's result. The output buffer
+SRAMs are written through port A and read through port B. Each SRAM switches
+between its functional and BIST ports only with both enables low for a cycle
+on each side.
 
 At the end ``STATUS`` shows done, ``BIST_FAIL`` the failing SRAMs, and every
 lane's coefficient-valid flag is clear. Hits then carry the COEF flag until
