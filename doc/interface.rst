@@ -236,13 +236,15 @@ its own domain. In test mode (``test_mode`` = 1) the synchronizers are
 bypassed and the reset pins act directly.
 
 A **core reset** clears all core-domain state at both levels: both FIFO
-pointers of every lane, the epoch trackers, the pipelines, the credits, the
-output buffer, the configuration decoder, every register and the BIST
-controller. It also holds the write side of every link FIFO, through a copy
-of the core reset synchronized into that link domain, so the link inputs take
-no word while the core is in reset. After a core reset every lane is
-disabled, every coefficient-valid flag is clear and every epoch tracker is
-unlocked.
+pointers, the drop marks and the drop count of every lane, the epoch
+trackers, the pipelines, the credits, the output buffer, the configuration
+decoder, every register and the BIST controller. It also holds the write side
+of every link FIFO, through a copy of the core reset synchronized into that
+link domain, so the link inputs take no word while the core is in reset.
+After a core reset every lane is disabled, every coefficient-valid flag is
+clear and every epoch tracker is unlocked. The coefficient banks keep their
+contents, but a pixel whose write was under way may hold its old words, its
+new words or a mix, and must be written again.
 
 A **link reset** of lane k acts on the write side of that lane's FIFO only.
 It closes writes two link edges after it asserts, in step with the link
@@ -291,7 +293,9 @@ Link words
 Kinds 00 and 11 are error words. They are discarded and counted in
 ``ERR_WORDS``. A word is taken at a rising edge of the link clock where
 ``link<k>_valid`` is high. The links send at most one word per link cycle and
-at most three hits in every four words, so a lane receives at most 60 Mhit/s.
+at most three hits in each group of four words, the groups counted from any
+fixed start. Up to six hits can therefore come in a row, and a lane receives
+at most 60 Mhit/s.
 
 Link FIFO and overflow
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -520,8 +524,9 @@ time. The latency from the FIFO read to the lane's output register is at most
 40 core cycles.
 
 While ``ctl_enable`` is low, or while the lane is in BIST mode, every word
-read from the FIFO is discarded and counted in ``DISCARDS``, and the epoch
-tracker is held unlocked. Slots already in the pipeline finish normally.
+read from the FIFO is discarded and counted in ``DISCARDS`` only, so an error
+word among them is not counted in ``ERR_WORDS``. The epoch tracker is held
+unlocked, and slots already in the pipeline finish normally.
 
 Hit port credits
 ^^^^^^^^^^^^^^^^
@@ -584,12 +589,16 @@ lane and is free across lanes. Slot 0 of a beat (bits 63:0) precedes slot 1
 (bits 127:64). While the buffer holds any beat, a single waiting hit is kept
 in the merge until a second hit arrives, so that the buffer is written with
 full beats. A beat with one hit is written only when the buffer is empty. Its
-hit is in slot 0 and slot 1 is all zero (present = 0). The merge writes the
-lane number into bits 62:61 of each hit.
+hit is in slot 0 and slot 1 is all zero (present = 0). The buffer here means
+its SRAMs. The output stage behind them holds up to six beats (its four-beat
+read credit and its two-entry skid register), so up to seven one-hit beats
+can be written while ``out_ready`` is low. The merge writes the lane number
+into bits 62:61 of each hit.
 
 When the ``MERGE_DISCARD`` bit is set, hits are taken from the queues and
 dropped, and counted in ``MERGE_DISCARDS``. This lets the lanes advance while
-the output is blocked.
+the output is blocked. A hit that the merge already holds is not dropped. It
+is written as a one-hit beat once the buffer is empty.
 
 Output buffer and output port
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -710,7 +719,10 @@ packet after it, and a data word whose top byte happens to be 0xA5 can be
 taken as a header, so the host resends the packets around an error. Type 0 is
 unknown. Unused argument bits are ignored. The decoder handles one packet at a
 time and holds ``cfg_in_ready`` low while a response waits for
-``cfg_out_ready`` or a command waits for a lane credit.
+``cfg_out_ready`` or a command waits for a lane credit. A response header is
+offered within 8 cycles of the check word, unless the packet first waits for
+a lane credit. A ``CTRL`` write takes effect within 8 cycles of its check
+word.
 
 A coefficient-write packet waits up to 4,096 cycles for the lane's command
 credit. If the credit does not come back, the write is not sent, error 4 is
@@ -792,14 +804,16 @@ starts it only when its data word is 0xB1570001, BIST is not running, every
 lane enable in ``CTRL`` is 0, every lane is drained and the output buffer and
 output stage are empty. Otherwise error 5 is answered. During BIST the lanes
 discard link words, and every register write (to any address) and every
-coefficient write is answered with error 4. Register reads work.
+coefficient write whose check word passes is answered with error 4. Register
+reads work.
 
 Every SRAM runs March C− (⇑w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇑r0) with all
-data bits equal, which takes 10 x 512 cycles (about 43 us) plus a few cycles
-for entry and exit. The lanes expand the march locally on their four banks
-and report each bank's result. The output buffer SRAMs are written through
-port A and read through port B. Each SRAM switches between its functional and
-BIST ports only with both enables low for a cycle on each side.
+data bits equal. From the check word until ``STATUS`` shows done, BIST takes
+10 x 512 cycles (about 43 us) plus at most 64. The lanes expand the march
+locally on their four banks and report each bank's result. The output buffer
+SRAMs are written through port A and read through port B. Each SRAM switches
+between its functional and BIST ports only with both enables low for a cycle
+on each side.
 
 At the end ``STATUS`` shows done, ``BIST_FAIL`` the failing SRAMs, and every
 lane's coefficient-valid flag is clear. Hits then carry the COEF flag until
