@@ -490,6 +490,8 @@ proc routing_setup {} {
     -clock $::min_routing_layer-$::max_routing_layer
   set_global_routing_layer_adjustment Metal2 0.2
   set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4 0.1
+  # Every net that passes a lane bank runs upright through the corridor
+  # beside it, where Metal2 and Metal4 are nearly full
+  set_global_routing_layer_adjustment Metal4 0.05
   set_global_routing_layer_adjustment Metal5 0.1
 }
