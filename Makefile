@@ -164,6 +164,7 @@ lane-latency:
 -include flow/handoff.mk
 -include flow/power.mk
 -include flow/structure.mk
+-include flow/reset_domains.mk
 
 # Sign-off (after the included stages, whose paths it names)
 # make signoff builds both levels' final layouts with make, and the top's
