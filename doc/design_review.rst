@@ -156,3 +156,64 @@ Second reading
        answered with error 4 and the decoder goes on. ``MERGE_DISCARD``
        lets the lanes drain.
      - ``config_errors``
+
+Lane repairs
+------------
+
+These cases came from simulation at the top's ports and from reading the
+link FIFO's crossings against *Leopon-HCU interface and behaviour*, after
+release 1.2. The specification's sections Clocks and resets and Epoch
+tracking were changed with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A link with few hits per epoch and no MID hit after an epoch word
+       kept the late window open for the whole epoch, so every current
+       HIGH hit got the previous epoch and the LATE flag.
+     - high
+     - The late window also closes 1,024 link cycles after the epoch word,
+       counted where the word is written. The link's guarantee is stated
+       in link cycles.
+     - ``sparse_epoch``
+   * - L2
+     - The word in the FIFO's read register when a link-reset flush began
+       was neither discarded nor processed as before the reset: an epoch
+       word was lost, a rollover's unlock went uncounted, or an old hit
+       left after the reset with the EPOCH flag.
+     - medium
+     - The flush discards that word and counts it in ``DISCARDS``. The
+       decoder sees no valid word during a flush.
+     - ``flush_read_register``, ``resets``
+   * - L3
+     - A drop mark on a word that a link-reset flush skipped was lost, so
+       the next hit had no OVF flag.
+     - medium
+     - The drop marks of the skipped entries and of the discarded read
+       register set the decoder's pending OVF.
+     - ``flush_drop_mark``
+   * - L4
+     - The link reset's asynchronous assertion reached the load enable of
+       the write pointer, drop marks, drop count and entry clock gates,
+       none of which it clears. Inside a link edge's setup window the
+       pointer's binary and Gray copies could part, losing a word or
+       reading stale entries.
+     - medium
+     - Writes open and close from flops in step with the link clock. The
+       link reset's synchronizer feeds only two more synchronizers.
+     - Reset-domain check (``make check-reset-domains``) and its self-test
+       on release 1.2's lane
+   * - L5
+     - The drop count's crossing bound of 5.0 ns let two drops one link
+       period apart reach the core side in one core cycle and count once.
+     - low
+     - A bound of 3.0 ns on the drop count's synchronizer inputs, in both
+       lane modes and in the flat timing check.
+     - Lane sign-off timing (``slack``) and ``make check-flat-timing``
