@@ -122,6 +122,8 @@ OWN_CHECKS := \
   scan-shift-lane:scan-shift-lane \
   scan-shift-top:scan-shift-top \
   reset-x:check-reset-x \
+  reset-domains:check-reset-domains \
+  structure:report-structure \
   strict-antenna:check-strict-antenna
 
 .PHONY: own-checks
