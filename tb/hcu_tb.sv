@@ -741,7 +741,10 @@ module hcu_tb;
     int first_hit;
     int last_hit;
     int low;
+    int drop_start;
+    int drop_end;
     bit droppable;
+    bit found;
 
     first_hit = -1;
     last_hit = -1;
@@ -757,29 +760,33 @@ module hcu_tb;
       end
     end
 
-    if (first_hit < 0 && simulate(k, j, 0, 0, got, 1'b0, expected))
-      return simulate(k, j, 0, 0, got, 1'b1, expected);
-    if (!droppable)
-      return 1'b0;
-
-    if (first_hit >= 0) begin
+    drop_start = 0;
+    drop_end = 0;
+    found = first_hit < 0 && simulate(k, j, 0, 0, got, 1'b0, expected);
+    if (!found && droppable && first_hit >= 0) begin
       low = first_hit;
       while (low > 0 && droppable_word(sent[k][low - 1]))
         low--;
-      for (int q = last_hit + 1; q <= j; q++) begin
+      for (int q = last_hit + 1; q <= j && !found; q++) begin
         if (q > last_hit + 1 && !droppable_word(sent[k][q - 1]))
           break;
-        for (int p = first_hit; p >= low; p--)
-          if (simulate(k, j, p, q, got, 1'b0, expected))
-            return simulate(k, j, p, q, got, 1'b1, expected);
+        for (int p = first_hit; p >= low && !found; p--)
+          if (simulate(k, j, p, q, got, 1'b0, expected)) begin
+            found = 1'b1;
+            drop_start = p;
+            drop_end = q;
+          end
       end
-    end else begin
-      for (int p = j - 1; p >= 0 && droppable_word(sent[k][p]); p--)
-        for (int q = p + 1; q <= j; q++)
-          if (simulate(k, j, p, q, got, 1'b0, expected))
-            return simulate(k, j, p, q, got, 1'b1, expected);
+    end else if (!found && droppable) begin
+      for (int p = j - 1; p >= 0 && droppable_word(sent[k][p]) && !found; p--)
+        for (int q = p + 1; q <= j && !found; q++)
+          if (simulate(k, j, p, q, got, 1'b0, expected)) begin
+            found = 1'b1;
+            drop_start = p;
+            drop_end = q;
+          end
     end
-    return 1'b0;
+    return found && simulate(k, j, drop_start, drop_end, got, 1'b1, expected);
   endfunction
 
   function automatic bit explain(input int k, input logic [63:0] got);
@@ -846,12 +853,12 @@ module hcu_tb;
     int k;
     k = int'(got[62:61]);
     hits_out++;
-    if (explain(k, got))
-      return;
-    if (sent[k].size() > 0 && sent[k][0].discardable) begin
-      discard_to_marker(k);
+    for (int attempt = 0; attempt < 2; attempt++) begin
       if (explain(k, got))
         return;
+      if (sent[k].size() == 0 || !sent[k][0].discardable)
+        break;
+      discard_to_marker(k);
     end
     fail($sformatf("unexpected hit: %s, expected %s", hit_text(got), expected_text(k)));
   endfunction
@@ -2538,24 +2545,77 @@ module hcu_tb;
     expect_core_reset();
   endfunction
 
+  // Each test runs in a process of its own. One process holding every
+  // test becomes a single simulator function that takes the C++ compiler
+  // many minutes.
+  int test_request = -1;
+  int test_finished = -1;
+
+  function automatic int test_number(input string name);
+    case (name)
+      "workload": return 0;
+      "coef_update": return 1;
+      "overflow": return 2;
+      "epoch": return 3;
+      "resets": return 4;
+      "backpressure": return 5;
+      "config_errors": return 6;
+      "bist": return 7;
+      "bist_fault": return 8;
+      "vectors": return 9;
+      "merge_half_load": return 10;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic real test_limit_us(input string name);
+    case (name)
+      "vectors": return 600.0;
+      "config_errors": return 150.0;
+      "bist", "bist_fault": return 150.0;
+      default: return 80.0;
+    endcase
+  endfunction
+
+  initial begin wait (test_request == 0); run_workload(); test_finished = 0; end
+  initial begin wait (test_request == 1); run_coef_update(); test_finished = 1; end
+  initial begin wait (test_request == 2); run_overflow(); test_finished = 2; end
+  initial begin wait (test_request == 3); run_epoch(); test_finished = 3; end
+  initial begin wait (test_request == 4); run_resets(); test_finished = 4; end
+  initial begin wait (test_request == 5); run_backpressure(); test_finished = 5; end
+  initial begin wait (test_request == 6); run_config_errors(); test_finished = 6; end
+  initial begin wait (test_request == 7); run_bist(); test_finished = 7; end
+  initial begin wait (test_request == 8); run_bist_fault(); test_finished = 8; end
+  initial begin wait (test_request == 9); run_vectors(); test_finished = 9; end
+  initial begin wait (test_request == 10); run_merge_half_load(); test_finished = 10; end
+
+  // +test takes one name or several separated by commas, run in turn
   initial begin
     int seed;
+    int start;
+    int number;
     real limit_us;
+    string list;
+    string names [$];
 
     init_state();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     random_seed(seed);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
 
-    case (test_name)
-      "vectors": limit_us = 600.0;
-      "config_errors": limit_us = 150.0;
-      "bist", "bist_fault": limit_us = 150.0;
-      default: limit_us = 80.0;
-    endcase
+    limit_us = 0.0;
+    foreach (names[i])
+      limit_us += test_limit_us(names[i]);
+    test_name = list;
     fork
       begin
         #(limit_us * 1000.0);
@@ -2564,24 +2624,27 @@ module hcu_tb;
       end
     join_none
 
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": run_workload();
-      "coef_update": run_coef_update();
-      "overflow": run_overflow();
-      "epoch": run_epoch();
-      "resets": run_resets();
-      "backpressure": run_backpressure();
-      "config_errors": run_config_errors();
-      "bist": run_bist();
-      "bist_fault": run_bist_fault();
-      "vectors": run_vectors();
-      "merge_half_load": run_merge_half_load();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      number = test_number(test_name);
+      if (i > 0) begin
+        init_state();
+        out_ready = 1'b1;
+        cfg_out_ready = 1'b1;
+      end
+      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+      if (number < 0) begin
+        fail($sformatf("unknown test %s", test_name));
+      end else begin
+        test_request = number;
+        wait (test_finished == number);
+      end
 
-    expect_silence(10, "end of test");
-    report_hits();
+      expect_silence(10, "end of test");
+      report_hits();
+      if (errors != 0)
+        break;
+    end
     finish_run();
   end
 
