@@ -141,6 +141,7 @@ module hcu_tb;
   bit          reset_held [4];
   realtime     released_at [4];
   bit          near_release [4];
+  longint      link_edges [4];
 
   // Scoreboard state
   sent_word_t  sent [4][$];
@@ -176,6 +177,7 @@ module hcu_tb;
   logic [255:0] vectors [1024];
   int          vector_checked = 0;
   int          superseded_hits = 0;
+  int          window_expired [4];
 
   // Output port state
   int  window_hits = 0;
@@ -309,6 +311,7 @@ module hcu_tb;
     logic [31:0] earlier;
     realtime gap;
 
+    link_edges[k]++;
     if (core_rst_n === 1'b1 && link_rst_n[k] === 1'b1) begin
       if (quiet_edges[k] == 0) begin
         gap = $realtime - released_at[k];
@@ -397,6 +400,7 @@ module hcu_tb;
     entry.skip = skip_class[k];
     entry.min_view = firm_view[k];
     entry.taken_cycle = core_cycle;
+    entry.taken_edge = link_edges[k];
     entry.counted = word[39:38] == KIND_HIT && !optional && skip_class[k] == SKIP_NONE;
     if (entry.counted)
       must_pending[k]++;
@@ -430,6 +434,7 @@ module hcu_tb;
     entry.skip = SKIP_NONE;
     entry.min_view = 0;
     entry.taken_cycle = core_cycle;
+    entry.taken_edge = link_edges[k];
     sent[k].push_back(entry);
   endfunction
 
@@ -442,6 +447,7 @@ module hcu_tb;
       tracker[k].locked = 1'b0;
       tracker[k].fresh = 1'b0;
       tracker[k].seen_high = 1'b0;
+      tracker[k].epoch_edge = 0;
       ovf_pending[k] = 1'b0;
       commands[k].delete();
       command_base[k] = 0;
@@ -582,6 +588,7 @@ module hcu_tb;
     bit known;
     bit range;
     bit epoch_free;
+    bit expired;
     int lost;
     int error_low;
     int error_high;
@@ -630,7 +637,7 @@ module hcu_tb;
       if (entry.optional)
         continue;
       if (word[39:38] == KIND_EPOCH) begin
-        track_epoch_word(state, word[37:23]);
+        track_epoch_word(state, word[37:23], entry.taken_edge);
         epoch_spare += int'(entry.discardable);
         continue;
       end
@@ -642,7 +649,7 @@ module hcu_tb;
       end
       if (entry.skip != SKIP_LOOSE)
         return 1'b0;
-      track_hit(state, from_gray(word[27:16]), epoch, flag_epoch, flag_late, lost_now);
+      track_hit(state, from_gray(word[27:16]), entry.taken_edge, epoch, flag_epoch, flag_late, lost_now);
       lost += int'(lost_now);
       ovf = 1'b0;
       ovf_free = 1'b1;
@@ -658,7 +665,8 @@ module hcu_tb;
     pixel = int'(word[37:28]);
     coarse = from_gray(word[27:16]);
     epoch_free = !state.known;
-    track_hit(state, coarse, epoch, flag_epoch, flag_late, lost_now);
+    expired = state.locked && state.fresh && !in_late_window(state, entry.taken_edge) && coarse >= 12'd3072;
+    track_hit(state, coarse, entry.taken_edge, epoch, flag_epoch, flag_late, lost_now);
     lost += int'(lost_now);
     stamp = {epoch, coarse, word[15:11]};
 
@@ -710,6 +718,7 @@ module hcu_tb;
     errors_low[k] += error_low;
     errors_high[k] += error_high;
     discards_high[k] += error_high - error_low + epoch_spare;
+    window_expired[k] += int'(expired);
     loose_skipped += loose;
     if (first_view > view_floor[k])
       view_floor[k] = first_view;
@@ -880,7 +889,7 @@ module hcu_tb;
       end else if (entry.optional) begin
         continue;
       end else if (entry.word[39:38] == KIND_EPOCH) begin
-        track_epoch_word(tracker[k], entry.word[37:23]);
+        track_epoch_word(tracker[k], entry.word[37:23], entry.taken_edge);
       end else if (entry.word[39:38] == KIND_HIT) begin
         if (lost_hits < 5)
           fail($sformatf("lane %0d: hit never came out (pixel %0d, word %010h)", k,
@@ -2529,6 +2538,8 @@ module hcu_tb;
       reset_held[k] = 1'b1;
       released_at[k] = 0.0;
       near_release[k] = 1'b0;
+      link_edges[k] = 0;
+      window_expired[k] = 0;
       lane_on[k] = 1'b0;
       skip_class[k] = SKIP_NONE;
       words_offered[k] = 0;

@@ -287,23 +287,34 @@ package hcu_tb_pkg;
   endfunction
 
   // Epoch tracker
+  // The late window is counted in link edges from the edge that took the
+  // last epoch word.
+  localparam longint LATE_WINDOW = 1024;
+
   typedef struct {
     logic [14:0] epoch;
     bit          known;
     bit          locked;
     bit          fresh;
     bit          seen_high;
+    longint      epoch_edge;
   } tracker_t;
 
-  function automatic void track_epoch_word(inout tracker_t state, input logic [14:0] number);
+  function automatic void track_epoch_word(inout tracker_t state, input logic [14:0] number,
+                                           input longint taken_edge);
     state.epoch = number;
     state.known = 1'b1;
     state.locked = 1'b1;
     state.fresh = 1'b1;
     state.seen_high = 1'b0;
+    state.epoch_edge = taken_edge;
   endfunction
 
-  function automatic void track_hit(inout tracker_t state, input logic [11:0] coarse,
+  function automatic bit in_late_window(input tracker_t state, input longint taken_edge);
+    return state.fresh && taken_edge - state.epoch_edge <= LATE_WINDOW;
+  endfunction
+
+  function automatic void track_hit(inout tracker_t state, input logic [11:0] coarse, input longint taken_edge,
                                     output logic [14:0] epoch, output bit flag_epoch,
                                     output bit flag_late, output bit lost);
     bit low;
@@ -316,19 +327,22 @@ package hcu_tb_pkg;
     lost = 1'b0;
     if (!state.locked) begin
       flag_epoch = 1'b1;
-    end else if (state.fresh) begin
+    end else if (in_late_window(state, taken_edge)) begin
       if (high) begin
         epoch = state.epoch - 15'd1;
         flag_late = 1'b1;
       end else if (!low) begin
         state.fresh = 1'b0;
       end
-    end else if (high) begin
-      state.seen_high = 1'b1;
-    end else if (low && state.seen_high) begin
-      flag_epoch = 1'b1;
-      state.locked = 1'b0;
-      lost = 1'b1;
+    end else begin
+      state.fresh = 1'b0;
+      if (high) begin
+        state.seen_high = 1'b1;
+      end else if (low && state.seen_high) begin
+        flag_epoch = 1'b1;
+        state.locked = 1'b0;
+        lost = 1'b1;
+      end
     end
   endfunction
 
@@ -347,6 +361,7 @@ package hcu_tb_pkg;
     byte         skip;
     longint      min_view;
     longint      taken_cycle;
+    longint      taken_edge;
   } sent_word_t;
 
   typedef struct {
