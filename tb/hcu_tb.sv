@@ -142,11 +142,17 @@ module hcu_tb;
   realtime     released_at [4];
   bit          near_release [4];
   longint      link_edges [4];
+  realtime     last_edge_time [4];
+  int          closing [4];
+  int          closing_last [4];
+  int          closing_optional [4];
 
   // Scoreboard state
   sent_word_t  sent [4][$];
   tracker_t    tracker [4];
+  choice_t     choices [4][$];
   bit          ovf_pending [4];
+  bit          mark_next [4];
   int          must_pending [4];
   command_t    commands [4][$];
   longint      command_base [4];
@@ -307,11 +313,30 @@ module hcu_tb;
     expect_word(k, word, optional);
   endfunction
 
+  // Words offered at the edges that close the writes after a link reset
+  // are written and then flushed.
+  function automatic void word_flushed(input int k, input logic [39:0] word, input bit optional);
+    words_offered[k]++;
+    if (!lane_on[k]) begin
+      if (!optional)
+        discards_low[k]++;
+      discards_high[k]++;
+      return;
+    end
+    expect_word(k, word, optional, 1'b1);
+  endfunction
+
+  function automatic void end_closing(input int k);
+    closing[k] = 0;
+    push_marker(k, 1'b1);
+  endfunction
+
   task automatic link_edge(input int k);
     logic [31:0] earlier;
     realtime gap;
 
     link_edges[k]++;
+    last_edge_time[k] = $realtime;
     if (core_rst_n === 1'b1 && link_rst_n[k] === 1'b1) begin
       if (quiet_edges[k] == 0) begin
         gap = $realtime - released_at[k];
@@ -323,8 +348,15 @@ module hcu_tb;
       quiet_edges[k] = 0;
     end
 
-    if (link_valid[k] === 1'b1)
+    if (closing[k] > 0) begin
+      if (link_valid[k] === 1'b1)
+        word_flushed(k, link_data[k], closing[k] == closing_optional[k]);
+      closing[k]++;
+      if (closing[k] > closing_last[k])
+        end_closing(k);
+    end else if (link_valid[k] === 1'b1) begin
       word_offered(k, link_data[k]);
+    end
 
     earlier = link_now[k];
     link_now[k] += 32'(time_step[k]);
@@ -343,6 +375,8 @@ module hcu_tb;
       end else if (reset_held[k]) begin
         reset_held[k] = 1'b0;
         released_at[k] = $realtime;
+        if (closing[k] > 0)
+          end_closing(k);
       end
 
   for (genvar k = 0; k < 4; k++) begin : g_link
@@ -390,26 +424,35 @@ module hcu_tb;
   endfunction
 
   // Scoreboard
-  function automatic void expect_word(input int k, input logic [39:0] word, input bit optional);
+  function automatic void expect_word(input int k, input logic [39:0] word, input bit optional,
+                                     input bit flushed = 1'b0);
     sent_word_t entry;
     entry.word = word;
     entry.marker = 1'b0;
-    entry.forget_epoch = 1'b0;
+    entry.link_reset = 1'b0;
     entry.optional = optional;
-    entry.discardable = 1'b0;
+    entry.discardable = flushed;
+    entry.flushed = flushed;
+    entry.drop_marked = mark_next[k];
     entry.skip = skip_class[k];
     entry.min_view = firm_view[k];
     entry.taken_cycle = core_cycle;
     entry.taken_edge = link_edges[k];
-    entry.counted = word[39:38] == KIND_HIT && !optional && skip_class[k] == SKIP_NONE;
+    entry.counted = word[39:38] == KIND_HIT && !optional && !flushed && skip_class[k] == SKIP_NONE;
     if (entry.counted)
       must_pending[k]++;
+    mark_next[k] = 1'b0;
     sent[k].push_back(entry);
   endfunction
 
   // Words still queued at a link reset either come out or are discarded
-  // as a block. The tracker restarts where the marker stands.
+  // as a block, with a prefix processed and the rest discarded. Writes
+  // close two link edges after the assertion, and the words of those edges
+  // are always discarded. An assertion within 1 ns of an edge may reach the
+  // write side one edge early or late, so the last of those edges is then
+  // optional. The marker after them stands for the held tracker.
   function automatic void expect_link_reset(input int k);
+    realtime gap;
     for (int i = 0; i < sent[k].size(); i++) begin
       if (sent[k][i].marker)
         continue;
@@ -419,17 +462,55 @@ module hcu_tb;
       end
       sent[k][i].discardable = 1'b1;
     end
-    push_marker(k, 1'b1);
+    if (core_rst_n !== 1'b1 || quiet_edges[k] < resume_edge - 1) begin
+      push_marker(k, 1'b1);
+      return;
+    end
+    gap = $realtime - last_edge_time[k];
+    closing[k] = 1;
+    closing_last[k] = gap > LINK_PERIOD - 1.0 ? 3 : 2;
+    closing_optional[k] = gap < 1.0 || gap > LINK_PERIOD - 1.0 ? closing_last[k] : 0;
+  endfunction
+
+  // A stalled lane with a full FIFO drops every word offered after the
+  // FIFO filled, so the last count words offered were dropped and every
+  // earlier one was written. The next word written carries the drop mark.
+  function automatic void settle_drops(input int k, input int count);
+    sent_word_t entry;
+    for (int i = 0; i < count; i++) begin
+      if (sent[k].size() == 0 || sent[k][$].marker || sent[k][$].word[39:38] != KIND_HIT) begin
+        fail($sformatf("bench: lane %0d has no queued hit for each of its %0d drops", k, count));
+        return;
+      end
+      entry = sent[k].pop_back();
+      if (entry.counted)
+        must_pending[k]--;
+    end
+    for (int i = 0; i < sent[k].size(); i++)
+      if (sent[k][i].skip == SKIP_DROP) begin
+        sent[k][i].skip = SKIP_NONE;
+        if (!sent[k][i].marker && !sent[k][i].optional && !sent[k][i].discardable
+            && sent[k][i].word[39:38] == KIND_HIT) begin
+          sent[k][i].counted = 1'b1;
+          must_pending[k]++;
+        end
+      end
+    drops_low[k] += count;
+    drops_high[k] += count;
+    if (count > 0)
+      mark_next[k] = 1'b1;
   endfunction
 
   // Disabling a lane unlocks its tracker behind the words already taken.
-  function automatic void push_marker(input int k, input bit forget);
+  function automatic void push_marker(input int k, input bit link_reset);
     sent_word_t entry;
     entry.word = '0;
     entry.marker = 1'b1;
-    entry.forget_epoch = forget;
+    entry.link_reset = link_reset;
     entry.optional = 1'b0;
     entry.discardable = 1'b0;
+    entry.flushed = 1'b0;
+    entry.drop_marked = 1'b0;
     entry.counted = 1'b0;
     entry.skip = SKIP_NONE;
     entry.min_view = 0;
@@ -448,7 +529,10 @@ module hcu_tb;
       tracker[k].fresh = 1'b0;
       tracker[k].seen_high = 1'b0;
       tracker[k].epoch_edge = 0;
+      choices[k].delete();
+      closing[k] = 0;
       ovf_pending[k] = 1'b0;
+      mark_next[k] = 1'b0;
       commands[k].delete();
       command_base[k] = 0;
       view_floor[k] = 0;
@@ -557,17 +641,137 @@ module hcu_tb;
     return text;
   endfunction
 
+  // Undecided words
+  // A link reset leaves the words between the last hit that came out and
+  // the first hit that did not undecided: some prefix of them was
+  // processed and the rest discarded. Each prefix gives a tracker epoch,
+  // and the first hit after the reset tells which prefixes remain.
+  function automatic bit take_choices(inout choice_t pending [$], input bit any_epoch, input logic [14:0] epoch,
+                                      inout int error_low, inout int error_high,
+                                      inout int discard_low, inout int discard_high);
+    int errors_min;
+    int errors_max;
+    int discards_min;
+    int discards_max;
+    bit found;
+    if (pending.size() == 0)
+      return 1'b1;
+    found = 1'b0;
+    errors_min = 0;
+    errors_max = 0;
+    discards_min = 0;
+    discards_max = 0;
+    foreach (pending[i])
+      if (any_epoch || !pending[i].known || pending[i].epoch == epoch) begin
+        if (!found || pending[i].errors < errors_min)
+          errors_min = pending[i].errors;
+        if (!found || pending[i].errors > errors_max)
+          errors_max = pending[i].errors;
+        if (!found || pending[i].discards < discards_min)
+          discards_min = pending[i].discards;
+        if (!found || pending[i].discards > discards_max)
+          discards_max = pending[i].discards;
+        found = 1'b1;
+      end
+    if (!found)
+      return 1'b0;
+    error_low += errors_min;
+    error_high += errors_max;
+    discard_low += discards_min;
+    discard_high += discards_max;
+    pending.delete();
+    return 1'b1;
+  endfunction
+
+  function automatic bit choice_fits(input choice_t pending [$], input logic [14:0] epoch);
+    if (pending.size() == 0)
+      return 1'b1;
+    foreach (pending[i])
+      if (!pending[i].known || pending[i].epoch == epoch)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Snapshot of the tracker ahead of an undecided word, which is then
+  // taken as processed
+  function automatic void add_undecided(inout tracker_t state, inout choice_t pending [$],
+                                        inout choice_t undecided [$], inout int run_errors,
+                                        input sent_word_t entry, inout int error_low, inout int error_high,
+                                        inout int discard_low, inout int discard_high);
+    choice_t choice;
+    if (undecided.size() == 0)
+      void'(take_choices(pending, 1'b1, '0, error_low, error_high, discard_low, discard_high));
+    choice.epoch = state.epoch;
+    choice.known = state.known;
+    choice.errors = run_errors;
+    choice.discards = 0;
+    undecided.push_back(choice);
+    if (entry.word[39:38] == KIND_EPOCH)
+      track_epoch_word(state, entry.word[37:23], entry.taken_edge);
+    else
+      run_errors++;
+  endfunction
+
+  // A later word from before the reset was processed, so every undecided
+  // word was too.
+  function automatic void keep_undecided(inout choice_t undecided [$], inout int run_errors,
+                                         inout int error_low, inout int error_high);
+    error_low += run_errors;
+    error_high += run_errors;
+    run_errors = 0;
+    undecided.delete();
+  endfunction
+
+  // At the end of the reset's block the undecided words become choices.
+  // When every choice gives the same epoch, the counts are settled as
+  // ranges at once.
+  function automatic void close_undecided(inout tracker_t state, inout choice_t pending [$],
+                                          inout choice_t undecided [$], inout int run_errors,
+                                          inout int error_low, inout int error_high,
+                                          inout int discard_low, inout int discard_high);
+    choice_t choice;
+    bit same;
+    if (undecided.size() == 0)
+      return;
+    for (int m = 0; m < undecided.size(); m++)
+      undecided[m].discards = undecided.size() - m;
+    choice.epoch = state.epoch;
+    choice.known = state.known;
+    choice.errors = run_errors;
+    choice.discards = 0;
+    undecided.push_back(choice);
+    same = 1'b1;
+    foreach (undecided[m])
+      if (!undecided[m].known || undecided[m].epoch != state.epoch)
+        same = 1'b0;
+    pending = undecided;
+    if (same)
+      void'(take_choices(pending, 1'b1, '0, error_low, error_high, discard_low, discard_high));
+    else
+      state.known = 1'b0;
+    undecided.delete();
+    run_errors = 0;
+  endfunction
+
+  function automatic void settle_choices(input int k);
+    void'(take_choices(choices[k], 1'b1, '0, errors_low[k], errors_high[k], discards_low[k], discards_high[k]));
+  endfunction
+
   // Replays words 0 to j of a lane's queue with words p to q-1 dropped at
   // the FIFO, and compares the prediction for word j with the hit seen.
   // Skipped hits outside the dropped run were processed but did not reach
-  // the output (merge discards), and their OVF marks are unknown.
+  // the output (merge discards), and their OVF marks are unknown. A drop
+  // mark counts whether its word was processed or discarded.
   function automatic bit simulate(input int k, input int j, input int p, input int q,
                                   input logic [63:0] got, input bit commit,
                                   output logic [63:0] expected);
     tracker_t    state;
     sent_word_t  entry;
+    choice_t     pending [$];
+    choice_t     undecided [$];
     logic [39:0] word;
     logic [14:0] epoch;
+    logic [14:0] found_epoch;
     logic [11:0] coarse;
     logic [31:0] stamp;
     logic [63:0] energy_word_view;
@@ -592,20 +796,25 @@ module hcu_tb;
     int lost;
     int error_low;
     int error_high;
-    int epoch_spare;
+    int discard_low;
+    int discard_high;
+    int run_errors;
     int loose;
     int pixel;
     longint first_view;
     longint low_view;
 
     state = tracker[k];
+    pending = choices[k];
     ovf = ovf_pending[k];
     ovf_free = 1'b0;
     epoch_dropped = 1'b0;
     lost = 0;
     error_low = 0;
     error_high = 0;
-    epoch_spare = 0;
+    discard_low = 0;
+    discard_high = 0;
+    run_errors = 0;
     loose = 0;
     expected = '0;
 
@@ -618,12 +827,14 @@ module hcu_tb;
         if (epoch_dropped)
           state.locked = 1'b0;
       end
+      if (entry.drop_marked && !(i >= p && i < q))
+        ovf = 1'b1;
       if (i == j)
         break;
       if (entry.marker) begin
         state.locked = 1'b0;
-        if (entry.forget_epoch)
-          state.known = 1'b0;
+        if (entry.link_reset)
+          close_undecided(state, pending, undecided, run_errors, error_low, error_high, discard_low, discard_high);
         continue;
       end
       word = entry.word;
@@ -634,16 +845,27 @@ module hcu_tb;
           epoch_dropped = 1'b1;
         continue;
       end
+      if (entry.flushed) begin
+        if (!entry.optional)
+          discard_low++;
+        discard_high++;
+        continue;
+      end
       if (entry.optional)
         continue;
+      if (entry.discardable && word[39:38] != KIND_HIT) begin
+        add_undecided(state, pending, undecided, run_errors, entry, error_low, error_high, discard_low, discard_high);
+        continue;
+      end
+      if (entry.discardable)
+        keep_undecided(undecided, run_errors, error_low, error_high);
       if (word[39:38] == KIND_EPOCH) begin
+        void'(take_choices(pending, 1'b1, '0, error_low, error_high, discard_low, discard_high));
         track_epoch_word(state, word[37:23], entry.taken_edge);
-        epoch_spare += int'(entry.discardable);
         continue;
       end
       if (word[39:38] != KIND_HIT) begin
-        if (!entry.discardable)
-          error_low++;
+        error_low++;
         error_high++;
         continue;
       end
@@ -656,11 +878,11 @@ module hcu_tb;
       loose++;
     end
 
-    // Epoch words queued at a link reset may have been discarded, unless a
-    // later word from before the reset came out.
     entry = sent[k][j];
+    if (entry.flushed)
+      return 1'b0;
     if (entry.discardable)
-      epoch_spare = 0;
+      keep_undecided(undecided, run_errors, error_low, error_high);
     word = entry.word;
     pixel = int'(word[37:28]);
     coarse = from_gray(word[27:16]);
@@ -678,6 +900,7 @@ module hcu_tb;
 
     first_view = -1;
     matched_walk = '0;
+    found_epoch = '0;
     low_view = entry.min_view > view_floor[k] ? entry.min_view : view_floor[k];
     for (longint view = low_view; view <= command_count(k); view++) begin
       view_coef(k, pixel, view, energy_word_view, walk_word_view, flag, known);
@@ -688,9 +911,11 @@ module hcu_tb;
       if (view == low_view || expected == '0)
         expected = hit_fields(k, pixel, corrected, energy, flags);
       if ((got & mask) == (hit_fields(k, pixel, corrected, energy, flags) & mask)
-          && (!epoch_free || ((got[50:19] + walk) & 32'h1FFFF) == 32'(stamp[16:0]))) begin
+          && (!epoch_free || (((got[50:19] + walk) & 32'h1FFFF) == 32'(stamp[16:0])
+                              && choice_fits(pending, 15'((got[50:19] + walk) >> 17))))) begin
         first_view = view;
         matched_walk = walk;
+        found_epoch = 15'((got[50:19] + walk) >> 17);
         break;
       end
     end
@@ -701,7 +926,8 @@ module hcu_tb;
       return 1'b1;
 
     if (epoch_free) begin
-      state.epoch = 15'((got[50:19] + matched_walk) >> 17);
+      void'(take_choices(pending, 1'b0, found_epoch, error_low, error_high, discard_low, discard_high));
+      state.epoch = found_epoch;
       state.known = 1'b1;
     end
     for (int i = 0; i <= j; i++) begin
@@ -710,6 +936,7 @@ module hcu_tb;
         must_pending[k]--;
     end
     tracker[k] = state;
+    choices[k] = pending;
     ovf_pending[k] = 1'b0;
     drops_low[k] += q - p;
     drops_high[k] += q - p;
@@ -717,7 +944,8 @@ module hcu_tb;
     lost_high[k] += lost;
     errors_low[k] += error_low;
     errors_high[k] += error_high;
-    discards_high[k] += error_high - error_low + epoch_spare;
+    discards_low[k] += discard_low;
+    discards_high[k] += discard_high;
     window_expired[k] += int'(expired);
     loose_skipped += loose;
     if (first_view > view_floor[k])
@@ -804,6 +1032,8 @@ module hcu_tb;
     for (int j = 0; j < count; j++) begin
       if (sent[k][j].marker || sent[k][j].word[39:38] != KIND_HIT)
         continue;
+      if (sent[k][j].flushed)
+        return 1'b0;
       if (sent[k][j].word[37:28] == got[60:51] && try_candidate(k, j, got))
         return 1'b1;
       if (sent[k][j].discardable || !(sent[k][j].optional || sent[k][j].skip != SKIP_NONE))
@@ -814,17 +1044,30 @@ module hcu_tb;
 
   // Everything ahead of a link reset marker that did not come out was
   // discarded. Non-hit words before the first discarded hit may have been
-  // processed instead, and only widen the counter ranges.
+  // processed instead, and become the choices of the reset.
   function automatic void discard_to_marker(input int k);
     sent_word_t entry;
+    choice_t undecided [$];
     bit hit_seen;
+    int run_errors;
     hit_seen = 1'b0;
-    while (sent[k].size() > 0 && !(sent[k][0].marker && sent[k][0].forget_epoch)) begin
+    run_errors = 0;
+    while (sent[k].size() > 0 && !(sent[k][0].marker && sent[k][0].link_reset)) begin
       entry = sent[k].pop_front();
       if (entry.counted)
         must_pending[k]--;
+      if (entry.drop_marked)
+        ovf_pending[k] = 1'b1;
       if (entry.marker) begin
         tracker[k].locked = 1'b0;
+        continue;
+      end
+      if (entry.flushed || entry.optional) begin
+        if (!entry.optional)
+          discards_low[k]++;
+        discards_high[k]++;
+        if (entry.optional && !hit_seen && entry.word[39:38] != KIND_HIT && entry.word[39:38] != KIND_EPOCH)
+          errors_high[k]++;
         continue;
       end
       if (entry.word[39:38] == KIND_HIT)
@@ -833,16 +1076,16 @@ module hcu_tb;
         discards_low[k]++;
         discards_high[k]++;
       end else begin
-        discards_high[k]++;
-        if (entry.word[39:38] != KIND_EPOCH)
-          errors_high[k]++;
+        add_undecided(tracker[k], choices[k], undecided, run_errors, entry, errors_low[k], errors_high[k],
+                      discards_low[k], discards_high[k]);
       end
     end
     if (sent[k].size() > 0) begin
       void'(sent[k].pop_front());
       tracker[k].locked = 1'b0;
-      tracker[k].known = 1'b0;
     end
+    close_undecided(tracker[k], choices[k], undecided, run_errors, errors_low[k], errors_high[k],
+                    discards_low[k], discards_high[k]);
   endfunction
 
   function automatic string expected_text(input int k);
@@ -876,19 +1119,20 @@ module hcu_tb;
     sent_word_t entry;
     int lost_hits;
     lost_hits = 0;
-    if (sent[k].size() > 0 && sent[k][0].discardable)
-      discard_to_marker(k);
     while (sent[k].size() > 0) begin
+      if (sent[k][0].discardable) begin
+        discard_to_marker(k);
+        continue;
+      end
       entry = sent[k].pop_front();
       if (entry.counted)
         must_pending[k]--;
       if (entry.marker) begin
         tracker[k].locked = 1'b0;
-        if (entry.forget_epoch)
-          tracker[k].known = 1'b0;
       end else if (entry.optional) begin
         continue;
       end else if (entry.word[39:38] == KIND_EPOCH) begin
+        settle_choices(k);
         track_epoch_word(tracker[k], entry.word[37:23], entry.taken_edge);
       end else if (entry.word[39:38] == KIND_HIT) begin
         if (lost_hits < 5)
@@ -902,6 +1146,7 @@ module hcu_tb;
     end
     if (lost_hits >= 5)
       fail($sformatf("lane %0d: %0d hits never came out", k, lost_hits));
+    settle_choices(k);
   endfunction
 
   function automatic void check_vector(input int k, input int pixel, input logic [63:0] got);
@@ -1222,16 +1467,20 @@ module hcu_tb;
       fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
   endtask
 
+  task automatic check_lane_counters(input int k);
+    settle_choices(k);
+    check_range(REG_DROPS + 8'(k), saturate(drops_low[k]), saturate(drops_high[k]), $sformatf("DROPS[%0d]", k));
+    check_range(REG_ERR_WORDS + 8'(k), saturate(errors_low[k]), saturate(errors_high[k]),
+                $sformatf("ERR_WORDS[%0d]", k));
+    check_range(REG_DISCARDS + 8'(k), saturate(discards_low[k]), saturate(discards_high[k]),
+                $sformatf("DISCARDS[%0d]", k));
+    check_range(REG_EPOCH_LOST + 8'(k), saturate(lost_low[k]), saturate(lost_high[k]),
+                $sformatf("EPOCH_LOST[%0d]", k));
+  endtask
+
   task automatic check_counters();
-    for (int k = 0; k < 4; k++) begin
-      check_range(REG_DROPS + 8'(k), saturate(drops_low[k]), saturate(drops_high[k]), $sformatf("DROPS[%0d]", k));
-      check_range(REG_ERR_WORDS + 8'(k), saturate(errors_low[k]), saturate(errors_high[k]),
-                  $sformatf("ERR_WORDS[%0d]", k));
-      check_range(REG_DISCARDS + 8'(k), saturate(discards_low[k]), saturate(discards_high[k]),
-                  $sformatf("DISCARDS[%0d]", k));
-      check_range(REG_EPOCH_LOST + 8'(k), saturate(lost_low[k]), saturate(lost_high[k]),
-                  $sformatf("EPOCH_LOST[%0d]", k));
-    end
+    for (int k = 0; k < 4; k++)
+      check_lane_counters(k);
     check_range(REG_OUT_HITS, hits_out & 32'hFFFF_FFFF, hits_out & 32'hFFFF_FFFF, "OUT_HITS");
     check_range(REG_MERGE_DISCARDS, merge_low, merge_high, "MERGE_DISCARDS");
   endtask
@@ -2539,6 +2788,8 @@ module hcu_tb;
       released_at[k] = 0.0;
       near_release[k] = 1'b0;
       link_edges[k] = 0;
+      last_edge_time[k] = 0.0;
+      closing[k] = 0;
       window_expired[k] = 0;
       lane_on[k] = 1'b0;
       skip_class[k] = SKIP_NONE;

@@ -346,6 +346,16 @@ package hcu_tb_pkg;
     end
   endfunction
 
+  // Possible tracker epochs after a link reset, one for each number of
+  // undecided words that were processed ahead of the flush, with the error
+  // words and discards that this number implies
+  typedef struct {
+    logic [14:0] epoch;
+    bit          known;
+    int          errors;
+    int          discards;
+  } choice_t;
+
   // Scoreboard entries
   localparam byte SKIP_NONE = 0;
   localparam byte SKIP_DROP = 1;
@@ -354,9 +364,11 @@ package hcu_tb_pkg;
   typedef struct {
     logic [39:0] word;
     bit          marker;
-    bit          forget_epoch;
+    bit          link_reset;
     bit          optional;
     bit          discardable;
+    bit          flushed;
+    bit          drop_marked;
     bit          counted;
     byte         skip;
     longint      min_view;
