@@ -79,7 +79,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=vectors",
-      "+test=merge_half_load"
+      "+test=merge_half_load",
+      "+test=sparse_epoch"
     ]
   },
   "spec": "doc/interface.rst",

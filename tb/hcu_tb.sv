@@ -118,7 +118,8 @@ module hcu_tb;
     TRAFFIC_IDLE,
     TRAFFIC_CEILING,
     TRAFFIC_HALF,
-    TRAFFIC_QUARTER
+    TRAFFIC_QUARTER,
+    TRAFFIC_SPACED
   } traffic_t;
 
   traffic_t    traffic [4];
@@ -134,6 +135,9 @@ module hcu_tb;
   int          pixels [4][$];
   int          hot [4][$];
   int          hot_percent [4];
+  int          gap_low [4];
+  int          gap_high [4];
+  int          gap_left [4];
   int          quiet_edges [4];
   bit          lane_on [4];
   byte         skip_class [4];
@@ -282,6 +286,12 @@ module hcu_tb;
     case (traffic[k])
       TRAFFIC_CEILING: hit_slot = recent[k] != 3'b111;
       TRAFFIC_HALF: hit_slot = slot[k] % 2 == 0;
+      TRAFFIC_SPACED: begin
+        gap_left[k]--;
+        hit_slot = gap_left[k] <= 0;
+        if (hit_slot)
+          gap_left[k] = random_range(gap_low[k], gap_high[k]);
+      end
       default: hit_slot = slot[k] % 4 == 0;
     endcase
     slot[k]++;
@@ -2762,6 +2772,91 @@ module hcu_tb;
     check_counters();
   endtask
 
+  // Link timing helpers
+  function automatic void link_idle(input int k, input int count);
+    for (int i = 0; i < count; i++)
+      link_gap(k);
+  endfunction
+
+  // Late window: sparse hits as a front end sends them, an epoch word at
+  // every rollover and a coarse tick of one link cycle
+  task automatic run_sparse_epoch();
+    int base;
+    int expired;
+    int late [4];
+    int sparse [4];
+
+    bring_up(8);
+
+    // Sparse: a hit every 500 to 4,000 ticks, at most 50 ticks late
+    for (int k = 0; k < 4; k++) begin
+      time_step[k] = 32;
+      jitter[k] = 50 * 32;
+      gap_low[k] = 500;
+      gap_high[k] = 4000;
+      gap_left[k] = random_range(1, gap_high[k]);
+      epoch_fill[k] = 1'b0;
+      link_now[k] = stamp_of(200 + 10 * k, 2048, 0);
+      traffic_start(k, TRAFFIC_SPACED);
+    end
+    #(LINK_PERIOD * (2048.0 + 3.0 * 4096.0 + 300.0));
+    traffic_stop();
+    cycles(1);
+    drain(4000);
+    check_counters();
+
+    expired = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("sparse_epoch lane %0d: %0d sparse hits, %0d LATE, %0d HIGH hits after a window closed in time", k,
+               hits_matched[k], flag_seen[k][4], window_expired[k]);
+      expired += window_expired[k];
+      late[k] = flag_seen[k][4];
+      sparse[k] = hits_matched[k];
+    end
+    if (expired == 0)
+      fail("bench: no sparse HIGH hit came after a window that only time had closed");
+
+    // Dense: a hit every 1 to 40 ticks, at most 200 ticks late, across
+    // two rollovers
+    for (int k = 0; k < 4; k++) begin
+      jitter[k] = 200 * 32;
+      gap_low[k] = 1;
+      gap_high[k] = 40;
+      link_now[k] = stamp_of(400 + 10 * k, 3500, 0);
+      traffic_start(k, TRAFFIC_SPACED);
+    end
+    #(LINK_PERIOD * (600.0 + 4096.0 + 300.0));
+    traffic_stop();
+    cycles(1);
+    drain(4000);
+    check_counters();
+    for (int k = 0; k < 4; k++) begin
+      $display("sparse_epoch lane %0d: %0d dense hits, %0d LATE", k, hits_matched[k] - sparse[k],
+               flag_seen[k][4] - late[k]);
+      if (flag_seen[k][1] != 0)
+        fail($sformatf("lane %0d: %0d hits flagged EPOCH", k, flag_seen[k][1]));
+      late[k] = flag_seen[k][4];
+    end
+
+    // Window edges: a HIGH hit at the 1,024th link edge after the epoch
+    // word is late, one at the 1,025th is not, and a LOW hit after it is a
+    // rollover without its epoch word.
+    for (int k = 0; k < 4; k++) begin
+      base = 700 + 40 * k;
+      link_send(k, epoch_word(base));
+      link_idle(k, 1023);
+      link_send(k, hit_word(any_pixel(k), stamp_of(base - 1, 3500, 9), 400));
+      link_send(k, hit_word(any_pixel(k), stamp_of(base, 3300, 17), 700));
+      link_send(k, hit_word(any_pixel(k), stamp_of(base + 1, 100, 4), 900));
+    end
+    drain(4000);
+    for (int k = 0; k < 4; k++)
+      if (flag_seen[k][4] != late[k] + 1 || flag_seen[k][1] != 1 || lost_low[k] != 1)
+        fail($sformatf("lane %0d: window edges gave %0d LATE, %0d EPOCH and %0d lost locks, expected one each",
+                       k, flag_seen[k][4] - late[k], flag_seen[k][1], lost_low[k]));
+    check_counters();
+  endtask
+
   function automatic void report_hits();
     for (int k = 0; k < 4; k++)
       $display("lane %0d: %0d hits checked, flags OVF %0d EPOCH %0d COEF %0d RANGE %0d LATE %0d", k,
@@ -2783,6 +2878,9 @@ module hcu_tb;
       slot[k] = 0;
       recent[k] = '0;
       hot_percent[k] = 0;
+      gap_low[k] = 1;
+      gap_high[k] = 1;
+      gap_left[k] = 0;
       quiet_edges[k] = 0;
       reset_held[k] = 1'b1;
       released_at[k] = 0.0;
@@ -2826,6 +2924,7 @@ module hcu_tb;
       "bist_fault": return 8;
       "vectors": return 9;
       "merge_half_load": return 10;
+      "sparse_epoch": return 11;
       default: return -1;
     endcase
   endfunction
@@ -2835,6 +2934,7 @@ module hcu_tb;
       "vectors": return 600.0;
       "config_errors": return 150.0;
       "bist", "bist_fault": return 150.0;
+      "sparse_epoch": return 400.0;
       default: return 80.0;
     endcase
   endfunction
@@ -2850,6 +2950,7 @@ module hcu_tb;
   initial begin wait (test_request == 8); run_bist_fault(); test_finished = 8; end
   initial begin wait (test_request == 9); run_vectors(); test_finished = 9; end
   initial begin wait (test_request == 10); run_merge_half_load(); test_finished = 10; end
+  initial begin wait (test_request == 11); run_sparse_epoch(); test_finished = 11; end
 
   // +test takes one name or several separated by commas, run in turn
   initial begin
