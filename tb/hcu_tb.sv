@@ -2778,6 +2778,46 @@ module hcu_tb;
       link_gap(k);
   endfunction
 
+  // Each check comes just after a link edge, once the bench has counted
+  // the edge's word.
+  task automatic wait_offered(input int k, input int count);
+    while (words_offered[k] < count) begin
+      @(posedge link_clk[k]);
+      #0.1;
+    end
+  endtask
+
+  // Asserts lane k's link reset delay ns after the edge that took its last
+  // word, holds it for some core cycles and releases it halfway between two
+  // link edges.
+  task automatic link_reset_after(input int k, input real delay, input int hold);
+    #(last_edge_time[k] + delay - $realtime);
+    link_rst_n[k] = 1'b0;
+    expect_link_reset(k);
+    cycles(hold);
+    @(posedge link_clk[k]);
+    #(LINK_PERIOD / 2.0);
+    link_rst_n[k] = 1'b1;
+  endtask
+
+  // Every lane at the ceiling behind a blocked output, until the buffer
+  // is full, every lane has stalled and each FIFO has dropped words
+  task automatic overflow_stall(input int epoch);
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_DROP;
+      epoch_fill[k] = 1'b0;
+      time_step[k] = 16;
+      jitter[k] = 64;
+      link_now[k] = stamp_of(epoch + k, 1100, 0);
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    cycles(1);
+    out_ready = 1'b0;
+    #6500;
+    traffic_stop();
+    cycles(20);
+  endtask
+
   // Late window: sparse hits as a front end sends them, an epoch word at
   // every rollover and a coarse tick of one link cycle
   task automatic run_sparse_epoch();
@@ -2857,6 +2897,92 @@ module hcu_tb;
     check_counters();
   endtask
 
+  // A link reset with words in flight: the read register's word is
+  // processed before the flush or discarded with the rest.
+  task automatic run_flush_read_register();
+    logic [31:0] value;
+    int count;
+    int base;
+    int taken;
+    int dropped;
+    int lost;
+
+    bring_up(8);
+
+    // An error word and an epoch word on consecutive link edges, the reset
+    // 2 to 12 ns after the epoch word's edge
+    taken = 0;
+    for (int step = 0; step <= 10; step++) begin
+      base = 300 + 2 * step;
+      link_send(1, epoch_word(base));
+      link_send(1, hit_word(any_pixel(1), stamp_of(base, 2000, 5), 600));
+      drain(3000);
+      count = words_offered[1];
+      link_send(1, {2'b11, 38'h12_3456_789A});
+      link_send(1, epoch_word(base + 1));
+      wait_offered(1, count + 2);
+      link_reset_after(1, 2.0 + real'(step), 8);
+      repeat (RESUME_EDGE) @(posedge link_clk[1]);
+      link_send(1, hit_word(any_pixel(1), stamp_of(base + 1, 1800, 11), 800));
+      drain(3000);
+      check_lane_counters(1);
+      if (tracker[1].epoch == 15'(base + 1))
+        taken++;
+    end
+    $display("flush_read_register: the epoch word before the reset was taken in %0d of 11 resets", taken);
+
+    // A rollover hit in flight, the reset 0.5 to 11.5 ns after its edge
+    lost = lost_low[3];
+    for (int step = 0; step < 12; step++) begin
+      base = 500 + 2 * step;
+      link_send(3, epoch_word(base));
+      link_send(3, hit_word(any_pixel(3), stamp_of(base, 2000, 5), 600));
+      link_send(3, hit_word(any_pixel(3), stamp_of(base, 3500, 6), 700));
+      drain(3000);
+      count = words_offered[3];
+      link_send(3, hit_word(any_pixel(3), stamp_of(base + 1, 100, 7), 800));
+      wait_offered(3, count + 1);
+      link_reset_after(3, 0.5 + real'(step), 8);
+      repeat (RESUME_EDGE) @(posedge link_clk[3]);
+      link_send(3, hit_word(any_pixel(3), stamp_of(base + 1, 1800, 11), 900));
+      drain(3000);
+    end
+    check_counters();
+    $display("flush_read_register: the rollover hit before the reset was processed in %0d of 12 resets",
+             lost_low[3] - lost);
+
+    // A stalled lane with a full FIFO lets a few words out, and its link is
+    // reset 2 to 400 cycles later. The oldest old word is in the read
+    // register.
+    for (int round = 0; round < 3; round++) begin
+      overflow_stall(60 + 4 * round);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(REG_DROPS + 8'(k), value);
+        dropped = int'(value) - drops_low[k];
+        if (dropped <= 0)
+          fail($sformatf("bench: lane %0d did not overflow", k));
+        settle_drops(k, dropped);
+        skip_class[k] = SKIP_NONE;
+      end
+      cycles(1);
+      out_ready = 1'b1;
+      cycles(random_range(1, 4));
+      out_ready = 1'b0;
+      cycles(random_range(2, 400));
+      link_rst_n[2] = 1'b0;
+      expect_link_reset(2);
+      cycles(10);
+      link_rst_n[2] = 1'b1;
+      repeat (RESUME_EDGE) @(posedge link_clk[2]);
+      for (int i = 0; i < 3; i++)
+        link_send(2, random_hit(2));
+      cycles(60);
+      out_ready = 1'b1;
+      drain(10000);
+      check_counters();
+    end
+  endtask
+
   function automatic void report_hits();
     for (int k = 0; k < 4; k++)
       $display("lane %0d: %0d hits checked, flags OVF %0d EPOCH %0d COEF %0d RANGE %0d LATE %0d", k,
@@ -2925,6 +3051,7 @@ module hcu_tb;
       "vectors": return 9;
       "merge_half_load": return 10;
       "sparse_epoch": return 11;
+      "flush_read_register": return 12;
       default: return -1;
     endcase
   endfunction
@@ -2935,6 +3062,7 @@ module hcu_tb;
       "config_errors": return 150.0;
       "bist", "bist_fault": return 150.0;
       "sparse_epoch": return 400.0;
+      "flush_read_register": return 250.0;
       default: return 80.0;
     endcase
   endfunction
@@ -2951,6 +3079,7 @@ module hcu_tb;
   initial begin wait (test_request == 9); run_vectors(); test_finished = 9; end
   initial begin wait (test_request == 10); run_merge_half_load(); test_finished = 10; end
   initial begin wait (test_request == 11); run_sparse_epoch(); test_finished = 11; end
+  initial begin wait (test_request == 12); run_flush_read_register(); test_finished = 12; end
 
   // +test takes one name or several separated by commas, run in turn
   initial begin
