@@ -80,7 +80,7 @@
       "+test=bist_fault",
       "+test=vectors",
       "+test=merge_half_load",
-      "+test=sparse_epoch,flush_read_register"
+      "+test=sparse_epoch,flush_read_register,flush_drop_mark"
     ]
   },
   "spec": "doc/interface.rst",

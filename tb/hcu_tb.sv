@@ -2800,6 +2800,19 @@ module hcu_tb;
     link_rst_n[k] = 1'b1;
   endtask
 
+  task automatic wait_drained(input int timeout);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    do begin
+      cycles(50);
+      waited += 50;
+      reg_read(REG_STATUS, value);
+    end while (value[4:0] != 5'h1F && waited < timeout);
+    if (value[4:0] != 5'h1F)
+      fail($sformatf("lanes and buffer not drained after %0d cycles, STATUS %08h", timeout, value));
+  endtask
+
   // Every lane at the ceiling behind a blocked output, until the buffer
   // is full, every lane has stalled and each FIFO has dropped words
   task automatic overflow_stall(input int epoch);
@@ -2983,6 +2996,52 @@ module hcu_tb;
     end
   endtask
 
+  // A link reset just after the word that carries a drop mark. The mark
+  // must reach the first hit after the reset.
+  task automatic drop_mark_reset(input int k, input real delay);
+    int count;
+    count = words_offered[k];
+    link_send(k, {2'b00, 38'h00_0BAD_0BAD});
+    wait_offered(k, count + 1);
+    link_reset_after(k, delay, 8);
+    repeat (RESUME_EDGE) @(posedge link_clk[k]);
+    link_send(k, random_hit(k));
+  endtask
+
+  task automatic run_flush_drop_mark();
+    real delay [2][4];
+    int ovf [4];
+
+    delay = '{'{0.5, 2.0, 6.0, 16.0}, '{1.0, 3.5, 9.0, 12.0}};
+    bring_up(8);
+    for (int round = 0; round < 2; round++) begin
+      overflow_stall(80 + 4 * round);
+      cycles(1);
+      out_ready = 1'b1;
+      wait_drained(4000);
+      for (int k = 0; k < 4; k++) begin
+        if (sent[k].size() == 0)
+          fail($sformatf("bench: lane %0d did not overflow", k));
+        settle_drops(k, sent[k].size());
+        skip_class[k] = SKIP_NONE;
+        ovf[k] = flag_seen[k][0];
+      end
+      check_counters();
+      fork
+        drop_mark_reset(0, delay[round][0]);
+        drop_mark_reset(1, delay[round][1]);
+        drop_mark_reset(2, delay[round][2]);
+        drop_mark_reset(3, delay[round][3]);
+      join
+      drain(4000);
+      for (int k = 0; k < 4; k++)
+        if (flag_seen[k][0] != ovf[k] + 1)
+          fail($sformatf("lane %0d: the hit after a link reset %0.1f ns after a drop-marked word has no OVF",
+                         k, delay[round][k]));
+      check_counters();
+    end
+  endtask
+
   function automatic void report_hits();
     for (int k = 0; k < 4; k++)
       $display("lane %0d: %0d hits checked, flags OVF %0d EPOCH %0d COEF %0d RANGE %0d LATE %0d", k,
@@ -3052,6 +3111,7 @@ module hcu_tb;
       "merge_half_load": return 10;
       "sparse_epoch": return 11;
       "flush_read_register": return 12;
+      "flush_drop_mark": return 13;
       default: return -1;
     endcase
   endfunction
@@ -3080,6 +3140,7 @@ module hcu_tb;
   initial begin wait (test_request == 10); run_merge_half_load(); test_finished = 10; end
   initial begin wait (test_request == 11); run_sparse_epoch(); test_finished = 11; end
   initial begin wait (test_request == 12); run_flush_read_register(); test_finished = 12; end
+  initial begin wait (test_request == 13); run_flush_drop_mark(); test_finished = 13; end
 
   // +test takes one name or several separated by commas, run in turn
   initial begin
