@@ -166,6 +166,7 @@ KIND_EPOCH = 0b10
 
 COARSE_LOW_END = 1024
 COARSE_HIGH_START = 3072
+LATE_WINDOW_EDGES = 1024
 
 
 def binary_to_gray(value):
@@ -207,25 +208,40 @@ def timestamp_of(epoch, coarse, fine):
 
 # Each word read from a lane's FIFO, with its marks. discard is set when the
 # word was read while the lane was disabled, in BIST or flushing after a link
-# reset.
-LinkEntry = namedtuple("LinkEntry", "word drop epoch_drop discard",
-                       defaults=(False, False, False))
+# reset. window is set when the FIFO took the word at one of the first
+# LATE_WINDOW_EDGES link edges after the last epoch word that it took.
+LinkEntry = namedtuple("LinkEntry", "word drop epoch_drop discard window",
+                       defaults=(False, False, False, True))
 
 
 def link_fifo_entries(arrivals):
-    """Marked FIFO contents from (word, dropped) arrivals, and the drop count."""
+    """Marked FIFO contents from arrivals, and the drop count.
+
+    An arrival is (word, dropped) or (word, dropped, edge), edge being the
+    number of the link edge that took the word. Without edges every entry is
+    in the late window.
+    """
     entries = []
     drops = 0
     drop_pending = False
     epoch_drop_pending = False
-    for word, dropped in arrivals:
+    epoch_edge = None
+    for word, dropped, *rest in arrivals:
+        window = True
+        if rest:
+            edge = rest[0]
+            window = epoch_edge is not None and 0 < edge - epoch_edge <= LATE_WINDOW_EDGES
+            # A dropped epoch word restarts the count too. Its epoch-drop
+            # mark unlocks the tracker, so no hit can tell.
+            if bits(word, 38, 2) == KIND_EPOCH:
+                epoch_edge = edge
         if dropped:
             drops += 1
             drop_pending = True
             if bits(word, 38, 2) == KIND_EPOCH:
                 epoch_drop_pending = True
             continue
-        entries.append(LinkEntry(word, drop_pending, epoch_drop_pending))
+        entries.append(LinkEntry(word, drop_pending, epoch_drop_pending, window=window))
         drop_pending = False
         epoch_drop_pending = False
     return entries, drops
@@ -261,19 +277,23 @@ class EpochTracker:
         self.locked = False
         return was_locked
 
-    def hit(self, coarse):
-        """Return (epoch, flags, lost) for a hit with binary coarse time."""
+    def hit(self, coarse, window=True):
+        """Return (epoch, flags, lost) for a hit with binary coarse time.
+
+        window is the hit's late-window bit from the link FIFO.
+        """
         if not self.locked:
             return self.epoch, FLAG_EPOCH, False
 
         region = coarse_region(coarse)
-        if self.fresh:
+        if self.fresh and window:
             if region == "HIGH":
                 return (self.epoch - 1) % (1 << 15), FLAG_LATE, False
             if region == "MID":
                 self.fresh = False
             return self.epoch, 0, False
 
+        self.fresh = False
         if region == "HIGH":
             self.seen_high = True
         elif region == "LOW" and self.seen_high:
@@ -370,7 +390,7 @@ class Lane:
         fine = bits(entry.word, 11, 5)
         tot = bits(entry.word, 0, 11)
 
-        epoch, flags, lost = self.tracker.hit(coarse)
+        epoch, flags, lost = self.tracker.hit(coarse, entry.window)
         if lost:
             self.epoch_lost += 1
         if self.ovf_pending:

@@ -139,35 +139,42 @@ def test_link_word_layout():
     assert model.link_epoch(0x7FFF) == (0b10 << 38) | (0x7FFF << 23)
 
 
-# (fresh, seen_high, coarse, epoch offset, flags, (locked, fresh, seen_high) after)
+# (fresh, window bit, seen_high, coarse, epoch offset, flags, (locked, fresh, seen_high) after)
 EPOCH_ROWS = [
-    (True, False, 3072, -1, model.FLAG_LATE, (True, True, False)),
-    (True, False, 4095, -1, model.FLAG_LATE, (True, True, False)),
-    (True, False, 1024, 0, 0, (True, False, False)),
-    (True, False, 3071, 0, 0, (True, False, False)),
-    (True, False, 0, 0, 0, (True, True, False)),
-    (True, False, 1023, 0, 0, (True, True, False)),
-    (False, False, 3072, 0, 0, (True, False, True)),
-    (False, True, 4095, 0, 0, (True, False, True)),
-    (False, False, 2000, 0, 0, (True, False, False)),
-    (False, True, 2000, 0, 0, (True, False, True)),
-    (False, True, 0, 0, model.FLAG_EPOCH, (False, False, True)),
-    (False, True, 1023, 0, model.FLAG_EPOCH, (False, False, True)),
-    (False, False, 0, 0, 0, (True, False, False)),
-    (False, False, 1023, 0, 0, (True, False, False)),
+    (True, True, False, 3072, -1, model.FLAG_LATE, (True, True, False)),
+    (True, True, False, 4095, -1, model.FLAG_LATE, (True, True, False)),
+    (True, True, False, 1024, 0, 0, (True, False, False)),
+    (True, True, False, 3071, 0, 0, (True, False, False)),
+    (True, True, False, 0, 0, 0, (True, True, False)),
+    (True, True, False, 1023, 0, 0, (True, True, False)),
+    (True, False, False, 3072, 0, 0, (True, False, True)),
+    (True, False, False, 4095, 0, 0, (True, False, True)),
+    (True, False, False, 2000, 0, 0, (True, False, False)),
+    (True, False, False, 0, 0, 0, (True, False, False)),
+    (True, False, True, 1023, 0, model.FLAG_EPOCH, (False, False, True)),
+    (False, True, False, 3072, 0, 0, (True, False, True)),
+    (False, True, True, 4095, 0, 0, (True, False, True)),
+    (False, True, False, 2000, 0, 0, (True, False, False)),
+    (False, True, True, 2000, 0, 0, (True, False, True)),
+    (False, True, True, 0, 0, model.FLAG_EPOCH, (False, False, True)),
+    (False, True, True, 1023, 0, model.FLAG_EPOCH, (False, False, True)),
+    (False, True, False, 0, 0, 0, (True, False, False)),
+    (False, True, False, 1023, 0, 0, (True, False, False)),
+    (False, False, False, 3500, 0, 0, (True, False, True)),
+    (False, False, True, 500, 0, model.FLAG_EPOCH, (False, False, True)),
 ]
 
 
 @pytest.mark.parametrize("epoch", [0, 1234, 0x7FFF])
-@pytest.mark.parametrize("fresh, seen_high, coarse, offset, flags, after", EPOCH_ROWS)
-def test_epoch_table(epoch, fresh, seen_high, coarse, offset, flags, after):
+@pytest.mark.parametrize("fresh, window, seen_high, coarse, offset, flags, after", EPOCH_ROWS)
+def test_epoch_table(epoch, fresh, window, seen_high, coarse, offset, flags, after):
     tracker = model.EpochTracker()
     tracker.load(epoch)
     assert (tracker.epoch, tracker.locked, tracker.fresh, tracker.seen_high) == (epoch, True, True, False)
     tracker.fresh = fresh
     tracker.seen_high = seen_high
 
-    hit_epoch, hit_flags, lost = tracker.hit(coarse)
+    hit_epoch, hit_flags, lost = tracker.hit(coarse, window)
     assert hit_epoch == (epoch + offset) % 2**15
     assert hit_flags == flags
     assert lost == (flags == model.FLAG_EPOCH)
@@ -196,6 +203,18 @@ def test_epoch_rollover_sequence():
     assert tracker.hit(5)[:2] == (10, 0)
 
 
+def test_late_window_bits_from_link_edges():
+    hit = model.link_hit(1, 3500, 0, 100)
+    arrivals = [(hit, False, 5), (model.link_epoch(9), False, 10), (hit, False, 11),
+                (hit, False, 1034), (hit, False, 1035), (model.link_epoch(10), True, 1040),
+                (hit, False, 2064), (hit, False, 2065)]
+    entries, drops = model.link_fifo_entries(arrivals)
+    assert drops == 1
+    assert [e.window for e in entries if model.bits(e.word, 38, 2) == model.KIND_HIT] == \
+        [False, True, True, False, True, False]
+    assert all(e.window for e in model.link_fifo_entries([(hit, False), (hit, False)])[0])
+
+
 # Lane
 
 def lane_with_pixels(pixels, coef_valid=True, lane_id=0):
@@ -220,6 +239,26 @@ def test_lane_hit_word():
     energy_word, walk_word = coefficients[5]
     energy, time, flags = model.calibrate(900, model.timestamp_of(300, 2000, 7), energy_word, walk_word)
     assert hit == (1, 2, 5, time, energy, flags)
+
+
+def test_sparse_hits_keep_their_epoch():
+    # Epoch word 201 at the rollover, then a HIGH hit about 3,400 link
+    # cycles later, at most 50 ticks late: it belongs to epoch 201.
+    lane, coefficients = lane_with_pixels([7])
+    arrivals = [(model.link_epoch(201), False, 0),
+                (model.link_hit(7, 700, 3, 300), False, 740),
+                (model.link_hit(7, 3398, 6, 300), False, 3420),
+                (model.link_epoch(202), False, 4097),
+                (model.link_hit(7, 4080, 1, 300), False, 4120),
+                (model.link_hit(7, 3100, 2, 300), False, 7200)]
+    entries, _ = model.link_fifo_entries(arrivals)
+    hits = [model.unpack_hit(h) for h in lane.run(entries)]
+    stamps = [(201, 700, 3, 0), (201, 3398, 6, 0), (201, 4080, 1, model.FLAG_LATE), (202, 3100, 2, 0)]
+    expected = [model.calibrate(300, model.timestamp_of(epoch, coarse, fine), *coefficients[7])
+                for epoch, coarse, fine, _ in stamps]
+    assert [h.time for h in hits] == [time for _, time, _ in expected]
+    assert [h.flags & ~model.FLAG_RANGE for h in hits] == [flags for *_, flags in stamps]
+    assert lane.epoch_lost == 0
 
 
 def test_run_lane_matches_vector_file():
@@ -271,6 +310,16 @@ def test_lane_discard_and_coef_flag():
     lane.set_coef_valid(True)
     lane.leave_bist()
     assert not lane.coef_valid
+
+
+def test_lane_flushed_drop_mark_sets_ovf():
+    lane, _ = lane_with_pixels([4])
+    lane.run([model.link_epoch(12)])
+    entries = [model.LinkEntry(model.link_error(), drop=True, discard=True),
+               model.LinkEntry(model.link_hit(4, 2000, 0, 50))]
+    hits = [model.unpack_hit(h) for h in lane.run(entries)]
+    assert [h.flags & ~model.FLAG_RANGE for h in hits] == [model.FLAG_OVF | model.FLAG_EPOCH]
+    assert (lane.discards, lane.err_words, lane.epoch_lost) == (1, 0, 0)
 
 
 def test_lane_needs_coefficients():
