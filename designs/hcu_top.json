@@ -108,7 +108,8 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=vectors",
-      "+test=merge_half_load"
+      "+test=merge_half_load",
+      "+test=sparse_epoch,flush_read_register,flush_drop_mark"
     ]
   },
   "spec": "doc/interface.rst",

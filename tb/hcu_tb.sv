@@ -118,7 +118,8 @@ module hcu_tb;
     TRAFFIC_IDLE,
     TRAFFIC_CEILING,
     TRAFFIC_HALF,
-    TRAFFIC_QUARTER
+    TRAFFIC_QUARTER,
+    TRAFFIC_SPACED
   } traffic_t;
 
   traffic_t    traffic [4];
@@ -134,6 +135,9 @@ module hcu_tb;
   int          pixels [4][$];
   int          hot [4][$];
   int          hot_percent [4];
+  int          gap_low [4];
+  int          gap_high [4];
+  int          gap_left [4];
   int          quiet_edges [4];
   bit          lane_on [4];
   byte         skip_class [4];
@@ -141,11 +145,18 @@ module hcu_tb;
   bit          reset_held [4];
   realtime     released_at [4];
   bit          near_release [4];
+  longint      link_edges [4];
+  realtime     last_edge_time [4];
+  int          closing [4];
+  int          closing_last [4];
+  int          closing_optional [4];
 
   // Scoreboard state
   sent_word_t  sent [4][$];
   tracker_t    tracker [4];
+  choice_t     choices [4][$];
   bit          ovf_pending [4];
+  bit          mark_next [4];
   int          must_pending [4];
   command_t    commands [4][$];
   longint      command_base [4];
@@ -176,6 +187,7 @@ module hcu_tb;
   logic [255:0] vectors [1024];
   int          vector_checked = 0;
   int          superseded_hits = 0;
+  int          window_expired [4];
 
   // Output port state
   int  window_hits = 0;
@@ -274,6 +286,12 @@ module hcu_tb;
     case (traffic[k])
       TRAFFIC_CEILING: hit_slot = recent[k] != 3'b111;
       TRAFFIC_HALF: hit_slot = slot[k] % 2 == 0;
+      TRAFFIC_SPACED: begin
+        gap_left[k]--;
+        hit_slot = gap_left[k] <= 0;
+        if (hit_slot)
+          gap_left[k] = random_range(gap_low[k], gap_high[k]);
+      end
       default: hit_slot = slot[k] % 4 == 0;
     endcase
     slot[k]++;
@@ -305,10 +323,30 @@ module hcu_tb;
     expect_word(k, word, optional);
   endfunction
 
+  // Words offered at the edges that close the writes after a link reset
+  // are written and then flushed.
+  function automatic void word_flushed(input int k, input logic [39:0] word, input bit optional);
+    words_offered[k]++;
+    if (!lane_on[k]) begin
+      if (!optional)
+        discards_low[k]++;
+      discards_high[k]++;
+      return;
+    end
+    expect_word(k, word, optional, 1'b1);
+  endfunction
+
+  function automatic void end_closing(input int k);
+    closing[k] = 0;
+    push_marker(k, 1'b1);
+  endfunction
+
   task automatic link_edge(input int k);
     logic [31:0] earlier;
     realtime gap;
 
+    link_edges[k]++;
+    last_edge_time[k] = $realtime;
     if (core_rst_n === 1'b1 && link_rst_n[k] === 1'b1) begin
       if (quiet_edges[k] == 0) begin
         gap = $realtime - released_at[k];
@@ -320,8 +358,15 @@ module hcu_tb;
       quiet_edges[k] = 0;
     end
 
-    if (link_valid[k] === 1'b1)
+    if (closing[k] > 0) begin
+      if (link_valid[k] === 1'b1)
+        word_flushed(k, link_data[k], closing[k] == closing_optional[k]);
+      closing[k]++;
+      if (closing[k] > closing_last[k])
+        end_closing(k);
+    end else if (link_valid[k] === 1'b1) begin
       word_offered(k, link_data[k]);
+    end
 
     earlier = link_now[k];
     link_now[k] += 32'(time_step[k]);
@@ -340,6 +385,8 @@ module hcu_tb;
       end else if (reset_held[k]) begin
         reset_held[k] = 1'b0;
         released_at[k] = $realtime;
+        if (closing[k] > 0)
+          end_closing(k);
       end
 
   for (genvar k = 0; k < 4; k++) begin : g_link
@@ -387,25 +434,35 @@ module hcu_tb;
   endfunction
 
   // Scoreboard
-  function automatic void expect_word(input int k, input logic [39:0] word, input bit optional);
+  function automatic void expect_word(input int k, input logic [39:0] word, input bit optional,
+                                     input bit flushed = 1'b0);
     sent_word_t entry;
     entry.word = word;
     entry.marker = 1'b0;
-    entry.forget_epoch = 1'b0;
+    entry.link_reset = 1'b0;
     entry.optional = optional;
-    entry.discardable = 1'b0;
+    entry.discardable = flushed;
+    entry.flushed = flushed;
+    entry.drop_marked = mark_next[k];
     entry.skip = skip_class[k];
     entry.min_view = firm_view[k];
     entry.taken_cycle = core_cycle;
-    entry.counted = word[39:38] == KIND_HIT && !optional && skip_class[k] == SKIP_NONE;
+    entry.taken_edge = link_edges[k];
+    entry.counted = word[39:38] == KIND_HIT && !optional && !flushed && skip_class[k] == SKIP_NONE;
     if (entry.counted)
       must_pending[k]++;
+    mark_next[k] = 1'b0;
     sent[k].push_back(entry);
   endfunction
 
   // Words still queued at a link reset either come out or are discarded
-  // as a block. The tracker restarts where the marker stands.
+  // as a block, with a prefix processed and the rest discarded. Writes
+  // close two link edges after the assertion, and the words of those edges
+  // are always discarded. An assertion within 1 ns of an edge may reach the
+  // write side one edge early or late, so the last of those edges is then
+  // optional. The marker after them stands for the held tracker.
   function automatic void expect_link_reset(input int k);
+    realtime gap;
     for (int i = 0; i < sent[k].size(); i++) begin
       if (sent[k][i].marker)
         continue;
@@ -415,21 +472,60 @@ module hcu_tb;
       end
       sent[k][i].discardable = 1'b1;
     end
-    push_marker(k, 1'b1);
+    if (core_rst_n !== 1'b1 || quiet_edges[k] < resume_edge - 1) begin
+      push_marker(k, 1'b1);
+      return;
+    end
+    gap = $realtime - last_edge_time[k];
+    closing[k] = 1;
+    closing_last[k] = gap > LINK_PERIOD - 1.0 ? 3 : 2;
+    closing_optional[k] = gap < 1.0 || gap > LINK_PERIOD - 1.0 ? closing_last[k] : 0;
+  endfunction
+
+  // A stalled lane with a full FIFO drops every word offered after the
+  // FIFO filled, so the last count words offered were dropped and every
+  // earlier one was written. The next word written carries the drop mark.
+  function automatic void settle_drops(input int k, input int count);
+    sent_word_t entry;
+    for (int i = 0; i < count; i++) begin
+      if (sent[k].size() == 0 || sent[k][$].marker || sent[k][$].word[39:38] != KIND_HIT) begin
+        fail($sformatf("bench: lane %0d has no queued hit for each of its %0d drops", k, count));
+        return;
+      end
+      entry = sent[k].pop_back();
+      if (entry.counted)
+        must_pending[k]--;
+    end
+    for (int i = 0; i < sent[k].size(); i++)
+      if (sent[k][i].skip == SKIP_DROP) begin
+        sent[k][i].skip = SKIP_NONE;
+        if (!sent[k][i].marker && !sent[k][i].optional && !sent[k][i].discardable
+            && sent[k][i].word[39:38] == KIND_HIT) begin
+          sent[k][i].counted = 1'b1;
+          must_pending[k]++;
+        end
+      end
+    drops_low[k] += count;
+    drops_high[k] += count;
+    if (count > 0)
+      mark_next[k] = 1'b1;
   endfunction
 
   // Disabling a lane unlocks its tracker behind the words already taken.
-  function automatic void push_marker(input int k, input bit forget);
+  function automatic void push_marker(input int k, input bit link_reset);
     sent_word_t entry;
     entry.word = '0;
     entry.marker = 1'b1;
-    entry.forget_epoch = forget;
+    entry.link_reset = link_reset;
     entry.optional = 1'b0;
     entry.discardable = 1'b0;
+    entry.flushed = 1'b0;
+    entry.drop_marked = 1'b0;
     entry.counted = 1'b0;
     entry.skip = SKIP_NONE;
     entry.min_view = 0;
     entry.taken_cycle = core_cycle;
+    entry.taken_edge = link_edges[k];
     sent[k].push_back(entry);
   endfunction
 
@@ -442,7 +538,11 @@ module hcu_tb;
       tracker[k].locked = 1'b0;
       tracker[k].fresh = 1'b0;
       tracker[k].seen_high = 1'b0;
+      tracker[k].epoch_edge = 0;
+      choices[k].delete();
+      closing[k] = 0;
       ovf_pending[k] = 1'b0;
+      mark_next[k] = 1'b0;
       commands[k].delete();
       command_base[k] = 0;
       view_floor[k] = 0;
@@ -551,17 +651,137 @@ module hcu_tb;
     return text;
   endfunction
 
+  // Undecided words
+  // A link reset leaves the words between the last hit that came out and
+  // the first hit that did not undecided: some prefix of them was
+  // processed and the rest discarded. Each prefix gives a tracker epoch,
+  // and the first hit after the reset tells which prefixes remain.
+  function automatic bit take_choices(inout choice_t pending [$], input bit any_epoch, input logic [14:0] epoch,
+                                      inout int error_low, inout int error_high,
+                                      inout int discard_low, inout int discard_high);
+    int errors_min;
+    int errors_max;
+    int discards_min;
+    int discards_max;
+    bit found;
+    if (pending.size() == 0)
+      return 1'b1;
+    found = 1'b0;
+    errors_min = 0;
+    errors_max = 0;
+    discards_min = 0;
+    discards_max = 0;
+    foreach (pending[i])
+      if (any_epoch || !pending[i].known || pending[i].epoch == epoch) begin
+        if (!found || pending[i].errors < errors_min)
+          errors_min = pending[i].errors;
+        if (!found || pending[i].errors > errors_max)
+          errors_max = pending[i].errors;
+        if (!found || pending[i].discards < discards_min)
+          discards_min = pending[i].discards;
+        if (!found || pending[i].discards > discards_max)
+          discards_max = pending[i].discards;
+        found = 1'b1;
+      end
+    if (!found)
+      return 1'b0;
+    error_low += errors_min;
+    error_high += errors_max;
+    discard_low += discards_min;
+    discard_high += discards_max;
+    pending.delete();
+    return 1'b1;
+  endfunction
+
+  function automatic bit choice_fits(input choice_t pending [$], input logic [14:0] epoch);
+    if (pending.size() == 0)
+      return 1'b1;
+    foreach (pending[i])
+      if (!pending[i].known || pending[i].epoch == epoch)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Snapshot of the tracker ahead of an undecided word, which is then
+  // taken as processed
+  function automatic void add_undecided(inout tracker_t state, inout choice_t pending [$],
+                                        inout choice_t undecided [$], inout int run_errors,
+                                        input sent_word_t entry, inout int error_low, inout int error_high,
+                                        inout int discard_low, inout int discard_high);
+    choice_t choice;
+    if (undecided.size() == 0)
+      void'(take_choices(pending, 1'b1, '0, error_low, error_high, discard_low, discard_high));
+    choice.epoch = state.epoch;
+    choice.known = state.known;
+    choice.errors = run_errors;
+    choice.discards = 0;
+    undecided.push_back(choice);
+    if (entry.word[39:38] == KIND_EPOCH)
+      track_epoch_word(state, entry.word[37:23], entry.taken_edge);
+    else
+      run_errors++;
+  endfunction
+
+  // A later word from before the reset was processed, so every undecided
+  // word was too.
+  function automatic void keep_undecided(inout choice_t undecided [$], inout int run_errors,
+                                         inout int error_low, inout int error_high);
+    error_low += run_errors;
+    error_high += run_errors;
+    run_errors = 0;
+    undecided.delete();
+  endfunction
+
+  // At the end of the reset's block the undecided words become choices.
+  // When every choice gives the same epoch, the counts are settled as
+  // ranges at once.
+  function automatic void close_undecided(inout tracker_t state, inout choice_t pending [$],
+                                          inout choice_t undecided [$], inout int run_errors,
+                                          inout int error_low, inout int error_high,
+                                          inout int discard_low, inout int discard_high);
+    choice_t choice;
+    bit same;
+    if (undecided.size() == 0)
+      return;
+    for (int m = 0; m < undecided.size(); m++)
+      undecided[m].discards = undecided.size() - m;
+    choice.epoch = state.epoch;
+    choice.known = state.known;
+    choice.errors = run_errors;
+    choice.discards = 0;
+    undecided.push_back(choice);
+    same = 1'b1;
+    foreach (undecided[m])
+      if (!undecided[m].known || undecided[m].epoch != state.epoch)
+        same = 1'b0;
+    pending = undecided;
+    if (same)
+      void'(take_choices(pending, 1'b1, '0, error_low, error_high, discard_low, discard_high));
+    else
+      state.known = 1'b0;
+    undecided.delete();
+    run_errors = 0;
+  endfunction
+
+  function automatic void settle_choices(input int k);
+    void'(take_choices(choices[k], 1'b1, '0, errors_low[k], errors_high[k], discards_low[k], discards_high[k]));
+  endfunction
+
   // Replays words 0 to j of a lane's queue with words p to q-1 dropped at
   // the FIFO, and compares the prediction for word j with the hit seen.
   // Skipped hits outside the dropped run were processed but did not reach
-  // the output (merge discards), and their OVF marks are unknown.
+  // the output (merge discards), and their OVF marks are unknown. A drop
+  // mark counts whether its word was processed or discarded.
   function automatic bit simulate(input int k, input int j, input int p, input int q,
                                   input logic [63:0] got, input bit commit,
                                   output logic [63:0] expected);
     tracker_t    state;
     sent_word_t  entry;
+    choice_t     pending [$];
+    choice_t     undecided [$];
     logic [39:0] word;
     logic [14:0] epoch;
+    logic [14:0] found_epoch;
     logic [11:0] coarse;
     logic [31:0] stamp;
     logic [63:0] energy_word_view;
@@ -582,23 +802,29 @@ module hcu_tb;
     bit known;
     bit range;
     bit epoch_free;
+    bit expired;
     int lost;
     int error_low;
     int error_high;
-    int epoch_spare;
+    int discard_low;
+    int discard_high;
+    int run_errors;
     int loose;
     int pixel;
     longint first_view;
     longint low_view;
 
     state = tracker[k];
+    pending = choices[k];
     ovf = ovf_pending[k];
     ovf_free = 1'b0;
     epoch_dropped = 1'b0;
     lost = 0;
     error_low = 0;
     error_high = 0;
-    epoch_spare = 0;
+    discard_low = 0;
+    discard_high = 0;
+    run_errors = 0;
     loose = 0;
     expected = '0;
 
@@ -611,12 +837,14 @@ module hcu_tb;
         if (epoch_dropped)
           state.locked = 1'b0;
       end
+      if (entry.drop_marked && !(i >= p && i < q))
+        ovf = 1'b1;
       if (i == j)
         break;
       if (entry.marker) begin
         state.locked = 1'b0;
-        if (entry.forget_epoch)
-          state.known = 1'b0;
+        if (entry.link_reset)
+          close_undecided(state, pending, undecided, run_errors, error_low, error_high, discard_low, discard_high);
         continue;
       end
       word = entry.word;
@@ -627,38 +855,50 @@ module hcu_tb;
           epoch_dropped = 1'b1;
         continue;
       end
+      if (entry.flushed) begin
+        if (!entry.optional)
+          discard_low++;
+        discard_high++;
+        continue;
+      end
       if (entry.optional)
         continue;
+      if (entry.discardable && word[39:38] != KIND_HIT) begin
+        add_undecided(state, pending, undecided, run_errors, entry, error_low, error_high, discard_low, discard_high);
+        continue;
+      end
+      if (entry.discardable)
+        keep_undecided(undecided, run_errors, error_low, error_high);
       if (word[39:38] == KIND_EPOCH) begin
-        track_epoch_word(state, word[37:23]);
-        epoch_spare += int'(entry.discardable);
+        void'(take_choices(pending, 1'b1, '0, error_low, error_high, discard_low, discard_high));
+        track_epoch_word(state, word[37:23], entry.taken_edge);
         continue;
       end
       if (word[39:38] != KIND_HIT) begin
-        if (!entry.discardable)
-          error_low++;
+        error_low++;
         error_high++;
         continue;
       end
       if (entry.skip != SKIP_LOOSE)
         return 1'b0;
-      track_hit(state, from_gray(word[27:16]), epoch, flag_epoch, flag_late, lost_now);
+      track_hit(state, from_gray(word[27:16]), entry.taken_edge, epoch, flag_epoch, flag_late, lost_now);
       lost += int'(lost_now);
       ovf = 1'b0;
       ovf_free = 1'b1;
       loose++;
     end
 
-    // Epoch words queued at a link reset may have been discarded, unless a
-    // later word from before the reset came out.
     entry = sent[k][j];
+    if (entry.flushed)
+      return 1'b0;
     if (entry.discardable)
-      epoch_spare = 0;
+      keep_undecided(undecided, run_errors, error_low, error_high);
     word = entry.word;
     pixel = int'(word[37:28]);
     coarse = from_gray(word[27:16]);
     epoch_free = !state.known;
-    track_hit(state, coarse, epoch, flag_epoch, flag_late, lost_now);
+    expired = state.locked && state.fresh && !in_late_window(state, entry.taken_edge) && coarse >= 12'd3072;
+    track_hit(state, coarse, entry.taken_edge, epoch, flag_epoch, flag_late, lost_now);
     lost += int'(lost_now);
     stamp = {epoch, coarse, word[15:11]};
 
@@ -670,6 +910,7 @@ module hcu_tb;
 
     first_view = -1;
     matched_walk = '0;
+    found_epoch = '0;
     low_view = entry.min_view > view_floor[k] ? entry.min_view : view_floor[k];
     for (longint view = low_view; view <= command_count(k); view++) begin
       view_coef(k, pixel, view, energy_word_view, walk_word_view, flag, known);
@@ -680,9 +921,11 @@ module hcu_tb;
       if (view == low_view || expected == '0)
         expected = hit_fields(k, pixel, corrected, energy, flags);
       if ((got & mask) == (hit_fields(k, pixel, corrected, energy, flags) & mask)
-          && (!epoch_free || ((got[50:19] + walk) & 32'h1FFFF) == 32'(stamp[16:0]))) begin
+          && (!epoch_free || (((got[50:19] + walk) & 32'h1FFFF) == 32'(stamp[16:0])
+                              && choice_fits(pending, 15'((got[50:19] + walk) >> 17))))) begin
         first_view = view;
         matched_walk = walk;
+        found_epoch = 15'((got[50:19] + walk) >> 17);
         break;
       end
     end
@@ -693,7 +936,8 @@ module hcu_tb;
       return 1'b1;
 
     if (epoch_free) begin
-      state.epoch = 15'((got[50:19] + matched_walk) >> 17);
+      void'(take_choices(pending, 1'b0, found_epoch, error_low, error_high, discard_low, discard_high));
+      state.epoch = found_epoch;
       state.known = 1'b1;
     end
     for (int i = 0; i <= j; i++) begin
@@ -702,6 +946,7 @@ module hcu_tb;
         must_pending[k]--;
     end
     tracker[k] = state;
+    choices[k] = pending;
     ovf_pending[k] = 1'b0;
     drops_low[k] += q - p;
     drops_high[k] += q - p;
@@ -709,7 +954,9 @@ module hcu_tb;
     lost_high[k] += lost;
     errors_low[k] += error_low;
     errors_high[k] += error_high;
-    discards_high[k] += error_high - error_low + epoch_spare;
+    discards_low[k] += discard_low;
+    discards_high[k] += discard_high;
+    window_expired[k] += int'(expired);
     loose_skipped += loose;
     if (first_view > view_floor[k])
       view_floor[k] = first_view;
@@ -741,7 +988,10 @@ module hcu_tb;
     int first_hit;
     int last_hit;
     int low;
+    int drop_start;
+    int drop_end;
     bit droppable;
+    bit found;
 
     first_hit = -1;
     last_hit = -1;
@@ -757,29 +1007,33 @@ module hcu_tb;
       end
     end
 
-    if (first_hit < 0 && simulate(k, j, 0, 0, got, 1'b0, expected))
-      return simulate(k, j, 0, 0, got, 1'b1, expected);
-    if (!droppable)
-      return 1'b0;
-
-    if (first_hit >= 0) begin
+    drop_start = 0;
+    drop_end = 0;
+    found = first_hit < 0 && simulate(k, j, 0, 0, got, 1'b0, expected);
+    if (!found && droppable && first_hit >= 0) begin
       low = first_hit;
       while (low > 0 && droppable_word(sent[k][low - 1]))
         low--;
-      for (int q = last_hit + 1; q <= j; q++) begin
+      for (int q = last_hit + 1; q <= j && !found; q++) begin
         if (q > last_hit + 1 && !droppable_word(sent[k][q - 1]))
           break;
-        for (int p = first_hit; p >= low; p--)
-          if (simulate(k, j, p, q, got, 1'b0, expected))
-            return simulate(k, j, p, q, got, 1'b1, expected);
+        for (int p = first_hit; p >= low && !found; p--)
+          if (simulate(k, j, p, q, got, 1'b0, expected)) begin
+            found = 1'b1;
+            drop_start = p;
+            drop_end = q;
+          end
       end
-    end else begin
-      for (int p = j - 1; p >= 0 && droppable_word(sent[k][p]); p--)
-        for (int q = p + 1; q <= j; q++)
-          if (simulate(k, j, p, q, got, 1'b0, expected))
-            return simulate(k, j, p, q, got, 1'b1, expected);
+    end else if (!found && droppable) begin
+      for (int p = j - 1; p >= 0 && droppable_word(sent[k][p]) && !found; p--)
+        for (int q = p + 1; q <= j && !found; q++)
+          if (simulate(k, j, p, q, got, 1'b0, expected)) begin
+            found = 1'b1;
+            drop_start = p;
+            drop_end = q;
+          end
     end
-    return 1'b0;
+    return found && simulate(k, j, drop_start, drop_end, got, 1'b1, expected);
   endfunction
 
   function automatic bit explain(input int k, input logic [63:0] got);
@@ -788,6 +1042,8 @@ module hcu_tb;
     for (int j = 0; j < count; j++) begin
       if (sent[k][j].marker || sent[k][j].word[39:38] != KIND_HIT)
         continue;
+      if (sent[k][j].flushed)
+        return 1'b0;
       if (sent[k][j].word[37:28] == got[60:51] && try_candidate(k, j, got))
         return 1'b1;
       if (sent[k][j].discardable || !(sent[k][j].optional || sent[k][j].skip != SKIP_NONE))
@@ -798,17 +1054,30 @@ module hcu_tb;
 
   // Everything ahead of a link reset marker that did not come out was
   // discarded. Non-hit words before the first discarded hit may have been
-  // processed instead, and only widen the counter ranges.
+  // processed instead, and become the choices of the reset.
   function automatic void discard_to_marker(input int k);
     sent_word_t entry;
+    choice_t undecided [$];
     bit hit_seen;
+    int run_errors;
     hit_seen = 1'b0;
-    while (sent[k].size() > 0 && !(sent[k][0].marker && sent[k][0].forget_epoch)) begin
+    run_errors = 0;
+    while (sent[k].size() > 0 && !(sent[k][0].marker && sent[k][0].link_reset)) begin
       entry = sent[k].pop_front();
       if (entry.counted)
         must_pending[k]--;
+      if (entry.drop_marked)
+        ovf_pending[k] = 1'b1;
       if (entry.marker) begin
         tracker[k].locked = 1'b0;
+        continue;
+      end
+      if (entry.flushed || entry.optional) begin
+        if (!entry.optional)
+          discards_low[k]++;
+        discards_high[k]++;
+        if (entry.optional && !hit_seen && entry.word[39:38] != KIND_HIT && entry.word[39:38] != KIND_EPOCH)
+          errors_high[k]++;
         continue;
       end
       if (entry.word[39:38] == KIND_HIT)
@@ -817,16 +1086,16 @@ module hcu_tb;
         discards_low[k]++;
         discards_high[k]++;
       end else begin
-        discards_high[k]++;
-        if (entry.word[39:38] != KIND_EPOCH)
-          errors_high[k]++;
+        add_undecided(tracker[k], choices[k], undecided, run_errors, entry, errors_low[k], errors_high[k],
+                      discards_low[k], discards_high[k]);
       end
     end
     if (sent[k].size() > 0) begin
       void'(sent[k].pop_front());
       tracker[k].locked = 1'b0;
-      tracker[k].known = 1'b0;
     end
+    close_undecided(tracker[k], choices[k], undecided, run_errors, errors_low[k], errors_high[k],
+                    discards_low[k], discards_high[k]);
   endfunction
 
   function automatic string expected_text(input int k);
@@ -846,12 +1115,12 @@ module hcu_tb;
     int k;
     k = int'(got[62:61]);
     hits_out++;
-    if (explain(k, got))
-      return;
-    if (sent[k].size() > 0 && sent[k][0].discardable) begin
-      discard_to_marker(k);
+    for (int attempt = 0; attempt < 2; attempt++) begin
       if (explain(k, got))
         return;
+      if (sent[k].size() == 0 || !sent[k][0].discardable)
+        break;
+      discard_to_marker(k);
     end
     fail($sformatf("unexpected hit: %s, expected %s", hit_text(got), expected_text(k)));
   endfunction
@@ -860,20 +1129,21 @@ module hcu_tb;
     sent_word_t entry;
     int lost_hits;
     lost_hits = 0;
-    if (sent[k].size() > 0 && sent[k][0].discardable)
-      discard_to_marker(k);
     while (sent[k].size() > 0) begin
+      if (sent[k][0].discardable) begin
+        discard_to_marker(k);
+        continue;
+      end
       entry = sent[k].pop_front();
       if (entry.counted)
         must_pending[k]--;
       if (entry.marker) begin
         tracker[k].locked = 1'b0;
-        if (entry.forget_epoch)
-          tracker[k].known = 1'b0;
       end else if (entry.optional) begin
         continue;
       end else if (entry.word[39:38] == KIND_EPOCH) begin
-        track_epoch_word(tracker[k], entry.word[37:23]);
+        settle_choices(k);
+        track_epoch_word(tracker[k], entry.word[37:23], entry.taken_edge);
       end else if (entry.word[39:38] == KIND_HIT) begin
         if (lost_hits < 5)
           fail($sformatf("lane %0d: hit never came out (pixel %0d, word %010h)", k,
@@ -886,6 +1156,7 @@ module hcu_tb;
     end
     if (lost_hits >= 5)
       fail($sformatf("lane %0d: %0d hits never came out", k, lost_hits));
+    settle_choices(k);
   endfunction
 
   function automatic void check_vector(input int k, input int pixel, input logic [63:0] got);
@@ -1206,16 +1477,20 @@ module hcu_tb;
       fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
   endtask
 
+  task automatic check_lane_counters(input int k);
+    settle_choices(k);
+    check_range(REG_DROPS + 8'(k), saturate(drops_low[k]), saturate(drops_high[k]), $sformatf("DROPS[%0d]", k));
+    check_range(REG_ERR_WORDS + 8'(k), saturate(errors_low[k]), saturate(errors_high[k]),
+                $sformatf("ERR_WORDS[%0d]", k));
+    check_range(REG_DISCARDS + 8'(k), saturate(discards_low[k]), saturate(discards_high[k]),
+                $sformatf("DISCARDS[%0d]", k));
+    check_range(REG_EPOCH_LOST + 8'(k), saturate(lost_low[k]), saturate(lost_high[k]),
+                $sformatf("EPOCH_LOST[%0d]", k));
+  endtask
+
   task automatic check_counters();
-    for (int k = 0; k < 4; k++) begin
-      check_range(REG_DROPS + 8'(k), saturate(drops_low[k]), saturate(drops_high[k]), $sformatf("DROPS[%0d]", k));
-      check_range(REG_ERR_WORDS + 8'(k), saturate(errors_low[k]), saturate(errors_high[k]),
-                  $sformatf("ERR_WORDS[%0d]", k));
-      check_range(REG_DISCARDS + 8'(k), saturate(discards_low[k]), saturate(discards_high[k]),
-                  $sformatf("DISCARDS[%0d]", k));
-      check_range(REG_EPOCH_LOST + 8'(k), saturate(lost_low[k]), saturate(lost_high[k]),
-                  $sformatf("EPOCH_LOST[%0d]", k));
-    end
+    for (int k = 0; k < 4; k++)
+      check_lane_counters(k);
     check_range(REG_OUT_HITS, hits_out & 32'hFFFF_FFFF, hits_out & 32'hFFFF_FFFF, "OUT_HITS");
     check_range(REG_MERGE_DISCARDS, merge_low, merge_high, "MERGE_DISCARDS");
   endtask
@@ -2497,6 +2772,276 @@ module hcu_tb;
     check_counters();
   endtask
 
+  // Link timing helpers
+  function automatic void link_idle(input int k, input int count);
+    for (int i = 0; i < count; i++)
+      link_gap(k);
+  endfunction
+
+  // Each check comes just after a link edge, once the bench has counted
+  // the edge's word.
+  task automatic wait_offered(input int k, input int count);
+    while (words_offered[k] < count) begin
+      @(posedge link_clk[k]);
+      #0.1;
+    end
+  endtask
+
+  // Asserts lane k's link reset delay ns after the edge that took its last
+  // word, holds it for some core cycles and releases it halfway between two
+  // link edges.
+  task automatic link_reset_after(input int k, input real delay, input int hold);
+    #(last_edge_time[k] + delay - $realtime);
+    link_rst_n[k] = 1'b0;
+    expect_link_reset(k);
+    cycles(hold);
+    @(posedge link_clk[k]);
+    #(LINK_PERIOD / 2.0);
+    link_rst_n[k] = 1'b1;
+  endtask
+
+  task automatic wait_drained(input int timeout);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    do begin
+      cycles(50);
+      waited += 50;
+      reg_read(REG_STATUS, value);
+    end while (value[4:0] != 5'h1F && waited < timeout);
+    if (value[4:0] != 5'h1F)
+      fail($sformatf("lanes and buffer not drained after %0d cycles, STATUS %08h", timeout, value));
+  endtask
+
+  // Every lane at the ceiling behind a blocked output, until the buffer
+  // is full, every lane has stalled and each FIFO has dropped words
+  task automatic overflow_stall(input int epoch);
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_DROP;
+      epoch_fill[k] = 1'b0;
+      time_step[k] = 16;
+      jitter[k] = 64;
+      link_now[k] = stamp_of(epoch + k, 1100, 0);
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    cycles(1);
+    out_ready = 1'b0;
+    #6500;
+    traffic_stop();
+    cycles(20);
+  endtask
+
+  // Late window: sparse hits as a front end sends them, an epoch word at
+  // every rollover and a coarse tick of one link cycle
+  task automatic run_sparse_epoch();
+    int base;
+    int expired;
+    int late [4];
+    int sparse [4];
+
+    bring_up(8);
+
+    // Sparse: a hit every 500 to 4,000 ticks, at most 50 ticks late
+    for (int k = 0; k < 4; k++) begin
+      time_step[k] = 32;
+      jitter[k] = 50 * 32;
+      gap_low[k] = 500;
+      gap_high[k] = 4000;
+      gap_left[k] = random_range(1, gap_high[k]);
+      epoch_fill[k] = 1'b0;
+      link_now[k] = stamp_of(200 + 10 * k, 2048, 0);
+      traffic_start(k, TRAFFIC_SPACED);
+    end
+    #(LINK_PERIOD * (2048.0 + 3.0 * 4096.0 + 300.0));
+    traffic_stop();
+    cycles(1);
+    drain(4000);
+    check_counters();
+
+    expired = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("sparse_epoch lane %0d: %0d sparse hits, %0d LATE, %0d HIGH hits after a window closed in time", k,
+               hits_matched[k], flag_seen[k][4], window_expired[k]);
+      expired += window_expired[k];
+      late[k] = flag_seen[k][4];
+      sparse[k] = hits_matched[k];
+    end
+    if (expired == 0)
+      fail("bench: no sparse HIGH hit came after a window that only time had closed");
+
+    // Dense: a hit every 1 to 40 ticks, at most 200 ticks late, across
+    // two rollovers
+    for (int k = 0; k < 4; k++) begin
+      jitter[k] = 200 * 32;
+      gap_low[k] = 1;
+      gap_high[k] = 40;
+      link_now[k] = stamp_of(400 + 10 * k, 3500, 0);
+      traffic_start(k, TRAFFIC_SPACED);
+    end
+    #(LINK_PERIOD * (600.0 + 4096.0 + 300.0));
+    traffic_stop();
+    cycles(1);
+    drain(4000);
+    check_counters();
+    for (int k = 0; k < 4; k++) begin
+      $display("sparse_epoch lane %0d: %0d dense hits, %0d LATE", k, hits_matched[k] - sparse[k],
+               flag_seen[k][4] - late[k]);
+      if (flag_seen[k][1] != 0)
+        fail($sformatf("lane %0d: %0d hits flagged EPOCH", k, flag_seen[k][1]));
+      late[k] = flag_seen[k][4];
+    end
+
+    // Window edges: a HIGH hit at the 1,024th link edge after the epoch
+    // word is late, one at the 1,025th is not, and a LOW hit after it is a
+    // rollover without its epoch word.
+    for (int k = 0; k < 4; k++) begin
+      base = 700 + 40 * k;
+      link_send(k, epoch_word(base));
+      link_idle(k, 1023);
+      link_send(k, hit_word(any_pixel(k), stamp_of(base - 1, 3500, 9), 400));
+      link_send(k, hit_word(any_pixel(k), stamp_of(base, 3300, 17), 700));
+      link_send(k, hit_word(any_pixel(k), stamp_of(base + 1, 100, 4), 900));
+    end
+    drain(4000);
+    for (int k = 0; k < 4; k++)
+      if (flag_seen[k][4] != late[k] + 1 || flag_seen[k][1] != 1 || lost_low[k] != 1)
+        fail($sformatf("lane %0d: window edges gave %0d LATE, %0d EPOCH and %0d lost locks, expected one each",
+                       k, flag_seen[k][4] - late[k], flag_seen[k][1], lost_low[k]));
+    check_counters();
+  endtask
+
+  // A link reset with words in flight: the read register's word is
+  // processed before the flush or discarded with the rest.
+  task automatic run_flush_read_register();
+    logic [31:0] value;
+    int count;
+    int base;
+    int taken;
+    int dropped;
+    int lost;
+
+    bring_up(8);
+
+    // An error word and an epoch word on consecutive link edges, the reset
+    // 2 to 12 ns after the epoch word's edge
+    taken = 0;
+    for (int step = 0; step <= 10; step++) begin
+      base = 300 + 2 * step;
+      link_send(1, epoch_word(base));
+      link_send(1, hit_word(any_pixel(1), stamp_of(base, 2000, 5), 600));
+      drain(3000);
+      count = words_offered[1];
+      link_send(1, {2'b11, 38'h12_3456_789A});
+      link_send(1, epoch_word(base + 1));
+      wait_offered(1, count + 2);
+      link_reset_after(1, 2.0 + real'(step), 8);
+      repeat (RESUME_EDGE) @(posedge link_clk[1]);
+      link_send(1, hit_word(any_pixel(1), stamp_of(base + 1, 1800, 11), 800));
+      drain(3000);
+      check_lane_counters(1);
+      if (tracker[1].epoch == 15'(base + 1))
+        taken++;
+    end
+    $display("flush_read_register: the epoch word before the reset was taken in %0d of 11 resets", taken);
+
+    // A rollover hit in flight, the reset 0.5 to 11.5 ns after its edge
+    lost = lost_low[3];
+    for (int step = 0; step < 12; step++) begin
+      base = 500 + 2 * step;
+      link_send(3, epoch_word(base));
+      link_send(3, hit_word(any_pixel(3), stamp_of(base, 2000, 5), 600));
+      link_send(3, hit_word(any_pixel(3), stamp_of(base, 3500, 6), 700));
+      drain(3000);
+      count = words_offered[3];
+      link_send(3, hit_word(any_pixel(3), stamp_of(base + 1, 100, 7), 800));
+      wait_offered(3, count + 1);
+      link_reset_after(3, 0.5 + real'(step), 8);
+      repeat (RESUME_EDGE) @(posedge link_clk[3]);
+      link_send(3, hit_word(any_pixel(3), stamp_of(base + 1, 1800, 11), 900));
+      drain(3000);
+    end
+    check_counters();
+    $display("flush_read_register: the rollover hit before the reset was processed in %0d of 12 resets",
+             lost_low[3] - lost);
+
+    // A stalled lane with a full FIFO lets a few words out, and its link is
+    // reset 2 to 400 cycles later. The oldest old word is in the read
+    // register.
+    for (int round = 0; round < 3; round++) begin
+      overflow_stall(60 + 4 * round);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(REG_DROPS + 8'(k), value);
+        dropped = int'(value) - drops_low[k];
+        if (dropped <= 0)
+          fail($sformatf("bench: lane %0d did not overflow", k));
+        settle_drops(k, dropped);
+        skip_class[k] = SKIP_NONE;
+      end
+      cycles(1);
+      out_ready = 1'b1;
+      cycles(random_range(1, 4));
+      out_ready = 1'b0;
+      cycles(random_range(2, 400));
+      link_rst_n[2] = 1'b0;
+      expect_link_reset(2);
+      cycles(10);
+      link_rst_n[2] = 1'b1;
+      repeat (RESUME_EDGE) @(posedge link_clk[2]);
+      for (int i = 0; i < 3; i++)
+        link_send(2, random_hit(2));
+      cycles(60);
+      out_ready = 1'b1;
+      drain(10000);
+      check_counters();
+    end
+  endtask
+
+  // A link reset just after the word that carries a drop mark. The mark
+  // must reach the first hit after the reset.
+  task automatic drop_mark_reset(input int k, input real delay);
+    int count;
+    count = words_offered[k];
+    link_send(k, {2'b00, 38'h00_0BAD_0BAD});
+    wait_offered(k, count + 1);
+    link_reset_after(k, delay, 8);
+    repeat (RESUME_EDGE) @(posedge link_clk[k]);
+    link_send(k, random_hit(k));
+  endtask
+
+  task automatic run_flush_drop_mark();
+    real delay [2][4];
+    int ovf [4];
+
+    delay = '{'{0.5, 2.0, 6.0, 16.0}, '{1.0, 3.5, 9.0, 12.0}};
+    bring_up(8);
+    for (int round = 0; round < 2; round++) begin
+      overflow_stall(80 + 4 * round);
+      cycles(1);
+      out_ready = 1'b1;
+      wait_drained(4000);
+      for (int k = 0; k < 4; k++) begin
+        if (sent[k].size() == 0)
+          fail($sformatf("bench: lane %0d did not overflow", k));
+        settle_drops(k, sent[k].size());
+        skip_class[k] = SKIP_NONE;
+        ovf[k] = flag_seen[k][0];
+      end
+      check_counters();
+      fork
+        drop_mark_reset(0, delay[round][0]);
+        drop_mark_reset(1, delay[round][1]);
+        drop_mark_reset(2, delay[round][2]);
+        drop_mark_reset(3, delay[round][3]);
+      join
+      drain(4000);
+      for (int k = 0; k < 4; k++)
+        if (flag_seen[k][0] != ovf[k] + 1)
+          fail($sformatf("lane %0d: the hit after a link reset %0.1f ns after a drop-marked word has no OVF",
+                         k, delay[round][k]));
+      check_counters();
+    end
+  endtask
+
   function automatic void report_hits();
     for (int k = 0; k < 4; k++)
       $display("lane %0d: %0d hits checked, flags OVF %0d EPOCH %0d COEF %0d RANGE %0d LATE %0d", k,
@@ -2518,10 +3063,17 @@ module hcu_tb;
       slot[k] = 0;
       recent[k] = '0;
       hot_percent[k] = 0;
+      gap_low[k] = 1;
+      gap_high[k] = 1;
+      gap_left[k] = 0;
       quiet_edges[k] = 0;
       reset_held[k] = 1'b1;
       released_at[k] = 0.0;
       near_release[k] = 1'b0;
+      link_edges[k] = 0;
+      last_edge_time[k] = 0.0;
+      closing[k] = 0;
+      window_expired[k] = 0;
       lane_on[k] = 1'b0;
       skip_class[k] = SKIP_NONE;
       words_offered[k] = 0;
@@ -2538,24 +3090,85 @@ module hcu_tb;
     expect_core_reset();
   endfunction
 
+  // Each test runs in a process of its own. One process holding every
+  // test becomes a single simulator function that takes the C++ compiler
+  // many minutes.
+  int test_request = -1;
+  int test_finished = -1;
+
+  function automatic int test_number(input string name);
+    case (name)
+      "workload": return 0;
+      "coef_update": return 1;
+      "overflow": return 2;
+      "epoch": return 3;
+      "resets": return 4;
+      "backpressure": return 5;
+      "config_errors": return 6;
+      "bist": return 7;
+      "bist_fault": return 8;
+      "vectors": return 9;
+      "merge_half_load": return 10;
+      "sparse_epoch": return 11;
+      "flush_read_register": return 12;
+      "flush_drop_mark": return 13;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic real test_limit_us(input string name);
+    case (name)
+      "vectors": return 600.0;
+      "config_errors": return 150.0;
+      "bist", "bist_fault": return 150.0;
+      "sparse_epoch": return 400.0;
+      "flush_read_register": return 250.0;
+      default: return 80.0;
+    endcase
+  endfunction
+
+  initial begin wait (test_request == 0); run_workload(); test_finished = 0; end
+  initial begin wait (test_request == 1); run_coef_update(); test_finished = 1; end
+  initial begin wait (test_request == 2); run_overflow(); test_finished = 2; end
+  initial begin wait (test_request == 3); run_epoch(); test_finished = 3; end
+  initial begin wait (test_request == 4); run_resets(); test_finished = 4; end
+  initial begin wait (test_request == 5); run_backpressure(); test_finished = 5; end
+  initial begin wait (test_request == 6); run_config_errors(); test_finished = 6; end
+  initial begin wait (test_request == 7); run_bist(); test_finished = 7; end
+  initial begin wait (test_request == 8); run_bist_fault(); test_finished = 8; end
+  initial begin wait (test_request == 9); run_vectors(); test_finished = 9; end
+  initial begin wait (test_request == 10); run_merge_half_load(); test_finished = 10; end
+  initial begin wait (test_request == 11); run_sparse_epoch(); test_finished = 11; end
+  initial begin wait (test_request == 12); run_flush_read_register(); test_finished = 12; end
+  initial begin wait (test_request == 13); run_flush_drop_mark(); test_finished = 13; end
+
+  // +test takes one name or several separated by commas, run in turn
   initial begin
     int seed;
+    int start;
+    int number;
     real limit_us;
+    string list;
+    string names [$];
 
     init_state();
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     random_seed(seed);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
 
-    case (test_name)
-      "vectors": limit_us = 600.0;
-      "config_errors": limit_us = 150.0;
-      "bist", "bist_fault": limit_us = 150.0;
-      default: limit_us = 80.0;
-    endcase
+    limit_us = 0.0;
+    foreach (names[i])
+      limit_us += test_limit_us(names[i]);
+    test_name = list;
     fork
       begin
         #(limit_us * 1000.0);
@@ -2564,24 +3177,27 @@ module hcu_tb;
       end
     join_none
 
-    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": run_workload();
-      "coef_update": run_coef_update();
-      "overflow": run_overflow();
-      "epoch": run_epoch();
-      "resets": run_resets();
-      "backpressure": run_backpressure();
-      "config_errors": run_config_errors();
-      "bist": run_bist();
-      "bist_fault": run_bist_fault();
-      "vectors": run_vectors();
-      "merge_half_load": run_merge_half_load();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      number = test_number(test_name);
+      if (i > 0) begin
+        init_state();
+        out_ready = 1'b1;
+        cfg_out_ready = 1'b1;
+      end
+      $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+      if (number < 0) begin
+        fail($sformatf("unknown test %s", test_name));
+      end else begin
+        test_request = number;
+        wait (test_finished == number);
+      end
 
-    expect_silence(10, "end of test");
-    report_hits();
+      expect_silence(10, "end of test");
+      report_hits();
+      if (errors != 0)
+        break;
+    end
     finish_run();
   end
 
