@@ -32,6 +32,15 @@ $(STAMPS)/%.md5: % FORCE
 	if [ ! -f $@ ]; then echo "$$sum" > $@; touch -d @0 $@; \
 	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
+# A design description's stamp for synthesis leaves out what only sign-off
+# reads (the bench runs, the specification and the model), so that a new
+# test does not rebuild the layouts.
+$(STAMPS)/%.synth.md5: %.json FORCE
+	@mkdir -p $(@D); sum=$$($(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  [d.pop(key, None) for key in ("bench", "spec", "model", "goal", "lineage")]; print(json.dumps(d, sort_keys=True))' $< | md5sum); \
+	if [ ! -f $@ ]; then echo "$$sum" > $@; touch -d @0 $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
 .PHONY: FORCE
 FORCE:
 
@@ -61,7 +70,7 @@ ORFS_RESULTS = build/synth/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 synth-lane: build/synth/hcu_lane/1_synth.v
 synth-top: build/synth/hcu_top/1_synth.v
 
-build/synth/hcu_lane/1_synth.v: $(call src,$(call design_files,designs/hcu_lane.json) designs/hcu_lane.json \
+build/synth/hcu_lane/1_synth.v: $(STAMPS)/designs/hcu_lane.synth.md5 $(call src,$(call design_files,designs/hcu_lane.json) \
     flow/hcu_lane/config.mk flow/sdc/hcu_lane_func.sdc) $(CELLS)/removed_cells.txt
 	rm -rf build/synth/hcu_lane/orfs
 	flow/stage_timer.sh build/synth/hcu_lane/1_synth $(ORFS) DESIGN_CONFIG=flow/hcu_lane/config.mk WORK_HOME=build/synth/hcu_lane/orfs synth
@@ -72,7 +81,7 @@ build/synth/hcu_lane/1_synth.v: $(call src,$(call design_files,designs/hcu_lane.
 
 # The lanes are black boxes here. The top's database is built by the
 # floorplan stage, once the lane's abstract exists.
-build/synth/hcu_top/1_synth.v: $(call src,$(call design_files,designs/hcu_top.json) designs/hcu_top.json \
+build/synth/hcu_top/1_synth.v: $(STAMPS)/designs/hcu_top.synth.md5 $(call src,$(call design_files,designs/hcu_top.json) \
     flow/hcu_top/config.mk flow/sdc/hcu_top_func.sdc) $(CELLS)/removed_cells.txt
 	rm -rf build/synth/hcu_top/orfs
 	flow/stage_timer.sh build/synth/hcu_top/1_synth $(ORFS) DESIGN_CONFIG=flow/hcu_top/config.mk WORK_HOME=build/synth/hcu_top/orfs \
