@@ -8,7 +8,8 @@ includes, the pending list, the constraints' sourced scripts and, at the
 top, the lane's views and run) are
 kept in a manifest beside the run folder when the run ends.
 
-    signoff_resume.py check LEVEL   exit 0 if the last run passed on these inputs
+    signoff_resume.py check LEVEL   exit 0 if the last run passed, or failed only on pending
+                                    items, on these inputs
     signoff_resume.py save LEVEL    write the manifest after a run
 """
 
@@ -72,7 +73,7 @@ def check(level):
     if not report_file.exists() or not manifest_file.exists():
         return f"no earlier run of {level} with a manifest"
     report = json.loads(report_file.read_text())
-    if report.get("verdict") != "PASS" or report.get("release"):
+    if report.get("verdict") not in ("PASS", "OPEN") or report.get("release"):
         return f"the last run of {level} gave {report.get('verdict')}"
     for path, digest in report["inputs"].items():
         if not Path(path).exists() or sha256(path) != digest:
