@@ -46,6 +46,8 @@ module hcu_tb;
   localparam int RESUME_EDGE = 6;
   int resume_edge = RESUME_EDGE;
 
+  localparam int FIFO_ENTRIES = 16;
+
   // March C- length, and the latest STATUS done we accept
   localparam int MARCH_CYCLES = 10 * 512;
   localparam int MARCH_LIMIT = 5400;
@@ -142,6 +144,8 @@ module hcu_tb;
   bit          lane_on [4];
   byte         skip_class [4];
   int          words_offered [4];
+  int          written_words [4];
+  bit          written_known [4];
   bit          reset_held [4];
   realtime     released_at [4];
   bit          near_release [4];
@@ -314,6 +318,10 @@ module hcu_tb;
     if (quiet_edges[k] < resume_edge - 1 || (quiet_edges[k] == resume_edge - 1 && !near_release[k]))
       return;
     optional = near_release[k] && quiet_edges[k] <= resume_edge;
+    if (optional)
+      written_known[k] = 1'b0;
+    else
+      written_words[k]++;
     if (!lane_on[k]) begin
       if (!optional)
         discards_low[k]++;
@@ -324,9 +332,11 @@ module hcu_tb;
   endfunction
 
   // Words offered at the edges that close the writes after a link reset
-  // are written and then flushed.
+  // are written and then flushed. They may also not be written at all, so
+  // the write position is no longer known after one.
   function automatic void word_flushed(input int k, input logic [39:0] word, input bit optional);
     words_offered[k]++;
+    written_known[k] = 1'b0;
     if (!lane_on[k]) begin
       if (!optional)
         discards_low[k]++;
@@ -507,6 +517,7 @@ module hcu_tb;
       end
     drops_low[k] += count;
     drops_high[k] += count;
+    written_words[k] -= count;
     if (count > 0)
       mark_next[k] = 1'b1;
   endfunction
@@ -558,6 +569,8 @@ module hcu_tb;
       discards_high[k] = 0;
       lost_low[k] = 0;
       lost_high[k] = 0;
+      written_words[k] = 0;
+      written_known[k] = 1'b1;
       lane_on[k] = 1'b0;
     end
     coef_valid_target = 4'h0;
@@ -950,6 +963,7 @@ module hcu_tb;
     ovf_pending[k] = 1'b0;
     drops_low[k] += q - p;
     drops_high[k] += q - p;
+    written_words[k] -= q - p;
     lost_low[k] += lost;
     lost_high[k] += lost;
     errors_low[k] += error_low;
@@ -1115,7 +1129,9 @@ module hcu_tb;
     int k;
     k = int'(got[62:61]);
     hits_out++;
-    for (int attempt = 0; attempt < 2; attempt++) begin
+
+    // One block of discarded words for each link reset ahead of the hit
+    forever begin
       if (explain(k, got))
         return;
       if (sent[k].size() == 0 || !sent[k][0].discardable)
@@ -3008,9 +3024,90 @@ module hcu_tb;
     link_send(k, random_hit(k));
   endtask
 
+  // Entry that lane k's FIFO writes next. The write pointer starts at zero
+  // after a core reset and moves on by one for each written word.
+  function automatic int write_entry(input int k);
+    if (!written_known[k])
+      fail($sformatf("bench: lane %0d write position unknown", k));
+    return written_words[k] & (FIFO_ENTRIES - 1);
+  endfunction
+
+  // Every lane at the ceiling behind a blocked output for 3 us, which the
+  // buffer absorbs without a drop, then the filler lane alone until it
+  // drops words. The other lanes are left idle with all their credits.
+  task automatic fill_buffer(input int filler, input int epoch);
+    for (int k = 0; k < 4; k++) begin
+      skip_class[k] = SKIP_DROP;
+      epoch_fill[k] = 1'b0;
+      time_step[k] = 16;
+      jitter[k] = 64;
+      link_now[k] = stamp_of(epoch + k, 1100, 0);
+      traffic_start(k, TRAFFIC_CEILING);
+    end
+    cycles(1);
+    out_ready = 1'b0;
+    #3000;
+    for (int k = 0; k < 4; k++)
+      if (k != filler)
+        traffic[k] = TRAFFIC_IDLE;
+    #8000;
+    traffic_stop();
+    cycles(20);
+  endtask
+
+  // Four hits stall the lane behind the full buffer once they have left
+  // its pipeline, with the FIFO empty and the write pointer at entry. Error
+  // words ahead of them set the pointer. Sixteen hits then fill the FIFO
+  // and the seventeenth is dropped.
+  task automatic stall_at_entry(input int k, input int entry);
+    int count;
+    int errors_ahead;
+    errors_ahead = (entry - write_entry(k) - 4) & (FIFO_ENTRIES - 1);
+    count = words_offered[k] + errors_ahead + 4;
+    for (int i = 0; i < errors_ahead; i++)
+      link_send(k, {2'b00, 38'h00_0BAD_0BAD});
+    for (int i = 0; i < 4; i++)
+      link_send(k, random_hit(k));
+    wait_offered(k, count);
+    cycles(100);
+    for (int i = 0; i <= FIFO_ENTRIES; i++)
+      link_send(k, random_hit(k));
+    wait_offered(k, count + FIFO_ENTRIES + 1);
+    cycles(10);
+  endtask
+
+  // A link reset empties the full FIFO, so the drop-marked word is written
+  // at the read pointer, just after the last unmarked entry. The next link
+  // reset discards it with any trailing words.
+  task automatic flush_marked_word(input int k, input int trailing);
+    int count;
+
+    // The reset is timed from the last link edge, so start on a new one.
+    @(posedge link_clk[k]);
+    #0.1;
+    link_reset_after(k, 4.0, 8);
+    repeat (RESUME_EDGE) @(posedge link_clk[k]);
+    count = words_offered[k] + 1 + trailing;
+    link_send(k, random_hit(k));
+    for (int i = 0; i < trailing; i++)
+      link_send(k, random_hit(k));
+    wait_offered(k, count);
+    link_reset_after(k, 4.0, 8);
+    repeat (RESUME_EDGE) @(posedge link_clk[k]);
+    link_send(k, random_hit(k));
+  endtask
+
   task automatic run_flush_drop_mark();
+    logic [31:0] value;
     real delay [2][4];
     int ovf [4];
+    int testers [3];
+    int entries [3];
+    int trailing [3];
+    int filler;
+    int dropped;
+    int placed;
+    int lane;
 
     delay = '{'{0.5, 2.0, 6.0, 16.0}, '{1.0, 3.5, 9.0, 12.0}};
     bring_up(8);
@@ -3038,6 +3135,76 @@ module hcu_tb;
         if (flag_seen[k][0] != ovf[k] + 1)
           fail($sformatf("lane %0d: the hit after a link reset %0.1f ns after a drop-marked word has no OVF",
                          k, delay[round][k]));
+      check_counters();
+    end
+
+    // The drop-marked word alone in each FIFO entry in turn, on three lanes
+    // a round. Two more placements at the end leave words behind it.
+    placed = 0;
+    for (int round = 0; round < 6; round++) begin
+      filler = round % 4;
+      for (int i = 0; i < 3; i++) begin
+        testers[i] = i < filler ? i : i + 1;
+        entries[i] = placed % FIFO_ENTRIES;
+        case (placed)
+          16: trailing[i] = 15;
+          17: trailing[i] = 7;
+          default: trailing[i] = 0;
+        endcase
+        placed++;
+      end
+      for (int k = 0; k < 4; k++)
+        ovf[k] = flag_seen[k][0];
+
+      fill_buffer(filler, 100 + 4 * round);
+      for (int k = 0; k < 4; k++) begin
+        reg_read(REG_DROPS + 8'(k), value);
+        dropped = int'(value) - drops_low[k];
+        if (k == filler && dropped <= 0)
+          fail($sformatf("bench: filler lane %0d did not overflow", k));
+        if (k != filler && dropped != 0)
+          fail($sformatf("bench: lane %0d dropped %0d words while the buffer filled", k, dropped));
+        settle_drops(k, dropped);
+        skip_class[k] = SKIP_NONE;
+      end
+
+      fork
+        stall_at_entry(testers[0], entries[0]);
+        stall_at_entry(testers[1], entries[1]);
+        stall_at_entry(testers[2], entries[2]);
+      join
+      foreach (testers[i]) begin
+        reg_read(REG_DROPS + 8'(testers[i]), value);
+        dropped = int'(value) - drops_low[testers[i]];
+        if (dropped != 1)
+          fail($sformatf("bench: lane %0d dropped %0d of 17 words into its stalled FIFO, expected 1",
+                         testers[i], dropped));
+        settle_drops(testers[i], dropped);
+      end
+      fork
+        flush_marked_word(testers[0], trailing[0]);
+        flush_marked_word(testers[1], trailing[1]);
+        flush_marked_word(testers[2], trailing[2]);
+      join
+
+      cycles(1);
+      out_ready = 1'b1;
+      drain(6000);
+
+      // The filler's own drop mark goes out on its next hit.
+      link_send(filler, random_hit(filler));
+      drain(4000);
+      foreach (testers[i]) begin
+        lane = testers[i];
+        $display("flush_drop_mark: lane %0d, drop-marked word flushed from entry %0d with %0d words behind it",
+                 lane, entries[i], trailing[i]);
+        if (flag_seen[lane][0] != ovf[lane] + 1)
+          fail($sformatf("lane %0d: %0d hits with OVF after a flush of the drop-marked word in entry %0d, expected 1",
+                         lane, flag_seen[lane][0] - ovf[lane], entries[i]));
+      end
+      if (flag_seen[filler][0] != ovf[filler] + 1)
+        fail($sformatf("filler lane %0d: %0d hits with OVF after its drops, expected 1", filler,
+                       flag_seen[filler][0] - ovf[filler]));
       check_counters();
     end
   endtask
@@ -3123,6 +3290,7 @@ module hcu_tb;
       "bist", "bist_fault": return 150.0;
       "sparse_epoch": return 400.0;
       "flush_read_register": return 250.0;
+      "flush_drop_mark": return 300.0;
       default: return 80.0;
     endcase
   endfunction
