@@ -99,7 +99,8 @@ def main():
     if reason:
         print(f"run again: {reason}")
         sys.exit(1)
-    print(f"SIGNOFF PASS {level} (the last run's inputs are unchanged, see {OUT / level / 'report.json'})")
+    verdict = json.loads((OUT / level / "report.json").read_text())["verdict"]
+    print(f"SIGNOFF {verdict} {level} (the last run's inputs are unchanged, see {OUT / level / 'report.json'})")
 
 
 if __name__ == "__main__":
