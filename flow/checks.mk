@@ -133,7 +133,7 @@ own-checks:
 	  name=$${entry%%:*}; goal=$${entry#*:}; \
 	  log=$(CHECKS)/own/$$name.log; \
 	  if $(MAKE) --no-print-directory $${goal//@/ } > $$log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
-	  lines=$$(grep -E "^[A-Z_ ]*(PASS|FAIL)|^flat timing|^floorplan check" $$log | tr -s ' ' | paste -sd';' -); \
+	  lines=$$(grep -E "^[A-Z_ ]*(PASS|FAIL|OPEN)|^flat timing|^floorplan check" $$log | tr -s ' ' | paste -sd';' -); \
 	  echo "$$verdict  $$name: $${lines:-no verdict line, see $$log}"; \
 	done; \
 	exit $$status

@@ -33,9 +33,10 @@ signoff/NAME.toml --release`` at every configuration, ``make handoff`` and
      - Antenna ECO that keeps every net's released wire
    * - 1.3
      - not yet
-     - none yet
+     - none yet (R19 is a development build, signed off OPEN)
      -
-     - Power and area recovery at both levels, in development on main
+     - Lane repairs, and power and area recovery at both levels, in
+       development on main
 
 Release 1.0
 -----------

@@ -272,6 +272,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - lane 530,840 (R18d), top 405,870 (sign-off)
+   * - R19
+     - e1454c1 to 089e108 (stages), 764e3ad onwards (sign-off)
+     - lane, top, antenna ECO
+     - sign-off of all three (OPEN: the lane's setup goal, and ``levels`` at the tops through it) and the own checks
+     - lane +0.083 (shift; +0.980 functional), top +0.307 (sign-off)
+     - 0
+     - lane +0.041, top +0.063 (sign-off)
+     - 0
+     - 0
+     - lane 537,433, top 407,920 (sign-off)
 
 Sign-off runs
 -------------
@@ -291,6 +301,9 @@ layouts, the top's being the ECO's (``make own-checks``):
 - channel widths, and the IR split with current density
 - lane latency, scan shift through every chain at both levels, and the
   four-state reset simulation
+- the reset-domain check of the lane RTL (``link_rst_n``)
+- the structure report against release 1.3's targets, where a missed item
+  on ``signoff/pending`` reads OPEN
 - the stricter antenna deck on both levels (``flow/checks/strict_antenna.sh``,
   made in ``build/`` at run time), with its self-test on release 1.0's top
 
@@ -324,7 +337,8 @@ changed wires. CI's lock run names an empty goals file instead
 (``tests/cases/antenna_eco_goals_ci.toml``).
 
 A configuration's run is made by ``make signoff-level-NAME``. It is not
-repeated when its last run passed and none of its inputs changed since.
+repeated when its last run passed, or failed only on pending items, and
+none of its inputs changed since.
 The inputs are every file that the run's report lists with its hash, the
 configuration and every file it includes, ``signoff/pending``, the
 constraints' sourced scripts, the ``signoff`` version and, at the top, the
@@ -356,4 +370,5 @@ Records
    r16_release_1_2
    r17_power_before
    r18_clock_trees
+   r19_lane_repairs
    history

@@ -1,46 +1,46 @@
 name,figure,value
 hcu_lane,bench_lane_latency_cycles,34
 hcu_lane,bench_output_mhits,240
-hcu_lane,cell_area_um2,587372
+hcu_lane,cell_area_um2,537433
 hcu_lane,core_area_um2,1.65986e+06
 hcu_lane,die_area_um2,1.69141e+06
-hcu_lane,excepted_endpoints,630
-hcu_lane,exceptions,19
-hcu_lane,hold_slack_ns,0.047911
-hcu_lane,max_delays_ns,5
+hcu_lane,excepted_endpoints,676
+hcu_lane,exceptions,23
+hcu_lane,hold_slack_ns,0.04093
+hcu_lane,max_delays_ns,8
 hcu_lane,period_ns,8.333
-hcu_lane,power_mw,21.2958
-hcu_lane,setup_slack_ns,0.302987
-hcu_lane,synth_cells,19018
-hcu_lane,timed_endpoints,24151
-hcu_lane,wire_length_um,1.69029e+06
+hcu_lane,power_mw,17.8576
+hcu_lane,setup_slack_ns,0.083367
+hcu_lane,synth_cells,19271
+hcu_lane,timed_endpoints,24393
+hcu_lane,wire_length_um,1.62674e+06
 hcu_top,bench_lane_latency_cycles,34
 hcu_top,bench_output_mhits,240
-hcu_top,cell_area_um2,455164
+hcu_top,cell_area_um2,407797
 hcu_top,core_area_um2,8.27366e+06
 hcu_top,die_area_um2,8.36127e+06
 hcu_top,excepted_endpoints,1646
 hcu_top,exceptions,11
-hcu_top,hold_slack_ns,0.052802
+hcu_top,hold_slack_ns,0.062872
 hcu_top,max_delays_ns,5
 hcu_top,period_ns,8.333
-hcu_top,power_mw,123.213
-hcu_top,setup_slack_ns,0.284356
+hcu_top,power_mw,98.2685
+hcu_top,setup_slack_ns,0.307202
 hcu_top,synth_cells,12010
-hcu_top,timed_endpoints,20222
-hcu_top,wire_length_um,1.93035e+06
+hcu_top,timed_endpoints,20243
+hcu_top,wire_length_um,1.89688e+06
 hcu_top_antenna,bench_lane_latency_cycles,34
 hcu_top_antenna,bench_output_mhits,240
-hcu_top_antenna,cell_area_um2,455893
+hcu_top_antenna,cell_area_um2,407922
 hcu_top_antenna,core_area_um2,8.27366e+06
 hcu_top_antenna,die_area_um2,8.36127e+06
 hcu_top_antenna,excepted_endpoints,1646
 hcu_top_antenna,exceptions,11
-hcu_top_antenna,hold_slack_ns,0.052612
+hcu_top_antenna,hold_slack_ns,0.062877
 hcu_top_antenna,max_delays_ns,5
 hcu_top_antenna,period_ns,8.333
-hcu_top_antenna,power_mw,123.214
-hcu_top_antenna,setup_slack_ns,0.283961
+hcu_top_antenna,power_mw,98.2689
+hcu_top_antenna,setup_slack_ns,0.307202
 hcu_top_antenna,synth_cells,12010
-hcu_top_antenna,timed_endpoints,20222
-hcu_top_antenna,wire_length_um,1.93106e+06
+hcu_top_antenna,timed_endpoints,20243
+hcu_top_antenna,wire_length_um,1.89706e+06
