@@ -277,8 +277,12 @@ What failed or was not run
   and pending, so every configuration reads ``SIGNOFF OPEN``.
 - The stricter antenna deck fails at two lane gates (above).
 - The top's power report fails its own sum check by 16 nW of leakage.
-- The hand-off views were written and read back, but not compared with
-  release 1.2's: the rebuild of release 1.2 beside R19 was stopped at its
+- ``make handoff`` wrote both levels' views and read every one back
+  (``runs/signoff/handoff_r19.txt``), and the top's views after the
+  antenna ECO match those before it in pins, shapes and arcs, the largest
+  move being ``scan_out[6]``'s clock-to-output, 584 ps at the slow corner.
+  The comparison with release 1.2's views was not made, so the target
+  fails there: the rebuild of release 1.2 beside R19 was stopped at its
   top's first ECO to free memory for the tops' sign-off runs.
 - No ``--release`` run was made, and no second build has shown that R19's
   layouts repeat.

@@ -84,8 +84,8 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - Sign-off's crossing check does not judge reset-domain crossings, so the
   link reset's repair is shown by the project's own check (`make
   check-reset-domains`).
-- R19's hand-off views were not written or compared with release 1.2's,
-  and no second build has shown that R19's layouts repeat.
+- R19's hand-off views were written and read back, but not compared with
+  release 1.2's, and no second build has shown that R19's layouts repeat.
 - Density rules and metal fill, and ATPG were not run.
 - Two lane gates exceed 200 under the stricter antenna deck (201.1 and
   200.2). It is an own check, since sign-off can't see the gates it judges,
