@@ -53,9 +53,10 @@ $(LANE_PNR)/10_eco.odb: $(LANE_PNR)/9_drt.odb $(LANE_PNR)/9_drt.spef \
 $(LANE_PNR)/10_eco.spef: $(LANE_PNR)/10_eco.odb ;
 
 # The hold misses that the ECO's rerouting leaves, mended pin by pin on its
-# extraction, as a second ECO with rerouting
+# extraction, as a second ECO with rerouting, and diodes at the gates named
+# in flow/hcu_lane/antenna_gates.txt
 $(LANE_PNR)/11_hold.odb: $(LANE_PNR)/10_eco.odb $(LANE_PNR)/10_eco.spef $(call src,$(BACKEND_SCRIPTS)/hold_eco.tcl) \
-    $(BACKEND_COMMON)
+    $(call src,flow/hcu_lane/antenna_gates.txt) $(BACKEND_COMMON)
 	$(call run_backend,$(BACKEND_ENV),hold_eco,11_hold)
 
 $(LANE_PNR)/11_hold.spef: $(LANE_PNR)/11_hold.odb ;

@@ -150,6 +150,83 @@ if {[dict size $misses] > 0} {
 }
 close $channel
 
+# Diodes at the gates that the stricter antenna deck found over its limit
+# The kit's deck and the router count a driver that only a higher metal
+# joins as protection, and the stricter deck does not, so these gates are
+# named from its report (antenna_gates.txt beside the level's settings).
+# Each gets a diode beside its pin, placed with every other cell locked,
+# and only its net is routed again.
+set gates_file [file join $backend_dir .. $::env(PNR_LEVEL) antenna_gates.txt]
+set diode_pins {}
+if {[file exists $gates_file]} {
+  set gates [open $gates_file]
+  foreach line [split [read $gates] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    # Instance names keep their escaped brackets, so the line is split, not read as a list
+    lassign [regexp -inline -all {\S+} $line] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "antenna_gates.txt: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "antenna_gates.txt: no connected pin $pin_name on $inst_name"
+    }
+    lappend diode_pins $iterm
+  }
+  close $gates
+}
+
+if {[llength $diode_pins] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+
+  routing_setup
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set touched {}
+  set index 0
+  foreach iterm $diode_pins {
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    lassign [inside_core [$box xCenter] [$box yCenter] sg13g2_antennanp] x y
+    set diode [odb::dbInst_create $block $diode_master "gate_diode_$index"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    lappend touched [$net getName]
+    puts "gate_diode_$index on [$net getName], beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr index
+  }
+  global_connect
+
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/11_hold_diodes_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $reports/11_hold_diodes_antennas.rpt]
+  puts "gate diodes $index, router violations $violations, antenna violations $antennas"
+  if {$violations > 0 || $antennas > 0} {
+    error "the gate diodes left $violations router violations and $antennas antenna violations"
+  }
+}
+
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
