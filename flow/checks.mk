@@ -139,20 +139,25 @@ own-checks:
 	exit $$status
 
 # The stricter copy of the kit's antenna deck (flow/checks/strict_antenna.sh)
-# on both levels' final GDS, the top's being the antenna ECO's, and on
-# release 1.0's top GDS, on which it must fail at the two hold buffers that
-# the ECO mends. The three runs go side by side; each prints its lines, and
-# the target fails at the end if any verdict is wrong.
+# on both levels' final GDS, the top's being the antenna ECO's, and on a copy
+# of the lane's GDS without the diodes that global routing puts beside the
+# gates of its input ports, on which it must fail at gates of own logic. The
+# three runs go side by side; each prints its lines, and the target fails at
+# the end if any verdict is wrong.
 STRICT_ANTENNA := $(CHECKS)/strict_antenna
-strict_antenna = flow/checks/strict_antenna.sh $(1) $(2)/final.gds $(2)/final.def $(STRICT_ANTENNA)/$(3) \
-  > $(STRICT_ANTENNA)/$(3).log 2>&1
+strict_antenna = flow/checks/strict_antenna.sh $(1) $(2) $(3) $(STRICT_ANTENNA)/$(4) \
+  > $(STRICT_ANTENNA)/$(4).log 2>&1
+STRICT_BAD_GDS := $(STRICT_ANTENNA)/hcu_lane_without_port_diodes.gds
 
 .PHONY: check-strict-antenna
 check-strict-antenna:
 	@mkdir -p $(STRICT_ANTENNA); \
-	$(call strict_antenna,hcu_lane,$(LANE_PNR),hcu_lane) & lane=$$!; \
-	$(call strict_antenna,hcu_top,$(ECO_PNR),hcu_top) & top=$$!; \
-	$(call strict_antenna,hcu_top,$(TOP_PNR),release_1.0_top) & old=$$!; \
+	$(HANDOFF_PYTHON) flow/checks/strip_diodes.py $(LANE_PNR)/final.gds $(LANE_PNR)/final.def port_diode_ \
+	  $(STRICT_BAD_GDS) > $(STRICT_ANTENNA)/strip_diodes.log 2>&1 || \
+	  { echo "FAIL  strict antenna self-test: no lane GDS without its port diodes"; cat $(STRICT_ANTENNA)/strip_diodes.log; exit 1; }; \
+	$(call strict_antenna,hcu_lane,$(LANE_PNR)/final.gds,$(LANE_PNR)/final.def,hcu_lane) & lane=$$!; \
+	$(call strict_antenna,hcu_top,$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def,hcu_top) & top=$$!; \
+	$(call strict_antenna,hcu_lane,$(STRICT_BAD_GDS),$(LANE_PNR)/final.def,without_port_diodes) & old=$$!; \
 	status=0; wait $$lane || status=1; wait $$top || status=1; \
 	for run in hcu_lane hcu_top; do \
 	  grep -E "^(own logic|kit SRAM layout|strict antenna deck)" $(STRICT_ANTENNA)/$$run.log; \
@@ -160,14 +165,13 @@ check-strict-antenna:
 	    { echo "FAIL  strict antenna $$run: no verdict, see $(STRICT_ANTENNA)/$$run.log"; status=1; }; \
 	done; \
 	if wait $$old; then \
-	  echo "FAIL  strict antenna self-test: release 1.0's top GDS passed"; status=1; \
-	elif grep -q "^own logic " $(STRICT_ANTENNA)/release_1.0_top.log; then \
-	  echo "PASS  strict antenna self-test: release 1.0's top GDS fails, at these gates of own logic:"; \
-	  grep "^own logic " $(STRICT_ANTENNA)/release_1.0_top.log; \
-	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_ANTENNA)/release_1.0_top.log; \
+	  echo "FAIL  strict antenna self-test: the lane's GDS without its port diodes passed"; status=1; \
+	elif grep -q "^own logic " $(STRICT_ANTENNA)/without_port_diodes.log; then \
+	  echo "PASS  strict antenna self-test: the lane's GDS without its port diodes fails at gates of own logic:"; \
+	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_ANTENNA)/without_port_diodes.log; \
 	else \
-	  echo "FAIL  strict antenna self-test: release 1.0's top GDS failed without a marker in own logic"; \
-	  tail -3 $(STRICT_ANTENNA)/release_1.0_top.log; status=1; \
+	  echo "FAIL  strict antenna self-test: the lane's GDS without its port diodes failed without a marker in own logic"; \
+	  tail -3 $(STRICT_ANTENNA)/without_port_diodes.log; status=1; \
 	fi; \
 	exit $$status
 
