@@ -282,6 +282,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - lane 537,433, top 407,920 (sign-off)
+   * - R20
+     - 4bd4519 (lane hold ECO on, top rebuilt), e3f9e58 (own checks)
+     - lane, top, antenna ECO
+     - sign-off of all three (OPEN as R19) and every own check passing
+     - lane +0.083 (shift), top +0.307 (sign-off)
+     - 0
+     - lane +0.041, top +0.063 (sign-off)
+     - 0
+     - 0
+     - lane 537,454, top 407,922 (sign-off)
 
 Sign-off runs
 -------------
@@ -305,7 +315,8 @@ layouts, the top's being the ECO's (``make own-checks``):
 - the structure report against release 1.3's targets, where a missed item
   on ``signoff/pending`` reads OPEN
 - the stricter antenna deck on both levels (``flow/checks/strict_antenna.sh``,
-  made in ``build/`` at run time), with its self-test on release 1.0's top
+  made in ``build/`` at run time), with its self-test on a copy of the
+  lane's GDS without its input ports' diodes
 
 Sign-off covers, at the lane, at the top as release 1.0 built it and at the
 top after the ECO, the testbench on RTL and gate netlists, coverage,
@@ -371,4 +382,5 @@ Records
    r17_power_before
    r18_clock_trees
    r19_lane_repairs
+   r20_gate_diodes
    history

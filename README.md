@@ -16,14 +16,15 @@ south edge, the buffer SRAMs along the north edge, and the top's logic in
 the band between.*
 
 Release 1.3 is in development on main: R19 built both levels from the
-repaired lane RTL with new clock and tie structure, and signed them off
-(below). Release 1.2, the last release, is commit 5fd32c1, signed off by
+repaired lane RTL with new clock and tie structure, and R20 mended two lane
+antenna gates and signed them off (below). Release 1.2, the last release, is commit 5fd32c1, signed off by
 its release run [R16](runs/r16_release_1_2.rst), and stays buildable from
 it. Earlier releases are in the [release history](runs/history.rst).
 
 ## Targets and results
 
-The figures are R19's ([record](runs/r19_lane_repairs.rst)) unless a row
+The figures are R19's ([record](runs/r19_lane_repairs.rst)) and, where
+R20 ([record](runs/r20_gate_diodes.rst)) changed them, R20's, unless a row
 names another run. The top's are those after its antenna ECO
 (`hcu_top_antenna`).
 
@@ -37,15 +38,15 @@ names another run. The top's are those after its antenna ECO
 | Removed cells | none | none at any stage (`make cell-usage`) | none |
 | Line and branch coverage | 90% each, each level | lane 99.60% and 98.80%, top 99.81% and 99.25% | lane 99.60% and 98.76%, top 99.81% and 99.24% |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 and 20, top 29 and 20 | lane 28 and 20, top 29 and 19 |
-| Setup and hold, lane | no violation | +0.083 ns (shift mode, a reset recovery path; +0.980 ns in functional mode) and +0.041 ns | +0.303 and +0.048 ns |
+| Setup and hold, lane | no violation | +0.083 ns (shift mode, a reset recovery path; +0.980 ns in functional mode) and +0.041 ns (R20) | +0.303 and +0.048 ns |
 | Setup and hold, top | no violation | +0.307 ns and +0.063 ns | +0.284 and +0.053 ns |
 | Hold buffers | at most 10% of cell area | lane 0.83%, top 3.96% | 1.65%, 3.42% |
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
 | Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.064% and 0.057%, top 0.066% and 0.065% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
 | DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (23 diodes) | pass |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` at all three: `hcu_lane` 28 checks pass and its setup goal is pending, `hcu_top` 29 and `hcu_top_antenna` 30 pass and `levels` is open through the lane. Own checks: every one passes but the stricter antenna deck | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` at all three in R20: `hcu_lane` 28 checks pass and its setup goal is pending, `hcu_top` 29 and `hcu_top_antenna` 30 pass and `levels` is open through the lane. Every own check passes (R20) | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at own gates, stricter deck | at most 200 | two lane gates over: `u_walk/hold[6].p0_q[6]` at 201.1 and `u_energy/side[13].q[24]` at 200.2 (`make check-strict-antenna` fails, at both levels) | largest 199.6 top, 199.2 lane |
+| Antenna ratio at own gates, stricter deck | at most 200 | none over at either level (`make check-strict-antenna`, R20), after R19's two lane gates at 201.1 and 200.2 were routed again with diodes | largest 199.6 top, 199.2 lane |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
@@ -54,7 +55,7 @@ R17's rebuild for the structure report's):
 |---|---|---|
 | Lane `power_mw`, at most 19.0 mW | 21.296 | 17.858 |
 | Top `power_mw`, at most 110.0 mW | 123.213 | 98.269 |
-| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 537,433 |
+| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 537,454 (R20) |
 | Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 407,920 |
 | Lane clock buffers, at most 1,000 | 1,712 | 867 |
 | Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 2.011 and 0.349 ns |
@@ -87,9 +88,8 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - R19's hand-off views were written and read back, but not compared with
   release 1.2's, and no second build has shown that R19's layouts repeat.
 - Density rules and metal fill, and ATPG were not run.
-- Two lane gates exceed 200 under the stricter antenna deck (201.1 and
-  200.2). It is an own check, since sign-off can't see the gates it judges,
-  and the kit's deck passes.
+- The stricter antenna deck is an own check, since sign-off can't see the
+  gates it judges.
 - A coefficient command can wait without bound behind sustained hit traffic.
 
 The RTL changed at e1454c1 for the lane repairs. A later RTL change needs
