@@ -523,13 +523,6 @@ that gave it.
 - Density rules and metal fill, power at the slow and fast corners, and
   ATPG or fault coverage were not run. The section *What the chip must
   still do* says what the chip takes over.
-- A coefficient command enters a lane's pipeline only in a cycle in which
-  no hit is ready to issue, so no bound is given for it. In a lane
-  simulation with hits on three link cycles of four and hit credits coming
-  back at one per three cycles, a command still waited after more than
-  1,000 cycles in which the lane was not stalled. The host sees this as a
-  configuration port held busy, and the 4,096-cycle credit wait then
-  answers error 4 for the next write to that lane.
 - The output rate is exactly 240.00 Mhit/s in the workload run, with no
   margin. One idle output cycle in the 10 us window would read 239.8.
 - Four mutants survive the bench in R16's sign-off runs, the same four as

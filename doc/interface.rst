@@ -561,7 +561,10 @@ it on the first piece of a command and gets it back with the lane's
      - none
 
 A complete command enters the pipeline as a slot of its own, just ahead of
-the energy read, in a cycle in which no hit is ready to issue. A write slot
+the energy read, at the first or second core cycle in which the lane is not
+stalled, whatever the FIFO holds: with a decoded hit ahead of it, the lane
+pauses its FIFO read for one cycle, the hit issues, and the command takes the
+next issue slot. A write slot
 writes the energy bank as it passes the energy read stage and the walk bank
 as it passes the walk read stage. A flag slot sets the coefficient-valid flag
 as it passes the energy read stage. The lane pulses ``coef_ready`` when the

@@ -1,8 +1,9 @@
 // Lane partition: link FIFO, decoder, coefficient banks and calibration pipeline.
 // A decoded hit is issued as a slot, which reads its energy word, computes the
-// energy, reads its walk word and leaves with the corrected time. Coefficient
-// commands take idle issue slots and write each bank as they pass its read
-// stage. The whole pipeline moves on advancing edges only, and the stall holds
+// energy, reads its walk word and leaves with the corrected time. A waiting
+// coefficient command pauses the FIFO read and the decoder for one advance, so
+// that it takes the issue slot at the second advance at most, and writes each
+// bank as it passes its read stage. The whole pipeline moves on advancing edges only, and the stall holds
 // it through the stage clock gates.
 module hcu_lane
   import hcu_pkg::*;
@@ -177,6 +178,14 @@ module hcu_lane
   logic                  flush;
   logic                  flush_mark;
 
+  // A waiting command with a decoded hit ahead of it pauses the FIFO read and
+  // the decoder's take: the hit issues at this advance, the command at the next.
+  logic read_pause;
+  logic read_advance;
+
+  assign read_pause = command_pending & decode_valid;
+  assign read_advance = advance & !read_pause;
+
   link_fifo u_fifo (
     .link_clk(link_clk),
     .link_rst_n(link_rst_n),
@@ -187,7 +196,7 @@ module hcu_lane
     .scan_en(scan_en),
     .link_data(link_data),
     .link_valid(link_valid),
-    .advance(advance),
+    .advance(read_advance),
     .read_valid(fifo_valid),
     .read_word(fifo_word),
     .empty(fifo_empty),
@@ -223,6 +232,7 @@ module hcu_lane
     .rst_n(rst_n),
     .scan_en(scan_en),
     .advance(advance),
+    .pause(read_pause),
     .enable(decode_enable),
     .word_valid(fifo_valid),
     .word(fifo_word),
@@ -265,7 +275,7 @@ module hcu_lane
     .lost_event(epoch_lost_event)
   );
 
-  // Issue stage: a decoded hit, or a waiting command when no hit is ready
+  // Issue stage: a decoded hit, or a waiting command when no hit is decoded
   issue_slot_t hit_slot;
   issue_slot_t command_slot;
 

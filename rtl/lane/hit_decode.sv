@@ -2,6 +2,9 @@
 // We split each word by kind, convert the coarse time from Gray code and build
 // the hit record with the epoch that the tracker gives it. Epoch and error words
 // end here, and every word is discarded while the lane is disabled or in BIST.
+// While a coefficient command waits behind the decoded hit (pause), the
+// decoder takes no word: the hit leaves at that advance, and the command takes
+// the issue slot at the next one.
 // A drop mark stays pending until the next hit leaves with its OVF flag, as
 // does the drop mark of a word that a link-reset flush discards.
 module hit_decode
@@ -11,6 +14,7 @@ module hit_decode
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  advance,
+  input  logic                  pause,
   input  logic                  enable,
   input  logic                  word_valid,
   input  logic [FIFO_WIDTH-1:0] word,
@@ -62,7 +66,7 @@ module hit_decode
   assign coarse_top = coarse[11:10];
 
   // Word consumed at this edge
-  assign take = advance & word_valid;
+  assign take = advance & !pause & word_valid;
   assign track = take & enable;
   assign hit_leaves = enable & word_hit;
   assign error_event = track & !word_hit & !word_epoch;
@@ -101,7 +105,7 @@ module hit_decode
     if (!rst_n) begin
       hit_valid <= 1'b0;
     end else begin
-      hit_valid <= word_valid & hit_leaves;
+      hit_valid <= !pause & word_valid & hit_leaves;
     end
   end
 

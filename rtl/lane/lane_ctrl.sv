@@ -1,8 +1,9 @@
 // Lane control: input registers, hit credits, stall, commands and status.
 // The stall is registered and taken from the next credit count, and it costs
 // no cycle while credits keep coming back. Coefficient commands are assembled
-// from their pieces and wait for a cycle in which no hit is ready to issue. The
-// slots in flight are counted to report the lane drained.
+// from their pieces and issue at the first advance with no decoded hit; while
+// one waits, the FIFO read pauses (hcu_lane), so that is the second advance at
+// most. The slots in flight are counted to report the lane drained.
 module lane_ctrl
   import hcu_pkg::*;
 (

@@ -90,7 +90,6 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - Density rules and metal fill, and ATPG were not run.
 - The stricter antenna deck is an own check, since sign-off can't see the
   gates it judges.
-- A coefficient command can wait without bound behind sustained hit traffic.
 
 The RTL changed at e1454c1 for the lane repairs. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
