@@ -177,10 +177,10 @@ interface and behaviour*, section Clocks and resets). In test mode the
 reset synchronizers are bypassed and the reset pins act directly.
 
 The epoch tracker's late window lasts 1,024 link cycles after each epoch
-word. With a coarse tick of one link cycle, the front end must send each
-hit within 1,023 ticks of its time and each epoch word within 2,048 ticks
-of its rollover (the rule in link cycles is in *Leopon-HCU interface and
-behaviour*, section Epoch tracking).
+word. The order and delays in which the front end must send hits and epoch
+words, so that every hit gets its own epoch, are given in *Leopon-HCU
+interface and behaviour*, section Epoch tracking, in link cycles and for a
+coarse tick of one link cycle.
 
 A lone hit takes 31 core cycles in a lane, from the link FIFO's read
 register to the lane's output register (``tests/lane_latency``, the lane

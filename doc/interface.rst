@@ -354,12 +354,14 @@ A hit while unlocked gets epoch ``E`` and the EPOCH flag. A hit while locked:
 
 The late window therefore closes at the first MID hit after an epoch word,
 or 1,024 link cycles after it, however few hits the link sends. Every hit
-gets its own epoch when the link sends the hits of each epoch in time order
-and within 1,024 link cycles after the next epoch word, and sends no HIGH
-hit of an epoch within 1,024 link cycles after that epoch's word. With a
-coarse tick of one link cycle, a link meets this when it sends each hit at
-most 1,023 ticks after the hit and each epoch word at most 2,048 ticks after
-its rollover. A hit that does not fit the tracker's state is never dropped;
+gets its own epoch when the link sends each epoch word ahead of every hit of
+its epoch, sends no hit of an earlier epoch after it but HIGH hits of the
+previous epoch, within 1,024 link cycles and ahead of every MID hit of the
+new epoch, and sends no HIGH hit of an epoch in the first 1,024 link cycles
+after that epoch's word and no LOW hit after a HIGH hit of the same epoch.
+With a coarse tick of one link cycle, a link meets this when it sends each
+hit at most 1,023 ticks after the hit, and each epoch word ahead of every hit
+of its epoch and at most 2,047 ticks after its rollover. A hit that does not fit the tracker's state is never dropped;
 it leaves with the EPOCH flag. ``EPOCH_LOST`` counts every change from
 locked to unlocked caused by an epoch-drop mark or by a rollover without an
 epoch word. The timestamp is ``{epoch[14:0], c[11:0], fine[4:0]}`` (32 bits,
