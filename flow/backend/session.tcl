@@ -8,6 +8,10 @@ set backend_dir [file dirname [info script]]
 # the functional constraints, so that shift paths get hold repair.
 set ::env(SDC_SCAN_EN_FREE) 1
 
+# The lane's repairs also time the reset pins' test-mode bypass, which
+# sign-off times in shift mode under the reset bound (hcu_lane_func.sdc)
+set ::env(SDC_TEST_MODE_FREE) 1
+
 # Both repair corners in one session (read_corner_views, load.tcl). Sign-off
 # times one corner per session, and the views are written the same way
 # (views.tcl).

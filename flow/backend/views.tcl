@@ -16,6 +16,9 @@ file mkdir $view_dir
 # slow corner's clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 read_corner_views [list $corner]
+
+# The views are timed with the reset synchronizers in use
+unset ::env(SDC_TEST_MODE_FREE)
 read_db $pnr_dir/final.odb
 
 leave_clock_ports_undriven

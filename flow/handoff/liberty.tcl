@@ -20,6 +20,8 @@ leave_clock_ports_undriven
 read_signoff_spef $out_dir/work/$level.spef
 file rename -force $out_dir/work/${level}_$corner.spef $out_dir/${level}_$corner.spef
 
+unset ::env(SDC_TEST_MODE_FREE)
+
 # As for the lane's views, the scan enable stays live, so that the model
 # keeps the shift arcs that shift mode times
 set ::clock_tree_built 1

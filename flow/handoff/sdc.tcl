@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] .. backend session.tcl]
 # Sign-off reads the functional constraints with scan_en held at 0. The
 # back end's session releases it for hold repair, so it is held again here.
 unset ::env(SDC_SCAN_EN_FREE)
+unset ::env(SDC_TEST_MODE_FREE)
 
 set out_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)

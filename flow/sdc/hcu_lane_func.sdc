@@ -22,8 +22,16 @@ set_timing_derate -late -net_delay 1.05
 if {![info exists ::env(SDC_SCAN_EN_FREE)] || !$::env(SDC_SCAN_EN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# The reset synchronizers drive the resets, not the raw pins
-set_case_analysis 0 [get_ports test_mode]
+# The reset synchronizers drive the resets, not the raw pins. The back end
+# may set SDC_TEST_MODE_FREE to time the test-mode bypass as well, so that its
+# repairs see the reset pins' path to the flops under the reset bound, which
+# shift mode times. test_mode itself is static in every mode, so its own
+# paths are left out.
+if {[info exists ::env(SDC_TEST_MODE_FREE)] && $::env(SDC_TEST_MODE_FREE)} {
+  set_false_path -from [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
