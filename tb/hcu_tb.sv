@@ -121,7 +121,8 @@ module hcu_tb;
     TRAFFIC_CEILING,
     TRAFFIC_HALF,
     TRAFFIC_QUARTER,
-    TRAFFIC_SPACED
+    TRAFFIC_SPACED,
+    TRAFFIC_ERROR_FOURTH
   } traffic_t;
 
   traffic_t    traffic [4];
@@ -210,6 +211,8 @@ module hcu_tb;
   int out_ready_percent = 100;
   int out_ready_burst = 0;
   bit cfg_ready_random = 1'b0;
+  int out_ready_every = 0;
+  int out_ready_phase = 0;
 
   // Configuration port state
   longint cfg_taken_cycle = 0;
@@ -279,6 +282,14 @@ module hcu_tb;
       return link_queue[k].pop_front();
     if (traffic[k] == TRAFFIC_IDLE)
       return '0;
+
+    // Three hits and an error word in each group of four, no epoch words
+    if (traffic[k] == TRAFFIC_ERROR_FOURTH) begin
+      slot[k]++;
+      if (slot[k] % 4 == 0)
+        return {1'b1, 2'b11, 38'(random32())};
+      return {1'b1, random_hit(k)};
+    end
 
     if (epoch_due[k]) begin
       epoch_due[k] = 1'b0;
@@ -1269,6 +1280,14 @@ module hcu_tb;
       end
     end
   end
+
+  // One ready cycle in every out_ready_every
+  always @(posedge core_clk)
+    if (out_ready_every > 0) begin
+      #2.1;
+      out_ready = out_ready_phase == 0;
+      out_ready_phase = (out_ready_phase + 1) % out_ready_every;
+    end
 
   always @(posedge core_clk)
     if (cfg_ready_random) begin
@@ -3209,6 +3228,119 @@ module hcu_tb;
     end
   endtask
 
+  task automatic stop_starvation_traffic();
+    traffic_stop();
+    out_ready_every = 0;
+    cycles(1);
+    out_ready = 1'b1;
+  endtask
+
+  // Lane 0 at the link ceiling with an error word in every group of four,
+  // behind an output that takes one beat in twelve cycles, so its FIFO stays
+  // full and drops words. Two coefficient writes to lane 0 must both reach
+  // the lane, and the second must not be answered with error 4. Each offset
+  // skips one hit of the link pattern, and every fourth offset also delays
+  // the ready pattern by one cycle, so the sixteen offsets cover every
+  // relative phase of the two patterns.
+  task automatic run_command_starvation();
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [31:0] error_words;
+    longint start;
+    int first_pixel;
+    int second_pixel;
+    int drops_before;
+    int hits_before;
+    int waited;
+    int words_before;
+    int words;
+
+    bring_up(4);
+    first_pixel = pixels[0][0];
+    second_pixel = pixels[0][2];
+    words_before = words_offered[0];
+    skip_class[0] = SKIP_DROP;
+    out_ready_phase = 0;
+    out_ready_every = 12;
+    traffic_start(0, TRAFFIC_ERROR_FOURTH);
+    cycles(8000);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      if (offset > 0) begin
+        // Only a hit is skipped, so every four words still hold an error word.
+        do begin
+          @(posedge link_clk[0]);
+          #0.1;
+        end while (slot[0] % 4 == 3);
+        slot[0]++;
+
+        // A delay in the cycle after a ready one would give two in a row.
+        if (offset % 4 == 0) begin
+          cycles(1);
+          if (out_ready_phase == 1)
+            cycles(1);
+          out_ready_phase = (out_ready_phase + out_ready_every - 1) % out_ready_every;
+        end
+        cycles(500);
+      end
+
+      // Two writes, the second behind the first one's credit
+      reg_read(REG_DROPS, value);
+      drops_before = int'(value);
+      hits_before = hits_matched[0];
+      coef_write_random(0, first_pixel);
+      coef_write_random(0, second_pixel);
+      start = core_cycle;
+      while (cfg_in_ready !== 1'b1 && core_cycle < start + COMMAND_TIMEOUT + 100)
+        cycles(1);
+      waited = int'(core_cycle - start);
+      if (responses.size() != 0 || cfg_in_ready !== 1'b1) begin
+        if (responses.size() == 0)
+          fail($sformatf("offset %0d: decoder still busy %0d cycles after the second write", offset, waited));
+        else if (responses[0][31:16] == 16'h5AE0)
+          fail($sformatf("offset %0d: write to lane 0 pixel %0d answered with error %0d after %0d cycles, while %0d hits of lane 0 came out; the write to pixel %0d ahead of it did not return its credit",
+                         offset, second_pixel, responses[0][15:0], waited, hits_matched[0] - hits_before,
+                         first_pixel));
+        else
+          fail($sformatf("offset %0d: unexpected response %08h to the coefficient writes", offset, responses[0]));
+        responses.delete();
+        response_cycle.delete();
+        stop_starvation_traffic();
+        return;
+      end
+      fence();
+
+      reg_read(REG_DROPS, value);
+      $display("command_starvation offset %0d: decoder free %0d cycles after the second write, %0d hits out and %0d words dropped meanwhile",
+               offset, waited, hits_matched[0] - hits_before, int'(value) - drops_before);
+      if (int'(value) == drops_before)
+        fail($sformatf("bench: lane 0 dropped no word at offset %0d, so its FIFO was not full", offset));
+      if (hits_matched[0] == hits_before)
+        fail($sformatf("bench: no hit of lane 0 came out at offset %0d", offset));
+    end
+
+    // Hits of both pixels taken after the last fence must use the last words
+    // written.
+    stop_starvation_traffic();
+    cycles(300);
+    skip_class[0] = SKIP_NONE;
+    link_send(0, hit_word(first_pixel, link_now[0], random_range(12, 1900)));
+    link_send(0, hit_word(second_pixel, link_now[0], random_range(12, 1900)));
+    drain(4000);
+
+    // Every word of lane 0 came out, was dropped or was counted as an error
+    // word. Which error words were dropped is not known.
+    reg_read(REG_DROPS, drops);
+    reg_read(REG_ERR_WORDS, error_words);
+    words = words_offered[0] - words_before;
+    $display("command_starvation: %0d words on lane 0, %0d hits checked, DROPS %0d, ERR_WORDS %0d",
+             words, hits_matched[0], drops, error_words);
+    if (int'(drops) + int'(error_words) + hits_matched[0] != words)
+      fail($sformatf("lane 0: DROPS %0d, ERR_WORDS %0d and %0d hits out do not add up to the %0d words sent",
+                     drops, error_words, hits_matched[0], words));
+    check_range(REG_OUT_HITS, hits_out & 32'hFFFF_FFFF, hits_out & 32'hFFFF_FFFF, "OUT_HITS");
+  endtask
+
   function automatic void report_hits();
     for (int k = 0; k < 4; k++)
       $display("lane %0d: %0d hits checked, flags OVF %0d EPOCH %0d COEF %0d RANGE %0d LATE %0d", k,
@@ -3279,6 +3411,7 @@ module hcu_tb;
       "sparse_epoch": return 11;
       "flush_read_register": return 12;
       "flush_drop_mark": return 13;
+      "command_starvation": return 14;
       default: return -1;
     endcase
   endfunction
@@ -3291,6 +3424,7 @@ module hcu_tb;
       "sparse_epoch": return 400.0;
       "flush_read_register": return 250.0;
       "flush_drop_mark": return 300.0;
+      "command_starvation": return 500.0;
       default: return 80.0;
     endcase
   endfunction
@@ -3309,6 +3443,7 @@ module hcu_tb;
   initial begin wait (test_request == 11); run_sparse_epoch(); test_finished = 11; end
   initial begin wait (test_request == 12); run_flush_read_register(); test_finished = 12; end
   initial begin wait (test_request == 13); run_flush_drop_mark(); test_finished = 13; end
+  initial begin wait (test_request == 14); run_command_starvation(); test_finished = 14; end
 
   // +test takes one name or several separated by commas, run in turn
   initial begin
