@@ -80,7 +80,7 @@
       "+test=bist_fault",
       "+test=vectors",
       "+test=merge_half_load",
-      "+test=sparse_epoch,flush_read_register,flush_drop_mark"
+      "+test=sparse_epoch,flush_read_register,flush_drop_mark,command_starvation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -845,7 +845,8 @@ Where requests meet
      - A hit issued after the write slot sees both new words, a hit issued
        before sees both old words.
    * - Coefficient write and a hit ready in the same cycle
-     - The hit issues; the write waits for a cycle with no hit ready.
+     - The hit issues, and the FIFO read pauses for one cycle, so the write
+       issues at the next advance.
    * - ``COEF_VALID`` write and earlier coefficient writes to the lane
      - The flag changes after those writes, and hits see it from the slot
        after the flag slot.
