@@ -162,8 +162,8 @@ Lane repairs
 
 These cases came from simulation at the top's ports and from reading the
 link FIFO's crossings against *Leopon-HCU interface and behaviour*, after
-release 1.2. The specification's sections Clocks and resets and Epoch
-tracking were changed with the fixes.
+release 1.2. The specification's sections Clocks and resets, Epoch
+tracking and Coefficient commands were changed with the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,13 @@ tracking were changed with the fixes.
      - A bound of 3.0 ns on the drop count's synchronizer inputs, in both
        lane modes and in the flat timing check.
      - Lane sign-off timing (``slack``) and ``make check-flat-timing``
+   * - L6
+     - A coefficient command entered the pipeline only at an advance with
+       no decoded hit. With a FIFO that held only hits, as at the link
+       ceiling with a slow output, it never entered while the lane moved,
+       and the next write to that lane was answered with error 4.
+     - medium
+     - A waiting command with a decoded hit ahead of it pauses the FIFO
+       read and the decoder for one advance, so it issues at the second
+       unstalled cycle at most.
+     - ``command_starvation``
