@@ -34,7 +34,7 @@ First review
        issue slot and overflow the FIFO, and overflow had no defined
        behaviour.
      - high
-     - Writes take only idle issue slots. A full FIFO drops whole words,
+     - Each write takes one issue slot of its own (see L6). A full FIFO drops whole words,
        keeps its pointers, counts and marks. A dropped epoch word unlocks the
        tracker. The out_ready-low budget is stated (4.0 us at the ceiling).
      - ``overflow``, ``workload``
