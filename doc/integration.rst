@@ -12,12 +12,13 @@ and keeps release 1.0's wires but for the nets it touches, as the section
 release 1.0's top, and still hold for release 1.2's wherever that section
 does not say otherwise.
 
-Release 1.2 has five lane faults that main repairs (*Design review*,
+Release 1.2 has six lane faults that main repairs (*Design review*,
 section Lane repairs): sparse links get wrong timestamps, a link reset can
 lose or falsify the word in the FIFO's read register and the drop marks of
-the words it discards, and a link reset asserted near a link edge can leave
-the write pointer's copies apart. The repaired design was built and signed
-off as R19, a development build of release 1.3, whose views differ from
+the words it discards, a link reset asserted near a link edge can leave
+the write pointer's copies apart, and a coefficient command can wait for
+ever behind a FIFO of hits. The repaired design was built and signed off
+as R21, a development build of release 1.3, whose views differ from
 release 1.2's at every level, so a chip must take new GDS, LVS netlists and
 timing models at both levels from release 1.3.
 

@@ -1,46 +1,46 @@
 name,figure,value
 hcu_lane,bench_lane_latency_cycles,34
 hcu_lane,bench_output_mhits,240
-hcu_lane,cell_area_um2,537454
+hcu_lane,cell_area_um2,535595
 hcu_lane,core_area_um2,1.65986e+06
 hcu_lane,die_area_um2,1.69141e+06
-hcu_lane,excepted_endpoints,676
+hcu_lane,excepted_endpoints,678
 hcu_lane,exceptions,23
-hcu_lane,hold_slack_ns,0.04095
+hcu_lane,hold_slack_ns,0.050618
 hcu_lane,max_delays_ns,8
 hcu_lane,period_ns,8.333
-hcu_lane,power_mw,17.8579
-hcu_lane,setup_slack_ns,0.083256
-hcu_lane,synth_cells,19271
-hcu_lane,timed_endpoints,24393
-hcu_lane,wire_length_um,1.62675e+06
+hcu_lane,power_mw,17.801
+hcu_lane,setup_slack_ns,0.246349
+hcu_lane,synth_cells,19328
+hcu_lane,timed_endpoints,24394
+hcu_lane,wire_length_um,1.61191e+06
 hcu_top,bench_lane_latency_cycles,34
 hcu_top,bench_output_mhits,240
-hcu_top,cell_area_um2,407797
+hcu_top,cell_area_um2,409211
 hcu_top,core_area_um2,8.27366e+06
 hcu_top,die_area_um2,8.36127e+06
 hcu_top,excepted_endpoints,1646
 hcu_top,exceptions,11
-hcu_top,hold_slack_ns,0.062872
+hcu_top,hold_slack_ns,0.050224
 hcu_top,max_delays_ns,5
 hcu_top,period_ns,8.333
-hcu_top,power_mw,98.2697
-hcu_top,setup_slack_ns,0.307202
+hcu_top,power_mw,98.0789
+hcu_top,setup_slack_ns,0.297621
 hcu_top,synth_cells,12010
 hcu_top,timed_endpoints,20243
-hcu_top,wire_length_um,1.89688e+06
+hcu_top,wire_length_um,1.90549e+06
 hcu_top_antenna,bench_lane_latency_cycles,34
 hcu_top_antenna,bench_output_mhits,240
-hcu_top_antenna,cell_area_um2,407922
+hcu_top_antenna,cell_area_um2,409374
 hcu_top_antenna,core_area_um2,8.27366e+06
 hcu_top_antenna,die_area_um2,8.36127e+06
 hcu_top_antenna,excepted_endpoints,1646
 hcu_top_antenna,exceptions,11
-hcu_top_antenna,hold_slack_ns,0.062877
+hcu_top_antenna,hold_slack_ns,0.050187
 hcu_top_antenna,max_delays_ns,5
 hcu_top_antenna,period_ns,8.333
-hcu_top_antenna,power_mw,98.2701
-hcu_top_antenna,setup_slack_ns,0.307202
+hcu_top_antenna,power_mw,98.078
+hcu_top_antenna,setup_slack_ns,0.297712
 hcu_top_antenna,synth_cells,12010
 hcu_top_antenna,timed_endpoints,20243
-hcu_top_antenna,wire_length_um,1.89706e+06
+hcu_top_antenna,wire_length_um,1.90558e+06
