@@ -200,8 +200,7 @@ run_eco_session = flow/stage_timer.sh $(ECO_PNR)/logs/$(2)_$$round env $(TOP_BAC
   ECO_ROUND=$$round $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(ECO_PNR)/logs/$(2)_$$round.log \
   $(BACKEND_SCRIPTS)/$(1).tcl
 
-$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds $(ECO_SCRIPTS) \
-    $(call src,flow/hcu_top/antenna_gates.txt) $(BACKEND_COMMON)
+$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds $(ECO_SCRIPTS) $(BACKEND_COMMON)
 	rm -rf $(ECO_PNR) && mkdir -p $(ECO_PNR)/logs
 	for round in 1 2 3; do \
 	  $(call run_eco_session,top_antenna_eco,antenna_eco) || exit 1; \

@@ -311,37 +311,6 @@ note "[llength $lane_nets] nets driven by lane outputs ($clock_nets of them cloc
 routing_setup
 if {$round == 1} {
   set protected [protect $lane_nets "lane-driven nets"]
-
-  # Gates of the top's own logic that the stricter antenna deck found over
-  # its limit, listed in antenna_gates.txt beside the top's settings. The
-  # kit's deck passes them, since it counts a driver that only a higher metal
-  # joins, so each gets a diode of its own beside its pin.
-  set gates_file [file join $backend_dir .. hcu_top antenna_gates.txt]
-  if {[file exists $gates_file]} {
-    set gates [open $gates_file]
-    set listed 0
-    foreach line [split [read $gates] "\n"] {
-      if {[regexp {^\s*(#|$)} $line]} {
-        continue
-      }
-      lassign [regexp -inline -all {\S+} $line] inst_name pin_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "antenna_gates.txt: no instance $inst_name"
-      }
-      set iterm [$inst findITerm $pin_name]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "antenna_gates.txt: no connected pin $pin_name on $inst_name"
-      }
-      set net [$iterm getNet]
-      place_diode $net $iterm
-      lappend protected $net
-      incr listed
-    }
-    close $gates
-    set protected [lsort -unique $protected]
-    note "listed gates: $listed given diodes"
-  }
 } else {
   # Each gate that the last repair's check_antennas names gets a diode of
   # its own beside it, whatever diode its net has: one that the repair
