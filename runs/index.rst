@@ -292,6 +292,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - lane 537,454, top 407,922 (sign-off)
+   * - R21
+     - a7258c4 (stages), 896dcac (sign-off and own checks), 81ef6cc (antenna ECO again and its sign-off)
+     - lane, top, antenna ECO
+     - both levels rebuilt after the command issue repair, SIGNOFF PASS at all three, the stricter antenna deck failing at one top gate
+     - lane +0.246 (shift), top +0.298 (sign-off)
+     - 0
+     - lane +0.051, top +0.050 (sign-off)
+     - 0
+     - 0
+     - lane 535,595, top 409,374 (sign-off)
 
 Sign-off runs
 -------------
@@ -383,4 +393,5 @@ Records
    r18_clock_trees
    r19_lane_repairs
    r20_gate_diodes
+   r21_command_issue
    history

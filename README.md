@@ -11,20 +11,20 @@ placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
 
 <img src="runs/top_route.png" alt="Routed top" height="280">
 
-*Release 1.3's top after its antenna ECO (R19). The lanes lie along the
+*Release 1.3's top after its antenna ECO (R21). The lanes lie along the
 south edge, the buffer SRAMs along the north edge, and the top's logic in
 the band between.*
 
 Release 1.3 is in development on main: R19 built both levels from the
-repaired lane RTL with new clock and tie structure, and R20 mended two lane
-antenna gates and signed them off (below). Release 1.2, the last release, is commit 5fd32c1, signed off by
+repaired lane RTL with new clock and tie structure, R20 mended two lane
+antenna gates, and R21 built both levels again after the coefficient
+command repair and is signed off at all three configurations (below). Release 1.2, the last release, is commit 5fd32c1, signed off by
 its release run [R16](runs/r16_release_1_2.rst), and stays buildable from
 it. Earlier releases are in the [release history](runs/history.rst).
 
 ## Targets and results
 
-The figures are R19's ([record](runs/r19_lane_repairs.rst)) and, where
-R20 ([record](runs/r20_gate_diodes.rst)) changed them, R20's, unless a row
+The figures are R21's ([record](runs/r21_command_issue.rst)) unless a row
 names another run. The top's are those after its antenna ECO
 (`hcu_top_antenna`).
 
@@ -32,36 +32,36 @@ names another run. The top's are those after its antenna ECO
 |---|---|---|---|
 | Output rate at the link ceiling | at least 240 Mhit/s | 240 Mhit/s, no hit lost (`bench_output_mhits`) | 240 |
 | Lane latency, FIFO read to output register | at most 40 core cycles | 31 (`tests/lane_latency`), 34 in the bench (`bench_lane_latency_cycles`) | 31 and 34 |
-| Cells, lane (`SQRT_WIDTH` 16) and top's own | about 19,000 and 11,000 | 19,271 and 12,010 with scan and test logic (`synth_cells`) | 19,018 and 12,010 |
-| Start utilization, outline | 53% lane, 52% top, 1.6:1 | 53.5%, 52.8%, 3657.60 x 2286.00 um | 53.0%, 52.8% |
+| Cells, lane (`SQRT_WIDTH` 16) and top's own | about 19,000 and 11,000 | 19,328 and 12,010 with scan and test logic (`synth_cells`) | 19,018 and 12,010 |
+| Start utilization, outline | 53% lane, 52% top, 1.6:1 | 53.6%, 52.8%, 3657.60 x 2286.00 um | 53.0%, 52.8% |
 | Channels, lane corridor | at most 40 um, at least 60 um | 11.52 um, 97.28 um | the same |
 | Removed cells | none | none at any stage (`make cell-usage`) | none |
 | Line and branch coverage | 90% each, each level | lane 99.60% and 98.80%, top 99.81% and 99.25% | lane 99.60% and 98.76%, top 99.81% and 99.24% |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 and 20, top 29 and 20 | lane 28 and 20, top 29 and 19 |
-| Setup and hold, lane | no violation | +0.083 ns (shift mode, a reset recovery path; +0.980 ns in functional mode) and +0.041 ns (R20) | +0.303 and +0.048 ns |
-| Setup and hold, top | no violation | +0.307 ns and +0.063 ns | +0.284 and +0.053 ns |
-| Hold buffers | at most 10% of cell area | lane 0.83%, top 3.96% | 1.65%, 3.42% |
+| Setup and hold, lane | no violation | +0.246 ns (shift mode, a reset recovery path; +0.515 ns in functional mode) and +0.051 ns | +0.303 and +0.048 ns |
+| Setup and hold, top | no violation | +0.298 ns and +0.050 ns | +0.284 and +0.053 ns |
+| Hold buffers | at most 10% of cell area | lane 0.32%, top 4.07% | 1.65%, 3.42% |
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
-| Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.064% and 0.057%, top 0.066% and 0.065% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
-| DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (23 diodes) | pass |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF OPEN` at all three in R20: `hcu_lane` 28 checks pass and its setup goal is pending, `hcu_top` 29 and `hcu_top_antenna` 30 pass and `levels` is open through the lane. Every own check passes (R20) | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.089%, top 0.065% and 0.061% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
+| DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (30 diodes) | pass |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at all three: `hcu_lane` 29 checks, `hcu_top` 30 and `hcu_top_antenna` 31. Every own check passes but the stricter antenna deck at one top gate (below), and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at own gates, stricter deck | at most 200 | none over at either level (`make check-strict-antenna`, R20), after R19's two lane gates at 201.1 and 200.2 were routed again with diodes | largest 199.6 top, 199.2 lane |
+| Antenna ratio at own gates, stricter deck | at most 200 | none over in the lane; at the top one gate at 233.1 (`u_port3/hold10330`, a hold delay cell on a lane-driven net), which the antenna ECO's diode beside it does not guard (`make check-strict-antenna` fails, R21) | largest 199.6 top, 199.2 lane |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
 
-| Target | Release 1.2 | R19 |
+| Target | Release 1.2 | R21 |
 |---|---|---|
-| Lane `power_mw`, at most 19.0 mW | 21.296 | 17.858 |
-| Top `power_mw`, at most 110.0 mW | 123.213 | 98.269 |
-| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 537,454 (R20) |
-| Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 407,920 |
-| Lane clock buffers, at most 1,000 | 1,712 | 867 |
-| Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 2.011 and 0.349 ns |
+| Lane `power_mw`, at most 19.0 mW | 21.296 | 17.801 |
+| Top `power_mw`, at most 110.0 mW | 123.213 | 98.078 |
+| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 535,595 |
+| Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 409,374 |
+| Lane clock buffers, at most 1,000 | 1,712 | 876 |
+| Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 2.083 and 0.307 ns |
 | Top balancing delay buffers, at most 300 | 972 | 23 |
 | Tie cells, one per eight tied pins | 4,766 and 3,300, one per pin | 616 (599 allowed) and 431 (413), pending |
-| Setup and hold slack, at least +0.100 and +0.030 ns | see above | lane +0.083 ns (pending) and +0.041 ns, top +0.307 and +0.063 ns |
+| Setup and hold slack, at least +0.100 and +0.030 ns | see above | lane +0.246 and +0.051 ns, top +0.298 and +0.050 ns |
 
 
 ## Status
@@ -75,23 +75,29 @@ Closed since release 1.2:
   link clock, and the drop count's crossing bound is 3.0 ns.
 - The lane's clock tree is built from its register map, the top's
   branches by the same builder, and tie cells serve up to eight pins.
+- A coefficient command enters its lane's pipeline within two unstalled
+  cycles, whatever the link FIFO holds (design review, L6).
+- The lane meets its setup goal, since the back end now also times the
+  reset pins' test-mode path.
 
 Open, with details under Known weaknesses in the [integration notes](doc/integration.rst):
 
-- The lane's setup goal (+0.100 ns) misses by 0.017 ns on one shift-mode
-  reset recovery path, and the tie targets miss by 17 and 18 ties. They
-  stand in `signoff/pending`, so every configuration reads `SIGNOFF OPEN`
-  and release 1.3 is not signed off.
+- The stricter antenna deck, an own check, fails at one top gate in R21
+  (ratio 233.1 against 200). The kit's deck and sign-off pass it.
+- The tie targets miss by 17 and 18 ties. They stand in `signoff/pending`
+  as project items, which the structure report reads as open.
 - Sign-off's crossing check does not judge reset-domain crossings, so the
   link reset's repair is shown by the project's own check (`make
   check-reset-domains`).
-- R19's hand-off views were written and read back, but not compared with
-  release 1.2's, and no second build has shown that R19's layouts repeat.
+- R21's hand-off views and power reports were not written, the views
+  not compared with release 1.2's, and no second build has shown that
+  R21's layouts repeat.
 - Density rules and metal fill, and ATPG were not run.
 - The stricter antenna deck is an own check, since sign-off can't see the
   gates it judges.
 
-The RTL changed at e1454c1 for the lane repairs. A later RTL change needs
+The RTL changed at e1454c1 for the lane repairs and at e945f3b for the
+coefficient command's issue. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
 ## Tools
@@ -124,8 +130,9 @@ This builds both levels and the top's antenna ECO from committed files,
 runs `signoff run --record` on `hcu_lane`, then on `hcu_top` (the top
 before its antenna ECO) and `hcu_top_antenna` side by side, and then the
 project's own checks on the final layouts (`make own-checks`, listed with
-the [run table](runs/index.rst)). It fails if any of them failed. R19's
-build stages took 2 h 34 min at four threads. `make signoff-level-NAME` runs one
+the [run table](runs/index.rst)). It fails if any of them failed. R21's
+build stages took 3 h 28 min at four threads, 78 min of it in the top's
+detailed routing. `make signoff-level-NAME` runs one
 configuration, and skips it when its last run passed, or failed only on
 pending items, on the same inputs.
 
