@@ -182,17 +182,18 @@ $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v: $(TOP_PNR)/final.g
 # final database, DEF, netlist, SPEF, GDS and picture into $(ECO_PNR). The
 # stages above are left as they are, so that make still rebuilds release
 # 1.0's databases; from here on the ECO's database is the top's final one.
-# Two sessions a round: the diodes and their stubs (stubs_ROUND.odb), then
-# the router's repair on the merged nets and, once check_antennas reports
-# none, the outputs; a gate that it still reports takes another round (at
-# most three). A last session reports the timing after on the extraction.
+# Two sessions a round: the diodes and the Metal2 that joins each to its
+# gate below Metal3 (diodes_ROUND.odb, diodes_ROUND.txt), then the router's
+# repair on the joined nets, the check that each join stays below Metal3
+# and, once check_antennas reports none, the outputs; a gate that it still
+# reports takes another round (at most three). A last session reports the timing after on the extraction.
 # The folder is emptied first, so that no output of an earlier run stands
 # in for one of this run.
 
 .PHONY: antenna-eco-top
 antenna-eco-top: $(ECO_PNR)/final.gds
 
-ECO_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIPTS)/top_antenna_eco_repair.tcl \
+ECO_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIPTS)/top_antenna_eco_repair.tcl $(BACKEND_SCRIPTS)/low_joins.tcl \
   $(BACKEND_SCRIPTS)/top_antenna_eco_timing.tcl $(BACKEND_SCRIPTS)/wire_signatures.tcl $(BACKEND_SCRIPTS)/gds.py)
 
 # session script, log name (the round is $$round in the recipe's shell)

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] wire_signatures.tcl]
+source [file join [file dirname [info script]] low_joins.tcl]
 
 set out_dir $::env(ECO_DIR)
 set pnr_dir $out_dir
@@ -22,18 +23,24 @@ proc note {line} {
 
 set round $::env(ECO_ROUND)
 set last_round 3
-open_built stubs_$round.odb {slow fast}
+open_built diodes_$round.odb {slow fast}
 routing_setup
 
-# A session of its own, because a second router run in the stubs' session
-# does not see the merge. The router reroutes nets only at a violation,
-# from its fourth pass on.
+# The router reroutes nets only at a violation, from its fourth pass on
 detailed_route -output_drc $reports/antenna_eco_drc_$round.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/antenna_eco_antennas_$round.rpt]
-note "round $round, repair on the merged nets: router violations $violations, check_antennas violations $antennas"
+note "round $round, the router's repair on the joined nets: router violations $violations, check_antennas violations $antennas"
 if {$violations > 0} {
   error "router violations $violations remain"
+}
+# Every diode of this round and the earlier ones still joins its gate
+# below Metal3 once the router has been over the nets
+set diode_lists [lsort -dictionary [glob $out_dir/diodes_*.txt]]
+lassign [diode_joins_high $diode_lists] checked high
+note "round $round: $checked diodes checked, [llength $high] joined to their gates only above Metal2"
+if {[llength $high] > 0} {
+  error "diodes joined only above Metal2: [join $high {; }]"
 }
 # A gate that check_antennas still names gets a diode of its own in another
 # round of both sessions, at most three
@@ -84,7 +91,7 @@ dict for {name signature} [wire_signatures] {
 }
 set moved [lsort -dictionary $moved]
 set touched_nets [expr {[llength $diode_nets] + [llength $moved]}]
-note "nets whose wires changed $touched_nets: [llength $diode_nets] that got $diodes diodes, [llength $moved] others that the repair routed again where a stub broke a rule; $kept nets keep their released wires"
+note "nets whose wires changed $touched_nets: [llength $diode_nets] that got $diodes diodes, [llength $moved] others whose wires the first session took for a join or the repair routed again; $kept nets keep their released wires"
 if {[llength $moved] > 0} {
   note "  the others: [join $moved {, }]"
 }
@@ -109,8 +116,8 @@ close $channel
 # includes this file.
 set channel [open $out_dir/goals.toml w]
 puts $channel "# Written by flow/backend/top_antenna_eco_repair.tcl: the nets whose wires the"
-puts $channel "# antenna ECO changed (given diodes, or routed again by the repair where a"
-puts $channel "# stub broke a rule), as a bound on sign-off's own count of rerouted nets"
+puts $channel "# antenna ECO changed (given diodes, or routed again where a diode's join took"
+puts $channel "# their wires' place), as a bound on sign-off's own count of rerouted nets"
 puts $channel "\[\[goal\]\]"
 puts $channel "figure = \"nets_rerouted\""
 puts $channel "max = $touched_nets"

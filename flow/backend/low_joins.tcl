@@ -1,0 +1,231 @@
+# Whether a diode joins its gate through Metal1, Via1 and Metal2 alone.
+# The stricter antenna deck counts a diode at a layer only where the metal
+# up to that layer joins it to the gate, so a diode that reaches its gate
+# only over Metal3 or higher guards no layer below the one that joins them.
+# Used by the top's antenna ECO: its first session (top_antenna_eco.tcl)
+# finds the piece of a gate's net below Metal3 to draw a diode's join to,
+# and its second (top_antenna_eco_repair.tcl) checks every diode's join
+# once the router has been over the nets.
+
+set low_join_metals {Metal1 Metal2}
+set low_join_cuts {Via1}
+
+# The boxes of a net's wire on the low layers, as {layer xl yl xh yh}
+proc low_wire_boxes {net} {
+  global low_join_metals low_join_cuts
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set layers [concat $low_join_metals $low_join_cuts]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer in $layers} {
+          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        continue
+      }
+      # A via's boxes, from its definition, about its origin
+      if {[$shape getTechVia] ne "NULL"} {
+        set via_boxes [[$shape getTechVia] getBoxes]
+      } else {
+        set via_boxes [[$shape getVia] getBoxes]
+      }
+      lassign [$shape getViaXY] x y
+      foreach part $via_boxes {
+        set layer [[$part getTechLayer] getName]
+        if {$layer in $layers} {
+          lappend boxes [list $layer [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# A master's pin shapes on the low layers, as the master would lie with its
+# box's lower left corner at (x0, y0) in the orientation given
+proc low_master_pin_boxes {mterm x0 y0 orient} {
+  global low_join_metals low_join_cuts
+  set boxes {}
+  set layers [concat $low_join_metals $low_join_cuts]
+  set master [$mterm getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {$orient ni {R0 MX MY R180}} {
+    error "[$master getName] placed $orient, which the check does not turn"
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $layers} {
+        continue
+      }
+      set xl [$geometry xMin]
+      set yl [$geometry yMin]
+      set xh [$geometry xMax]
+      set yh [$geometry yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+      }
+      lappend boxes [list [$layer getName] [expr {$x0 + $xl}] [expr {$y0 + $yl}] \
+        [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+    }
+  }
+  return $boxes
+}
+
+# The pin shapes of an instance's terminal on the low layers
+proc low_pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  set place [$inst getBBox]
+  return [low_master_pin_boxes [$iterm getMTerm] [$place xMin] [$place yMin] [$inst getOrient]]
+}
+
+proc low_join_root {parents index} {
+  upvar $parents parent
+  while {$parent($index) != $index} {
+    set parent($index) $parent($parent($index))
+    set index $parent($index)
+  }
+  return $index
+}
+
+# Two boxes join where they overlap or touch, on one metal, or a cut and a
+# metal that it lands on
+proc low_boxes_join {a b} {
+  global low_join_cuts
+  lassign $a la axl ayl axh ayh
+  lassign $b lb bxl byl bxh byh
+  if {$axl > $bxh || $bxl > $axh || $ayl > $byh || $byl > $ayh} {
+    return 0
+  }
+  if {$la eq $lb} {
+    return 1
+  }
+  set cut_a [expr {$la in $low_join_cuts}]
+  set cut_b [expr {$lb in $low_join_cuts}]
+  if {$cut_a == $cut_b} {
+    return 0
+  }
+  # Via1 lies between Metal1 and Metal2, the only cut counted
+  return 1
+}
+
+# The root of each box's piece: boxes with one root are joined
+proc low_pieces {boxes} {
+  set count [llength $boxes]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set a [lindex $boxes $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[low_boxes_join $a [lindex $boxes $j]]} {
+        set ri [low_join_root parent $i]
+        set rj [low_join_root parent $j]
+        if {$ri != $rj} {
+          set parent($ri) $rj
+        }
+      }
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend roots [low_join_root parent $i]
+  }
+  return $roots
+}
+
+# The boxes of the net's Metal1, Via1 and Metal2 that join the pin iterm
+# below Metal3, the pin's own shapes included
+proc low_piece_of {net iterm} {
+  set pin [low_pin_boxes $iterm]
+  if {[llength $pin] == 0} {
+    error "[[$iterm getInst] getName] has no pin shape on Metal1 or Metal2"
+  }
+  set boxes [concat $pin [low_wire_boxes $net]]
+  set roots [low_pieces $boxes]
+  set pin_roots [lrange $roots 0 [expr {[llength $pin] - 1}]]
+  set piece {}
+  foreach box $boxes root $roots {
+    if {$root in $pin_roots} {
+      lappend piece $box
+    }
+  }
+  return $piece
+}
+
+# 1 when the diode's pin and the gate's pin lie in one piece of the net's
+# Metal1, Via1 and Metal2; 0 when they join only higher up or not at all
+proc joins_low {net diode_iterm gate_iterm} {
+  set diode_boxes [low_pin_boxes $diode_iterm]
+  if {[llength $diode_boxes] == 0} {
+    error "[[$diode_iterm getInst] getName] has no pin shape on Metal1 or Metal2"
+  }
+  foreach box [low_piece_of $net $gate_iterm] {
+    foreach diode_box $diode_boxes {
+      if {[low_boxes_join $box $diode_box]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Each diode and its gate, from the lines "DIODE NET INST/PIN" of the
+# files that the ECO's first session writes; returns the count checked and
+# the lines of the diodes that join their gates only above Metal2, or
+# error on a name that the database lacks
+proc diode_joins_high {files} {
+  set block [ord::get_db_block]
+  set high {}
+  set checked 0
+  foreach file $files {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      # Split at white space: the names keep their backslashes
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 3} {
+        error "$file: not DIODE NET INST/PIN: $line"
+      }
+      lassign $fields diode_name net_name pin
+      set diode [$block findInst $diode_name]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$diode eq "NULL" || $inst eq "NULL" || $slash < 1} {
+        error "$file: $line names a cell that the database lacks"
+      }
+      set gate [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set diode_pin [$diode findITerm A]
+      set net [$diode_pin getNet]
+      if {$gate eq "NULL" || $net eq "NULL" || [$gate getNet] ne $net} {
+        error "$file: $line: the diode and the gate are not on one net"
+      }
+      incr checked
+      if {![joins_low $net $diode_pin $gate]} {
+        lappend high $line
+      }
+    }
+    close $channel
+  }
+  if {$checked == 0} {
+    error "no diode listed in [join $files {, }]"
+  }
+  return [list $checked $high]
+}
