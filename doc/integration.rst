@@ -320,7 +320,8 @@ following:
   nets without a diode (see *Release 1.1 against release 1.0* below).
   Releases 1.1 and 1.2 have none left, by the stricter copy of the kit's
   deck, which counts a diffusion only at the layers that join it to the
-  gate (R16). That deck leaves almost no margin at some of the block's
+  gate (R16), nor has release 1.3's top (R22), whose antenna ECO joins
+  each of its diodes to the gate by Metal1 and Metal2. That deck leaves almost no margin at some of the block's
   own gates: the largest ratio is 199.6 at the top and 199.2 in the lane,
   against the kit's limit of 200 (``make report-antenna-margin``,
   R16). A chip rule stricter than the kit's would fail them.
@@ -583,15 +584,12 @@ that gave it.
   R15). One clock net, ``clknet_0_gated_clock_58``, is among the 39 nets
   routed again. Release 1.1's ECO routed every touched net again, and its
   models moved by up to 0.52 ns (R13).
-- 50 of the 133 diodes of the ECO's first round stand more than 10 um from
-  their gate (largest 39.5 um), where no free fill run lay nearer. The
-  repair joins some diodes to their gate only above Metal2.
-  ``check_antennas`` named one such gate over the limit after the first
-  round (``u_port3/hold10199``, ratio 316.2), and a second round gave it a
-  second diode, while the first stays on the net. Under the stricter deck
-  10 of the 133 gates given a diode still carry a Metal1-to-Metal2 ratio
-  of 53 to 161 (``u_port3/hold10182``, 81% of the limit) against 200
-  (``make report-antenna-margin``, R16).
+- The antenna ECO's diodes stand where a join below Metal3 could be drawn,
+  not always next to their gate: in R22, 10 of the 30 diodes have their via
+  more than 10 um from the gate's pin (largest 41.7 um), and the longest
+  drawn join is 41.6 um of Metal2. To make room for three joins, the wires
+  of three other nets (``hit_data[237]``, ``net8853`` and
+  ``u_out/net9044``) were taken up and routed again by the repair.
 - The block's own logic has almost no antenna margin under the stricter
   deck. 15 gates of the top and 7 of the lane are at 90% of the limit or
   more, the largest at 199.6 (``u_merge/u_queue1.g_entry[1].u_gate.u_cell``,

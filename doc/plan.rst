@@ -377,15 +377,21 @@ Diodes
 ~~~~~~
 
 Every input pin of a standard cell on a lane-driven net that has no antenna
-diode within 10 um gets an ``sg13g2_antennanp``. The diode goes on the fill
-cells next to the gate, searched within 10 um, then 20 um and 40 um. A run
-of fill cells that the diode covers exactly is taken before a nearer one
-that would need new fill, and what the diode leaves of a run is filled
-again, widest cell first. No other cell is moved, resized or removed. The
-nets are taken in order of name, because a database handle is an address
-and its order changes between runs.
+diode within 10 um gets an ``sg13g2_antennanp``. The diode guards the gate
+only where Metal1 and Metal2 alone join it to the gate: the stricter deck
+(below) counts a diode at a layer only through the metal up to that layer,
+so a diode joined over Metal3 guards nothing below Metal3. The diode
+therefore goes where its own join, drawn by the ECO, reaches the piece of
+the gate's net below Metal3 (the gate's pin and the Metal1, Via1 and
+Metal2 joined to it there).
 
-Stubs
+The diode goes on fill cells, at any site of a run of them, searched within
+10 um of the gate, then 20, 40 and 80 um. What it leaves of the fill cells
+is filled again, widest cell first. No other cell is moved, resized or
+removed. The nets are taken in order of name, because a database handle is
+an address and its order changes between runs.
+
+Joins
 ~~~~~
 
 Every net keeps its released wire. A net that is routed again takes other
@@ -394,33 +400,39 @@ Release 1.1's form of the ECO did that, and its models moved by up to
 523 ps at ``scan_out[6]``, whose port buffer's input net lost 148 fF of
 coupling (run R13).
 
-Each diode is joined to its gate by a stub instead. While the stubs are
-routed, the gate's pin and the diode form a net of their own, with a route
-guide over both, 2 um wider on each side, on Metal1 and Metal2 only. The
-diode then joins the gate at Metal2 or below and guards every layer above.
-The detailed router runs its first pass only, which routes the nets that
-have no wire and leaves routed nets alone. Each stub's wire is then
-appended to its gate's net, and the stub net is removed.
+The ECO draws each diode's join into its gate's net itself: a Via1 on the
+diode's pin, on a Metal2 track, and Metal2 from there to the piece. Metal2
+runs upright and Metal1 is the cells' own, and the router takes any join
+that runs along the rows up to Metal3, even inside guides on Metal1 and
+Metal2 only, so the join is not left to the router. The cheapest free join is taken: Metal2
+along the diode's track, across at most 16 tracks at one height, and along
+the piece's track, where no other net's Metal2 (signal wires, vias and the
+supply grid) comes within the Metal2 spacing. The shortest join wins,
+Metal2 across the tracks counting four times its length, then the fewest
+fill cells broken, then the nearest to the gate.
 
-Two things go wrong while the stubs are routed. The router counts each
-stub against its own gate's net, as a short at the gate's pin where the
-net's wire lands, and those counts mean nothing. A net whose only load was
-the gate keeps a single pin, and the router stops on a pin that no guide
-visits, so that pin leaves its net until the merge.
+Where no such join is free, a path is searched on the Metal2 grid (Metal2
+tracks across, Metal1 tracks up) up to 40 um from the gate each way, from
+the piece to a diode's via, a step across costing four steps up and a bend
+three. A signal net in its way, other than a clock net, a lane-driven net
+and a net with a diode of the ECO, may lose its wire at a cost of 30 steps
+a grid point; those nets keep their route guides, and the repair routes
+them again. The stage stops if any gate finds no place, or if a drawn join
+does not join the diode to its gate below Metal3. Each round lists its
+diodes, nets and gates for the repair session's check.
 
 Repair
 ~~~~~~
 
-A second router run in the same session does not see the merge, so the
-repair runs in a fresh session. The router then sees each stub and its net
-as one net, and repairs what the stubs break (spacing to the net's own wire
-or a neighbour's, and overlapping cuts). Its first three passes leave
+The repair runs in a fresh session. The router routes the nets that lost
+their wires and repairs what the joins break. Its first three passes leave
 routed nets alone. From the fourth on it rips up and routes again the nets
-at a violation, only around the violation. The repair may join a diode to
-its gate above Metal2, where it no longer guards the gate's Metal2. A gate
-that ``check_antennas`` still names after the repair gets a diode of its
-own in another round of both sessions, and the stage fails after three
-rounds, on any router violation and on an unrouted net.
+at a violation, only around the violation, which could join a diode to its
+gate over Metal3 again. After the router, the session checks every diode of
+every round: a diode that Metal1, Via1 and Metal2 no longer join to its gate
+stops the stage. A gate that ``check_antennas`` still names after the repair
+gets a diode of its own in another round of both sessions, and the stage
+fails after three rounds, on any router violation and on an unrouted net.
 
 A metal-only repair, with a jump to a higher layer just ahead of each gate,
 would move wires too. The router makes such jumps only where its own
@@ -435,9 +447,9 @@ Sign-off of the ECO
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO compares every wire with the released database's and counts the
-nets it changed: the nets given diodes and those that the repair routed
-again. It writes that count as a goal on sign-off's count of rerouted nets
-for ``hcu_top_antenna``. Sign-off's ``frozen`` check compares the result
+nets it changed: the nets given diodes and those that lost their wires to
+a join or that the repair routed again. It writes that count as a goal on
+sign-off's count of rerouted nets for ``hcu_top_antenna``. Sign-off's ``frozen`` check compares the result
 with release 1.0's final top from the same build, and no logic cell may be
 added, removed, resized or moved.
 

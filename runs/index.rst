@@ -302,6 +302,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - lane 535,595, top 409,374 (sign-off)
+   * - R22
+     - 73432a9
+     - antenna ECO on R21's top
+     - the ECO draws each diode's join below Metal3, SIGNOFF PASS at ``hcu_top_antenna`` (the others kept at R21's inputs), every own check passing
+     - top +0.298 (sign-off)
+     - 0
+     - top +0.050 (sign-off)
+     - 0
+     - 0
+     - top 409,374 (sign-off)
 
 Sign-off runs
 -------------
@@ -394,4 +404,5 @@ Records
    r19_lane_repairs
    r20_gate_diodes
    r21_command_issue
+   r22_antenna_joins
    history

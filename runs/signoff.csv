@@ -36,11 +36,11 @@ hcu_top_antenna,core_area_um2,8.27366e+06
 hcu_top_antenna,die_area_um2,8.36127e+06
 hcu_top_antenna,excepted_endpoints,1646
 hcu_top_antenna,exceptions,11
-hcu_top_antenna,hold_slack_ns,0.050187
+hcu_top_antenna,hold_slack_ns,0.050225
 hcu_top_antenna,max_delays_ns,5
 hcu_top_antenna,period_ns,8.333
-hcu_top_antenna,power_mw,98.078
-hcu_top_antenna,setup_slack_ns,0.297712
+hcu_top_antenna,power_mw,98.0788
+hcu_top_antenna,setup_slack_ns,0.297621
 hcu_top_antenna,synth_cells,12010
 hcu_top_antenna,timed_endpoints,20243
-hcu_top_antenna,wire_length_um,1.90558e+06
+hcu_top_antenna,wire_length_um,1.90564e+06

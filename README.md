@@ -11,14 +11,17 @@ placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
 
 <img src="runs/top_route.png" alt="Routed top" height="280">
 
-*Release 1.3's top after its antenna ECO (R21). The lanes lie along the
+*Release 1.3's top after its antenna ECO (R22). The lanes lie along the
 south edge, the buffer SRAMs along the north edge, and the top's logic in
 the band between.*
 
 Release 1.3 is in development on main: R19 built both levels from the
 repaired lane RTL with new clock and tie structure, R20 mended two lane
-antenna gates, and R21 built both levels again after the coefficient
-command repair and is signed off at all three configurations (below). Release 1.2, the last release, is commit 5fd32c1, signed off by
+antenna gates, R21 built both levels again after the coefficient command
+repair, and R22 ran the top's antenna ECO again on R21's top with each
+diode joined to its gate below Metal3. R21's lane and top and R22's top
+after its ECO give `SIGNOFF PASS` at all three configurations, and every
+own check passes on the final layouts (below). Release 1.2, the last release, is commit 5fd32c1, signed off by
 its release run [R16](runs/r16_release_1_2.rst), and stays buildable from
 it. Earlier releases are in the [release history](runs/history.rst).
 
@@ -26,7 +29,8 @@ it. Earlier releases are in the [release history](runs/history.rst).
 
 The figures are R21's ([record](runs/r21_command_issue.rst)) unless a row
 names another run. The top's are those after its antenna ECO
-(`hcu_top_antenna`).
+(`hcu_top_antenna`), from R22 ([record](runs/r22_antenna_joins.rst)),
+which ran the ECO again on R21's top.
 
 | Target | Specification | Measured | Release 1.2 (R16) |
 |---|---|---|---|
@@ -43,18 +47,18 @@ names another run. The top's are those after its antenna ECO
 | Hold buffers | at most 10% of cell area | lane 0.32%, top 4.07% | 1.65%, 3.42% |
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
 | Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.089%, top 0.065% and 0.061% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
-| DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (30 diodes) | pass |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at all three: `hcu_lane` 29 checks, `hcu_top` 30 and `hcu_top_antenna` 31. Every own check passes but the stricter antenna deck at one top gate (below), and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (30 diodes, R22) | pass |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at all three: `hcu_lane` 29 checks and `hcu_top` 30 (R21), `hcu_top_antenna` 31 (R22). Every own check passes (R22), and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at own gates, stricter deck | at most 200 | none over in the lane; at the top one gate at 233.1 (`u_port3/hold10330`, a hold delay cell on a lane-driven net), which the antenna ECO's diode beside it does not guard (`make check-strict-antenna` fails, R21) | largest 199.6 top, 199.2 lane |
+| Antenna ratio at own gates, stricter deck | at most 200 | none over at either level (`make check-strict-antenna`, R22) | largest 199.6 top, 199.2 lane |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
 
-| Target | Release 1.2 | R21 |
+| Target | Release 1.2 | R21, the top's from R22 |
 |---|---|---|
 | Lane `power_mw`, at most 19.0 mW | 21.296 | 17.801 |
-| Top `power_mw`, at most 110.0 mW | 123.213 | 98.078 |
+| Top `power_mw`, at most 110.0 mW | 123.213 | 98.079 |
 | Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 535,595 |
 | Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 409,374 |
 | Lane clock buffers, at most 1,000 | 1,712 | 876 |
@@ -79,19 +83,21 @@ Closed since release 1.2:
   cycles, whatever the link FIFO holds (design review, L6).
 - The lane meets its setup goal, since the back end now also times the
   reset pins' test-mode path.
+- The top's antenna ECO draws each diode's join to its gate in Metal1 and
+  Metal2 and checks it after the router, so that every diode guards its
+  gate's lower layers; the stricter antenna deck passes at both levels
+  (R22).
 
 Open, with details under Known weaknesses in the [integration notes](doc/integration.rst):
 
-- The stricter antenna deck, an own check, fails at one top gate in R21
-  (ratio 233.1 against 200). The kit's deck and sign-off pass it.
 - The tie targets miss by 17 and 18 ties. They stand in `signoff/pending`
   as project items, which the structure report reads as open.
 - Sign-off's crossing check does not judge reset-domain crossings, so the
   link reset's repair is shown by the project's own check (`make
   check-reset-domains`).
-- R21's hand-off views and power reports were not written, the views
-  not compared with release 1.2's, and no second build has shown that
-  R21's layouts repeat.
+- R21's and R22's hand-off views and power reports were not written, the
+  views not compared with release 1.2's, and no second build has shown
+  that R21's layouts or R22's ECO repeat.
 - Density rules and metal fill, and ATPG were not run.
 - The stricter antenna deck is an own check, since sign-off can't see the
   gates it judges.
@@ -132,7 +138,7 @@ before its antenna ECO) and `hcu_top_antenna` side by side, and then the
 project's own checks on the final layouts (`make own-checks`, listed with
 the [run table](runs/index.rst)). It fails if any of them failed. R21's
 build stages took 3 h 28 min at four threads, 78 min of it in the top's
-detailed routing. `make signoff-level-NAME` runs one
+detailed routing, and R22's antenna ECO 6 min. `make signoff-level-NAME` runs one
 configuration, and skips it when its last run passed, or failed only on
 pending items, on the same inputs.
 
