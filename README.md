@@ -102,6 +102,10 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - The stricter antenna deck is an own check, since sign-off can't see the
   gates it judges.
 
+`flow/set_aside/` keeps ECO scripts that the current layout no longer
+uses, outside the build and CI: the stub form of the top's antenna ECO,
+which runs at 41428da (R21).
+
 The RTL changed at e1454c1 for the lane repairs and at e945f3b for the
 coefficient command's issue. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
