@@ -137,6 +137,6 @@ structure report with the ties open on the pending list (616 and 431).
 Not run for R22: the hand-off views and their comparison with release
 1.2's, the power reports, the antenna margin report, and a second run of
 the ECO to show that it repeats. The stub form of the ECO is no longer
-used; it ran last at 41428da (R21) and is in that commit's
-``flow/backend/top_antenna_eco.tcl``, since the stage's script was changed
-in place.
+used; its two session scripts are kept in
+``flow/set_aside/antenna_eco_stubs/``, outside the build and CI, and run at
+41428da (R21).
