@@ -394,19 +394,20 @@ an address and its order changes between runs.
 Joins
 ~~~~~
 
-Every net keeps its released wire. A net that is routed again takes other
-tracks beside other neighbours, and the top's timing models move with it.
-Release 1.1's form of the ECO did that, and its models moved by up to
-523 ps at ``scan_out[6]``, whose port buffer's input net lost 148 fF of
-coupling (run R13).
+Every net keeps its released wire, but for the few that a join must cross
+(below). A net that is routed again takes other tracks beside other
+neighbours, and the top's timing models move with it. Release 1.1's form
+of the ECO did that, and its models moved by up to 523 ps at
+``scan_out[6]``, whose port buffer's input net lost 148 fF of coupling
+(run R13).
 
 The ECO draws each diode's join into its gate's net itself: a Via1 on the
 diode's pin, on a Metal2 track, and Metal2 from there to the piece. Metal2
 runs upright and Metal1 is the cells' own, and the router takes any join
 that runs along the rows up to Metal3, even inside guides on Metal1 and
-Metal2 only, so the join is not left to the router. The cheapest free join is taken: Metal2
-along the diode's track, across at most 16 tracks at one height, and along
-the piece's track, where no other net's Metal2 (signal wires, vias and the
+Metal2 only, so the join is not left to the router. The cheapest free join
+is taken: Metal2 along the diode's track, across at most 16 tracks at one
+height, and along the piece's track, where no other net's Metal2 (signal wires, vias and the
 supply grid) comes within the Metal2 spacing. The shortest join wins,
 Metal2 across the tracks counting four times its length, then the fewest
 fill cells broken, then the nearest to the gate.
@@ -449,9 +450,9 @@ Sign-off of the ECO
 The ECO compares every wire with the released database's and counts the
 nets it changed: the nets given diodes and those that lost their wires to
 a join or that the repair routed again. It writes that count as a goal on
-sign-off's count of rerouted nets for ``hcu_top_antenna``. Sign-off's ``frozen`` check compares the result
-with release 1.0's final top from the same build, and no logic cell may be
-added, removed, resized or moved.
+sign-off's count of rerouted nets for ``hcu_top_antenna``. Sign-off's
+``frozen`` check compares the result with release 1.0's final top from the
+same build, and no logic cell may be added, removed, resized or moved.
 
 The stricter antenna deck
 ~~~~~~~~~~~~~~~~~~~~~~~~~
