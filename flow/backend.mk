@@ -4,6 +4,9 @@
 
 BACKEND_SCRIPTS := flow/backend
 BACKEND_COMMON := $(call src,$(BACKEND_SCRIPTS)/session.tcl) $(PNR_COMMON)
+# Threads of every back-end session, pinned, since the router's results
+# follow the thread count
+BACKEND_THREADS := 8
 LANE_VIEWS := $(LANE_PNR)/views
 VIEW_CORNERS := fast typ slow
 
@@ -12,7 +15,7 @@ BACKEND_ENV := $(LANE_ENV) QT_QPA_PLATFORM=offscreen
 
 # environment, stage script, log name
 run_backend = mkdir -p $(LANE_PNR)/logs && flow/stage_timer.sh $(LANE_PNR)/logs/$(3) env $(1) \
-  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(LANE_PNR)/logs/$(3).log $(BACKEND_SCRIPTS)/$(2).tcl
+  $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit -log $(LANE_PNR)/logs/$(3).log $(BACKEND_SCRIPTS)/$(2).tcl
 
 .PHONY: stitch-lane cts-lane grt-lane route-lane eco-lane hold-lane finish-lane views-lane scan-shift-lane \
   scan-shift-top scan-shift-selftest
@@ -128,7 +131,7 @@ TOP_BACKEND_ENV := $(TOP_ENV) QT_QPA_PLATFORM=offscreen \
   LANE_CHAINS=$(LANE_PNR)/scan_chains.txt LANE_GDS=$(LANE_PNR)/final.gds
 
 run_top_backend = mkdir -p $(TOP_PNR)/logs && flow/stage_timer.sh $(TOP_PNR)/logs/$(2) env $(TOP_BACKEND_ENV) \
-  $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(TOP_PNR)/logs/$(2).log $(BACKEND_SCRIPTS)/$(1).tcl
+  $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit -log $(TOP_PNR)/logs/$(2).log $(BACKEND_SCRIPTS)/$(1).tcl
 
 .PHONY: stitch-top cts-top grt-top route-top eco1-top eco-top finish-top
 
@@ -198,7 +201,7 @@ ECO_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIP
 
 # session script, log name (the round is $$round in the recipe's shell)
 run_eco_session = flow/stage_timer.sh $(ECO_PNR)/logs/$(2)_$$round env $(TOP_BACKEND_ENV) ECO_DIR=$(ECO_PNR) \
-  ECO_ROUND=$$round $(OPENROAD) -no_init -no_splash -threads 4 -exit -log $(ECO_PNR)/logs/$(2)_$$round.log \
+  ECO_ROUND=$$round $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit -log $(ECO_PNR)/logs/$(2)_$$round.log \
   $(BACKEND_SCRIPTS)/$(1).tcl
 
 $(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds $(ECO_SCRIPTS) $(BACKEND_COMMON)
