@@ -64,11 +64,43 @@ $(LANE_PNR)/11_hold.odb: $(LANE_PNR)/10_eco.odb $(LANE_PNR)/10_eco.spef $(call s
 
 $(LANE_PNR)/11_hold.spef: $(LANE_PNR)/11_hold.odb ;
 
-$(LANE_PNR)/final.gds: $(LANE_PNR)/11_hold.odb $(LANE_PNR)/11_hold.spef $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
-    $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
-	$(call run_backend,$(BACKEND_ENV) FINISH_FROM=11_hold,finish,finish)
+$(LANE_PNR)/12_fill.odb: $(LANE_PNR)/11_hold.odb $(LANE_PNR)/11_hold.spef $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
+    $(BACKEND_COMMON)
+	$(call run_backend,$(BACKEND_ENV) FINISH_FROM=11_hold FINISH_TO=12_fill,finish,12_fill)
 
-$(LANE_PNR)/final.odb $(LANE_PNR)/final.def $(LANE_PNR)/final.v: $(LANE_PNR)/final.gds ;
+# Antenna joins
+# A diode for each gate that check_antennas can't judge and that has no
+# diffusion joined below Metal3 (flow/backend/antenna_joins.tcl), in rounds
+# of two sessions: the diodes with the Metal2 that joins each to its gate,
+# then the router's repair and the checks. A last session reports the
+# timing. The folder is emptied first, so that no output of an earlier run
+# stands in for one of this run.
+JOIN_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/antenna_joins.tcl $(BACKEND_SCRIPTS)/antenna_joins_repair.tcl \
+  $(BACKEND_SCRIPTS)/low_joins.tcl $(BACKEND_SCRIPTS)/antenna_joins_timing.tcl $(BACKEND_SCRIPTS)/wire_signatures.tcl \
+  $(BACKEND_SCRIPTS)/gds.py)
+
+# environment, folder, start database, its extraction, cell name prefix, session script
+join_session = flow/stage_timer.sh $(2)/logs/$(6)_$$round env $(1) ECO_DIR=$(2) ECO_ROUND=$$round ECO_START=$(3) \
+  ECO_SPEF=$(4) ECO_PREFIX=$(5) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit \
+  -log $(2)/logs/$(6)_$$round.log $(BACKEND_SCRIPTS)/$(6).tcl
+
+# environment, folder, start database, its extraction, cell name prefix
+antenna_joins = rm -rf $(2) && mkdir -p $(2)/logs && \
+  for round in 1 2 3; do \
+    $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins) || exit 1; \
+    $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins_repair) || exit 1; \
+    [ -f $(2)/final.gds ] && break; \
+  done; \
+  [ -f $(2)/final.gds ] || { echo "the antenna joins wrote no $(2)/final.gds"; exit 1; }; \
+  round=final; $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins_timing)
+
+$(LANE_PNR)/final.gds: $(LANE_PNR)/12_fill.odb $(LANE_PNR)/11_hold.spef $(JOIN_SCRIPTS) $(BACKEND_COMMON)
+	$(call antenna_joins,$(BACKEND_ENV),$(LANE_PNR)/joins,12_fill,$(LANE_PNR)/11_hold.spef,join)
+	for file in final.odb final.def final.v final.spef hcu_lane.png final.gds; do \
+	  cp $(LANE_PNR)/joins/$$file $(LANE_PNR)/$$file || exit 1; \
+	done
+
+$(LANE_PNR)/final.odb $(LANE_PNR)/final.def $(LANE_PNR)/final.v $(LANE_PNR)/final.spef: $(LANE_PNR)/final.gds ;
 
 # One corner per session, so that each model keeps its own clock-to-output.
 # The abstract comes with the slow one, last.
@@ -174,44 +206,29 @@ $(TOP_PNR)/10_eco.odb: $(TOP_PNR)/10_eco1.odb $(TOP_PNR)/10_eco1.spef $(call src
     $(BACKEND_COMMON)
 	$(call run_top_backend,top_eco2,10_eco2)
 
-$(TOP_PNR)/final.gds: $(TOP_PNR)/10_eco.odb $(LANE_PNR)/final.gds $(call src,$(BACKEND_SCRIPTS)/finish.tcl) \
-    $(call src,$(BACKEND_SCRIPTS)/gds.py) $(BACKEND_COMMON)
-	$(call run_top_backend,finish,finish)
+$(TOP_PNR)/11_fill.odb: $(TOP_PNR)/10_eco.odb $(call src,$(BACKEND_SCRIPTS)/finish.tcl) $(BACKEND_COMMON)
+	mkdir -p $(TOP_PNR)/logs && flow/stage_timer.sh $(TOP_PNR)/logs/11_fill env $(TOP_BACKEND_ENV) FINISH_TO=11_fill \
+	  $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit -log $(TOP_PNR)/logs/11_fill.log \
+	  $(BACKEND_SCRIPTS)/finish.tcl
 
-$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v: $(TOP_PNR)/final.gds ;
+$(TOP_PNR)/final.gds: $(TOP_PNR)/11_fill.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds $(JOIN_SCRIPTS) $(BACKEND_COMMON)
+	$(call antenna_joins,$(TOP_BACKEND_ENV),$(TOP_PNR)/joins,11_fill,$(TOP_PNR)/10_eco.spef,join)
+	for file in final.odb final.def final.v final.spef hcu_top.png final.gds; do \
+	  cp $(TOP_PNR)/joins/$$file $(TOP_PNR)/$$file || exit 1; \
+	done
+
+$(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.gds ;
 
 # Antenna ECO on the released top
-# Reads the top's final database, as release 1.0 built it, and writes a new
-# final database, DEF, netlist, SPEF, GDS and picture into $(ECO_PNR). The
-# stages above are left as they are, so that make still rebuilds release
-# 1.0's databases; from here on the ECO's database is the top's final one.
-# Two sessions a round: the diodes and the Metal2 that joins each to its
-# gate below Metal3 (diodes_ROUND.odb, diodes_ROUND.txt), then the router's
-# repair on the joined nets, the check that each join stays below Metal3
-# and, once check_antennas reports none, the outputs; a gate that it still
-# reports takes another round (at most three). A last session reports the timing after on the extraction.
-# The folder is emptied first, so that no output of an earlier run stands
-# in for one of this run.
+# Reads the top's final database and runs the antenna joins on it again,
+# into $(ECO_PNR), which from here on holds the top's final views. The
+# stages above are left as they are, so that make still rebuilds the top's
+# own final database.
 
 .PHONY: antenna-eco-top
 antenna-eco-top: $(ECO_PNR)/final.gds
 
-ECO_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/top_antenna_eco.tcl $(BACKEND_SCRIPTS)/top_antenna_eco_repair.tcl $(BACKEND_SCRIPTS)/low_joins.tcl \
-  $(BACKEND_SCRIPTS)/top_antenna_eco_timing.tcl $(BACKEND_SCRIPTS)/wire_signatures.tcl $(BACKEND_SCRIPTS)/gds.py)
-
-# session script, log name (the round is $$round in the recipe's shell)
-run_eco_session = flow/stage_timer.sh $(ECO_PNR)/logs/$(2)_$$round env $(TOP_BACKEND_ENV) ECO_DIR=$(ECO_PNR) \
-  ECO_ROUND=$$round $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit -log $(ECO_PNR)/logs/$(2)_$$round.log \
-  $(BACKEND_SCRIPTS)/$(1).tcl
-
-$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/final.gds $(ECO_SCRIPTS) $(BACKEND_COMMON)
-	rm -rf $(ECO_PNR) && mkdir -p $(ECO_PNR)/logs
-	for round in 1 2 3; do \
-	  $(call run_eco_session,top_antenna_eco,antenna_eco) || exit 1; \
-	  $(call run_eco_session,top_antenna_eco_repair,antenna_eco_repair) || exit 1; \
-	  [ -f $@ ] && break; \
-	done; \
-	[ -f $@ ] || { echo "the antenna ECO wrote no $@"; exit 1; }
-	round=final; $(call run_eco_session,top_antenna_eco_timing,antenna_eco_timing)
+$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(LANE_PNR)/final.gds $(JOIN_SCRIPTS) $(BACKEND_COMMON)
+	$(call antenna_joins,$(TOP_BACKEND_ENV),$(ECO_PNR),final,$(TOP_PNR)/final.spef,antenna_eco)
 
 $(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.gds ;

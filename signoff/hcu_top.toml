@@ -1,5 +1,5 @@
-# Top level with four hardened lanes, as release 1.0 built it: the final
-# database of the top's flow stages. The top after the antenna ECO is
+# Top level with four hardened lanes: the final database of the top's flow
+# stages, antenna joins included. The top after the antenna ECO is
 # signoff/hcu_top_antenna.toml.
 include = ["signoff/hcu_top.limits.toml", "signoff/hcu_top.common.toml"]
 

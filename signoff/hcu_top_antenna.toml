@@ -1,8 +1,8 @@
-# Top level with four hardened lanes, after the antenna ECO (release 1.1):
-# the ECO stage (flow/backend/top_antenna_eco.tcl) reads the top's final
-# database as release 1.0 built it and adds an antenna diode beside each
-# gate on a lane-driven net that had none near it. This is the released
-# top from release 1.1 on.
+# Top level with four hardened lanes, after the antenna ECO (release 1.1 on).
+# The ECO stage runs the antenna joins of the top's flow again on the top's
+# final database (flow/backend/antenna_joins.tcl): a diode for each gate
+# behind an SRAM input, a port or a lane output that has no diffusion
+# joined to it below Metal3. This is the released top.
 #
 # The ECO writes its own bound on the nets that sign-off may find rerouted
 # (the nets it gave diodes) into the goals file that eco_goals names; a run
@@ -17,7 +17,7 @@ synth = "build/synth/hcu_top/1_synth.v"
 odb = "build/pnr/hcu_top_antenna/final.odb"
 gds = "build/pnr/hcu_top_antenna/final.gds"
 
-# What the ECO must leave as release 1.0 built it, in the same build. The
+# What the ECO must leave as the top's flow built it, in the same build. The
 # diodes and the fill cells they replace are physical cells without logic,
 # which the logic and placement comparisons leave out; nothing else may
 # differ, so no exception is listed.

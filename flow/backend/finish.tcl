@@ -2,10 +2,16 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-# The last ECO's database: 10_eco (the top) or 11_hold (the lane)
+# The last ECO's database: 10_eco (the top) or 11_hold (the lane). The
+# filled database goes to the antenna joins (FINISH_TO), which write the
+# final views themselves.
 set from 10_eco
 if {[info exists ::env(FINISH_FROM)]} {
   set from $::env(FINISH_FROM)
+}
+set to final
+if {[info exists ::env(FINISH_TO)]} {
+  set to $::env(FINISH_TO)
 }
 open_built $from.odb {slow fast} $pnr_dir/$from.spef
 set reports $pnr_dir/reports
@@ -22,7 +28,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-save_stage final.odb
+save_stage $to.odb
+if {$to ne "final"} {
+  exit 0
+}
 write_def $pnr_dir/final.def
 write_verilog -remove_cells $fill_cells $pnr_dir/final.v
 

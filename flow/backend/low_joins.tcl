@@ -229,3 +229,214 @@ proc diode_joins_high {files} {
   }
   return [list $checked $high]
 }
+
+# Gates that check_antennas can't judge
+# A block's abstract leaves out the wire behind its pins, and a port the
+# wire beyond it. Each SRAM input, and each gate on a net that a block or
+# an input port drives, is a target. A target is guarded where a diode or a
+# cell's output lies in its piece below Metal3. Where its piece reaches the
+# block's pin or the port, the wire outside counts too, so it must be
+# guarded. Otherwise the piece's Metal1 and Metal2 over the gate's area,
+# with an SRAM pin's own ratio from its LEF, must stay under join_ratio.
+set join_ratio 100.0
+
+# Gate area and Metal2 ratio of each macro pin in the LEFs read
+proc read_antenna_lefs {files} {
+  global pin_gate_area pin_own_ratio pin_low_diffusion
+  foreach file $files {
+    set channel [open $file]
+    set macro ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        MACRO {set macro [lindex $words 1]}
+        PIN {set pin [lindex $words 1]}
+        ANTENNAGATEAREA {
+          set key $macro/$pin
+          set area [lindex $words 1]
+          if {![info exists pin_gate_area($key)] || $area > $pin_gate_area($key)} {
+            set pin_gate_area($key) $area
+          }
+        }
+        ANTENNAMAXAREACAR {
+          if {[lindex $words 3] eq "Metal2"} {
+            set pin_own_ratio($macro/$pin) [lindex $words 1]
+          }
+        }
+        ANTENNADIFFAREA {
+          if {[lindex $words 3] in {Metal1 Metal2}} {
+            set pin_low_diffusion($macro/$pin) 1
+          }
+        }
+      }
+    }
+    close $channel
+  }
+}
+
+proc join_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ne "sg13g2_antennanp"} {
+      lappend gates $iterm
+    }
+  }
+  return $gates
+}
+
+# {net gate source} for each target, in order of names, so that diodes take
+# their places in the same order in every run. The source is {port BTERM},
+# {pin ITERM} for a block's output, or {own} for an SRAM input.
+proc join_targets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set sram [string match RM_IHPSG13_* [$master getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal] && $sram} {
+        dict set found "[$net getName] [$inst getName]/[[$iterm getMTerm] getName]" [list $net $iterm own]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach gate [join_gates $net] {
+          dict set found "[$net getName] [[$gate getInst] getName]/[[$gate getMTerm] getName]" [list $net $gate [list pin $iterm]]
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach gate [join_gates $net] {
+      dict set found "[$net getName] [[$gate getInst] getName]/[[$gate getMTerm] getName]" [list $net $gate [list port $bterm]]
+    }
+  }
+  return [lmap key [lsort -dictionary [dict keys $found]] {dict get $found $key}]
+}
+
+# A port's pin shapes on the low layers
+proc low_bterm_boxes {bterm} {
+  global low_join_metals
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] in $low_join_metals} {
+        lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The targets that need a diode, {net gate reason} each. Each net's low
+# layers are split into pieces once: its wire and every pin's shapes.
+proc join_needs {targets} {
+  global pin_gate_area pin_own_ratio pin_low_diffusion join_ratio
+  set by_net [dict create]
+  foreach target $targets {
+    dict lappend by_net [[lindex $target 0] getName] $target
+  }
+  set needs {}
+  dict for {name net_targets} $by_net {
+    set net [lindex $net_targets 0 0]
+    if {[$net getWire] eq "NULL"} {
+      error "the net $name has no wire"
+    }
+    set boxes [low_wire_boxes $net]
+    set owners [lrepeat [llength $boxes] ""]
+    set diffusions {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin_boxes [low_pin_boxes $iterm]
+      set boxes [concat $boxes $pin_boxes]
+      set owners [concat $owners [lrepeat [llength $pin_boxes] $iterm]]
+      if {[$master isBlock]} {
+        set low [info exists pin_low_diffusion([$master getName]/[[$iterm getMTerm] getName])]
+        if {[$iterm isOutputSignal] && $low} {
+          lappend diffusions $iterm
+        }
+      } elseif {[$master getName] eq "sg13g2_antennanp" || [$iterm isOutputSignal]} {
+        lappend diffusions $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set pin_boxes [low_bterm_boxes $bterm]
+      set boxes [concat $boxes $pin_boxes]
+      set owners [concat $owners [lrepeat [llength $pin_boxes] $bterm]]
+    }
+    set roots [low_pieces $boxes]
+    set pieces_of [dict create]
+    foreach owner $owners root $roots {
+      if {$owner ne ""} {
+        dict lappend pieces_of $owner $root
+      }
+    }
+
+    foreach target $net_targets {
+      lassign $target net gate source
+      if {![dict exists $pieces_of $gate]} {
+        error "[[$gate getInst] getName]/[[$gate getMTerm] getName] has no pin shape on Metal1 or Metal2"
+      }
+      set piece [lsort -unique [dict get $pieces_of $gate]]
+      set guarded 0
+      foreach diffusion $diffusions {
+        if {$diffusion ne $gate && [dict exists $pieces_of $diffusion]} {
+          foreach root [dict get $pieces_of $diffusion] {
+            if {$root in $piece} {
+              set guarded 1
+            }
+          }
+        }
+      }
+      if {$guarded} {
+        continue
+      }
+
+      # The wire outside
+      lassign $source kind term
+      set reason ""
+      if {$kind in {port pin} && [dict exists $pieces_of $term]} {
+        foreach root [dict get $pieces_of $term] {
+          if {$root in $piece} {
+            set reason "reaches the pin of [expr {$kind eq {port} ? [$term getName] : [[$term getInst] getName]}] below Metal3"
+          }
+        }
+      }
+
+      # Ratio of the piece
+      if {$reason eq ""} {
+        set key [[[$gate getInst] getMaster] getName]/[[$gate getMTerm] getName]
+        if {![info exists pin_gate_area($key)]} {
+          error "no gate area for $key in the LEFs read"
+        }
+        set area 0.0
+        foreach box $boxes owner $owners root $roots {
+          lassign $box layer xl yl xh yh
+          if {$owner eq "" && $layer ne "Via1" && $root in $piece} {
+            set area [expr {$area + [microns [expr {$xh - $xl}]] * [microns [expr {$yh - $yl}]]}]
+          }
+        }
+        set own [expr {[info exists pin_own_ratio($key)] ? $pin_own_ratio($key) : 0.0}]
+        set ratio [expr {$area / $pin_gate_area($key) + $own}]
+        if {$ratio > $join_ratio} {
+          set reason [format "ratio %.1f on Metal1 and Metal2, %.1f of it the pin's own" $ratio $own]
+        }
+      }
+      if {$reason ne ""} {
+        lappend needs [list $net $gate $reason]
+      }
+    }
+  }
+  return $needs
+}

@@ -54,6 +54,46 @@ foreach lane [instances_of $lane_master] {
   }
 }
 puts "$diodes lane diodes"
+
+# Diodes at the SRAMs' inputs
+# The bank's own wire behind an input pin takes up to 41% of the antenna
+# limit, which check_antennas does not count. Each input that logic drives
+# gets a diode in line with its pin, so that the pin's Metal2 reaches it.
+# Clock pins are left out, and so are tied pins: the tie beside them is
+# their diffusion.
+set sram_diodes 0
+foreach sram [instances_of $sram_master] {
+  set sram_box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}
+        || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMin] - [$sram_box yMin] < [$sram_box yMax] - [$box yMax]} {
+      set y [expr {[$sram_box yMin] - [$diode_master getHeight]}]
+    } else {
+      set y [$sram_box yMax]
+    }
+    lassign [inside_core [expr {[$box xCenter] - [$diode_master getWidth] / 2}] $y sg13g2_antennanp] x y
+    set diode [odb::dbInst_create $block $diode_master "sram_diode_$sram_diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+puts "$sram_diodes SRAM input diodes"
 global_connect
 detailed_placement
 

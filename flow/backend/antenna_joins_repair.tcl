@@ -1,4 +1,4 @@
-# Antenna ECO on the released top, second session: repair, checks and views
+# Antenna joins, second session: repair, checks and views
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] wire_signatures.tcl]
@@ -8,10 +8,11 @@ set out_dir $::env(ECO_DIR)
 set pnr_dir $out_dir
 set reports $out_dir/reports
 set fill_names {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set diode_prefix antenna_eco_diode_
+set prefix $::env(ECO_PREFIX)
+set diode_prefix ${prefix}_diode_
 
 # The first session's summary goes on
-set channel [open $reports/antenna_eco.txt]
+set channel [open $reports/$prefix.txt]
 set summary [split [string trimright [read $channel] "\n"] "\n"]
 close $channel
 
@@ -26,30 +27,72 @@ set last_round 3
 open_built diodes_$round.odb {slow fast}
 routing_setup
 
-# The router reroutes nets only at a violation, from its fourth pass on
-detailed_route -output_drc $reports/antenna_eco_drc_$round.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/antenna_eco_antennas_$round.rpt]
+# Each diode of this round and the earlier ones, from the first sessions'
+# lists
+set diode_lists [lsort -dictionary [glob $out_dir/diodes_*.txt]]
+set listed 0
+foreach file $diode_lists {
+  set channel [open $file]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne "" && [string index $line 0] ne "#"} {
+      incr count
+    }
+  }
+  close $channel
+  incr listed $count
+  if {$file eq "$out_dir/diodes_$round.txt"} {
+    set round_diodes $count
+  }
+}
+
+# The router reroutes nets only at a violation, from its fourth pass on. A
+# round that placed no diode changed no wire, and the router is not run.
+if {$round_diodes > 0} {
+  detailed_route -output_drc $reports/${prefix}_drc_$round.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+} else {
+  set violations 0
+  note "round $round placed no diode, so the router was not run"
+}
+set antennas [check_antennas -report_file $reports/${prefix}_antennas_$round.rpt]
 note "round $round, the router's repair on the joined nets: router violations $violations, check_antennas violations $antennas"
 if {$violations > 0} {
   error "router violations $violations remain"
 }
-# Every diode of this round and the earlier ones still joins its gate
-# below Metal3 once the router has been over the nets
-set diode_lists [lsort -dictionary [glob $out_dir/diodes_*.txt]]
-lassign [diode_joins_high $diode_lists] checked high
-note "round $round: $checked diodes checked, [llength $high] joined to their gates only above Metal2"
-if {[llength $high] > 0} {
-  error "diodes joined only above Metal2: [join $high {; }]"
+
+# Every diode still joins its gate below Metal3 once the router has been
+# over the nets
+if {$listed > 0} {
+  lassign [diode_joins_high $diode_lists] checked high
+  note "round $round: $checked diodes checked, [llength $high] joined to their gates only above Metal2"
+  if {[llength $high] > 0} {
+    error "diodes joined only above Metal2: [join $high {; }]"
+  }
 }
-# A gate that check_antennas still names gets a diode of its own in another
-# round of both sessions, at most three
-if {$antennas > 0} {
-  set channel [open $reports/antenna_eco.txt w]
+
+# Every target again, on the routed nets
+set lef_files [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach {lef libs} $macro_views {
+  lappend lef_files $lef
+}
+read_antenna_lefs $lef_files
+set targets [join_targets]
+set needs [join_needs $targets]
+note "round $round: of [llength $targets] targets, [llength $needs] neither guarded below Metal3 nor under a ratio of $join_ratio after the router"
+foreach need $needs {
+  lassign $need net gate reason
+  note "  [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName]: $reason"
+}
+
+# A gate that check_antennas still names, or a target still in need, gets
+# a diode of its own in another round of both sessions, at most three
+if {$antennas > 0 || [llength $needs] > 0} {
+  set channel [open $reports/$prefix.txt w]
   puts $channel [join $summary "\n"]
   close $channel
   if {$round >= $last_round} {
-    error "antenna violations $antennas remain after $round rounds"
+    error "antenna violations $antennas and [llength $needs] targets in need remain after $round rounds"
   }
   save_stage repaired_$round.odb
   puts "another round follows"
@@ -103,11 +146,11 @@ write_def $out_dir/final.def
 write_verilog -remove_cells $fill_names $out_dir/final.v
 
 # The timing after is reported by a session of its own on the extraction
-# (top_antenna_eco_timing.tcl): this session read the constraints before
+# (antenna_joins_timing.tcl): this session read the constraints before
 # any extraction, so its port budgets count from estimated clock arrivals
 extract_corners $out_dir/final.spef
 
-set channel [open $reports/antenna_eco.txt w]
+set channel [open $reports/$prefix.txt w]
 puts $channel [join $summary "\n"]
 close $channel
 
@@ -115,7 +158,7 @@ close $channel
 # those whose wires this stage changed. signoff/hcu_top_antenna.toml
 # includes this file.
 set channel [open $out_dir/goals.toml w]
-puts $channel "# Written by flow/backend/top_antenna_eco_repair.tcl: the nets whose wires the"
+puts $channel "# Written by flow/backend/antenna_joins_repair.tcl: the nets whose wires the"
 puts $channel "# antenna ECO changed (given diodes, or routed again where a diode's join took"
 puts $channel "# their wires' place), as a bound on sign-off's own count of rerouted nets"
 puts $channel "\[\[goal\]\]"
@@ -133,7 +176,7 @@ set cell_layouts [list $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
 foreach {lef libs} $macro_views {
   lappend lef_files $lef
   set name [file rootname [file tail $lef]]
-  if {$name eq $lane_master} {
+  if {[info exists lane_master] && $name eq $lane_master} {
     lappend cell_layouts $::env(LANE_GDS)
   } else {
     lappend cell_layouts $sram_dir/gds/$name.gds

@@ -1,4 +1,4 @@
-# Antenna ECO on the released top, last session: timing after
+# Antenna joins, last session: timing after
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -12,8 +12,8 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set line [format "after: worst setup %.6f ns, worst hold %.6f ns (sign-off's corner capacitance)" $setup $hold]
 puts $line
-report_corners antenna_eco_after
-report_paths antenna_eco_after
-set channel [open $pnr_dir/reports/antenna_eco.txt a]
+report_corners $::env(ECO_PREFIX)_after
+report_paths $::env(ECO_PREFIX)_after
+set channel [open $pnr_dir/reports/$::env(ECO_PREFIX).txt a]
 puts $channel $line
 close $channel

@@ -1,23 +1,22 @@
-# Antenna ECO on the released top, first session: diodes and their joins
+# Antenna joins, first session: diodes and their joins
 
 source [file join [file dirname [info script]] session.tcl]
 source [file join [file dirname [info script]] wire_signatures.tcl]
 source [file join [file dirname [info script]] low_joins.tcl]
 
-set start_dir $pnr_dir
 set out_dir $::env(ECO_DIR)
 file mkdir $out_dir/reports
-# A gate with a diode within diode_reach is covered. A new diode is looked
-# for within each search reach in turn, in um.
+# A new diode is looked for within each search reach in turn, in um, and
+# diode_reach is the distance that the summary counts from
 set diode_reach 10.0
 set search_reach {10.0 20.0 40.0 80.0}
 
-# Round 1 starts from the released top; a later round from the database
-# that the last round's repair left, whose check_antennas report names the
-# gates that are still over the limit
+# Round 1 starts from the level's filled database; a later round from the
+# one that the last round's repair left
 set round $::env(ECO_ROUND)
+set prefix $::env(ECO_PREFIX)
 if {$round == 1} {
-  open_built final.odb {slow fast} $start_dir/10_eco.spef
+  open_built $::env(ECO_START).odb {slow fast} $::env(ECO_SPEF)
 } else {
   set pnr_dir $out_dir
   open_built repaired_[expr {$round - 1}].odb {slow fast}
@@ -46,7 +45,7 @@ proc worst_slacks {label} {
 
 if {$round == 1} {
   worst_slacks "before"
-  report_corners antenna_eco_before
+  report_corners ${prefix}_before
   # The released wires, for the second session's count of changed nets
   write_wire_signatures $out_dir/wires_start.txt
 }
@@ -594,22 +593,21 @@ proc maze_place {net load reach} {
 }
 
 # A net whose wire may be destroyed to make room for a join: a signal net
-# with route guides, neither a clock, nor driven by a lane, nor given a
-# diode by this stage
+# with route guides, neither a clock, nor a target's, nor given a diode
 proc rippable {net_id} {
   set net [odb::dbNet_getNet [ord::get_db_block] $net_id]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
     return 0
   }
-  if {[dict exists $::lane_net_ids $net_id] || [dict exists $::diode_net_ids $net_id]} {
+  if {[dict exists $::target_net_ids $net_id] || [dict exists $::diode_net_ids $net_id]} {
     return 0
   }
   return [expr {[llength [$net getGuides]] > 0}]
 }
-# Nets that carry a diode of an earlier round keep their joins too
+# Nets that carry a diode keep their joins
 set diode_net_ids [dict create]
 foreach inst [$block getInsts] {
-  if {[string match antenna_eco_diode_* [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq $diode_name} {
     set diode_net [[$inst findITerm A] getNet]
     if {$diode_net ne "NULL"} {
       dict set diode_net_ids [$diode_net getId] 1
@@ -630,8 +628,8 @@ proc next_index {prefix} {
   }
   return $next
 }
-set diode_base [next_index antenna_eco_diode_]
-set fill_base [next_index antenna_eco_fill_]
+set diode_base [next_index ${prefix}_diode_]
+set fill_base [next_index ${prefix}_fill_]
 # {net diode gate-pin} for each diode placed
 set placed {}
 set fills_removed 0
@@ -646,7 +644,7 @@ proc refill {x x_end y orient} {
   foreach fill_name $fill_names {
     set master [[ord::get_db] findMaster $fill_name]
     while {$x_end - $x >= [$master getWidth]} {
-      set fill [odb::dbInst_create [ord::get_db_block] $master "antenna_eco_fill_[expr {$fill_base + $fills_added}]"]
+      set fill [odb::dbInst_create [ord::get_db_block] $master "${::prefix}_fill_[expr {$fill_base + $fills_added}]"]
       $fill setOrient $orient
       $fill setLocation $x $y
       $fill setPlacementStatus PLACED
@@ -724,7 +722,7 @@ proc place_diode {net load} {
     odb::dbInst_destroy $inst
     incr fills_removed
   }
-  set name "antenna_eco_diode_[expr {$::diode_base + $diodes_placed}]"
+  set name "${::prefix}_diode_[expr {$::diode_base + $diodes_placed}]"
   set diode [odb::dbInst_create $block $diode_master $name]
   $diode setOrient $orient
   $diode setLocation $x $y
@@ -764,90 +762,34 @@ proc place_diode {net load} {
   refill [expr {$x + $diode_width}] $cover_end $y $orient
 }
 
-proc diode_near {net load} {
-  global diode_name diode_reach
-  lassign [centre [$load getBBox]] gx gy
-  foreach other [$net getITerms] {
-    if {[[[$other getInst] getMaster] getName] eq $diode_name} {
-      lassign [centre [[$other getInst] getBBox]] dx dy
-      if {abs($dx - $gx) + abs($dy - $gy) <= [dbu $diode_reach]} {
-        return 1
-      }
-    }
-  }
-  return 0
+# Targets and their needs
+set lef_files [list $platform_dir/lef/sg13g2_stdcell.lef]
+foreach {lef libs} $macro_views {
+  lappend lef_files $lef
+}
+read_antenna_lefs $lef_files
+set targets [join_targets]
+set target_net_ids [dict create]
+foreach target $targets {
+  dict set target_net_ids [[lindex $target 0] getId] 1
+}
+note "round $round: [llength $targets] gates behind SRAM inputs, ports and block outputs, on [dict size $target_net_ids] nets"
+set needs [join_needs $targets]
+set over 0
+foreach need $needs {
+  incr over [string match ratio* [lindex $need 2]]
+}
+note "round $round: [llength $needs] of them have no diffusion in their piece below Metal3 and reach a pin or port there ([expr {[llength $needs] - $over}]) or stand over a ratio of $join_ratio ($over)"
+foreach need $needs {
+  lassign $need net gate reason
+  puts "needs a diode: [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName], $reason"
+  place_diode $net $gate
 }
 
-# Standard-cell input pins on a net, diodes left out
-proc gates_of {net} {
-  global diode_name
-  set gates {}
-  foreach load [$net getITerms] {
-    set master [[$load getInst] getMaster]
-    if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $diode_name} {
-      lappend gates $load
-    }
-  }
-  return $gates
-}
-
-# Gives diodes to the gates on nets that have none near; returns the nets
-proc protect {nets label} {
-  set touched {}
-  set gates 0
-  set covered 0
-  foreach net $nets {
-    foreach load [gates_of $net] {
-      incr gates
-      if {[diode_near $net $load]} {
-        incr covered
-        continue
-      }
-      place_diode $net $load
-      lappend touched $net
-    }
-  }
-  set touched [lsort -unique $touched]
-  note "$label: $gates gates, $covered with a diode within $::diode_reach um, [llength $touched] nets given diodes"
-  return $touched
-}
-
-# Nets that a lane's output pin drives
-set lane_nets {}
-set clock_nets 0
-foreach lane [instances_of $lane_master] {
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      incr clock_nets
-    }
-    lappend lane_nets $net
-  }
-}
-# In order of name, so that the diodes take their places in the same order
-# in every run (a handle's text is an address, which differs between runs)
-set by_name [dict create]
-foreach net $lane_nets {
-  dict set by_name [$net getName] $net
-}
-set lane_nets [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
-note "[llength $lane_nets] nets driven by lane outputs ($clock_nets of them clock nets)"
-set lane_net_ids [dict create]
-foreach net $lane_nets {
-  dict set lane_net_ids [$net getId] 1
-}
-
-if {$round == 1} {
-  set protected [protect $lane_nets "lane-driven nets"]
-} else {
-  # Each gate that the last repair's check_antennas names gets a diode of
-  # its own beside it, whatever diode its net has: one that the repair
-  # joined above Metal2 does not guard it
-  set protected {}
-  set report $reports/antenna_eco_antennas_[expr {$round - 1}].rpt
+# A later round also gives a diode to each gate that the last repair's
+# check_antennas names
+if {$round > 1} {
+  set report $reports/${prefix}_antennas_[expr {$round - 1}].rpt
   set channel [open $report]
   set net ""
   set pins 0
@@ -863,15 +805,10 @@ if {$round == 1} {
         error "$report names pin $inst_name/$pin_name, which the database lacks"
       }
       place_diode $net [$inst findITerm $pin_name]
-      lappend protected $net
       incr pins
     }
   }
   close $channel
-  if {$pins == 0} {
-    error "$report names no pin"
-  }
-  set protected [lsort -unique $protected]
   note "round $round: $pins gates that check_antennas named get a diode each"
 }
 note "diodes placed $diodes_placed, widest search $widest_reach um; $maze_joins joined by a path on the Metal2 grid where no join of one crossing was free"
@@ -897,7 +834,7 @@ global_connect
 # Each diode's net and gate, for the repair session's check that the join
 # stays below Metal3 once the router has been over it
 set channel [open $out_dir/diodes_$round.txt w]
-puts $channel "# Written by flow/backend/top_antenna_eco.tcl: each diode of round $round, its net and its gate"
+puts $channel "# Written by flow/backend/antenna_joins.tcl: each diode of round $round, its net and its gate"
 foreach entry $placed {
   lassign $entry net diode load
   puts $channel "[$diode getName] [$net getName] [[$load getInst] getName]/[[$load getMTerm] getName]"
@@ -916,6 +853,6 @@ if {[llength $high] > 0} {
 }
 
 save_stage diodes_$round.odb
-set channel [open $reports/antenna_eco.txt [expr {$round == 1 ? "w" : "a"}]]
+set channel [open $reports/$prefix.txt [expr {$round == 1 ? "w" : "a"}]]
 puts $channel [join $summary "\n"]
 close $channel
