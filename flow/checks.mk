@@ -103,8 +103,9 @@ check-selftests: cells $(SMALL_CASES) $(CHECKS)/cases/channels_wide.odb
 	@$(call expect_failure,env FLAT_LANE_OUT=$(CHECKS)/selftest/no_run FLAT_CORNER=slow \
 	  $(STA) -no_init -no_splash -exit flow/checks/flat_timing.tcl,flat_timing,FAIL  flat timing slow: missing)
 
-# Own checks on the final layouts of both levels (make signoff); the top's
-# is the antenna ECO's ($(ECO_PNR)) wherever a check reads a final layout
+# Own checks on the final layouts of both levels (make signoff). Where a
+# check reads one top, it is the antenna ECO's ($(ECO_PNR)); the stricter
+# antenna deck reads the top before the ECO as well.
 # Each check runs to its end, whatever the others gave, with its output in
 # build/checks/own/NAME.log, and prints one line: its verdict and the
 # verdict lines it wrote. The target fails at the end if any failed.
@@ -139,14 +140,15 @@ own-checks:
 	exit $$status
 
 # The stricter copy of the kit's antenna deck (flow/checks/strict_antenna.sh)
-# on both levels' final GDS, the top's being the antenna ECO's, and on a copy
-# of the lane's GDS without the diodes that global routing puts beside the
-# gates of its input ports, on which it must fail at gates of own logic. The
-# three runs go side by side; each prints its lines, and the target fails at
-# the end if any verdict is wrong.
+# on the three signed-off layouts: the lane, the top before its antenna ECO
+# and the ECO's top. It also runs on a copy of the lane's GDS without the
+# diodes that global routing puts beside the gates of its input ports, on
+# which it must fail at gates of own logic. The four runs go side by side;
+# each prints its lines, and the target fails at the end if any verdict is
+# wrong. The top runs get the lane's DEF to name the SRAMs inside the lane.
 STRICT_ANTENNA := $(CHECKS)/strict_antenna
-strict_antenna = flow/checks/strict_antenna.sh $(1) $(2) $(3) $(STRICT_ANTENNA)/$(4) \
-  > $(STRICT_ANTENNA)/$(4).log 2>&1
+strict_antenna = flow/checks/strict_antenna.sh $(1) $(2) $(3) $(STRICT_ANTENNA)/$(1) $(4) \
+  > $(STRICT_ANTENNA)/$(1).log 2>&1
 STRICT_BAD_GDS := $(STRICT_ANTENNA)/hcu_lane_without_port_diodes.gds
 
 .PHONY: check-strict-antenna
@@ -155,12 +157,13 @@ check-strict-antenna:
 	$(HANDOFF_PYTHON) flow/checks/strip_diodes.py $(LANE_PNR)/final.gds $(LANE_PNR)/final.def port_diode_ \
 	  $(STRICT_BAD_GDS) > $(STRICT_ANTENNA)/strip_diodes.log 2>&1 || \
 	  { echo "FAIL  strict antenna self-test: no lane GDS without its port diodes"; cat $(STRICT_ANTENNA)/strip_diodes.log; exit 1; }; \
-	$(call strict_antenna,hcu_lane,$(LANE_PNR)/final.gds,$(LANE_PNR)/final.def,hcu_lane) & lane=$$!; \
-	$(call strict_antenna,hcu_top,$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def,hcu_top) & top=$$!; \
-	$(call strict_antenna,hcu_lane,$(STRICT_BAD_GDS),$(LANE_PNR)/final.def,without_port_diodes) & old=$$!; \
-	status=0; wait $$lane || status=1; wait $$top || status=1; \
-	for run in hcu_lane hcu_top; do \
-	  grep -E "^(own logic|kit SRAM layout|strict antenna deck)" $(STRICT_ANTENNA)/$$run.log; \
+	$(call strict_antenna,hcu_lane,$(LANE_PNR)/final.gds,$(LANE_PNR)/final.def) & lane=$$!; \
+	$(call strict_antenna,hcu_top,$(TOP_PNR)/final.gds,$(TOP_PNR)/final.def,hcu_lane=$(LANE_PNR)/final.def) & top=$$!; \
+	$(call strict_antenna,hcu_top_antenna,$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def,hcu_lane=$(LANE_PNR)/final.def) & eco=$$!; \
+	$(call strict_antenna,without_port_diodes,$(STRICT_BAD_GDS),$(LANE_PNR)/final.def) & old=$$!; \
+	status=0; wait $$lane || status=1; wait $$top || status=1; wait $$eco || status=1; \
+	for run in hcu_lane hcu_top hcu_top_antenna; do \
+	  grep -E "^(own logic|SRAM gate|kit's own|strict antenna deck)" $(STRICT_ANTENNA)/$$run.log; \
 	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_ANTENNA)/$$run.log || \
 	    { echo "FAIL  strict antenna $$run: no verdict, see $(STRICT_ANTENNA)/$$run.log"; status=1; }; \
 	done; \
@@ -172,6 +175,41 @@ check-strict-antenna:
 	else \
 	  echo "FAIL  strict antenna self-test: the lane's GDS without its port diodes failed without a marker in own logic"; \
 	  tail -3 $(STRICT_ANTENNA)/without_port_diodes.log; status=1; \
+	fi; \
+	exit $$status
+
+# Self-test of the rule for gates inside the kit SRAMs, with no build needed
+# (tests/cases/strict_antenna). One SRAM carries a Metal2 wire on A_ADDR[7]:
+# cut long, it takes the pin's gate over the limit and the check must fail
+# there; cut short, the check must pass. About a minute.
+STRICT_CASES := $(CHECKS)/cases/strict_antenna
+strict_case = flow/checks/strict_antenna.sh sram_$(1) $(STRICT_CASES)/$(1).gds $(STRICT_CASES)/$(1).def \
+  $(STRICT_CASES)/$(1) > $(STRICT_CASES)/$(1).log 2>&1
+
+.PHONY: check-strict-antenna-selftest
+check-strict-antenna-selftest:
+	@mkdir -p $(STRICT_CASES); \
+	$(HANDOFF_PYTHON) tests/cases/strict_antenna/make_case.py --out $(STRICT_CASES) > $(STRICT_CASES)/make_case.log 2>&1 || \
+	  { echo "FAIL  strict antenna SRAM self-test: no cases"; cat $(STRICT_CASES)/make_case.log; exit 1; }; \
+	$(call strict_case,long) & long=$$!; \
+	$(call strict_case,short) & short=$$!; \
+	status=0; \
+	if wait $$long; then \
+	  echo "FAIL  strict antenna SRAM self-test: the long wire on A_ADDR[7] passed"; status=1; \
+	elif grep -q "^SRAM gate .* pin A_ADDR\[7\] of u_sram " $(STRICT_CASES)/long.log; then \
+	  echo "PASS  strict antenna SRAM self-test: the long wire on A_ADDR[7] fails at the SRAM's gate:"; \
+	  grep -m 1 "^SRAM gate " $(STRICT_CASES)/long.log; \
+	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_CASES)/long.log; \
+	else \
+	  echo "FAIL  strict antenna SRAM self-test: the long wire on A_ADDR[7] failed without an SRAM gate marker at that pin"; \
+	  tail -3 $(STRICT_CASES)/long.log; status=1; \
+	fi; \
+	if wait $$short; then \
+	  echo "PASS  strict antenna SRAM self-test: the short wire on A_ADDR[7] passes:"; \
+	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_CASES)/short.log; \
+	else \
+	  echo "FAIL  strict antenna SRAM self-test: the short wire on A_ADDR[7] failed"; \
+	  tail -3 $(STRICT_CASES)/short.log; status=1; \
 	fi; \
 	exit $$status
 
