@@ -234,15 +234,16 @@ proc diode_joins_high {files} {
 # A block's abstract leaves out the wire behind its pins, and a port the
 # wire beyond it. Each SRAM input, and each gate on a net that a block or
 # an input port drives, is a target. A target is guarded where a diode or a
-# cell's output lies in its piece below Metal3. Where its piece reaches the
-# block's pin or the port, the wire outside counts too, so it must be
-# guarded. Otherwise the piece's Metal1 and Metal2 over the gate's area,
-# with an SRAM pin's own ratio from its LEF, must stay under join_ratio.
+# cell's output lies in its piece below Metal3. An SRAM input must be
+# guarded, and so must a gate whose piece reaches the block's pin or the
+# port, since the wire outside counts too. Otherwise the piece's Metal1 and
+# Metal2 over the gate's area must stay under join_ratio.
 set join_ratio 100.0
 
-# Gate area and Metal2 ratio of each macro pin in the LEFs read
+# Gate area of each macro pin, and the block outputs whose diffusion the
+# LEF joins below Metal3
 proc read_antenna_lefs {files} {
-  global pin_gate_area pin_own_ratio pin_low_diffusion
+  global pin_gate_area pin_low_diffusion
   foreach file $files {
     set channel [open $file]
     set macro ""
@@ -257,11 +258,6 @@ proc read_antenna_lefs {files} {
           set area [lindex $words 1]
           if {![info exists pin_gate_area($key)] || $area > $pin_gate_area($key)} {
             set pin_gate_area($key) $area
-          }
-        }
-        ANTENNAMAXAREACAR {
-          if {[lindex $words 3] eq "Metal2"} {
-            set pin_own_ratio($macro/$pin) [lindex $words 1]
           }
         }
         ANTENNADIFFAREA {
@@ -342,7 +338,7 @@ proc low_bterm_boxes {bterm} {
 # The targets that need a diode, {net gate reason} each. Each net's low
 # layers are split into pieces once: its wire and every pin's shapes.
 proc join_needs {targets} {
-  global pin_gate_area pin_own_ratio pin_low_diffusion join_ratio
+  global pin_gate_area pin_low_diffusion join_ratio
   set by_net [dict create]
   foreach target $targets {
     dict lappend by_net [[lindex $target 0] getName] $target
@@ -403,9 +399,13 @@ proc join_needs {targets} {
         continue
       }
 
-      # The wire outside
+      # The wire outside. An SRAM input always needs a diffusion, since the
+      # bank's own wire takes up to 41% of the limit at every layer.
       lassign $source kind term
       set reason ""
+      if {$kind eq "own"} {
+        set reason "an SRAM input"
+      }
       if {$kind in {port pin} && [dict exists $pieces_of $term]} {
         foreach root [dict get $pieces_of $term] {
           if {$root in $piece} {
@@ -427,10 +427,9 @@ proc join_needs {targets} {
             set area [expr {$area + [microns [expr {$xh - $xl}]] * [microns [expr {$yh - $yl}]]}]
           }
         }
-        set own [expr {[info exists pin_own_ratio($key)] ? $pin_own_ratio($key) : 0.0}]
-        set ratio [expr {$area / $pin_gate_area($key) + $own}]
+        set ratio [expr {$area / $pin_gate_area($key)}]
         if {$ratio > $join_ratio} {
-          set reason [format "ratio %.1f on Metal1 and Metal2, %.1f of it the pin's own" $ratio $own]
+          set reason [format "ratio %.1f on Metal1 and Metal2" $ratio]
         }
       }
       if {$reason ne ""} {
