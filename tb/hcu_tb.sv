@@ -1746,6 +1746,38 @@ module hcu_tb;
       fail("no hit overlapped a coefficient write");
     check_counters();
 
+    // Three writes in a row to hot pixels of one lane, the second and third
+    // each waiting for the credit of the write ahead. A credit that comes
+    // back before its write is complete lets the next write's words reach a
+    // pixel still being written. Four link cycles are six core cycles, so
+    // six offsets from the gap in the link's hit pattern start the first
+    // write at every phase of that pattern. The ID read is answered only
+    // after the last write has left the decoder.
+    for (int k = 0; k < 4; k++) begin
+      earlier_hits[k] = hits_matched[k];
+      hot_percent[k] = 90;
+      traffic_start(k, TRAFFIC_CEILING);
+      for (int offset = 0; offset < 6; offset++) begin
+        check_reg(REG_ID, ID_VALUE);
+        cycles(40);
+        do begin
+          @(posedge link_clk[k]);
+          #0.1;
+        end while (recent[k][0]);
+        cycles(offset + 1);
+        for (int i = 0; i < 3; i++)
+          coef_write_random(k, hot[k][i]);
+      end
+      cycles(60);
+      traffic_stop();
+      hot_percent[k] = 60;
+    end
+    drain(3000);
+    for (int k = 0; k < 4; k++)
+      if (hits_matched[k] - earlier_hits[k] < 200)
+        fail($sformatf("bench: only %0d hits of lane %0d came out around its writes in a row",
+                       hits_matched[k] - earlier_hits[k], k));
+
     // Each flag set and cleared. Between two COEF_VALID writes, a CTRL
     // write, a refused write to STATUS, a COEF_VALID read and coefficient
     // writes (one to pixel 2, one with unused argument bits set) must leave
