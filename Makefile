@@ -154,7 +154,7 @@ early:
 
 CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: check-cell-usage-selftest check-selftests check-strict-antenna-selftest test-model check-reset-x check-reset-domains check-reset-domains-selftest lane-latency synth-lane synth-top abstract-lane
+ci: check-cell-usage-selftest check-selftests check-strict-antenna-selftest check-known-mutants test-model check-reset-x check-reset-domains check-reset-domains-selftest lane-latency synth-lane synth-top abstract-lane
 	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top
 	signoff run signoff/hcu_top_antenna.toml --only lock,design -D eco_goals=tests/cases/antenna_eco_goals_ci.toml \
 	  --out build/signoff-ci/hcu_top_antenna -j $(NUM_CORES)

@@ -242,3 +242,43 @@ report-antenna-margin:
 	  tail -3 $(ANTENNA_MARGIN)/release_1.0_top.log; status=1; \
 	fi; \
 	exit $$status
+
+# Known mutants
+# Each patch in tests/cases/known_mutants/ puts back one fault that every
+# test once passed, in a copy of the sources under $(CHECKS)/known_mutants.
+# The top's bench must then fail, with the testbench's own failure line in
+# the run that KNOWN_MUTANTS names for it. A patch that does not apply, a
+# failing design check or a bench that fails for any other reason fails the
+# target. Each patch takes a little over a minute.
+#   lane_ctrl_last_piece: lane_ctrl takes every coefficient piece but the last as the last one
+KNOWN_MUTANTS := lane_ctrl_last_piece:coef_update
+KNOWN_MUTANT_CASES := tests/cases/known_mutants
+KNOWN_MUTANT_WORK := $(CHECKS)/known_mutants
+
+# What the top's design and bench checks read
+KNOWN_MUTANT_SOURCES := rtl tb designs signoff model doc tests/cases flow/hcu_top flow/sdc
+
+.PHONY: check-known-mutants
+check-known-mutants:
+	@mkdir -p $(KNOWN_MUTANT_WORK); status=0; \
+	patches=$$(ls $(KNOWN_MUTANT_CASES)/*.patch 2>/dev/null); \
+	[ -n "$$patches" ] || { echo "FAIL  known mutants: no patch in $(KNOWN_MUTANT_CASES)"; exit 1; }; \
+	for entry in $(KNOWN_MUTANTS); do \
+	  [ -f $(KNOWN_MUTANT_CASES)/$${entry%%:*}.patch ] || \
+	    { echo "FAIL  known mutant $${entry%%:*}: no $(KNOWN_MUTANT_CASES)/$${entry%%:*}.patch"; status=1; }; \
+	done; \
+	for patch in $$patches; do \
+	  name=$$(basename $$patch .patch); copy=$(KNOWN_MUTANT_WORK)/$$name; log=$(KNOWN_MUTANT_WORK)/$$name.log; \
+	  test=; for entry in $(KNOWN_MUTANTS); do [ "$${entry%%:*}" = "$$name" ] && test=$${entry#*:}; done; \
+	  if [ -z "$$test" ]; then echo "FAIL  known mutant $$name: KNOWN_MUTANTS names no test for it"; status=1; continue; fi; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  if ! cp -r --parents $(KNOWN_MUTANT_SOURCES) $$copy/ > $$log 2>&1; then \
+	    echo "FAIL  known mutant $$name: the sources were not copied, see $$log"; status=1; continue; \
+	  fi; \
+	  if ! patch -d $$copy -p1 -F0 --batch --forward --no-backup-if-mismatch -r - < $$patch >> $$log 2>&1; then \
+	    echo "FAIL  known mutant $$name: the patch does not apply, see $$log"; status=1; continue; \
+	  fi; \
+	  (cd $$copy && signoff run signoff/hcu_top.toml --only design,bench --out bench -j $(NUM_CORES)) >> $$log 2>&1; run=$$?; \
+	  $(PYTHON) $(KNOWN_MUTANT_CASES)/bench_verdict.py $$copy/bench/report.json $$run $$name $$test || status=1; \
+	done; \
+	exit $$status
