@@ -233,17 +233,23 @@ proc diode_joins_high {files} {
 # Gates that check_antennas can't judge
 # A block's abstract leaves out the wire behind its pins, and a port the
 # wire beyond it. Each SRAM input, and each gate on a net that a block or
-# an input port drives, is a target. A target is guarded where a diode or a
-# cell's output lies in its piece below Metal3. An SRAM input must be
-# guarded, and so must a gate whose piece reaches the block's pin or the
-# port, since the wire outside counts too. Otherwise the piece's Metal1 and
-# Metal2 over the gate's area must stay under join_ratio.
-set join_ratio 100.0
+# an input port drives, is a target. Its figure follows the stricter deck:
+# at each routing layer, the metal of that layer that joins the gate
+# through the layers up to it, over the gate's area, counts nothing where
+# a diffusion (a diode, a cell's output, or a block output that its LEF
+# joins below Metal3) is joined too, and the figures add up the layers. An
+# SRAM input adds its own wire, from its LEF. Where the metal up to a layer
+# joins the gate to the block's pin or the port with no diffusion, the wire
+# outside counts too, which only a diode can answer. A target needs a diode
+# where that happens, or where the sum passes join_ratio.
+set join_ratio 150.0
+set join_levels {Metal1 1 Via1 1.5 Metal2 2 Via2 2.5 Metal3 3 Via3 3.5 Metal4 4 Via4 4.5
+  Metal5 5 TopVia1 5.5 TopMetal1 6}
 
-# Gate area of each macro pin, and the block outputs whose diffusion the
-# LEF joins below Metal3
+# Gate area, own Metal2 ratio and low diffusion of each macro pin in the
+# LEFs read
 proc read_antenna_lefs {files} {
-  global pin_gate_area pin_low_diffusion
+  global pin_gate_area pin_own_ratio pin_low_diffusion
   foreach file $files {
     set channel [open $file]
     set macro ""
@@ -258,6 +264,11 @@ proc read_antenna_lefs {files} {
           set area [lindex $words 1]
           if {![info exists pin_gate_area($key)] || $area > $pin_gate_area($key)} {
             set pin_gate_area($key) $area
+          }
+        }
+        ANTENNAMAXAREACAR {
+          if {[lindex $words 3] eq "Metal2"} {
+            set pin_own_ratio($macro/$pin) [lindex $words 1]
           }
         }
         ANTENNADIFFAREA {
@@ -320,28 +331,151 @@ proc join_targets {} {
   return [lmap key [lsort -dictionary [dict keys $found]] {dict get $found $key}]
 }
 
-# A port's pin shapes on the low layers
-proc low_bterm_boxes {bterm} {
-  global low_join_metals
+# A net's wire on every layer, as {layer xl yl xh yh}
+proc all_wire_boxes {net} {
+  global join_levels
   set boxes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getName] in $low_join_metals} {
-        lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
       }
+      if {[$shape getTechVia] ne "NULL"} {
+        set via_boxes [[$shape getTechVia] getBoxes]
+      } else {
+        set via_boxes [[$shape getVia] getBoxes]
+      }
+      lassign [$shape getViaXY] x y
+      foreach part $via_boxes {
+        lappend boxes [list [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+          [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+      }
+    }
+  }
+  set routed {}
+  foreach box $boxes {
+    if {[dict exists $join_levels [lindex $box 0]]} {
+      lappend routed $box
+    }
+  }
+  return $routed
+}
+
+# An instance terminal's or a port's pin shapes on the routing layers
+proc all_pin_boxes {term is_port} {
+  global join_levels
+  set boxes {}
+  if {$is_port} {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [dict exists $join_levels [$layer getName]]} {
+          lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    return $boxes
+  }
+  set inst [$term getInst]
+  set place [$inst getBBox]
+  set x0 [$place xMin]
+  set y0 [$place yMin]
+  set orient [$inst getOrient]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {$orient ni {R0 MX MY R180}} {
+    error "[$inst getName] placed $orient, which the check does not turn"
+  }
+  foreach mpin [[$term getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || ![dict exists $join_levels [$layer getName]]} {
+        continue
+      }
+      set xl [$geometry xMin]
+      set yl [$geometry yMin]
+      set xh [$geometry xMax]
+      set yh [$geometry yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+      }
+      lappend boxes [list [$layer getName] [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
     }
   }
   return $boxes
 }
 
-# The targets that need a diode, {net gate reason} each. Each net's low
-# layers are split into pieces once: its wire and every pin's shapes.
+# The root of each box's piece, among the boxes up to a level: two boxes
+# join where they touch on one layer, or a cut touches a metal next to it.
+# Boxes above the level get the root -1.
+proc level_pieces {boxes levels level} {
+  set count [llength $boxes]
+  set order {}
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+    if {[lindex $levels $i] <= $level} {
+      lappend order [list [lindex $boxes $i 1] $i]
+    }
+  }
+  set order [lsort -integer -index 0 $order]
+  set length [llength $order]
+  for {set a 0} {$a < $length} {incr a} {
+    set i [lindex $order $a 1]
+    lassign [lindex $boxes $i] layer_i xl_i yl_i xh_i yh_i
+    set level_i [lindex $levels $i]
+    for {set b [expr {$a + 1}]} {$b < $length} {incr b} {
+      set j [lindex $order $b 1]
+      lassign [lindex $boxes $j] layer_j xl_j yl_j xh_j yh_j
+      if {$xl_j > $xh_i} {
+        break
+      }
+      if {$yl_j > $yh_i || $yl_i > $yh_j || $xh_j < $xl_i} {
+        continue
+      }
+      set level_j [lindex $levels $j]
+      if {$layer_i ne $layer_j && abs($level_i - $level_j) != 0.5} {
+        continue
+      }
+      set ri [low_join_root parent $i]
+      set rj [low_join_root parent $j]
+      if {$ri != $rj} {
+        set parent($ri) $rj
+      }
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend roots [expr {[lindex $levels $i] <= $level ? [low_join_root parent $i] : -1}]
+  }
+  return $roots
+}
+
+# The targets that need a diode, {net gate reason} each
 proc join_needs {targets} {
-  global pin_gate_area pin_low_diffusion join_ratio
+  global pin_gate_area pin_own_ratio pin_low_diffusion join_ratio join_levels
   set by_net [dict create]
   foreach target $targets {
     dict lappend by_net [[lindex $target 0] getName] $target
+  }
+  set metal_levels {}
+  dict for {layer level} $join_levels {
+    if {$level == int($level)} {
+      lappend metal_levels $layer $level
+    }
   }
   set needs {}
   dict for {name net_targets} $by_net {
@@ -349,17 +483,18 @@ proc join_needs {targets} {
     if {[$net getWire] eq "NULL"} {
       error "the net $name has no wire"
     }
-    set boxes [low_wire_boxes $net]
+
+    # Wire and pins, each pin's boxes under its terminal
+    set boxes [all_wire_boxes $net]
     set owners [lrepeat [llength $boxes] ""]
     set diffusions {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      set pin_boxes [low_pin_boxes $iterm]
+      set pin_boxes [all_pin_boxes $iterm 0]
       set boxes [concat $boxes $pin_boxes]
       set owners [concat $owners [lrepeat [llength $pin_boxes] $iterm]]
       if {[$master isBlock]} {
-        set low [info exists pin_low_diffusion([$master getName]/[[$iterm getMTerm] getName])]
-        if {[$iterm isOutputSignal] && $low} {
+        if {[$iterm isOutputSignal] && [info exists pin_low_diffusion([$master getName]/[[$iterm getMTerm] getName])]} {
           lappend diffusions $iterm
         }
       } elseif {[$master getName] eq "sg13g2_antennanp" || [$iterm isOutputSignal]} {
@@ -367,73 +502,97 @@ proc join_needs {targets} {
       }
     }
     foreach bterm [$net getBTerms] {
-      set pin_boxes [low_bterm_boxes $bterm]
+      set pin_boxes [all_pin_boxes $bterm 1]
       set boxes [concat $boxes $pin_boxes]
       set owners [concat $owners [lrepeat [llength $pin_boxes] $bterm]]
     }
-    set roots [low_pieces $boxes]
-    set pieces_of [dict create]
-    foreach owner $owners root $roots {
-      if {$owner ne ""} {
-        dict lappend pieces_of $owner $root
-      }
-    }
+    set levels [lmap box $boxes {dict get $join_levels [lindex $box 0]}]
 
-    foreach target $net_targets {
-      lassign $target net gate source
-      if {![dict exists $pieces_of $gate]} {
-        error "[[$gate getInst] getName]/[[$gate getMTerm] getName] has no pin shape on Metal1 or Metal2"
+    # Each target's figure, layer by layer
+    set sums [dict create]
+    set reach [dict create]
+    dict for {metal level} $metal_levels {
+      set roots [level_pieces $boxes $levels $level]
+      set pieces_of [dict create]
+      set metal_area [dict create]
+      foreach box $boxes owner $owners root $roots {
+        if {$root < 0} {
+          continue
+        }
+        if {$owner ne ""} {
+          dict lappend pieces_of $owner $root
+        }
+        lassign $box layer xl yl xh yh
+        if {$layer eq $metal} {
+          set area [expr {[microns [expr {$xh - $xl}]] * [microns [expr {$yh - $yl}]]}]
+          if {[dict exists $metal_area $root]} {
+            set area [expr {$area + [dict get $metal_area $root]}]
+          }
+          dict set metal_area $root $area
+        }
       }
-      set piece [lsort -unique [dict get $pieces_of $gate]]
-      set guarded 0
-      foreach diffusion $diffusions {
-        if {$diffusion ne $gate && [dict exists $pieces_of $diffusion]} {
-          foreach root [dict get $pieces_of $diffusion] {
-            if {$root in $piece} {
-              set guarded 1
+      foreach target $net_targets {
+        lassign $target net gate source
+        if {![dict exists $pieces_of $gate]} {
+          continue
+        }
+        set piece [lsort -unique [dict get $pieces_of $gate]]
+        set guarded 0
+        foreach diffusion $diffusions {
+          if {$diffusion ne $gate && [dict exists $pieces_of $diffusion]} {
+            foreach root [dict get $pieces_of $diffusion] {
+              if {$root in $piece} {
+                set guarded 1
+              }
             }
           }
         }
-      }
-      if {$guarded} {
-        continue
-      }
-
-      # The wire outside. An SRAM input always needs a diffusion, since the
-      # bank's own wire takes up to 41% of the limit at every layer.
-      lassign $source kind term
-      set reason ""
-      if {$kind eq "own"} {
-        set reason "an SRAM input"
-      }
-      if {$kind in {port pin} && [dict exists $pieces_of $term]} {
-        foreach root [dict get $pieces_of $term] {
-          if {$root in $piece} {
-            set reason "reaches the pin of [expr {$kind eq {port} ? [$term getName] : [[$term getInst] getName]}] below Metal3"
+        if {$guarded} {
+          continue
+        }
+        lassign $source kind term
+        if {$kind in {port pin} && [dict exists $pieces_of $term] && ![dict exists $reach $gate]} {
+          foreach root [dict get $pieces_of $term] {
+            if {$root in $piece} {
+              dict set reach $gate "reaches the pin of [expr {$kind eq {port} ? [$term getName] : [[$term getInst] getName]}] through $metal"
+            }
           }
         }
-      }
-
-      # Ratio of the piece
-      if {$reason eq ""} {
         set key [[[$gate getInst] getMaster] getName]/[[$gate getMTerm] getName]
         if {![info exists pin_gate_area($key)]} {
           error "no gate area for $key in the LEFs read"
         }
         set area 0.0
-        foreach box $boxes owner $owners root $roots {
-          lassign $box layer xl yl xh yh
-          if {$owner eq "" && $layer ne "Via1" && $root in $piece} {
-            set area [expr {$area + [microns [expr {$xh - $xl}]] * [microns [expr {$yh - $yl}]]}]
+        foreach root $piece {
+          if {[dict exists $metal_area $root]} {
+            set area [expr {$area + [dict get $metal_area $root]}]
           }
         }
         set ratio [expr {$area / $pin_gate_area($key)}]
-        if {$ratio > $join_ratio} {
-          set reason [format "ratio %.1f on Metal1 and Metal2" $ratio]
+        if {$kind eq "own" && $metal eq "Metal2" && [info exists pin_own_ratio($key)]} {
+          set ratio [expr {$ratio + $pin_own_ratio($key)}]
         }
+        # Running sum, and the largest sum with its layer
+        if {![dict exists $sums $gate]} {
+          dict set sums $gate [list 0.0 0.0 ""]
+        }
+        lassign [dict get $sums $gate] sum worst worst_metal
+        set sum [expr {$sum + $ratio}]
+        if {$sum > $worst} {
+          set worst $sum
+          set worst_metal $metal
+        }
+        dict set sums $gate [list $sum $worst $worst_metal]
       }
-      if {$reason ne ""} {
-        lappend needs [list $net $gate $reason]
+    }
+
+    foreach target $net_targets {
+      lassign $target net gate source
+      if {[dict exists $reach $gate]} {
+        lappend needs [list $net $gate [dict get $reach $gate]]
+      } elseif {[dict exists $sums $gate] && [lindex [dict get $sums $gate] 1] > $join_ratio} {
+        lassign [dict get $sums $gate] sum worst metal
+        lappend needs [list $net $gate [format "ratio %.1f up to %s" $worst $metal]]
       }
     }
   }
