@@ -21,7 +21,7 @@ if {$round == 1} {
   set pnr_dir $out_dir
   open_built repaired_[expr {$round - 1}].odb {slow fast}
 }
-# Reports and saved databases go to the ECO's folder from here on
+# Reports and saved databases go to the stage's folder from here on
 set pnr_dir $out_dir
 set reports $out_dir/reports
 set block [ord::get_db_block]
@@ -46,7 +46,7 @@ proc worst_slacks {label} {
 if {$round == 1} {
   worst_slacks "before"
   report_corners ${prefix}_before
-  # The released wires, for the second session's count of changed nets
+  # The starting wires, for the second session's count of changed nets
   write_wire_signatures $out_dir/wires_start.txt
 }
 
@@ -773,13 +773,13 @@ set target_net_ids [dict create]
 foreach target $targets {
   dict set target_net_ids [[lindex $target 0] getId] 1
 }
-note "round $round: [llength $targets] gates behind SRAM inputs, ports and block outputs, on [dict size $target_net_ids] nets"
+note "round $round: [llength $targets] targets (SRAM inputs and the gates that ports and block outputs drive) on [dict size $target_net_ids] nets"
 set needs [join_needs $targets]
 set over 0
 foreach need $needs {
   incr over [string match ratio* [lindex $need 2]]
 }
-note "round $round: [llength $needs] of them have no diffusion in their piece below Metal3 and reach a pin or port there ([expr {[llength $needs] - $over}]) or stand over a ratio of $join_ratio ($over)"
+note "round $round: [llength $needs] of them need a diode, [expr {[llength $needs] - $over}] whose metal joins a block's pin or a port with no diffusion and $over over a ratio of $join_ratio"
 foreach need $needs {
   lassign $need net gate reason
   puts "needs a diode: [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName], $reason"

@@ -79,7 +79,7 @@ foreach {lef libs} $macro_views {
 read_antenna_lefs $lef_files
 set targets [join_targets]
 set needs [join_needs $targets]
-note "round $round: of [llength $targets] targets, [llength $needs] neither guarded below Metal3 nor under a ratio of $join_ratio after the router"
+note "round $round: of [llength $targets] targets, [llength $needs] still need a diode after the router"
 foreach need $needs {
   lassign $need net gate reason
   note "  [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName]: $reason"
@@ -104,7 +104,7 @@ if {![design_is_routed]} {
 check_placement -verbose
 
 # Nets that carry a diode of this stage, and any other whose wire differs
-# from the released one
+# from the starting one
 set block [ord::get_db_block]
 set diode_nets {}
 set diodes 0
@@ -134,7 +134,7 @@ dict for {name signature} [wire_signatures] {
 }
 set moved [lsort -dictionary $moved]
 set touched_nets [expr {[llength $diode_nets] + [llength $moved]}]
-note "nets whose wires changed $touched_nets: [llength $diode_nets] that got $diodes diodes, [llength $moved] others whose wires the first session took for a join or the repair routed again; $kept nets keep their released wires"
+note "nets whose wires changed $touched_nets: [llength $diode_nets] that got $diodes diodes, [llength $moved] others whose wires the first session took for a join or the repair routed again; $kept nets keep their starting wires"
 if {[llength $moved] > 0} {
   note "  the others: [join $moved {, }]"
 }
@@ -154,21 +154,19 @@ set channel [open $reports/$prefix.txt w]
 puts $channel [join $summary "\n"]
 close $channel
 
-# The ECO's own bound for sign-off's frozen check: no net rerouted but
-# those whose wires this stage changed. signoff/hcu_top_antenna.toml
-# includes this file.
+# The stage's own bound for sign-off's frozen check of the top's antenna
+# ECO: no net rerouted but those whose wires this stage changed.
+# signoff/hcu_top_antenna.toml includes this file.
 set channel [open $out_dir/goals.toml w]
 puts $channel "# Written by flow/backend/antenna_joins_repair.tcl: the nets whose wires the"
-puts $channel "# antenna ECO changed (given diodes, or routed again where a diode's join took"
+puts $channel "# antenna joins changed (given diodes, or routed again where a diode's join took"
 puts $channel "# their wires' place), as a bound on sign-off's own count of rerouted nets"
 puts $channel "\[\[goal\]\]"
 puts $channel "figure = \"nets_rerouted\""
 puts $channel "max = $touched_nets"
 close $channel
 
-# GDS, as the finishing stage streams it. These lines repeat finish.tcl's:
-# finish.tcl is an input of release 1.0's finished databases at both levels,
-# and moving its GDS step into a shared procedure would remake them.
+# GDS, as the finishing stage streams it
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 set klayout_tech $kit/libs.tech/klayout/tech
 set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]

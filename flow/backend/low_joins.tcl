@@ -2,10 +2,10 @@
 # The stricter antenna deck counts a diode at a layer only where the metal
 # up to that layer joins it to the gate, so a diode that reaches its gate
 # only over Metal3 or higher guards no layer below the one that joins them.
-# Used by the top's antenna ECO: its first session (top_antenna_eco.tcl)
-# finds the piece of a gate's net below Metal3 to draw a diode's join to,
-# and its second (top_antenna_eco_repair.tcl) checks every diode's join
-# once the router has been over the nets.
+# Used by the antenna joins: the first session (antenna_joins.tcl) finds
+# the piece of a gate's net below Metal3 to draw a diode's join to, and the
+# second (antenna_joins_repair.tcl) checks every diode's join once the
+# router has been over the nets.
 
 set low_join_metals {Metal1 Metal2}
 set low_join_cuts {Via1}
@@ -186,7 +186,7 @@ proc joins_low {net diode_iterm gate_iterm} {
 }
 
 # Each diode and its gate, from the lines "DIODE NET INST/PIN" of the
-# files that the ECO's first session writes; returns the count checked and
+# files that the first session writes; returns the count checked and
 # the lines of the diodes that join their gates only above Metal2, or
 # error on a name that the database lacks
 proc diode_joins_high {files} {
