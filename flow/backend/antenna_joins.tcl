@@ -593,7 +593,8 @@ proc maze_place {net load reach} {
 }
 
 # A net whose wire may be destroyed to make room for a join: a signal net
-# with route guides, neither a clock, nor a target's, nor given a diode
+# with route guides, neither a clock, nor a target's in need, nor one with
+# a diode
 proc rippable {net_id} {
   set net [odb::dbNet_getNet [ord::get_db_block] $net_id]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -769,12 +770,12 @@ foreach {lef libs} $macro_views {
 }
 read_antenna_lefs $lef_files
 set targets [join_targets]
-set target_net_ids [dict create]
-foreach target $targets {
-  dict set target_net_ids [[lindex $target 0] getId] 1
-}
-note "round $round: [llength $targets] targets (SRAM inputs and the gates that ports and block outputs drive) on [dict size $target_net_ids] nets"
+note "round $round: [llength $targets] targets, every gate and SRAM input"
 set needs [join_needs $targets]
+set target_net_ids [dict create]
+foreach need $needs {
+  dict set target_net_ids [[lindex $need 0] getId] 1
+}
 set over 0
 foreach need $needs {
   incr over [string match ratio* [lindex $need 2]]

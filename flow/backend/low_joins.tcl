@@ -230,18 +230,22 @@ proc diode_joins_high {files} {
   return [list $checked $high]
 }
 
-# Gates that check_antennas can't judge
+# Gates that check_antennas can't judge, and every other gate
 # A block's abstract leaves out the wire behind its pins, and a port the
 # wire beyond it. Each SRAM input, and each gate on a net that a block or
-# an input port drives, is a target. Its figure follows the stricter deck:
-# at each routing layer, the metal of that layer that joins the gate
-# through the layers up to it, over the gate's area, counts nothing where
-# a diffusion (a diode, a cell's output, or a block output that its LEF
-# joins below Metal3) is joined too, and the figures add up the layers. An
-# SRAM input adds its own wire, from its LEF. Where the metal up to a layer
-# joins the gate to the block's pin or the port with no diffusion, the wire
-# outside counts too, which only a diode can answer. A target needs a diode
-# where that happens, or where the sum passes join_ratio.
+# an input port drives, is a target. So is every other gate, because the
+# router's count can come out under the stricter deck's, which found 201.9
+# at a lane gate that check_antennas passed (R23).
+#
+# A target's figure follows the stricter deck. At each routing layer, the
+# metal of that layer that joins the gate through the layers up to it is
+# divided by the area of the gates that it joins. It counts nothing where
+# a diffusion is joined too (a diode, a cell's output, or a block output
+# that its LEF joins below Metal3), and the figures add up the layers. An
+# SRAM input adds its own wire's ratio from its LEF. Where the metal up to
+# a layer joins the gate to the block's pin or the port with no diffusion,
+# the wire outside counts too, which only a diode can answer. A target
+# needs a diode there, or where the sum passes join_ratio.
 set join_ratio 150.0
 set join_levels {Metal1 1 Via1 1.5 Metal2 2 Via2 2.5 Metal3 3 Via3 3.5 Metal4 4 Via4 4.5
   Metal5 5 TopVia1 5.5 TopMetal1 6}
@@ -295,7 +299,7 @@ proc join_gates {net} {
 
 # {net gate source} for each target, in order of names, so that diodes take
 # their places in the same order in every run. The source is {port BTERM},
-# {pin ITERM} for a block's output, or {own} for an SRAM input.
+# {pin ITERM} for a block's output, {own} for an SRAM input, or own_logic.
 proc join_targets {} {
   set block [ord::get_db_block]
   set found [dict create]
@@ -326,6 +330,19 @@ proc join_targets {} {
     }
     foreach gate [join_gates $net] {
       dict set found "[$net getName] [[$gate getInst] getName]/[[$gate getMTerm] getName]" [list $net $gate [list port $bterm]]
+    }
+  }
+
+  # Every other gate, whose figure check_antennas gives by its own count
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    foreach gate [join_gates $net] {
+      set key "[$net getName] [[$gate getInst] getName]/[[$gate getMTerm] getName]"
+      if {![dict exists $found $key]} {
+        dict set found $key [list $net $gate own_logic]
+      }
     }
   }
   return [lmap key [lsort -dictionary [dict keys $found]] {dict get $found $key}]
@@ -508,6 +525,16 @@ proc join_needs {targets} {
     }
     set levels [lmap box $boxes {dict get $join_levels [lindex $box 0]}]
 
+    # Gate area of each input on the net, as the deck divides by the area
+    # of every gate that the metal joins
+    set gate_areas [dict create]
+    foreach iterm [$net getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [info exists pin_gate_area($key)]} {
+        dict set gate_areas $iterm $pin_gate_area($key)
+      }
+    }
+
     # Each target's figure, layer by layer
     set sums [dict create]
     set reach [dict create]
@@ -568,7 +595,19 @@ proc join_needs {targets} {
             set area [expr {$area + [dict get $metal_area $root]}]
           }
         }
-        set ratio [expr {$area / $pin_gate_area($key)}]
+        set gate_area 0.0
+        dict for {other other_area} $gate_areas {
+          if {![dict exists $pieces_of $other]} {
+            continue
+          }
+          foreach root [lsort -unique [dict get $pieces_of $other]] {
+            if {$root in $piece} {
+              set gate_area [expr {$gate_area + $other_area}]
+              break
+            }
+          }
+        }
+        set ratio [expr {$area / $gate_area}]
         if {$kind eq "own" && $metal eq "Metal2" && [info exists pin_own_ratio($key)]} {
           set ratio [expr {$ratio + $pin_own_ratio($key)}]
         }
