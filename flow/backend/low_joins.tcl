@@ -124,16 +124,26 @@ proc low_boxes_join {a b} {
   return 1
 }
 
-# The root of each box's piece: boxes with one root are joined
+# The root of each box's piece: boxes with one root are joined. The boxes
+# are swept in order of their left edges, since a long net has thousands.
 proc low_pieces {boxes} {
   set count [llength $boxes]
+  set order {}
   for {set i 0} {$i < $count} {incr i} {
     set parent($i) $i
+    lappend order [list [lindex $boxes $i 1] $i]
   }
-  for {set i 0} {$i < $count} {incr i} {
-    set a [lindex $boxes $i]
-    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      if {[low_boxes_join $a [lindex $boxes $j]]} {
+  set order [lsort -integer -index 0 $order]
+  for {set a 0} {$a < $count} {incr a} {
+    set i [lindex $order $a 1]
+    set box_i [lindex $boxes $i]
+    set right [lindex $box_i 3]
+    for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
+      lassign [lindex $order $b] left j
+      if {$left > $right} {
+        break
+      }
+      if {[low_boxes_join $box_i [lindex $boxes $j]]} {
         set ri [low_join_root parent $i]
         set rj [low_join_root parent $j]
         if {$ri != $rj} {
