@@ -215,7 +215,10 @@ proc key_less {a b} {
 # {track {y-low y-high} ...}, the y range that a via's centre may take on
 # each of its Metal2 shapes across the track
 proc piece_tracks {net load} {
-  global track_origin track_step track_half
+  global track_origin track_step track_half piece_tracks_memo
+  if {[info exists piece_tracks_memo] && [lindex $piece_tracks_memo 0] eq "$net $load"} {
+    return [lindex $piece_tracks_memo 1]
+  }
   set runs [dict create]
   foreach box [low_piece_of $net $load] {
     lassign $box layer xl yl xh yh
@@ -229,6 +232,8 @@ proc piece_tracks {net load} {
       dict lappend runs $t [list $low $high]
     }
   }
+  # One target's reaches and maze search read the same piece
+  set piece_tracks_memo [list "$net $load" $runs]
   return $runs
 }
 
@@ -665,6 +670,8 @@ proc refill {x x_end y orient} {
 proc place_diode {net load} {
   global block diode_master diode_width search_reach taken metal2 pin_via
   global diodes_placed fills_removed widest_reach distances track_runs pin_via_metal2 maze_reach
+  global piece_tracks_memo
+  set piece_tracks_memo ""
   set place ""
   foreach reach $search_reach {
     set place [diode_place $net $load [dbu $reach]]

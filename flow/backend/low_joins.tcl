@@ -124,20 +124,42 @@ proc low_boxes_join {a b} {
   return 1
 }
 
+# The indexes of the low and high edges that a sweep over boxes follows:
+# across the longer side of their extent, so that an upright trunk is swept
+# from bottom to top
+proc sweep_axis {boxes} {
+  set x_low 1e12
+  set x_high -1e12
+  set y_low 1e12
+  set y_high -1e12
+  foreach box $boxes {
+    lassign $box layer xl yl xh yh
+    set x_low [expr {min($x_low, $xl)}]
+    set x_high [expr {max($x_high, $xh)}]
+    set y_low [expr {min($y_low, $yl)}]
+    set y_high [expr {max($y_high, $yh)}]
+  }
+  if {$y_high - $y_low > $x_high - $x_low} {
+    return {2 4}
+  }
+  return {1 3}
+}
+
 # The root of each box's piece: boxes with one root are joined. The boxes
-# are swept in order of their left edges, since a long net has thousands.
+# are swept in order of one edge, since a long net has thousands.
 proc low_pieces {boxes} {
   set count [llength $boxes]
+  lassign [sweep_axis $boxes] low high
   set order {}
   for {set i 0} {$i < $count} {incr i} {
     set parent($i) $i
-    lappend order [list [lindex $boxes $i 1] $i]
+    lappend order [list [lindex $boxes $i $low] $i]
   }
   set order [lsort -integer -index 0 $order]
   for {set a 0} {$a < $count} {incr a} {
     set i [lindex $order $a 1]
     set box_i [lindex $boxes $i]
-    set right [lindex $box_i 3]
+    set right [lindex $box_i $high]
     for {set b [expr {$a + 1}]} {$b < $count} {incr b} {
       lassign [lindex $order $b] left j
       if {$left > $right} {
@@ -451,26 +473,29 @@ proc all_pin_boxes {term is_port} {
 # Boxes above the level get the root -1.
 proc level_pieces {boxes levels level} {
   set count [llength $boxes]
+  lassign [sweep_axis $boxes] low high
   set order {}
   for {set i 0} {$i < $count} {incr i} {
     set parent($i) $i
     if {[lindex $levels $i] <= $level} {
-      lappend order [list [lindex $boxes $i 1] $i]
+      lappend order [list [lindex $boxes $i $low] $i]
     }
   }
   set order [lsort -integer -index 0 $order]
   set length [llength $order]
   for {set a 0} {$a < $length} {incr a} {
     set i [lindex $order $a 1]
-    lassign [lindex $boxes $i] layer_i xl_i yl_i xh_i yh_i
+    set box_i [lindex $boxes $i]
+    lassign $box_i layer_i xl_i yl_i xh_i yh_i
+    set end_i [lindex $box_i $high]
     set level_i [lindex $levels $i]
     for {set b [expr {$a + 1}]} {$b < $length} {incr b} {
-      set j [lindex $order $b 1]
-      lassign [lindex $boxes $j] layer_j xl_j yl_j xh_j yh_j
-      if {$xl_j > $xh_i} {
+      lassign [lindex $order $b] start_j j
+      if {$start_j > $end_i} {
         break
       }
-      if {$yl_j > $yh_i || $yl_i > $yh_j || $xh_j < $xl_i} {
+      lassign [lindex $boxes $j] layer_j xl_j yl_j xh_j yh_j
+      if {$xl_j > $xh_i || $xl_i > $xh_j || $yl_j > $yh_i || $yl_i > $yh_j} {
         continue
       }
       set level_j [lindex $levels $j]
