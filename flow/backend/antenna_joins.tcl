@@ -384,6 +384,10 @@ proc diode_place {net load reach} {
           dict for {t spans} $runs {
             foreach span $spans {
               lassign $span low high
+              # A long trunk's piece runs on far past the reach
+              if {abs($t - $vx) > $::max_jog || $low - $vy > $reach || $vy - $high > $reach} {
+                continue
+              }
               set found [best_join $vx $vy $t $low $high $net_id]
               if {$found eq ""} {
                 continue
