@@ -669,9 +669,10 @@ proc refill {x x_end y orient} {
 
 # The fill cells' handles stay in the table after they are destroyed, so a
 # taken one is known by its place and never touched again.
-# A diode on net, joined below Metal3 to the pin load; fails if no place
-# is free within the widest reach
-proc place_diode {net load} {
+# A diode on net, joined below Metal3 to the pin load. Where no place is
+# free within the widest reach, it fails, or returns 0 for a target that
+# may be left.
+proc place_diode {net load {must 1}} {
   global block diode_master diode_width search_reach taken metal2 pin_via
   global diodes_placed fills_removed widest_reach distances track_runs pin_via_metal2 maze_reach
   global piece_tracks_memo
@@ -707,7 +708,12 @@ proc place_diode {net load} {
     }
   }
   if {$place eq ""} {
-    error "no fill cells within [lindex $search_reach end] um of [[$load getInst] getName]/[[$load getMTerm] getName] where a diode's via reaches the Metal2 of its net's piece below Metal3 on a free path"
+    set message "no fill cells within [lindex $search_reach end] um of [[$load getInst] getName]/[[$load getMTerm] getName] where a diode's via reaches the Metal2 of its net's piece below Metal3 on a free path"
+    if {$must} {
+      error $message
+    }
+    note "left without a diode: $message"
+    return 0
   }
   lassign $place x y orient cover vx vy points distance
   lappend distances [microns $distance]
@@ -772,6 +778,7 @@ proc place_diode {net load} {
   # What the diode leaves of the fill cells is filled again, widest first
   refill $cover_start $x $y $orient
   refill [expr {$x + $diode_width}] $cover_end $y $orient
+  return 1
 }
 
 # Targets and their needs
@@ -792,11 +799,15 @@ foreach need $needs {
   incr over [string match ratio* [lindex $need 2]]
 }
 note "round $round: [llength $needs] of them need a diode, [expr {[llength $needs] - $over}] whose metal joins a block's pin or a port with no diffusion and $over over a ratio of $join_ratio"
+set left 0
 foreach need $needs {
-  lassign $need net gate reason
+  lassign $need net gate reason must
   puts "needs a diode: [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName], $reason"
-  place_diode $net $gate
+  if {![place_diode $net $gate $must]} {
+    incr left
+  }
 }
+note "round $round: $left targets under a ratio of $join_limit left without a diode, for want of a place"
 
 # A later round also gives a diode to each gate that the last repair's
 # check_antennas names

@@ -79,20 +79,25 @@ foreach {lef libs} $macro_views {
 read_antenna_lefs $lef_files
 set targets [join_targets]
 set needs [join_needs $targets]
-note "round $round: of [llength $targets] targets, [llength $needs] still need a diode after the router"
+set musts 0
 foreach need $needs {
-  lassign $need net gate reason
-  note "  [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName]: $reason"
+  incr musts [lindex $need 3]
+}
+note "round $round: of [llength $targets] targets, [llength $needs] over a ratio of $join_ratio or joining a pin or port with no diffusion after the router, $musts of them over $join_limit or at a pin or port"
+foreach need $needs {
+  lassign $need net gate reason must
+  note "  [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName]: $reason[expr {$must ? {} : {, left standing}}]"
 }
 
-# A gate that check_antennas still names, or a target still in need, gets
-# a diode of its own in another round of both sessions, at most three
-if {$antennas > 0 || [llength $needs] > 0} {
+# A gate that check_antennas still names, or a target over join_limit or
+# at a pin or port, gets a diode of its own in another round of both
+# sessions, at most three
+if {$antennas > 0 || $musts > 0} {
   set channel [open $reports/$prefix.txt w]
   puts $channel [join $summary "\n"]
   close $channel
   if {$round >= $last_round} {
-    error "antenna violations $antennas and [llength $needs] targets in need remain after $round rounds"
+    error "antenna violations $antennas and $musts targets in need remain after $round rounds"
   }
   save_stage repaired_$round.odb
   puts "another round follows"

@@ -277,8 +277,10 @@ proc diode_joins_high {files} {
 # SRAM input adds its own wire's ratio from its LEF. Where the metal up to
 # a layer joins the gate to the block's pin or the port with no diffusion,
 # the wire outside counts too, which only a diode can answer. A target
-# needs a diode there, or where the sum passes join_ratio.
+# needs a diode there, or where the sum passes join_ratio. Where no diode
+# can be placed, a sum up to join_limit is left standing, and listed.
 set join_ratio 150.0
+set join_limit 180.0
 set join_levels {Metal1 1 Via1 1.5 Metal2 2 Via2 2.5 Metal3 3 Via3 3.5 Metal4 4 Via4 4.5
   Metal5 5 TopVia1 5.5 TopMetal1 6}
 
@@ -516,9 +518,10 @@ proc level_pieces {boxes levels level} {
   return $roots
 }
 
-# The targets that need a diode, {net gate reason} each
+# The targets that need a diode, {net gate reason must} each, where must is
+# 1 for a target that may not be left without one
 proc join_needs {targets} {
-  global pin_gate_area pin_own_ratio pin_low_diffusion join_ratio join_levels
+  global pin_gate_area pin_own_ratio pin_low_diffusion join_ratio join_limit join_levels
   set by_net [dict create]
   foreach target $targets {
     dict lappend by_net [[lindex $target 0] getName] $target
@@ -663,10 +666,10 @@ proc join_needs {targets} {
     foreach target $net_targets {
       lassign $target net gate source
       if {[dict exists $reach $gate]} {
-        lappend needs [list $net $gate [dict get $reach $gate]]
+        lappend needs [list $net $gate [dict get $reach $gate] 1]
       } elseif {[dict exists $sums $gate] && [lindex [dict get $sums $gate] 1] > $join_ratio} {
         lassign [dict get $sums $gate] sum worst metal
-        lappend needs [list $net $gate [format "ratio %.1f up to %s" $worst $metal]]
+        lappend needs [list $net $gate [format "ratio %.1f up to %s" $worst $metal] [expr {$worst > $join_limit}]]
       }
     }
   }
