@@ -354,73 +354,98 @@ Clock gates take ``scan_en`` on their test pin. In ``shift`` mode
 ``test_mode`` is held at 1, which bypasses the reset synchronizers, and
 ``scan_en`` is timed with an input delay at 25 MHz.
 
-Antenna protection at the top
------------------------------
+Antenna protection
+------------------
 
-A lane's output pins lie on Metal3 and above inside the lane. A gate of the
-top on a net that a lane drives is therefore joined to the lane's driver
-only once the router has made the higher metal, and until then the top's
-own Metal2 wire charges the gate with nothing to drain it. The top's
-global-route stage puts a diode beside every lane input and every gate
-that a lane drives at that point. The ECO stages after it add gates
-(hold buffers among them) without one. Sign-off's antenna check and the
-router's own repair both count the lane's driver diffusion from the output
-pins of the lane's LEF, and the kit's deck counts a driver that only a
-higher metal joins, so none of them sees these gates.
+Sign-off's antenna check and the router's own repair read gate and
+diffusion areas from the LEFs. Three kinds of gate escape them. An SRAM's
+input drives gates inside the bank through the bank's own wire, which
+takes up to 41% of the limit (``ANTENNAMAXAREACAR`` 62.7 on the lane's
+bank, 82.4 on the top's) before any wire of ours is added. A port joins the
+wire outside the block, which neither level sees: the top's wire at a
+lane input, the chip's at a top input. And a gate on a net that a lane
+drives at the top is joined to the lane's driver only through the lane's
+metal, while both checks count the driver diffusion that the lane's LEF
+states. The kit's deck counts a driver that only a higher metal joins, so
+it passes most of these too.
 
-We protect them with an ECO on release 1.0's final top. It reads the
-top's final database and writes the released top into a folder of its
-own, signed off as ``hcu_top_antenna``, and leaves release 1.0's databases
-as they are.
+Global routing puts a diode in line with each SRAM input that logic drives
+(612 in the lane), and at the lane beside every gate that an input port
+drives, and at the top beside every lane input and every gate that a lane
+drives. The router joins each diode where it likes, often only over Metal3,
+and the ECO stages after it add gates (hold buffers among them) without
+one. Each level therefore ends with a stage of its own after fill, the
+antenna joins, which judges every such gate on the routed database and
+draws a diode onto the ones that need it.
+
+Targets
+~~~~~~~
+
+Every gate is a target, and every SRAM input. The router's count of a
+gate's ratio can come out under the stricter deck's (below), which found
+201.9 at a lane gate (``u_banks/_205_``, a mux on ``captured[252]``) that
+``check_antennas`` had passed, so the stage judges each target itself, as
+the deck does. For each routing layer, the metal of that layer that joins
+the gate through the layers up to it is divided by the area of the gates
+that it joins, from the LEFs. The figure is zero where a diffusion is
+joined the same way: a diode, a standard cell's output, or an SRAM output,
+whose LEF puts its diffusion on Metal2. An SRAM input adds its own ratio
+from the LEF at Metal2. The figures add up the layers, as the deck's
+cumulative rule does. The estimate runs a little over the deck's figure,
+since overlapping wire boxes are counted twice (206.6 against the deck's
+201.9 at that gate).
+
+A target needs a diode where the sum passes 150, three quarters of the
+kit's limit of 200, or where the metal up to some layer joins the gate to a
+port or a block's pin with no diffusion, since the wire outside then adds
+an amount that no level knows. A target up to 180 that finds no place for
+a diode is left standing and listed. Any other target without one stops
+the stage.
 
 Diodes
 ~~~~~~
 
-Every input pin of a standard cell on a lane-driven net that has no antenna
-diode within 10 um gets an ``sg13g2_antennanp``. The diode guards the gate
-only where Metal1 and Metal2 alone join it to the gate: the stricter deck
-(below) counts a diode at a layer only through the metal up to that layer,
-so a diode joined over Metal3 guards nothing below Metal3. The diode
-therefore goes where its own join, drawn by the ECO, reaches the piece of
-the gate's net below Metal3 (the gate's pin and the Metal1, Via1 and
-Metal2 joined to it there).
+Each target that needs a diode gets an ``sg13g2_antennanp``. The diode guards
+the gate only where Metal1 and Metal2 alone join it to the gate, so it
+goes where its own join, drawn by the stage, reaches the piece of the
+gate's net below Metal3 (the gate's pin and the Metal1, Via1 and Metal2
+joined to it there).
 
 The diode goes on fill cells, at any site of a run of them, searched within
 10 um of the gate, then 20, 40 and 80 um. What it leaves of the fill cells
 is filled again, widest cell first. No other cell is moved, resized or
-removed. The nets are taken in order of name, because a database handle is
-an address and its order changes between runs.
+removed. The targets are taken in order of name, because a database handle
+is an address and its order changes between runs.
 
 Joins
 ~~~~~
 
-Every net keeps its released wire, but for the few that a join must cross
-(below). A net that is routed again takes other tracks beside other
-neighbours, and the top's timing models move with it. Release 1.1's form
-of the ECO did that, and its models moved by up to 523 ps at
-``scan_out[6]``, whose port buffer's input net lost 148 fF of coupling
-(run R13).
+Every net keeps its wire, but for the few that a join must cross (below).
+A net that is routed again takes other tracks beside other neighbours, and
+the timing moves with it. Release 1.1's form of the top's ECO did that, and
+the top's models moved by up to 523 ps at ``scan_out[6]``, whose port
+buffer's input net lost 148 fF of coupling (run R13).
 
-The ECO draws each diode's join into its gate's net itself: a Via1 on the
+The stage draws each diode's join into its gate's net itself: a Via1 on the
 diode's pin, on a Metal2 track, and Metal2 from there to the piece. Metal2
 runs upright and Metal1 is the cells' own, and the router takes any join
 that runs along the rows up to Metal3, even inside guides on Metal1 and
 Metal2 only, so the join is not left to the router. The cheapest free join
 is taken: Metal2 along the diode's track, across at most 16 tracks at one
-height, and along the piece's track, where no other net's Metal2 (signal wires, vias and the
-supply grid) comes within the Metal2 spacing. The shortest join wins,
-Metal2 across the tracks counting four times its length, then the fewest
-fill cells broken, then the nearest to the gate.
+height, and along the piece's track, where no other net's Metal2 (signal
+wires, vias and the supply grid) comes within the Metal2 spacing. The
+shortest join wins, Metal2 across the tracks counting four times its
+length, then the fewest fill cells broken, then the nearest to the gate.
 
 Where no such join is free, a path is searched on the Metal2 grid (Metal2
 tracks across, Metal1 tracks up) up to 40 um from the gate each way, from
 the piece to a diode's via, a step across costing four steps up and a bend
-three. A signal net in its way, other than a clock net, a lane-driven net
-and a net with a diode of the ECO, may lose its wire at a cost of 30 steps
-a grid point; those nets keep their route guides, and the repair routes
-them again. The stage stops if any gate finds no place, or if a drawn join
-does not join the diode to its gate below Metal3. Each round lists its
-diodes, nets and gates for the repair session's check.
+three. A signal net in its way, other than a clock net, a target's net and
+a net with a diode, may lose its wire at a cost of 30 steps a grid point.
+Those nets keep their route guides, and the repair routes them again. The
+stage stops if any target finds no place, or if a drawn join does not join
+the diode to its gate below Metal3. Each round lists its diodes, nets and
+gates for the repair session's check.
 
 Repair
 ~~~~~~
@@ -429,30 +454,32 @@ The repair runs in a fresh session. The router routes the nets that lost
 their wires and repairs what the joins break. Its first three passes leave
 routed nets alone. From the fourth on it rips up and routes again the nets
 at a violation, only around the violation, which could join a diode to its
-gate over Metal3 again. After the router, the session checks every diode of
-every round: a diode that Metal1, Via1 and Metal2 no longer join to its gate
-stops the stage. A gate that ``check_antennas`` still names after the repair
-gets a diode of its own in another round of both sessions, and the stage
-fails after three rounds, on any router violation and on an unrouted net.
-
-A metal-only repair, with a jump to a higher layer just ahead of each gate,
-would move wires too. The router makes such jumps only where its own
-antenna check fails, and that check passes these nets.
+gate over Metal3 again. After the router, the session lists every diode of
+every round that Metal1, Via1 and Metal2 no longer join to its gate, and
+judges every target again. A target over 180 or
+at a port or a pin, or a gate that ``check_antennas`` names, gets a diode
+of its own in another round of both sessions. The stage fails after three rounds,
+on any router violation and on an unrouted net. A round that places no
+diode leaves the wires as they are and does not run the router.
 
 The repair session reads its constraints before any extraction, so its
-port budgets count from estimated clock arrivals. The timing after the ECO
-is reported by a last session that opens the final database with its
+port budgets count from estimated clock arrivals. The timing after the
+stage is reported by a last session that opens the final database with its
 extraction, as the other stages open a routed database.
 
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
+The top's antenna ECO
+~~~~~~~~~~~~~~~~~~~~~
 
-The ECO compares every wire with the released database's and counts the
-nets it changed: the nets given diodes and those that lost their wires to
-a join or that the repair routed again. It writes that count as a goal on
-sign-off's count of rerouted nets for ``hcu_top_antenna``. Sign-off's
-``frozen`` check compares the result with release 1.0's final top from the
-same build, and no logic cell may be added, removed, resized or moved.
+The released top is signed off as ``hcu_top_antenna``, after an ECO that
+runs the antenna joins once more on the top's final database, into a
+folder of its own. On a top whose own stage left no target in need, it
+places no diode and changes no wire. The stage compares every wire with
+the starting database's and counts the nets it changed, the nets given
+diodes and those that lost their wires to a join or that the repair routed
+again. It writes that count as a goal on sign-off's count of rerouted nets
+for ``hcu_top_antenna``. Sign-off's ``frozen`` check compares the result
+with the top's final database from the same build, and no logic cell may
+be added, removed, resized or moved.
 
 The stricter antenna deck
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,10 +493,16 @@ exactly four lines of the kit's deck (the diode flag, the ratio's inputs
 and formula, and the deck's own folder). Any other count means that the
 kit's deck is not the one it was written for, and the check fails.
 
-A marker at a gate of the project's own logic fails the check. A marker
-inside one of the kit's SRAM layouts, which are placed whole, is listed
-with its ratio and place and does not fail it. Release 1.0's top is the
-check's bad input, with its two unprotected hold buffers.
+The deck runs on the final GDS of the lane, of the top and of the top
+after its ECO. A marker at a gate of the project's own logic fails the
+check. A marker at a gate inside one of the kit's SRAM layouts fails it
+too, unless the deck marks the same gate, at the same ratio or higher, on
+the SRAM's own layout run alone. It marks none on either master, so every
+SRAM marker fails. The check has two bad inputs. The lane's GDS without
+the diodes of its input ports must fail at gates of own logic, and a small
+case of one SRAM with a 150 um Metal2 wire on ``A_ADDR[7]`` (ratio 257)
+must fail there, while the same wire cut to 20 um must pass. The second
+runs in CI.
 
 The stricter deck marks only gates at or over the limit, so a pass says
 nothing of how close the gates come. The antenna margin report runs the

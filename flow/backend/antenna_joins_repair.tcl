@@ -61,13 +61,14 @@ if {$violations > 0} {
   error "router violations $violations remain"
 }
 
-# Every diode still joins its gate below Metal3 once the router has been
-# over the nets
+# Whether every diode still joins its gate below Metal3 once the router has
+# been over the nets. The router may take a join up, so the targets are
+# judged again below, and one that needs a diode gets a new one.
 if {$listed > 0} {
   lassign [diode_joins_high $diode_lists] checked high
-  note "round $round: $checked diodes checked, [llength $high] joined to their gates only above Metal2"
-  if {[llength $high] > 0} {
-    error "diodes joined only above Metal2: [join $high {; }]"
+  note "round $round: $checked diodes checked, [llength $high] joined to their gates only above Metal2 after the router"
+  foreach line $high {
+    note "  $line"
   }
 }
 
