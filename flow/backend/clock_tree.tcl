@@ -23,20 +23,34 @@ proc centre_of {points} {
   list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
-# Groups of at most `limit` items {x y payload}, by halving
-proc halve {items limit} {
+# Groups of at most `limit` items {x y payload}, by halving. Given a span
+# (database units), a group wider than that is split at its widest gap.
+proc halve {items limit {span 0}} {
   set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set groups [expr {($count + $limit - 1) / $limit}]
-  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
-  concat [halve [lrange $sorted 0 [expr {$cut - 1}]] $limit] [halve [lrange $sorted $cut end] $limit]
+  if {$count <= $limit} {
+    if {$count < 2 || $span <= 0 || max($x_spread, $y_spread) <= $span} {
+      return [list $items]
+    }
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+  } else {
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  }
+  concat [halve [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] [halve [lrange $sorted $cut end] $limit $span]
 }
 
 proc tree_buffer {prefix x y {master ""}} {
@@ -57,12 +71,13 @@ proc tree_buffer {prefix x y {master ""}} {
 }
 
 # Loads (iterms) below `levels` levels of cluster buffers; returns the top
-# level's input pins
-proc cluster_levels {loads levels prefix} {
+# level's input pins. Given a span (um), no first-level cluster is wider.
+proc cluster_levels {loads levels prefix {span 0}} {
   global fanout_limit
   for {set level 1} {$level <= $levels} {incr level} {
     set inputs {}
-    foreach group [halve [lmap load $loads {concat [pin_centre $load] [list $load]}] $fanout_limit] {
+    set limit_span [expr {$level == 1 && $span > 0 ? [dbu $span] : 0}]
+    foreach group [halve [lmap load $loads {concat [pin_centre $load] [list $load]}] $fanout_limit $limit_span] {
       lassign [centre_of $group] x y
       set buffer [tree_buffer "${prefix}_level$level" $x $y]
       set output [[$buffer findITerm X] getNet]
@@ -90,10 +105,13 @@ proc drive {net loads} {
 }
 
 # Branch below a gate, or below a buffer for ungated registers: a driver
-# beside the head, and two cluster levels
+# beside the head, and two cluster levels. A register cluster spans at most
+# 150 um, because one register far from the rest of its gate's registers
+# left a first-level net with 440 um of wire and a clock slew of 155 ps at
+# the typical corner (R23).
 proc build_branch {head_net registers x y prefix} {
   set driver [tree_buffer "${prefix}_driver" $x $y]
-  drive [[$driver findITerm X] getNet] [cluster_levels $registers 2 $prefix]
+  drive [[$driver findITerm X] getNet] [cluster_levels $registers 2 $prefix 150.0]
   [$driver findITerm A] connect $head_net
 }
 
