@@ -313,18 +313,13 @@ following:
 - **Antennas.** The LEF gives every signal pin's gate area
   (``ANTENNAGATEAREA``) and diffusion area (``ANTENNADIFFAREA``), so the
   chip's router can protect the nets that it routes to the pins. Inside
-  the top, every lane input and every gate that a lane drives has a diode
-  beside it, because the router's check sees a lane only through its
-  abstract. The chip's antenna check must run over the whole die with the
-  block's GDS in it. Release 1.0 left two hold buffers on lane-driven
-  nets without a diode (see *Release 1.1 against release 1.0* below).
-  Releases 1.1 and 1.2 have none left, by the stricter copy of the kit's
-  deck, which counts a diffusion only at the layers that join it to the
-  gate (R16), nor has release 1.3's top (R22), whose antenna ECO joins
-  each of its diodes to the gate by Metal1 and Metal2. That deck leaves almost no margin at some of the block's
-  own gates: the largest ratio is 199.6 at the top and 199.2 in the lane,
-  against the kit's limit of 200 (``make report-antenna-margin``,
-  R16). A chip rule stricter than the kit's would fail them.
+  each level, a last stage judges every gate and every SRAM input as the
+  stricter copy of the kit's deck does, which counts a diffusion only at
+  the layers that join it to the gate, and draws a diode onto each gate
+  that needs one (design plan, *Antenna protection*). Every input port's
+  gates have a diode joined to them below the port's layer, so the chip's
+  wire into a port adds to no gate's ratio. The chip's antenna check must
+  still run over the whole die with the block's GDS in it.
 - **DRC and LVS.** The chip's DRC must run with the block's GDS in place,
   since the spacing between the block's pins and edge shapes and the
   chip's wires is only known there. LVS uses ``hcu_top_lvs.v`` and the

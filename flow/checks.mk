@@ -215,31 +215,36 @@ check-strict-antenna-selftest:
 
 # Antenna margin report (flow/checks/antenna_margin.sh): the stricter deck
 # with the metal and via limits at a quarter, on both levels' final GDS and
-# on release 1.0's top, which must fail it at the two hold buffers. Not part
-# of own-checks, since it only reports how near the gates come.
+# on a copy of the lane's GDS without the diodes of its input ports, which
+# must fail it at a gate over the kit's limit. Not part of own-checks,
+# since it only reports how near the gates come.
 ANTENNA_MARGIN := $(CHECKS)/antenna_margin
-antenna_margin = flow/checks/antenna_margin.sh $(1) $(2)/final.gds $(2)/final.def $(ANTENNA_MARGIN)/$(3) \
-  > $(ANTENNA_MARGIN)/$(3).log 2>&1
+antenna_margin = flow/checks/antenna_margin.sh $(1) $(2) $(3) $(ANTENNA_MARGIN)/$(4) \
+  > $(ANTENNA_MARGIN)/$(4).log 2>&1
+MARGIN_BAD_GDS := $(ANTENNA_MARGIN)/hcu_lane_without_port_diodes.gds
 
 .PHONY: report-antenna-margin
 report-antenna-margin:
 	@mkdir -p $(ANTENNA_MARGIN); \
-	$(call antenna_margin,hcu_lane,$(LANE_PNR),hcu_lane) & lane=$$!; \
-	$(call antenna_margin,hcu_top,$(ECO_PNR),hcu_top) & top=$$!; \
-	$(call antenna_margin,hcu_top,$(TOP_PNR),release_1.0_top) & old=$$!; \
+	$(HANDOFF_PYTHON) flow/checks/strip_diodes.py $(LANE_PNR)/final.gds $(LANE_PNR)/final.def port_diode_ \
+	  $(MARGIN_BAD_GDS) > $(ANTENNA_MARGIN)/strip_diodes.log 2>&1 || \
+	  { echo "FAIL  antenna margin self-test: no lane GDS without its port diodes"; cat $(ANTENNA_MARGIN)/strip_diodes.log; exit 1; }; \
+	$(call antenna_margin,hcu_lane,$(LANE_PNR)/final.gds,$(LANE_PNR)/final.def,hcu_lane) & lane=$$!; \
+	$(call antenna_margin,hcu_top,$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def,hcu_top) & top=$$!; \
+	$(call antenna_margin,hcu_lane,$(MARGIN_BAD_GDS),$(LANE_PNR)/final.def,without_port_diodes) & old=$$!; \
 	status=0; wait $$lane || status=1; wait $$top || status=1; \
 	for run in hcu_lane hcu_top; do \
 	  grep -vE "^over the kit" $(ANTENNA_MARGIN)/$$run.log; \
 	  grep -qE "^REPORT  antenna margin" $(ANTENNA_MARGIN)/$$run.log || status=1; \
 	done; \
 	if wait $$old; then \
-	  echo "FAIL  antenna margin self-test: release 1.0's top GDS passed"; status=1; \
-	elif grep -q "^over the kit's limit: .*u_port3/hold10190" $(ANTENNA_MARGIN)/release_1.0_top.log; then \
-	  echo "PASS  antenna margin self-test: release 1.0's top GDS fails:"; \
-	  grep -E "^(over the kit|FAIL)" $(ANTENNA_MARGIN)/release_1.0_top.log | sort -u; \
+	  echo "FAIL  antenna margin self-test: the lane's GDS without its port diodes passed"; status=1; \
+	elif grep -q "^over the kit's limit: " $(ANTENNA_MARGIN)/without_port_diodes.log; then \
+	  echo "PASS  antenna margin self-test: the lane's GDS without its port diodes fails:"; \
+	  grep -E "^(over the kit|FAIL)" $(ANTENNA_MARGIN)/without_port_diodes.log | sort -u; \
 	else \
-	  echo "FAIL  antenna margin self-test: release 1.0's top GDS failed without naming u_port3/hold10190"; \
-	  tail -3 $(ANTENNA_MARGIN)/release_1.0_top.log; status=1; \
+	  echo "FAIL  antenna margin self-test: the lane's GDS without its port diodes failed without a gate over the kit's limit"; \
+	  tail -3 $(ANTENNA_MARGIN)/without_port_diodes.log; status=1; \
 	fi; \
 	exit $$status
 

@@ -317,11 +317,12 @@ Sign-off runs
 -------------
 
 ``make signoff`` builds both levels and the top's antenna ECO, and signs
-off three configurations: ``hcu_lane``, ``hcu_top`` (the top as release 1.0
-built it, whose ``levels`` check needs the lane's passing run) and
+off three configurations: ``hcu_lane``, ``hcu_top`` (the top's own final
+database, whose ``levels`` check needs the lane's passing run) and
 ``hcu_top_antenna`` (the top after the ECO). The two tops run side by side
 at seven threads each. The project's own checks then run on the final
-layouts, the top's being the ECO's (``make own-checks``):
+layouts, the top's being the ECO's except where a check names both
+(``make own-checks``):
 
 - flat timing at both corners
 - hold-buffer area and cells on clock nets at each level
@@ -334,12 +335,13 @@ layouts, the top's being the ECO's (``make own-checks``):
 - the reset-domain check of the lane RTL (``link_rst_n``)
 - the structure report against release 1.3's targets, where a missed item
   on ``signoff/pending`` reads OPEN
-- the stricter antenna deck on both levels (``flow/checks/strict_antenna.sh``,
-  made in ``build/`` at run time), with its self-test on a copy of the
-  lane's GDS without its input ports' diodes
+- the stricter antenna deck on the lane, on the top before its ECO and on
+  the top after it (``flow/checks/strict_antenna.sh``, made in ``build/``
+  at run time), failing at a gate of own logic and at a gate inside an
+  SRAM that the deck does not mark on the SRAM's own layout, with its
+  self-test on a copy of the lane's GDS without its input ports' diodes
 
-Sign-off covers, at the lane, at the top as release 1.0 built it and at the
-top after the ECO, the testbench on RTL and gate netlists, coverage,
+Sign-off covers, at the lane, at the top and at the top after the ECO, the testbench on RTL and gate netlists, coverage,
 mutants, equivalence, structure, clock-domain crossings, setup and hold in
 both modes at three corners with extracted parasitics, port budgets, slew,
 capacitance and fanout, placement, routing, the power grid, power and
@@ -354,12 +356,11 @@ stage appends its wall time and thread count to
 ``build/stage_times.txt``. ``make report-antenna-margin``
 (``flow/checks/antenna_margin.sh``) is a report and not part of ``make
 signoff``. It runs three decks side by side at four threads each, on both
-levels' final GDS and on release 1.0's top, where it fails at the two hold
-buffers, in about 11 minutes.
+levels' final GDS and on the top before its ECO, in about 11 minutes (R16).
 
 ``signoff/hcu_top_antenna.toml`` includes the top's locked limits and the
 settings that both tops share (``signoff/hcu_top.common.toml``). It adds a
-``[frozen]`` table whose start is release 1.0's final top from the same
+``[frozen]`` table whose start is the top's final database from the same
 build, and two goals. No logic cell may be added, removed, resized or
 moved (sign-off counts logic cells, so the diodes are not among them), and
 no more nets may be rerouted than the ECO changed, a bound that the ECO
