@@ -55,6 +55,30 @@ foreach lane [instances_of $lane_master] {
 }
 puts "$diodes lane diodes"
 
+# Diodes at the top's inputs
+# The chip's wire beyond an input port adds to the gates that the port
+# drives, as the top's does at a lane input. Each gets a diode beside it,
+# as the lane's inputs do.
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set diode [odb::dbInst_create $block $diode_master "port_diode_$port_diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr port_diodes
+  }
+}
+puts "$port_diodes port diodes"
+
 # Diodes at the SRAMs' inputs
 # The bank's own wire behind an input pin takes up to 41% of the antenna
 # limit, which check_antennas does not count. Each input that logic drives
