@@ -352,7 +352,7 @@ proc diode_place {net load reach} {
     set count [llength $row]
     for {set i 0} {$i < $count} {incr i} {
       lassign [lindex $row $i] x width inst
-      if {$x + $width < $gx - $reach - $diode_width || $x > $gx + $reach} {
+      if {$x + $width < $gx - $reach - $diode_width || $x > $gx + $reach || [dict exists $taken $y,$x]} {
         continue
       }
       # Every site from this fill cell's left edge, over the adjacent free
@@ -461,7 +461,7 @@ proc maze_place {net load reach} {
     set count [llength $row]
     for {set k 0} {$k < $count} {incr k} {
       lassign [lindex $row $k] x width inst
-      if {$x + $width < $gx - $reach || $x > $gx + $reach} {
+      if {$x + $width < $gx - $reach || $x > $gx + $reach || [dict exists $taken $y,$x]} {
         continue
       }
       set orient [$inst getOrient]
@@ -799,15 +799,29 @@ foreach need $needs {
   incr over [string match ratio* [lindex $need 2]]
 }
 note "round $round: [llength $needs] of them need a diode, [expr {[llength $needs] - $over}] whose metal joins a block's pin or a port with no diffusion and $over over a ratio of $join_ratio"
+# One diode a net in a round. A second join drawn onto a net in the same
+# round was left unjoined by the router's repair (DRT-0206, R23), and the
+# next round judges the net's other targets on its routed wire.
 set left 0
+set deferred 0
+set joined_nets [dict create]
 foreach need $needs {
   lassign $need net gate reason must
+  if {[dict exists $joined_nets [$net getId]]} {
+    incr deferred
+    continue
+  }
   puts "needs a diode: [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName], $reason"
-  if {![place_diode $net $gate $must]} {
+  if {[place_diode $net $gate $must]} {
+    dict set joined_nets [$net getId] 1
+  } else {
     incr left
   }
 }
-note "round $round: $left targets under a ratio of $join_limit left without a diode, for want of a place"
+note "round $round: $left targets under a ratio of $join_limit left without a diode, for want of a place, and $deferred left to the next round, their nets having a diode of this round"
+set channel [open $out_dir/deferred_$round.txt w]
+puts $channel $deferred
+close $channel
 
 # A later round also gives a diode to each gate that the last repair's
 # check_antennas names

@@ -49,7 +49,29 @@ foreach file $diode_lists {
 # The router reroutes nets only at a violation, from its fourth pass on. A
 # round that placed no diode changed no wire, and the router is not run.
 if {$round_diodes > 0} {
-  detailed_route -output_drc $reports/${prefix}_drc_$round.rpt -verbose 1
+  # A net that the router leaves unjoined (DRT-0206) loses its wire, the
+  # joins included, and the router runs once more. Its gates are judged
+  # again below.
+  if {[catch {detailed_route -output_drc $reports/${prefix}_drc_$round.rpt -verbose 1} message]} {
+    set channel [open $out_dir/logs/antenna_joins_repair_$round.log]
+    set broken [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]]
+    close $channel
+    set names [lsort -unique [lmap {match name} $broken {set name}]]
+    if {[llength $names] == 0} {
+      error $message
+    }
+    note "round $round: the router left [llength $names] nets unjoined ($message): [join $names {, }], routed again from their guides"
+    foreach name $names {
+      set broken_net [[ord::get_db_block] findNet $name]
+      if {$broken_net eq "NULL"} {
+        error "the router names net $name, which the database lacks"
+      }
+      if {[$broken_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$broken_net getWire]
+      }
+    }
+    detailed_route -output_drc $reports/${prefix}_drc_$round.rpt -verbose 1
+  }
   set violations [drt::detailed_route_num_drvs]
 } else {
   set violations 0
@@ -90,16 +112,22 @@ foreach need $needs {
   note "  [[$gate getInst] getName]/[[$gate getMTerm] getName] on [$net getName]: $reason[expr {$must ? {} : {, left standing}}]"
 }
 
-# A gate that check_antennas still names, or a target over join_limit or
-# at a pin or port, gets a diode of its own in another round of both
-# sessions, at most three
-if {$antennas > 0 || $musts > 0} {
+# A gate that check_antennas still names, a target over join_limit or at a
+# pin or port, or a target whose net had a diode of this round already,
+# gets a diode of its own in another round of both sessions, at most three
+set channel [open $out_dir/deferred_$round.txt]
+set deferred [string trim [read $channel]]
+close $channel
+set again [expr {$antennas > 0 || $musts > 0 || ($deferred > 0 && [llength $needs] > 0)}]
+if {$again && $round >= $last_round} {
+  if {$antennas > 0 || $musts > 0} {
+    error "antenna violations $antennas and $musts targets in need remain after $round rounds"
+  }
+  note "round $round is the last, and the targets above stay as listed"
+} elseif {$again} {
   set channel [open $reports/$prefix.txt w]
   puts $channel [join $summary "\n"]
   close $channel
-  if {$round >= $last_round} {
-    error "antenna violations $antennas and $musts targets in need remain after $round rounds"
-  }
   save_stage repaired_$round.odb
   puts "another round follows"
   exit 0
