@@ -80,19 +80,24 @@ JOIN_SCRIPTS := $(call src,$(BACKEND_SCRIPTS)/antenna_joins.tcl $(BACKEND_SCRIPT
   $(BACKEND_SCRIPTS)/gds.py)
 
 # environment, folder, start database, its extraction, cell name prefix, session script
+# The router's own lines on an unjoined net reach only its standard output,
+# which the repair session reads back (antenna_joins_repair.tcl)
 join_session = flow/stage_timer.sh $(2)/logs/$(6)_$$round env $(1) ECO_DIR=$(2) ECO_ROUND=$$round ECO_START=$(3) \
   ECO_SPEF=$(4) ECO_PREFIX=$(5) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit \
-  -log $(2)/logs/$(6)_$$round.log $(BACKEND_SCRIPTS)/$(6).tcl
+  -log $(2)/logs/$(6)_$$round.log $(BACKEND_SCRIPTS)/$(6).tcl > $(2)/logs/$(6)_$$round.out 2>&1
 
 # environment, folder, start database, its extraction, cell name prefix
 antenna_joins = rm -rf $(2) && mkdir -p $(2)/logs && \
   for round in 1 2 3; do \
-    $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins) || exit 1; \
-    $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins_repair) || exit 1; \
+    $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins) || \
+      { tail -20 $(2)/logs/antenna_joins_$$round.out; exit 1; }; \
+    $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins_repair) || \
+      { tail -20 $(2)/logs/antenna_joins_repair_$$round.out; exit 1; }; \
     [ -f $(2)/final.gds ] && break; \
   done; \
   [ -f $(2)/final.gds ] || { echo "the antenna joins wrote no $(2)/final.gds"; exit 1; }; \
-  round=final; $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins_timing)
+  round=final; $(call join_session,$(1),$(2),$(3),$(4),$(5),antenna_joins_timing) || \
+    { tail -20 $(2)/logs/antenna_joins_timing_final.out; exit 1; }
 
 $(LANE_PNR)/final.gds: $(LANE_PNR)/12_fill.odb $(LANE_PNR)/11_hold.spef $(JOIN_SCRIPTS) $(BACKEND_COMMON)
 	$(call antenna_joins,$(BACKEND_ENV),$(LANE_PNR)/joins,12_fill,$(LANE_PNR)/11_hold.spef,join)

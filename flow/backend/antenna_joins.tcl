@@ -227,8 +227,11 @@ proc piece_tracks {net load} {
     }
     set k [expr {int(ceil(double($xl + $track_half - $track_origin) / $track_step))}]
     for {set t [expr {$track_origin + $k * $track_step}]} {$t + $track_half <= $xh} {incr t $track_step} {
-      set low [expr {min($yl + $track_half, ($yl + $yh) / 2)}]
-      set high [expr {max($yh - $track_half, ($yl + $yh) / 2)}]
+      # The join meets the piece on its centre line, short of the end
+      # extensions: joins that met a wire within its end extension were
+      # left unjoined by the router's repair (DRT-0206, R23)
+      set low [expr {min($yl + 2 * $track_half, ($yl + $yh) / 2)}]
+      set high [expr {max($yh - 2 * $track_half, ($yl + $yh) / 2)}]
       dict lappend runs $t [list $low $high]
     }
   }

@@ -53,7 +53,7 @@ if {$round_diodes > 0} {
   # joins included, and the router runs once more. Its gates are judged
   # again below.
   if {[catch {detailed_route -output_drc $reports/${prefix}_drc_$round.rpt -verbose 1} message]} {
-    set channel [open $out_dir/logs/antenna_joins_repair_$round.log]
+    set channel [open $out_dir/logs/antenna_joins_repair_$round.out]
     set broken [regexp -all -inline -line {checkConnectivity break, net (\S+)} [read $channel]]
     close $channel
     set names [lsort -unique [lmap {match name} $broken {set name}]]
