@@ -434,8 +434,12 @@ Metal2 only, so the join is not left to the router. The cheapest free join
 is taken: Metal2 along the diode's track, across at most 16 tracks at one
 height, and along the piece's track, where no other net's Metal2 (signal
 wires, vias and the supply grid) comes within the Metal2 spacing. The
-shortest join wins, Metal2 across the tracks counting four times its
-length, then the fewest fill cells broken, then the nearest to the gate.
+join meets the piece on a wire's centre line, short of its end
+extensions, since the router's repair left joins that met a wire at its
+very end unjoined (DRT-0206). The shortest join wins, Metal2 across the
+tracks counting four times its length, then the fewest fill cells broken,
+then the nearest to the gate. A net takes one diode a round, and its
+other targets are judged again in the next round on its routed wire.
 
 Where no such join is free, a path is searched on the Metal2 grid (Metal2
 tracks across, Metal1 tracks up) up to 40 um from the gate each way, from
@@ -454,13 +458,17 @@ The repair runs in a fresh session. The router routes the nets that lost
 their wires and repairs what the joins break. Its first three passes leave
 routed nets alone. From the fourth on it rips up and routes again the nets
 at a violation, only around the violation, which could join a diode to its
-gate over Metal3 again. After the router, the session lists every diode of
-every round that Metal1, Via1 and Metal2 no longer join to its gate, and
-judges every target again. A target over 180 or
-at a port or a pin, or a gate that ``check_antennas`` names, gets a diode
-of its own in another round of both sessions. The stage fails after three rounds,
-on any router violation and on an unrouted net. A round that places no
-diode leaves the wires as they are and does not run the router.
+gate over Metal3 again. Should the router leave a net unjoined, that net
+loses its wire, joins included, and the router runs once more. After the
+router, the session lists every diode of every round that Metal1, Via1
+and Metal2 no longer join to its gate, and judges every target again. A
+target over 180 or at a port or a pin, a target left over from its net's
+diode of the round, or a gate that ``check_antennas`` names, gets a diode
+of its own in another round of both sessions. After the third round, a
+target over 180 or at a port or a pin stops the stage, and the others are
+listed. The stage also stops on any router violation and on an unrouted
+net. A round that places no diode leaves the wires as they are and does
+not run the router.
 
 The repair session reads its constraints before any extraction, so its
 port budgets count from estimated clock arrivals. The timing after the
