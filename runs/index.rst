@@ -312,6 +312,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - top 409,374 (sign-off)
+   * - R23
+     - 7b51faa
+     - lane, from a clean build folder
+     - synthesis to views with antenna joins, SIGNOFF PASS, the stricter antenna deck with SRAM gates: no marker
+     - +0.332 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 543,740 (sign-off)
 
 Sign-off runs
 -------------
@@ -406,4 +416,5 @@ Records
    r20_gate_diodes
    r21_command_issue
    r22_antenna_joins
+   r23_antenna_joins
    history

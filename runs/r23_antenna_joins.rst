@@ -1,0 +1,133 @@
+R23: antenna joins at both levels, SRAM gates in the stricter deck
+===================================================================
+
+R22's layouts gave ``SIGNOFF PASS`` at all three configurations and passed
+the stricter antenna deck as the project ran it, yet both levels broke the
+kit's antenna rule in the GDS:
+
+- the lane at ``u_banks/u_bank3/u_macro/A_ADDR[7]`` (net
+  ``u_banks/net7320``), 236 on Metal2 against 200, a gate inside the SRAM;
+- the top before its ECO at ``u_port3/hold10330/A`` (net
+  ``lane_hit_data[241]``), 234 on Metal2.
+
+Both passed every test in CI, and the own check missed them for two
+reasons. It let every marker inside a kit SRAM layout pass as the kit's
+drawing, while the deck marks no gate at all on either SRAM master run
+alone, so each such marker is the project's wire on an SRAM input. And it
+read only the top after its ECO, while ``hcu_top`` signs off the top's own
+final GDS, whose hold buffers on lane-driven nets had no diode.
+
+Cause
+-----
+
+An SRAM input's own wire takes up to 41% of the limit
+(``ANTENNAMAXAREACAR`` 62.7 on the lane's bank, 82.4 on the top's), which
+``check_antennas`` does not add, so the router's repair left SRAM inputs at
+up to 173 of its own count that the deck read as 236. The top's hold
+buffers were added after global routing had put the lane diodes in, and
+only the ECO gave them diodes. And the router's count at ordinary gates can
+come out under the deck's: on this run's lane, before the new stage, the
+deck found 201.9 at ``u_banks/_205_/A1`` (a mux on ``captured[252]``),
+which ``check_antennas`` passed.
+
+Mend
+----
+
+Global routing puts a diode in line with each SRAM input that logic drives
+(612 in the lane, 440 at the top) and, at the top, beside each gate that an
+input port drives (the lane already had them). Each level then ends with a
+new stage after fill, the antenna joins (``flow/backend/antenna_joins.tcl``,
+the top ECO's machinery made level-neutral), which judges every gate and
+every SRAM input layer by layer as the stricter deck does and draws a
+diode onto the Metal2 of each one that needs it. The design plan
+(*Antenna protection*) gives the rule. The top's antenna ECO runs the same
+stage once more on the top's final database. The stricter deck now fails
+a marker inside an SRAM unless the SRAM's own layout has it, and reads the
+top before its ECO as well as after it. The estimate runs a little over
+the deck: 206.6 against the deck's 201.9 at ``u_banks/_205_/A1``.
+
+The mutant that the issue also named (``pieces_left != 3'd1`` in
+``lane_ctrl``) is caught by a new sequence in ``coef_update``: three
+coefficient writes in a row to one lane's hot pixels, at each of the six
+phases of the link's hit pattern. CI's known-mutant check applies the
+fault to a copy of the design and passes only if ``coef_update`` fails
+(it does, in 72 s; a comment-only patch fails the check).
+
+What the run met on the way
+---------------------------
+
+The build ran from a clean build folder, with back-end sessions at eight
+threads (``BACKEND_THREADS``; ``build/stage_times.txt`` prints
+``NUM_CORES``, 4, in its thread column). Each fault below stopped or
+failed a stage, was mended in the scripts and the stage run again:
+
+- Judging only SRAM inputs, ports and block outputs, the lane's joins gave
+  5 diodes and the deck still found ``u_banks/_205_/A1`` at 201.9. Every
+  gate is now a target.
+- With the target's own gate area as the divisor, 129 of the lane's gates
+  came out over 150; divided by all the gates that the metal joins, as the
+  deck does, 58.
+- Pieces were found by comparing every pair of boxes, and an upright
+  corridor trunk has thousands: a diode took up to 25 s. The boxes are now
+  swept along the longer side of the net's extent.
+- ``corridor_entry_372_1/A`` (150.7) found no place for a diode within
+  80 um in the corridor. A target up to 180 may now be left, and is listed.
+- The router's repair left the second join of a round on ``u_banks/_028_``
+  and ``corridor_trunk_125``, and at the top on ``lane_hit_data[65]``,
+  unjoined (DRT-0206). All three joins met a wire within its end
+  extension; joins now meet a wire on its centre line, and a net takes one
+  diode a round. A net that the router still leaves unjoined loses its
+  wire and is routed again once (not needed in this run).
+- A fill cell already taken by a diode was read again and crashed the
+  session at the top. Taken fill cells are now skipped.
+- The lane's first sign-off run failed ``clocks``: 155.42 ps of slew at
+  ``u_energy/side[13].q[42]$_DFF_P_/CLK`` at the typical corner, against
+  150. That register lay at x 358 um, clustered with six of its gate's
+  registers at x 800 um, so its first-level clock net had 440 um of wire.
+  A first-level register cluster now spans at most 150 um, and the lane
+  was built again from its clock tree.
+- The top's joins found 234 gates that reach a port or a lane pin with no
+  diffusion, 211 of them the top's own input gates, and no place for a
+  diode beside ``port_buffer_cfg_in_data_5_``. The top's global routing now
+  puts a diode beside each of them, and the top was built again from its
+  global routing.
+
+The lane
+--------
+
+The lane's antenna joins (``build/pnr/hcu_lane/joins/reports/join.txt``):
+
+.. code-block:: text
+
+   round 1: 58607 targets, every gate and SRAM input
+   round 1: 70 of them need a diode, 5 whose metal joins a block's pin or a port with no diffusion and 65 over a ratio of 150.0
+   diodes placed 65, widest search 40.0 um; 7 joined by a path on the Metal2 grid where no join of one crossing was free
+   round 1, the router's repair on the joined nets: router violations 0, check_antennas violations 0
+   round 1: 65 diodes checked, 2 joined to their gates only above Metal2 after the router
+   round 1: of 58607 targets, 0 over a ratio of 150.0 or joining a pin or port with no diffusion after the router, 0 of them over 180.0 or at a pin or port
+   nets whose wires changed 92: 65 that got 65 diodes, 27 others whose wires the first session took for a join or the repair routed again; 22935 nets keep their starting wires
+
+The five targets left to the next round by the one-diode rule needed none
+once their nets were routed, so one round sufficed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - R21
+     - R23
+   * - Sign-off
+     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``
+   * - Setup, hold (ns)
+     - +0.271, +0.051
+     - +0.332, +0.056
+   * - ``power_mw``, ``cell_area_um2``
+     - 17.801, 535,595
+     - 18.041, 543,740
+   * - Stricter deck, markers
+     - 36 inside SRAMs (R22's own-check record), which now fail
+     - 0
+   * - Clock cells
+     - 876
+     - 984

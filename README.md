@@ -18,10 +18,17 @@ the band between.*
 Release 1.3 is in development on main: R19 built both levels from the
 repaired lane RTL with new clock and tie structure, R20 mended two lane
 antenna gates, R21 built both levels again after the coefficient command
-repair, and R22 ran the top's antenna ECO again on R21's top with each
-diode joined to its gate below Metal3. R21's lane and top and R22's top
-after its ECO give `SIGNOFF PASS` at all three configurations, and every
-own check passes on the final layouts (below). Release 1.2, the last release, is commit 5fd32c1, signed off by
+repair, and R22 ran the top's antenna ECO again on R21's top. R21's and
+R22's layouts give `SIGNOFF PASS` at all three configurations, but they
+break the kit's antenna rule at gates that sign-off can't see: inside
+the lane's SRAMs (236 at `u_banks/u_bank3/u_macro/A_ADDR[7]`) and, in the
+top before its ECO, at a hold buffer on a lane-driven net (234). The
+stricter antenna deck now judges both, and R23 builds both levels again
+with a last stage at each level that judges every gate as that deck does
+and draws a diode where one is needed ([record](runs/r23_antenna_joins.rst)).
+R23's lane gives `SIGNOFF PASS` and passes the stricter deck with no
+marker. Its top was still being built when this was written, so the
+figures below stay R21's and R22's. Release 1.2, the last release, is commit 5fd32c1, signed off by
 its release run [R16](runs/r16_release_1_2.rst), and stays buildable from
 it. Earlier releases are in the [release history](runs/history.rst).
 
@@ -50,7 +57,7 @@ which ran the ECO again on R21's top.
 | DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (30 diodes, R22) | pass |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at all three: `hcu_lane` 29 checks and `hcu_top` 30 (R21), `hcu_top_antenna` 31 (R22). Every own check passes (R22), and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at own gates, stricter deck | at most 200 | none over at either level (`make check-strict-antenna`, R22) | largest 199.6 top, 199.2 lane |
+| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | R23's lane: no marker. R21's and R22's layouts: over at SRAM inputs at both levels, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
@@ -83,10 +90,16 @@ Closed since release 1.2:
   cycles, whatever the link FIFO holds (design review, L6).
 - The lane meets its setup goal, since the back end now also times the
   reset pins' test-mode path.
-- The top's antenna ECO draws each diode's join to its gate in Metal1 and
-  Metal2 and checks it after the router, so that every diode guards its
-  gate's lower layers; the stricter antenna deck passes at both levels
-  (R22).
+- Each level ends with antenna joins (design plan, *Antenna protection*):
+  every gate and SRAM input is judged as the stricter deck judges it, and
+  a diode is drawn onto its Metal2 where it needs one. Global routing puts
+  diodes at the SRAMs' inputs and beside the gates of the top's input
+  ports too. The stricter deck fails a marker inside an SRAM unless the
+  SRAM's own layout has it (none has), and reads the top before its ECO
+  as well as after it.
+- The bench's `coef_update` test catches a lane that takes a coefficient
+  piece other than the last as the last one, and CI's known-mutant check
+  keeps that fault caught.
 
 Open, with details under Known weaknesses in the [integration notes](doc/integration.rst):
 
@@ -95,9 +108,12 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - Sign-off's crossing check does not judge reset-domain crossings, so the
   link reset's repair is shown by the project's own check (`make
   check-reset-domains`).
-- R21's and R22's hand-off views and power reports were not written, the
-  views not compared with release 1.2's, and no second build has shown
-  that R21's layouts or R22's ECO repeat.
+- R23's top was still being built when this was written, so its
+  sign-off and the own checks on it have not run. R21's and R22's
+  layouts break the stricter deck as it now reads them.
+- No hand-off views or power reports were written since R16, the views
+  were not compared with release 1.2's, and no second build has shown
+  that a layout since R16 repeats.
 - Density rules and metal fill, and ATPG were not run.
 - The stricter antenna deck is an own check, since sign-off can't see the
   gates it judges.
@@ -122,7 +138,10 @@ and the `signoff` command, which is the project's sign-off. Only its
 
     make ci
 
-This runs the model's tests, the checks' self-tests, the four-state reset
+This runs the model's tests, the checks' self-tests (the stricter antenna
+deck's on one SRAM with a long Metal2 wire on an address pin among them),
+the known-mutant check (each fault in `tests/cases/known_mutants` must fail
+the bench in the test named for it), the four-state reset
 simulation, the lane latency test, both syntheses on the restricted set,
 the reset-domain check with its self-test,
 `signoff run --only lock,design,bench,mutants,coverage` at both levels and
