@@ -579,19 +579,18 @@ that gave it.
   R15). One clock net, ``clknet_0_gated_clock_58``, is among the 39 nets
   routed again. Release 1.1's ECO routed every touched net again, and its
   models moved by up to 0.52 ns (R13).
-- The antenna ECO's diodes stand where a join below Metal3 could be drawn,
-  not always next to their gate: in R22, 10 of the 30 diodes have their via
-  more than 10 um from the gate's pin (largest 41.7 um), and the longest
-  drawn join is 41.6 um of Metal2. To make room for three joins, the wires
-  of three other nets (``hit_data[237]``, ``net8853`` and
-  ``u_out/net9044``) were taken up and routed again by the repair.
-- The block's own logic has almost no antenna margin under the stricter
-  deck. 15 gates of the top and 7 of the lane are at 90% of the limit or
-  more, the largest at 199.6 (``u_merge/u_queue1.g_entry[1].u_gate.u_cell``,
-  a clock gate) and 199.2 (``corridor_entry_8_2`` in the lane), against
-  200 (``make report-antenna-margin``, R16). These are release 1.0's nets,
-  which the router's own antenna check passes and the ECO leaves alone. A
-  chip rule with any margin below the kit's would fail them.
+- The antenna joins' diodes stand where a join below Metal3 could be
+  drawn, not always next to their gate: in R23's lane, 11 of the 65 diodes
+  have their via more than 10 um from the gate's pin (largest 38.0 um), the
+  longest drawn join is 33.7 um of Metal2, and 15 nets lost their wires to
+  make room for joins and were routed again (listed in
+  ``build/pnr/hcu_lane/joins/reports/join.txt``).
+- The antenna joins judge a gate by their own estimate of the stricter
+  deck's figure, which ran 2% over the deck where both were read (206.6
+  against 201.9). A gate estimated between 150 and 180 that finds no place
+  for a diode is left and listed (none in R23's lane). The stricter deck
+  on the final GDS stays the judge. The antenna margin report, which gives
+  how close the gates come under the deck, was not run on R23.
 - Every flop without a reset gets its own tie cell, about 4,770 in the
   lane.
 - The rebuilt lane's clock tree takes 1,712 buffers and spreads its
