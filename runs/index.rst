@@ -315,7 +315,7 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
    * - R23
      - 7b51faa
      - lane, from a clean build folder
-     - synthesis to views with antenna joins, SIGNOFF PASS, the stricter antenna deck with SRAM gates: no marker
+     - synthesis to views with antenna joins, SIGNOFF PASS (29 checks), the stricter antenna deck with SRAM gates: no marker
      - +0.332 (sign-off)
      - 0
      - +0.056 (sign-off)

@@ -118,7 +118,7 @@ once their nets were routed, so one round sufficed.
      - R23
    * - Sign-off
      - ``SIGNOFF PASS``, 29 checks
-     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 29 checks
    * - Setup, hold (ns)
      - +0.271, +0.051
      - +0.332, +0.056
