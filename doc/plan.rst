@@ -399,8 +399,9 @@ A target needs a diode where the sum passes 150, three quarters of the
 kit's limit of 200, or where the metal up to some layer joins the gate to a
 port or a block's pin with no diffusion, since the wire outside then adds
 an amount that no level knows. A target up to 180 that finds no place for
-a diode is left standing and listed. Any other target without one stops
-the stage.
+a diode is left standing and listed, and so is a gate at one of the top's
+own ports, whose wire outside is the chip's and lies in no layout here.
+Any other target without one stops the stage.
 
 Diodes
 ~~~~~~

@@ -616,6 +616,7 @@ proc join_needs {targets} {
           continue
         }
         lassign $source kind term
+        set kind_of_gate($gate) $kind
         if {$kind in {port pin} && [dict exists $pieces_of $term] && ![dict exists $reach $gate]} {
           foreach root [dict get $pieces_of $term] {
             if {$root in $piece} {
@@ -666,7 +667,10 @@ proc join_needs {targets} {
     foreach target $net_targets {
       lassign $target net gate source
       if {[dict exists $reach $gate]} {
-        lappend needs [list $net $gate [dict get $reach $gate] 1]
+        # The top's own ports meet the chip's wire, which no layout here
+        # holds: a gate there without a place for a diode is left, listed
+        set must [expr {!($kind_of_gate($gate) eq "port" && $::level eq "hcu_top")}]
+        lappend needs [list $net $gate [dict get $reach $gate] $must]
       } elseif {[dict exists $sums $gate] && [lindex [dict get $sums $gate] 1] > $join_ratio} {
         lassign [dict get $sums $gate] sum worst metal
         lappend needs [list $net $gate [format "ratio %.1f up to %s" $worst $metal] [expr {$worst > $join_limit}]]
