@@ -844,7 +844,9 @@ if {$round > 1} {
       if {$net eq "" || $inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
         error "$report names pin $inst_name/$pin_name, which the database lacks"
       }
-      place_diode $net [$inst findITerm $pin_name]
+      if {![place_diode $net [$inst findITerm $pin_name] 0]} {
+        incr left
+      }
       incr pins
     }
   }

@@ -83,6 +83,33 @@ if {$violations > 0} {
   error "router violations $violations remain"
 }
 
+# The router's own antenna repair, where its check still finds a gate: the
+# fill comes out so that its diodes find room, and goes back after
+if {$antennas > 0} {
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+    }
+  }
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  foreach inst $locked { $inst setPlacementStatus LOCKED }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  detailed_route -output_drc $reports/${prefix}_drc_${round}_antennas.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  filler_placement $fill_cells
+  global_connect
+  set antennas [check_antennas -report_file $reports/${prefix}_antennas_$round.rpt]
+  note "round $round, the router's own antenna repair: router violations $violations, check_antennas violations $antennas"
+  if {$violations > 0} {
+    error "router violations $violations remain"
+  }
+}
+
 # Whether every diode still joins its gate below Metal3 once the router has
 # been over the nets. The router may take a join up, so the targets are
 # judged again below, and one that needs a diode gets a new one.
