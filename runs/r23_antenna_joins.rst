@@ -91,6 +91,24 @@ failed a stage, was mended in the scripts and the stage run again:
   diode beside ``port_buffer_cfg_in_data_5_``. The top's global routing now
   puts a diode beside each of them, and the top was built again from its
   global routing.
+- With those diodes, four gates of the top's ports (``cfg_in_data`` 12,
+  15, 16 and 21) still joined their port through Metal4 with no diffusion
+  and found no place for a diode within 80 um. The wire beyond a top port
+  is the chip's and lies in no layout here, so such a gate is now left and
+  listed (53ccd91). A lane port's gates must still have one.
+- In the top's second round, ``u_out/_3568_/A2``, which ``check_antennas``
+  named after the first round's repair, found no place for a drawn diode.
+  The repair session now runs the router's own antenna repair, with the
+  fill taken out and put back, where ``check_antennas`` still finds a gate
+  (671381c).
+
+The later changes to the joins (53ccd91, 671381c) act only on the top's
+ports and on gates that ``check_antennas`` names, neither of which the
+lane's run met. The lane's final layout from 7b51faa was therefore kept:
+its products were marked up to date by hand (``touch``) instead of being
+built again, and its sign-off run stands. Its joins folder, with the
+report quoted below, was emptied when a later ``make`` started the stage
+and was stopped; the lines below are from that report as the run wrote it.
 
 The lane
 --------
