@@ -1,19 +1,19 @@
 name,figure,value
 hcu_lane,bench_lane_latency_cycles,34
 hcu_lane,bench_output_mhits,240
-hcu_lane,cell_area_um2,535595
+hcu_lane,cell_area_um2,543739
 hcu_lane,core_area_um2,1.65986e+06
 hcu_lane,die_area_um2,1.69141e+06
 hcu_lane,excepted_endpoints,678
 hcu_lane,exceptions,23
-hcu_lane,hold_slack_ns,0.050618
+hcu_lane,hold_slack_ns,0.055871
 hcu_lane,max_delays_ns,8
 hcu_lane,period_ns,8.333
-hcu_lane,power_mw,17.801
-hcu_lane,setup_slack_ns,0.246349
+hcu_lane,power_mw,18.0414
+hcu_lane,setup_slack_ns,0.33247
 hcu_lane,synth_cells,19328
 hcu_lane,timed_endpoints,24394
-hcu_lane,wire_length_um,1.61191e+06
+hcu_lane,wire_length_um,1.61451e+06
 hcu_top,bench_lane_latency_cycles,34
 hcu_top,bench_output_mhits,240
 hcu_top,cell_area_um2,409211
