@@ -149,3 +149,32 @@ once their nets were routed, so one round sufficed.
    * - Clock cells
      - 876
      - 984
+
+The top
+-------
+
+The top's antenna joins (``build/pnr/hcu_top/joins/reports/join.txt``),
+two rounds:
+
+.. code-block:: text
+
+   round 1: 41940 targets, every gate and SRAM input
+   round 1: 94 of them need a diode, 28 whose metal joins a block's pin or a port with no diffusion and 66 over a ratio of 150.0
+   diodes placed 71, widest search 40.0 um; 15 joined by a path on the Metal2 grid where no join of one crossing was free
+   round 1, the router's repair on the joined nets: router violations 0, check_antennas violations 1
+   round 1, the router's own antenna repair: router violations 0, check_antennas violations 0
+   round 1: of 41940 targets, 6 over a ratio of 150.0 or joining a pin or port with no diffusion after the router, 0 of them over 180.0 or at a pin or port
+   round 2: 6 of them need a diode, 4 whose metal joins a block's pin or a port with no diffusion and 2 over a ratio of 150.0
+   round 2, the router's repair on the joined nets: router violations 0, check_antennas violations 0
+   round 2: of 41940 targets, 4 over a ratio of 150.0 or joining a pin or port with no diffusion after the router, 0 of them over 180.0 or at a pin or port
+   nets whose wires changed 173: 72 that got 73 diodes, 101 others whose wires the first session took for a join or the repair routed again; 17201 nets keep their starting wires
+   after: worst setup 0.346248 ns, worst hold 0.056808 ns (sign-off's corner capacitance)
+
+The four targets left are the gates of ``cfg_in_data`` 12, 15, 16 and 21,
+whose metal joins their port through Metal4 with no diffusion: the chip's
+wire into those ports adds to their ratio. Note that the summary line
+"targets under a ratio of 180.0 left without a diode" counts these port
+gates too. The longest drawn join is a Metal2 path of 187.08 um, and
+19 of the 71 first-round diodes have their via more than 10 um from the
+gate's pin (largest 64.6 um); 40 nets lost their wires in round 1 for the
+paths, and 8 in round 2.
