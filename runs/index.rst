@@ -322,6 +322,16 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 543,740 (sign-off)
+   * - R23
+     - 671381c (the top's joins), 7b51faa before
+     - top and its antenna ECO, on R23's lane
+     - floorplan to GDS with antenna joins; SIGNOFF PASS at ``hcu_top`` (30 checks), ``hcu_top_antenna`` failing ``frozen`` and ``goals`` (the ECO changed nothing); the stricter antenna deck: no marker at either
+     - +0.346 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 413,262 (sign-off)
 
 Sign-off runs
 -------------

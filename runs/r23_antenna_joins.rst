@@ -178,3 +178,71 @@ gates too. The longest drawn join is a Metal2 path of 187.08 um, and
 19 of the 71 first-round diodes have their via more than 10 um from the
 gate's pin (largest 64.6 um); 40 nets lost their wires in round 1 for the
 paths, and 8 in round 2.
+
+The top's antenna ECO then ran the joins once more on the top's final
+database: 4 targets in need (the same port gates), no diode placed, no
+wire changed, and the router not run.
+
+Sign-off and the stricter deck
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off
+     - Setup, hold (ns)
+     - ``power_mw``, ``cell_area_um2``
+     - Stricter deck
+   * - ``hcu_lane``
+     - ``SIGNOFF PASS``, 29 checks
+     - +0.332, +0.056
+     - 18.041, 543,740
+     - 0 markers
+   * - ``hcu_top``
+     - ``SIGNOFF PASS``, 30 checks
+     - +0.346, +0.062
+     - 99.101, 413,262
+     - 0 markers
+   * - ``hcu_top_antenna``
+     - ``SIGNOFF FAIL``: 29 passed, ``frozen`` and ``goals`` failed
+     - +0.346, +0.062
+     - 99.101, 413,262
+     - 0 markers
+
+``hcu_top_antenna`` fails because its ECO had nothing to do:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 3 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        7 of 12 items passed, 0 s
+           error nets_rerouted: this run measured no figure nets_rerouted; ...
+
+Sign-off refuses a frozen start that is the final layout itself, and the
+goals on the ECO's changes read the figures of that check. With the
+antenna joins in the top's own flow, the configuration needs a new start
+(the top's filled database before its joins, say, with the joins' own
+bound on rerouted nets), which was not built. Excerpts:
+``runs/signoff/hcu_lane_r23.txt``, ``hcu_top_r23.txt`` and
+``hcu_top_antenna_r23.txt``.
+
+The stricter deck ran by ``flow/checks/strict_antenna.sh`` on each final
+GDS, side by side with sign-off:
+
+.. code-block:: text
+
+   PASS  strict antenna hcu_lane: 0 markers, 0 at gates of the project's own logic, 0 at SRAM gates over the SRAM's own layout, 0 the kit's own inside SRAM layouts
+   PASS  strict antenna hcu_top: 0 markers, 0 at gates of the project's own logic, 0 at SRAM gates over the SRAM's own layout, 0 the kit's own inside SRAM layouts
+   PASS  strict antenna hcu_top_antenna: 0 markers, 0 at gates of the project's own logic, 0 at SRAM gates over the SRAM's own layout, 0 the kit's own inside SRAM layouts
+
+Not run
+-------
+
+- The other own checks (``make own-checks``: flat timing, hold buffers,
+  clock cells, cell usage, floorplan and scan, channels, IR split, lane
+  latency, scan shift, reset checks and the structure report), and the
+  stricter deck's self-test on the lane without its port diodes, on R23's
+  layouts. ``make signoff`` was stopped with the session before they ended.
+- The antenna margin report, the hand-off views and power reports, and a
+  second build to show that R23 repeats.

@@ -16,31 +16,31 @@ hcu_lane,timed_endpoints,24394
 hcu_lane,wire_length_um,1.61451e+06
 hcu_top,bench_lane_latency_cycles,34
 hcu_top,bench_output_mhits,240
-hcu_top,cell_area_um2,409211
+hcu_top,cell_area_um2,413262
 hcu_top,core_area_um2,8.27366e+06
 hcu_top,die_area_um2,8.36127e+06
-hcu_top,excepted_endpoints,1646
+hcu_top,excepted_endpoints,1670
 hcu_top,exceptions,11
-hcu_top,hold_slack_ns,0.050224
+hcu_top,hold_slack_ns,0.062121
 hcu_top,max_delays_ns,5
 hcu_top,period_ns,8.333
-hcu_top,power_mw,98.0789
-hcu_top,setup_slack_ns,0.297621
+hcu_top,power_mw,99.1005
+hcu_top,setup_slack_ns,0.346248
 hcu_top,synth_cells,12010
-hcu_top,timed_endpoints,20243
-hcu_top,wire_length_um,1.90549e+06
+hcu_top,timed_endpoints,20255
+hcu_top,wire_length_um,1.91976e+06
 hcu_top_antenna,bench_lane_latency_cycles,34
 hcu_top_antenna,bench_output_mhits,240
-hcu_top_antenna,cell_area_um2,409374
+hcu_top_antenna,cell_area_um2,413262
 hcu_top_antenna,core_area_um2,8.27366e+06
 hcu_top_antenna,die_area_um2,8.36127e+06
-hcu_top_antenna,excepted_endpoints,1646
+hcu_top_antenna,excepted_endpoints,1670
 hcu_top_antenna,exceptions,11
-hcu_top_antenna,hold_slack_ns,0.050225
+hcu_top_antenna,hold_slack_ns,0.062121
 hcu_top_antenna,max_delays_ns,5
 hcu_top_antenna,period_ns,8.333
-hcu_top_antenna,power_mw,98.0788
-hcu_top_antenna,setup_slack_ns,0.297621
+hcu_top_antenna,power_mw,99.1005
+hcu_top_antenna,setup_slack_ns,0.346248
 hcu_top_antenna,synth_cells,12010
-hcu_top_antenna,timed_endpoints,20243
-hcu_top_antenna,wire_length_um,1.90564e+06
+hcu_top_antenna,timed_endpoints,20255
+hcu_top_antenna,wire_length_um,1.91976e+06

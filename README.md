@@ -11,7 +11,7 @@ placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
 
 <img src="runs/top_route.png" alt="Routed top" height="280">
 
-*Release 1.3's top after its antenna ECO (R22). The lanes lie along the
+*Release 1.3's top after its antenna ECO (R23). The lanes lie along the
 south edge, the buffer SRAMs along the north edge, and the top's logic in
 the band between.*
 
@@ -19,25 +19,29 @@ Release 1.3 is in development on main: R19 built both levels from the
 repaired lane RTL with new clock and tie structure, R20 mended two lane
 antenna gates, R21 built both levels again after the coefficient command
 repair, and R22 ran the top's antenna ECO again on R21's top. R21's and
-R22's layouts give `SIGNOFF PASS` at all three configurations, but they
-break the kit's antenna rule at gates that sign-off can't see: inside
-the lane's SRAMs (236 at `u_banks/u_bank3/u_macro/A_ADDR[7]`) and, in the
-top before its ECO, at a hold buffer on a lane-driven net (234). The
-stricter antenna deck now judges both, and R23 builds both levels again
-with a last stage at each level that judges every gate as that deck does
-and draws a diode where one is needed ([record](runs/r23_antenna_joins.rst)).
-R23's lane gives `SIGNOFF PASS` and passes the stricter deck with no
-marker. Its top was still being built when this was written, so the
-figures below stay R21's and R22's. Release 1.2, the last release, is commit 5fd32c1, signed off by
+R22's layouts give `SIGNOFF PASS` at all three configurations but break
+the kit's antenna rule at gates that sign-off can't see: inside the lane's
+SRAMs (236 at `u_banks/u_bank3/u_macro/A_ADDR[7]`) and, in the top before
+its ECO, at a hold buffer on a lane-driven net (234). The stricter antenna
+deck now judges both. R23 built both levels again from a clean build
+folder with a last stage at each level that judges every gate as that
+deck does and draws a diode where one is needed
+([record](runs/r23_antenna_joins.rst)). R23's layouts pass the stricter
+deck with no marker at all three configurations. `hcu_lane` and `hcu_top`
+give `SIGNOFF PASS` (29 and 30 checks). `hcu_top_antenna` fails: the
+antenna ECO, run on a top that its own joins already protect, changes
+nothing, so sign-off's `frozen` check refuses a start that is the final
+layout itself, and the ECO's goals, which read that check's figures, fail
+with it. Release 1.2, the last release, is commit 5fd32c1, signed off by
 its release run [R16](runs/r16_release_1_2.rst), and stays buildable from
 it. Earlier releases are in the [release history](runs/history.rst).
 
 ## Targets and results
 
-The figures are R21's ([record](runs/r21_command_issue.rst)) unless a row
-names another run. The top's are those after its antenna ECO
-(`hcu_top_antenna`), from R22 ([record](runs/r22_antenna_joins.rst)),
-which ran the ECO again on R21's top.
+The figures are R23's ([record](runs/r23_antenna_joins.rst)) where a row
+names R23, and R21's ([record](runs/r21_command_issue.rst)) elsewhere:
+the own checks other than the stricter antenna deck were not run on R23.
+The top's are those after its antenna ECO (`hcu_top_antenna`).
 
 | Target | Specification | Measured | Release 1.2 (R16) |
 |---|---|---|---|
@@ -49,30 +53,30 @@ which ran the ECO again on R21's top.
 | Removed cells | none | none at any stage (`make cell-usage`) | none |
 | Line and branch coverage | 90% each, each level | lane 99.60% and 98.80%, top 99.81% and 99.25% | lane 99.60% and 98.76%, top 99.81% and 99.24% |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 and 20, top 29 and 20 | lane 28 and 20, top 29 and 19 |
-| Setup and hold, lane | no violation | +0.246 ns (shift mode, a reset recovery path; +0.515 ns in functional mode) and +0.051 ns | +0.303 and +0.048 ns |
-| Setup and hold, top | no violation | +0.298 ns and +0.050 ns | +0.284 and +0.053 ns |
+| Setup and hold, lane | no violation | +0.332 ns and +0.056 ns (R23) | +0.303 and +0.048 ns |
+| Setup and hold, top | no violation | +0.346 ns and +0.062 ns (R23) | +0.284 and +0.053 ns |
 | Hold buffers | at most 10% of cell area | lane 0.32%, top 4.07% | 1.65%, 3.42% |
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
 | Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.089%, top 0.065% and 0.061% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
-| DRC, LVS, antenna | clean | pass at both levels and after the antenna ECO (30 diodes, R22) | pass |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at all three: `hcu_lane` 29 checks and `hcu_top` 30 (R21), `hcu_top_antenna` 31 (R22). Every own check passes (R22), and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| DRC, LVS, antenna | clean | pass at all three configurations (R23) | pass |
+| Sign-off | `SIGNOFF PASS` | R23: `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30); `hcu_top_antenna` fails `frozen` and `goals` (29 passed), see above. The tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | R23's lane: no marker. R21's and R22's layouts: over at SRAM inputs at both levels, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
+| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane`, `hcu_top` or `hcu_top_antenna` (`flow/checks/strict_antenna.sh`, R23). R21's and R22's layouts: over at SRAM inputs, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
 
-| Target | Release 1.2 | R21, the top's from R22 |
+| Target | Release 1.2 | R23 (sign-off), R21 where marked |
 |---|---|---|
-| Lane `power_mw`, at most 19.0 mW | 21.296 | 17.801 |
-| Top `power_mw`, at most 110.0 mW | 123.213 | 98.079 |
-| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 535,595 |
-| Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 409,374 |
-| Lane clock buffers, at most 1,000 | 1,712 | 876 |
-| Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 2.083 and 0.307 ns |
-| Top balancing delay buffers, at most 300 | 972 | 23 |
-| Tie cells, one per eight tied pins | 4,766 and 3,300, one per pin | 616 (599 allowed) and 431 (413), pending |
-| Setup and hold slack, at least +0.100 and +0.030 ns | see above | lane +0.246 and +0.051 ns, top +0.298 and +0.050 ns |
+| Lane `power_mw`, at most 19.0 mW | 21.296 | 18.041 |
+| Top `power_mw`, at most 110.0 mW | 123.213 | 99.101 |
+| Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 543,740 |
+| Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 413,262 |
+| Lane clock buffers, at most 1,000 | 1,712 | 984 at the tree stage (R23's flow report; the structure report was not run) |
+| Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 1.933 and 0.441 ns at the tree stage (R23's flow report); 2.083 and 0.307 ns (R21's structure report) |
+| Top balancing delay buffers, at most 300 | 972 | 23 (R21) |
+| Tie cells, one per eight tied pins | 4,766 and 3,300, one per pin | 616 (599 allowed) and 431 (413), pending (R21) |
+| Setup and hold slack, at least +0.100 and +0.030 ns | see above | lane +0.332 and +0.056 ns, top +0.346 and +0.062 ns |
 
 
 ## Status
@@ -108,9 +112,18 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - Sign-off's crossing check does not judge reset-domain crossings, so the
   link reset's repair is shown by the project's own check (`make
   check-reset-domains`).
-- R23's top was still being built when this was written, so its
-  sign-off and the own checks on it have not run. R21's and R22's
-  layouts break the stricter deck as it now reads them.
+- `hcu_top_antenna` fails sign-off on R23 (`frozen` and `goals`), since
+  its ECO finds nothing left to do on a top whose own antenna joins
+  protect it. `make signoff` therefore fails. The configuration needs a
+  new start, or the ECO a new role, which was not done.
+- The own checks other than the stricter antenna deck (flat timing, hold
+  buffers, cell usage, floorplan and scan, channels, IR split, lane
+  latency, scan shift, reset checks and the structure report) were not
+  run on R23's layouts. R21's and R22's layouts break the stricter deck as
+  it now reads them.
+- Four gates of the top's `cfg_in_data` ports (12, 15, 16 and 21) join
+  their port through Metal4 with no diffusion, for want of a place for a
+  diode, so the chip's wire into those ports adds to their ratio.
 - No hand-off views or power reports were written since R16, the views
   were not compared with release 1.2's, and no second build has shown
   that a layout since R16 repeats.
