@@ -236,13 +236,26 @@ GDS, side by side with sign-off:
    PASS  strict antenna hcu_top: 0 markers, 0 at gates of the project's own logic, 0 at SRAM gates over the SRAM's own layout, 0 the kit's own inside SRAM layouts
    PASS  strict antenna hcu_top_antenna: 0 markers, 0 at gates of the project's own logic, 0 at SRAM gates over the SRAM's own layout, 0 the kit's own inside SRAM layouts
 
+Own checks
+----------
+
+``make signoff`` went on to the own checks. Every one that ended before
+this record was committed passes: flat timing (slow: setup +0.346 ns,
+hold +0.149 ns; fast: setup +1.752 ns, hold +0.060 ns), hold buffers
+(lane 0.54%, top 4.00%), cells on clock nets, cell usage at every stage,
+floorplan and scan, channels, the IR split (lane 0.051% and 0.056%, top
+0.063% and 0.060%), lane latency, scan shift at both levels, the
+four-state reset simulation and the reset-domain check. The structure
+report passes the lane's clock targets (987 clock buffers; ``core_clk``
+insertion 1.975 ns mean, 0.326 ns spread) and the top's 20 balancing
+buffers, and reads the two tie targets as open on the pending list.
+
 Not run
 -------
 
-- The other own checks (``make own-checks``: flat timing, hold buffers,
-  clock cells, cell usage, floorplan and scan, channels, IR split, lane
-  latency, scan shift, reset checks and the structure report), and the
-  stricter deck's self-test on the lane without its port diodes, on R23's
-  layouts. ``make signoff`` was stopped with the session before they ended.
+- The own checks' own run of the stricter deck, with its self-test on the
+  lane without its port diodes, had not ended when this was committed.
+  The verdicts above are from ``flow/checks/strict_antenna.sh`` run by hand
+  on each final GDS.
 - The antenna margin report, the hand-off views and power reports, and a
   second build to show that R23 repeats.

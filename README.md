@@ -38,10 +38,9 @@ it. Earlier releases are in the [release history](runs/history.rst).
 
 ## Targets and results
 
-The figures are R23's ([record](runs/r23_antenna_joins.rst)) where a row
-names R23, and R21's ([record](runs/r21_command_issue.rst)) elsewhere:
-the own checks other than the stricter antenna deck were not run on R23.
-The top's are those after its antenna ECO (`hcu_top_antenna`).
+The figures are R23's ([record](runs/r23_antenna_joins.rst)). The top's
+are those after its antenna ECO (`hcu_top_antenna`), whose layout is the
+top's own.
 
 | Target | Specification | Measured | Release 1.2 (R16) |
 |---|---|---|---|
@@ -53,29 +52,29 @@ The top's are those after its antenna ECO (`hcu_top_antenna`).
 | Removed cells | none | none at any stage (`make cell-usage`) | none |
 | Line and branch coverage | 90% each, each level | lane 99.60% and 98.80%, top 99.81% and 99.25% | lane 99.60% and 98.76%, top 99.81% and 99.24% |
 | Mutants caught | 85% of 30, 70% of 20 in control | lane 28 and 20, top 29 and 20 | lane 28 and 20, top 29 and 19 |
-| Setup and hold, lane | no violation | +0.332 ns and +0.056 ns (R23) | +0.303 and +0.048 ns |
-| Setup and hold, top | no violation | +0.346 ns and +0.062 ns (R23) | +0.284 and +0.053 ns |
-| Hold buffers | at most 10% of cell area | lane 0.32%, top 4.07% | 1.65%, 3.42% |
+| Setup and hold, lane | no violation | +0.332 ns and +0.056 ns | +0.303 and +0.048 ns |
+| Setup and hold, top | no violation | +0.346 ns and +0.062 ns; flat timing +0.346 and +0.060 ns | +0.284 and +0.053 ns |
+| Hold buffers | at most 10% of cell area | lane 0.54%, top 4.00% | 1.65%, 3.42% |
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
-| Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.089%, top 0.065% and 0.061% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
-| DRC, LVS, antenna | clean | pass at all three configurations (R23) | pass |
-| Sign-off | `SIGNOFF PASS` | R23: `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30); `hcu_top_antenna` fails `frozen` and `goals` (29 passed), see above. The tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.056%, top 0.063% and 0.060% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
+| DRC, LVS, antenna | clean | pass at all three configurations | pass |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30); `hcu_top_antenna` fails `frozen` and `goals` (29 passed), see above. Every own check that has ended passes, and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane`, `hcu_top` or `hcu_top_antenna` (`flow/checks/strict_antenna.sh`, R23). R21's and R22's layouts: over at SRAM inputs, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
+| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane`, `hcu_top` or `hcu_top_antenna` (`flow/checks/strict_antenna.sh`). R21's and R22's layouts: over at SRAM inputs, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
 
-| Target | Release 1.2 | R23 (sign-off), R21 where marked |
+| Target | Release 1.2 | R23 |
 |---|---|---|
 | Lane `power_mw`, at most 19.0 mW | 21.296 | 18.041 |
 | Top `power_mw`, at most 110.0 mW | 123.213 | 99.101 |
 | Lane `cell_area_um2`, at most 555,000 um2 | 587,372 | 543,740 |
 | Top `cell_area_um2`, at most 440,000 um2 | 455,893 | 413,262 |
-| Lane clock buffers, at most 1,000 | 1,712 | 984 at the tree stage (R23's flow report; the structure report was not run) |
-| Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 1.933 and 0.441 ns at the tree stage (R23's flow report); 2.083 and 0.307 ns (R21's structure report) |
-| Top balancing delay buffers, at most 300 | 972 | 23 (R21) |
-| Tie cells, one per eight tied pins | 4,766 and 3,300, one per pin | 616 (599 allowed) and 431 (413), pending (R21) |
+| Lane clock buffers, at most 1,000 | 1,712 | 987 |
+| Lane `core_clk` insertion at the slow corner, mean at most 2.2 ns, spread at most 0.45 ns | 3.042 and 0.684 ns | 1.975 and 0.326 ns |
+| Top balancing delay buffers, at most 300 | 972 | 20 |
+| Tie cells, one per eight tied pins | 4,766 and 3,300, one per pin | 616 (599 allowed) and 431 (413), pending |
 | Setup and hold slack, at least +0.100 and +0.030 ns | see above | lane +0.332 and +0.056 ns, top +0.346 and +0.062 ns |
 
 
@@ -116,11 +115,11 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
   its ECO finds nothing left to do on a top whose own antenna joins
   protect it. `make signoff` therefore fails. The configuration needs a
   new start, or the ECO a new role, which was not done.
-- The own checks other than the stricter antenna deck (flat timing, hold
-  buffers, cell usage, floorplan and scan, channels, IR split, lane
-  latency, scan shift, reset checks and the structure report) were not
-  run on R23's layouts. R21's and R22's layouts break the stricter deck as
-  it now reads them.
+- R21's and R22's layouts break the stricter deck as it now reads them.
+- The own checks' own run of the stricter deck, with its self-test on the
+  lane without its port diodes, had not ended when this was committed;
+  the deck's verdicts above come from ``flow/checks/strict_antenna.sh``
+  run by hand on each final GDS.
 - Four gates of the top's `cfg_in_data` ports (12, 15, 16 and 21) join
   their port through Metal4 with no diffusion, for want of a place for a
   diode, so the chip's wire into those ports adds to their ratio.
