@@ -316,10 +316,13 @@ following:
   each level, a last stage judges every gate and every SRAM input as the
   stricter copy of the kit's deck does, which counts a diffusion only at
   the layers that join it to the gate, and draws a diode onto each gate
-  that needs one (design plan, *Antenna protection*). Every input port's
-  gates have a diode joined to them below the port's layer, so the chip's
-  wire into a port adds to no gate's ratio. The chip's antenna check must
-  still run over the whole die with the block's GDS in it.
+  that needs one (design plan, *Antenna protection*). The gates of the
+  top's input ports have a diode joined to them below the port's layer,
+  so that the chip's wire into a port adds to no gate's ratio, except at
+  ``cfg_in_data`` 12, 15, 16 and 21, where no place was found (R23): the
+  chip's wire into those four ports counts against their port buffers'
+  gates. The chip's antenna check must still run over the whole die with
+  the block's GDS in it.
 - **DRC and LVS.** The chip's DRC must run with the block's GDS in place,
   since the spacing between the block's pins and edge shapes and the
   chip's wires is only known there. LVS uses ``hcu_top_lvs.v`` and the
