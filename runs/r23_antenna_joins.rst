@@ -239,8 +239,9 @@ GDS, side by side with sign-off:
 Own checks
 ----------
 
-``make signoff`` went on to the own checks. Every one that ended before
-this record was committed passes: flat timing (slow: setup +0.346 ns,
+``make signoff`` went on to the own checks (``runs/signoff/own_checks_r23.txt``),
+and ended failing only on ``hcu_top_antenna``'s sign-off. Every own check
+passes: flat timing (slow: setup +0.346 ns,
 hold +0.149 ns; fast: setup +1.752 ns, hold +0.060 ns), hold buffers
 (lane 0.54%, top 4.00%), cells on clock nets, cell usage at every stage,
 floorplan and scan, channels, the IR split (lane 0.051% and 0.056%, top
@@ -248,14 +249,12 @@ floorplan and scan, channels, the IR split (lane 0.051% and 0.056%, top
 four-state reset simulation and the reset-domain check. The structure
 report passes the lane's clock targets (987 clock buffers; ``core_clk``
 insertion 1.975 ns mean, 0.326 ns spread) and the top's 20 balancing
-buffers, and reads the two tie targets as open on the pending list.
+buffers, and reads the two tie targets as open on the pending list. The
+stricter deck in the own checks gives the same three verdicts as the runs
+by hand above, and fails the lane without its port diodes at 258 markers.
 
 Not run
 -------
 
-- The own checks' own run of the stricter deck, with its self-test on the
-  lane without its port diodes, had not ended when this was committed.
-  The verdicts above are from ``flow/checks/strict_antenna.sh`` run by hand
-  on each final GDS.
 - The antenna margin report, the hand-off views and power reports, and a
   second build to show that R23 repeats.

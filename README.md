@@ -58,9 +58,9 @@ top's own.
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
 | Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.056%, top 0.063% and 0.060% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
 | DRC, LVS, antenna | clean | pass at all three configurations | pass |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30); `hcu_top_antenna` fails `frozen` and `goals` (29 passed), see above. Every own check that has ended passes, and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30); `hcu_top_antenna` fails `frozen` and `goals` (29 passed), see above. Every own check passes, and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane`, `hcu_top` or `hcu_top_antenna` (`flow/checks/strict_antenna.sh`). R21's and R22's layouts: over at SRAM inputs, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
+| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane`, `hcu_top` or `hcu_top_antenna` (`make check-strict-antenna`), whose self-test on the lane without its port diodes fails at 258. R21's and R22's layouts: over at SRAM inputs, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
@@ -116,10 +116,6 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
   protect it. `make signoff` therefore fails. The configuration needs a
   new start, or the ECO a new role, which was not done.
 - R21's and R22's layouts break the stricter deck as it now reads them.
-- The own checks' own run of the stricter deck, with its self-test on the
-  lane without its port diodes, had not ended when this was committed;
-  the deck's verdicts above come from ``flow/checks/strict_antenna.sh``
-  run by hand on each final GDS.
 - Four gates of the top's `cfg_in_data` ports (12, 15, 16 and 21) join
   their port through Metal4 with no diffusion, for want of a place for a
   diode, so the chip's wire into those ports adds to their ratio.
