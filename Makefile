@@ -12,11 +12,6 @@ PYTHON ?= python3
 LEVELS = hcu_lane hcu_top
 CELLS = build/cells
 REPORTS = build/reports
-# The top's final layout from release 1.1 on: the antenna ECO's folder
-# (flow/backend.mk), and its sign-off run's
-ECO_PNR := build/pnr/hcu_top_antenna
-ECO_SIGNOFF := build/signoff/hcu_top_antenna
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
 # Source stamps
@@ -92,18 +87,16 @@ build/synth/hcu_top/1_synth.v: $(STAMPS)/designs/hcu_top.synth.md5 $(call src,$(
 
 # Cell usage
 # One report for every stage that has been built, from the synthesized netlist
-# to the last ECO database, the top's antenna ECO included. Every report is written before the target fails.
+# to the last database. Every report is written before the target fails.
 
 STAGE_DIRS = build/pnr build/eco
 
 cell-usage: cells
 	@status=0; \
 	for level in $(LEVELS); do \
-	  eco=; [ $$level = hcu_top ] && eco=$(ECO_PNR)/final.odb; \
-	  for design in build/synth/$$level/1_synth.v $(foreach dir,$(STAGE_DIRS),$(dir)/$$level/*.odb) $$eco; do \
+	  for design in build/synth/$$level/1_synth.v $(foreach dir,$(STAGE_DIRS),$(dir)/$$level/*.odb); do \
 	    [ -f "$$design" ] || continue; \
 	    stage=$$(basename $$design); stage=$${stage%.*}; stage=$${stage#[0-9]_}; \
-	    [ "$$design" = "$(ECO_PNR)/final.odb" ] && stage=antenna_eco; \
 	    report=$(REPORTS)/$$level/cell_usage_$$stage.txt; \
 	    if $(PYTHON) flow/cells/cell_usage.py $$design --top $$level \
 	         --removed $(CELLS)/removed_cells.txt --report $$report > /dev/null; then \
@@ -146,18 +139,12 @@ early:
 # Continuous integration
 # The physical stages add their own prerequisites to ci in flow/pnr.mk.
 
-# The two levels' function checks run side by side, four cores each. The
-# top's configuration after the antenna ECO shares the top's design and
-# bench; CI runs its lock check, with its design check, since a run in which
-# lock has nothing to compare (no locked limits beside the checkout) and
-# nothing else is judged fails.
+# The two levels' function checks run side by side, four cores each.
 
 CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: check-cell-usage-selftest check-selftests check-strict-antenna-selftest check-known-mutants test-model check-reset-x check-reset-domains check-reset-domains-selftest lane-latency synth-lane synth-top abstract-lane
 	$(MAKE) --no-print-directory -j 2 ci-function-hcu_lane ci-function-hcu_top
-	signoff run signoff/hcu_top_antenna.toml --only lock,design -D eco_goals=tests/cases/antenna_eco_goals_ci.toml \
-	  --out build/signoff-ci/hcu_top_antenna -j $(NUM_CORES)
 	$(MAKE) --no-print-directory early cell-usage
 
 ci-function-%:
@@ -176,22 +163,19 @@ lane-latency:
 -include flow/reset_domains.mk
 
 # Sign-off (after the included stages, whose paths it names)
-# make signoff builds both levels' final layouts with make, and the top's
-# antenna ECO on release 1.0's top; signs off the lane, then the top as
-# release 1.0 built it (whose levels check needs the lane's passing run),
-# and the top after the ECO (hcu_top_antenna, the released top from
-# release 1.1 on) side by side at seven threads each, recording the
-# figures; and then runs every own check on
-# the final layouts, the top's being the ECO's (own-checks,
-# flow/checks.mk). Every part runs whatever an earlier one gave, one
-# verdict line each at the end, and the target fails if any failed.
+# make signoff builds both levels' final layouts with make, antenna joins
+# included; signs off the lane, then the top (whose levels check needs the
+# lane's passing run), recording the figures; and then runs every own check
+# on the final layouts (own-checks, flow/checks.mk). Every part runs
+# whatever an earlier one gave, one verdict line each at the end, and the
+# target fails if any failed.
 
-SIGNOFF_CONFIGS = hcu_lane hcu_top hcu_top_antenna
+SIGNOFF_CONFIGS = hcu_lane hcu_top
 
-signoff: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef $(TOP_PNR)/final.gds $(ECO_PNR)/final.gds
+signoff: $(LANE_PNR)/final.gds $(LANE_PNR)/views/hcu_lane.lef $(TOP_PNR)/final.gds
 	@mkdir -p $(CHECKS)/own; status=0; \
 	$(MAKE) --no-print-directory signoff-level-hcu_lane || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=7 signoff-level-hcu_top signoff-level-hcu_top_antenna || status=1; \
+	$(MAKE) --no-print-directory signoff-level-hcu_top || status=1; \
 	$(MAKE) --no-print-directory own-checks > $(CHECKS)/own/own_checks.log 2>&1 || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  verdict=$$(grep -E "^SIGNOFF [A-Z]+" $(CHECKS)/own/signoff_$$config.log | tail -1); \

@@ -131,10 +131,8 @@ $(LANE_VIEWS)/hcu_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/hcu_la
 scan-shift-lane: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
 	tests/scan_shift/run.sh hcu_lane
 
-# The top's final netlist is the antenna ECO's (ECO_PNR, below), which
-# keeps release 1.0's chains
-scan-shift-top: $(ECO_PNR)/final.v $(TOP_PNR)/scan_chains.txt $(LANE_PNR)/final.v
-	TOP_NETLIST=$(ECO_PNR)/final.v tests/scan_shift/run.sh hcu_top
+scan-shift-top: $(TOP_PNR)/final.v $(TOP_PNR)/scan_chains.txt $(LANE_PNR)/final.v
+	TOP_NETLIST=$(TOP_PNR)/final.v tests/scan_shift/run.sh hcu_top
 
 # The shift test must fail on a chain description whose length is one off
 scan-shift-selftest: $(LANE_PNR)/final.v $(LANE_PNR)/scan_chains.txt
@@ -211,6 +209,8 @@ $(TOP_PNR)/10_eco.odb: $(TOP_PNR)/10_eco1.odb $(TOP_PNR)/10_eco1.spef $(call src
     $(BACKEND_COMMON)
 	$(call run_top_backend,top_eco2,10_eco2)
 
+$(TOP_PNR)/10_eco.spef: $(TOP_PNR)/10_eco.odb ;
+
 $(TOP_PNR)/11_fill.odb: $(TOP_PNR)/10_eco.odb $(call src,$(BACKEND_SCRIPTS)/finish.tcl) $(BACKEND_COMMON)
 	mkdir -p $(TOP_PNR)/logs && flow/stage_timer.sh $(TOP_PNR)/logs/11_fill env $(TOP_BACKEND_ENV) FINISH_TO=11_fill \
 	  $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit -log $(TOP_PNR)/logs/11_fill.log \
@@ -223,17 +223,3 @@ $(TOP_PNR)/final.gds: $(TOP_PNR)/11_fill.odb $(TOP_PNR)/10_eco.spef $(LANE_PNR)/
 	done
 
 $(TOP_PNR)/final.odb $(TOP_PNR)/final.def $(TOP_PNR)/final.v $(TOP_PNR)/final.spef: $(TOP_PNR)/final.gds ;
-
-# Antenna ECO on the released top
-# Reads the top's final database and runs the antenna joins on it again,
-# into $(ECO_PNR), which from here on holds the top's final views. The
-# stages above are left as they are, so that make still rebuilds the top's
-# own final database.
-
-.PHONY: antenna-eco-top
-antenna-eco-top: $(ECO_PNR)/final.gds
-
-$(ECO_PNR)/final.gds: $(TOP_PNR)/final.odb $(TOP_PNR)/final.spef $(LANE_PNR)/final.gds $(JOIN_SCRIPTS) $(BACKEND_COMMON)
-	$(call antenna_joins,$(TOP_BACKEND_ENV),$(ECO_PNR),final,$(TOP_PNR)/final.spef,antenna_eco)
-
-$(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.gds ;

@@ -37,11 +37,11 @@ check-channels:
 check-ir-split:
 	$(PYTHON) flow/checks/ir_split.py --work $(CHECKS)/ir_split \
 	  --level hcu_lane build/signoff/hcu_lane build/pnr/hcu_lane/final.odb \
-	  --level hcu_top $(ECO_SIGNOFF) $(ECO_PNR)/final.odb
+	  --level hcu_top build/signoff/hcu_top $(TOP_PNR)/final.odb
 
-# Both corners are run before the target fails. The top is the antenna
-# ECO's, as its sign-off run resolved it.
-FLAT_TOP_OUT ?= $(ECO_SIGNOFF)
+# Both corners are run before the target fails. The top is read as its
+# sign-off run resolved it.
+FLAT_TOP_OUT ?= build/signoff/hcu_top
 check-flat-timing: cells
 	@mkdir -p $(CHECKS); status=0; \
 	for corner in slow fast; do \
@@ -103,18 +103,16 @@ check-selftests: cells $(SMALL_CASES) $(CHECKS)/cases/channels_wide.odb
 	@$(call expect_failure,env FLAT_LANE_OUT=$(CHECKS)/selftest/no_run FLAT_CORNER=slow \
 	  $(STA) -no_init -no_splash -exit flow/checks/flat_timing.tcl,flat_timing,FAIL  flat timing slow: missing)
 
-# Own checks on the final layouts of both levels (make signoff). Where a
-# check reads one top, it is the antenna ECO's ($(ECO_PNR)); the stricter
-# antenna deck reads the top before the ECO as well.
+# Own checks on the final layouts of both levels (make signoff).
 # Each check runs to its end, whatever the others gave, with its output in
 # build/checks/own/NAME.log, and prints one line: its verdict and the
 # verdict lines it wrote. The target fails at the end if any failed.
 OWN_CHECKS := \
   flat-timing:check-flat-timing \
   hold-buffers-lane:check-hold-buffers@LEVEL=hcu_lane \
-  hold-buffers-top:check-hold-buffers@LEVEL=hcu_top@CHECK_DB=$(ECO_PNR)/final.odb \
+  hold-buffers-top:check-hold-buffers@LEVEL=hcu_top@CHECK_DB=$(TOP_PNR)/final.odb \
   clock-cells-lane:check-clock-cells@LEVEL=hcu_lane \
-  clock-cells-top:check-clock-cells@LEVEL=hcu_top@CHECK_DB=$(ECO_PNR)/final.odb \
+  clock-cells-top:check-clock-cells@LEVEL=hcu_top@CHECK_DB=$(TOP_PNR)/final.odb \
   cell-usage:cell-usage \
   floorplan-and-scan:check-floorplan-final \
   channels:check-channels \
@@ -140,10 +138,10 @@ own-checks:
 	exit $$status
 
 # The stricter copy of the kit's antenna deck (flow/checks/strict_antenna.sh)
-# on the three signed-off layouts: the lane, the top before its antenna ECO
-# and the ECO's top. It also runs on a copy of the lane's GDS without the
-# diodes that global routing puts beside the gates of its input ports, on
-# which it must fail at gates of own logic. The four runs go side by side;
+# on the two signed-off layouts, the lane and the top. It also runs on a
+# copy of the lane's GDS without the diodes that global routing puts beside
+# the gates of its input ports, on which it must fail at gates of own
+# logic. The three runs go side by side;
 # each prints its lines, and the target fails at the end if any verdict is
 # wrong. The top runs get the lane's DEF to name the SRAMs inside the lane.
 STRICT_ANTENNA := $(CHECKS)/strict_antenna
@@ -159,10 +157,9 @@ check-strict-antenna:
 	  { echo "FAIL  strict antenna self-test: no lane GDS without its port diodes"; cat $(STRICT_ANTENNA)/strip_diodes.log; exit 1; }; \
 	$(call strict_antenna,hcu_lane,$(LANE_PNR)/final.gds,$(LANE_PNR)/final.def) & lane=$$!; \
 	$(call strict_antenna,hcu_top,$(TOP_PNR)/final.gds,$(TOP_PNR)/final.def,hcu_lane=$(LANE_PNR)/final.def) & top=$$!; \
-	$(call strict_antenna,hcu_top_antenna,$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def,hcu_lane=$(LANE_PNR)/final.def) & eco=$$!; \
 	$(call strict_antenna,without_port_diodes,$(STRICT_BAD_GDS),$(LANE_PNR)/final.def) & old=$$!; \
-	status=0; wait $$lane || status=1; wait $$top || status=1; wait $$eco || status=1; \
-	for run in hcu_lane hcu_top hcu_top_antenna; do \
+	status=0; wait $$lane || status=1; wait $$top || status=1; \
+	for run in hcu_lane hcu_top; do \
 	  grep -E "^(own logic|SRAM gate|kit's own|strict antenna deck)" $(STRICT_ANTENNA)/$$run.log; \
 	  grep -E "^(PASS|FAIL)  strict antenna" $(STRICT_ANTENNA)/$$run.log || \
 	    { echo "FAIL  strict antenna $$run: no verdict, see $(STRICT_ANTENNA)/$$run.log"; status=1; }; \
@@ -230,7 +227,7 @@ report-antenna-margin:
 	  $(MARGIN_BAD_GDS) > $(ANTENNA_MARGIN)/strip_diodes.log 2>&1 || \
 	  { echo "FAIL  antenna margin self-test: no lane GDS without its port diodes"; cat $(ANTENNA_MARGIN)/strip_diodes.log; exit 1; }; \
 	$(call antenna_margin,hcu_lane,$(LANE_PNR)/final.gds,$(LANE_PNR)/final.def,hcu_lane) & lane=$$!; \
-	$(call antenna_margin,hcu_top,$(ECO_PNR)/final.gds,$(ECO_PNR)/final.def,hcu_top) & top=$$!; \
+	$(call antenna_margin,hcu_top,$(TOP_PNR)/final.gds,$(TOP_PNR)/final.def,hcu_top) & top=$$!; \
 	$(call antenna_margin,hcu_lane,$(MARGIN_BAD_GDS),$(LANE_PNR)/final.def,without_port_diodes) & old=$$!; \
 	status=0; wait $$lane || status=1; wait $$top || status=1; \
 	for run in hcu_lane hcu_top; do \

@@ -41,24 +41,13 @@ $(HANDOFF_DIR)/hcu_lane/views.done: $(LANE_PNR)/final.odb $(LANE_PNR)/final.gds 
 	touch $@
 
 # The top's models and budgets count the lanes by the views it was built on.
-# The top's views come from the antenna ECO's database (release 1.1);
-# release 1.0's are written as well, into release_1.0/, so that the two
-# releases' pins and port arcs can be compared (release_compare.py).
 TOP_VIEW_INPUTS := $(HANDOFF_COMMON) \
     $(TOP_LANE_VIEWS)/hcu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/hcu_lane_$(corner).lib) \
     $(call src,flow/sdc/hcu_top_func.sdc flow/sdc/hcu_top_shift.sdc)
 
-$(HANDOFF_DIR)/hcu_top/views.done: $(ECO_PNR)/final.odb $(ECO_PNR)/final.gds $(TOP_VIEW_INPUTS)
-	$(call handoff_views,hcu_top,$(TOP_ENV) PNR_DIR=$(ECO_PNR),$(ECO_PNR))
-	touch $@
-
-$(HANDOFF_DIR)/release_1.0/hcu_top/views.done: $(TOP_PNR)/final.odb $(TOP_PNR)/final.gds $(TOP_VIEW_INPUTS)
-	$(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_DIR)/release_1.0 release-1.0-top-views
-	touch $@
-
-.PHONY: release-1.0-top-views
-release-1.0-top-views:
+$(HANDOFF_DIR)/hcu_top/views.done: $(TOP_PNR)/final.odb $(TOP_PNR)/final.gds $(TOP_VIEW_INPUTS)
 	$(call handoff_views,hcu_top,$(TOP_ENV),$(TOP_PNR))
+	touch $@
 
 # Release 1.3's views are also compared with release 1.2's, written by
 # 'make handoff' in a checkout of release 1.2 (commit 5fd32c1): give their
@@ -72,8 +61,7 @@ handoff_readback = env $(PNR_ENV) $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/readback.
 handoff_top_readback = $(call handoff_readback,hcu_top,--block-views $(HANDOFF_DIR)/hcu_lane --block hcu_lane $(1))
 
 # Every check runs before the target fails
-handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done \
-    $(HANDOFF_DIR)/release_1.0/hcu_top/views.done
+handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done
 	@status=0; \
 	for level in hcu_lane hcu_top; do \
 	  start=$$(date +%s); \
@@ -83,8 +71,6 @@ handoff: $(HANDOFF_DIR)/hcu_lane/views.done $(HANDOFF_DIR)/hcu_top/views.done \
 	done; \
 	env $(PNR_ENV) $(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/liberty_compare.py --dir $(HANDOFF_DIR)/hcu_top \
 	  --output $(HANDOFF_DIR)/hcu_top/liberty_compare.txt || status=1; \
-	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/release_compare.py --old $(HANDOFF_DIR)/release_1.0/hcu_top \
-	  --new $(HANDOFF_DIR)/hcu_top --level hcu_top --output $(HANDOFF_DIR)/hcu_top/release_compare.txt || status=1; \
 	if [ -z "$(PREVIOUS_VIEWS)" ]; then \
 	  echo "FAIL  release compare: no views of the previous release (PREVIOUS_VIEWS)"; status=1; \
 	else for level in hcu_lane hcu_top; do \

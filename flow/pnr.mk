@@ -91,8 +91,7 @@ $(TOP_PNR)/5_place.odb: $(TOP_PNR)/4_pdn.odb $(call src,$(PNR_SCRIPTS)/place.tcl
 # Floorplan and scan targets, the top's output region among them, on each
 # level's placed database, in CI as well. CI places the top on the placed
 # lane's abstract, in a folder of its own. check-floorplan-final holds both
-# levels' final databases (the top's antenna ECO's) to the same targets
-# (make signoff).
+# levels' final databases to the same targets (make signoff).
 .PHONY: check-floorplan-top check-floorplan-top-ci check-floorplan-final
 ci: check-floorplan check-floorplan-top-ci
 
@@ -132,5 +131,5 @@ check-floorplan-top-selftest: check-floorplan-top-ci
 check-floorplan-final:
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_LANE_DB=$(LANE_PNR)/final.odb || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-top CHECK_TOP_DB=$(ECO_PNR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-top CHECK_TOP_DB=$(TOP_PNR)/final.odb || status=1; \
 	exit $$status

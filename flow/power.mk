@@ -1,10 +1,10 @@
 # Power by group and corner with the workload's activity (flow/power/)
 # The reports read the final netlists and extractions as they stand and
 # build none of them. The lane's last extraction is that of its hold ECO,
-# which its finish stage reads (backend.mk); the top's is the antenna ECO's.
+# which its finish stage reads (backend.mk); the top's is its final one.
 
 POWER_LANE_ENV = POWER_LANE_NETLIST=$(LANE_PNR)/final.v POWER_LANE_SPEF=$(LANE_PNR)/11_hold.spef
-POWER_TOP_ENV = $(POWER_LANE_ENV) POWER_TOP_NETLIST=$(ECO_PNR)/final.v POWER_TOP_SPEF=$(ECO_PNR)/final.spef
+POWER_TOP_ENV = $(POWER_LANE_ENV) POWER_TOP_NETLIST=$(TOP_PNR)/final.v POWER_TOP_SPEF=$(TOP_PNR)/final.spef
 POWER_SELFTEST := build/power/selftest
 
 .PHONY: report-power report-power-lane report-power-top report-power-selftest

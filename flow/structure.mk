@@ -1,13 +1,13 @@
 # Structure report: the next release's targets that sign-off does not
-# measure, on each level's final layout (the top's is the antenna ECO's).
+# measure, on each level's final layout.
 # It reads what the stages left and builds none of them.
 
 .PHONY: report-structure report-structure-lane report-structure-top report-structure-selftest
 
 STRUCTURE_LANE_DB ?= $(LANE_PNR)/final.odb
 STRUCTURE_LANE_SPEF ?= $(LANE_PNR)/11_hold.spef
-STRUCTURE_TOP_DB ?= $(ECO_PNR)/final.odb
-STRUCTURE_TOP_SPEF ?= $(ECO_PNR)/final.spef
+STRUCTURE_TOP_DB ?= $(TOP_PNR)/final.odb
+STRUCTURE_TOP_SPEF ?= $(TOP_PNR)/final.spef
 
 # environment, database, SPEF, report. The report ends in a verdict line; a
 # run that wrote none gets a failing one.

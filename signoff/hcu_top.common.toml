@@ -1,7 +1,6 @@
-# Top level with four hardened lanes: what the top's configurations share
-# (signoff/hcu_top.toml for the top as release 1.0 built it,
-# signoff/hcu_top_antenna.toml for the top after the antenna ECO). Each of
-# them includes the locked limits and this file, and names its own layout.
+# Top level with four hardened lanes: the design, modes and checks of the
+# top's configuration. signoff/hcu_top.toml includes the locked limits and
+# this file, and names the layout.
 design = "designs/hcu_top.json"
 patience = 4
 

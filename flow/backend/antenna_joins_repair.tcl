@@ -215,18 +215,6 @@ set channel [open $reports/$prefix.txt w]
 puts $channel [join $summary "\n"]
 close $channel
 
-# The stage's own bound for sign-off's frozen check of the top's antenna
-# ECO: no net rerouted but those whose wires this stage changed.
-# signoff/hcu_top_antenna.toml includes this file.
-set channel [open $out_dir/goals.toml w]
-puts $channel "# Written by flow/backend/antenna_joins_repair.tcl: the nets whose wires the"
-puts $channel "# antenna joins changed (given diodes, or routed again where a diode's join took"
-puts $channel "# their wires' place), as a bound on sign-off's own count of rerouted nets"
-puts $channel "\[\[goal\]\]"
-puts $channel "figure = \"nets_rerouted\""
-puts $channel "max = $touched_nets"
-close $channel
-
 # GDS, as the finishing stage streams it
 set kit $::env(PDK_ROOT)/ihp-sg13g2
 set klayout_tech $kit/libs.tech/klayout/tech

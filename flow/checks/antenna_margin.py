@@ -17,13 +17,13 @@ METAL_KEYS = ["m1_ratio", "sum_m1_m2", "sum_m1_m3", "sum_m1_m4", "sum_m1_m5", "s
 VIA_KEYS = ["sum_v1", "sum_v1_v2", "sum_v1_v3", "sum_v1_v4", "sum_v1_tv1", "sum_v1_tv2"]
 RULES = {f"Ant.b_{m}": (k, 200.0) for m, k in zip(METALS, METAL_KEYS)}
 RULES.update({f"Ant.d_{v}": (k, 20.0) for v, k in zip(VIAS, VIA_KEYS)})
-ECO_DIODE = "antenna_eco_diode_"
+JOIN_DIODE = "join_diode_"
 LANE_DIODE = "lane_diode_"
 LANE_INSTANCE = "u_lane"
 
 
 def eco_gates(path, components):
-    """Instances on the DEF nets that hold an ECO diode, and for each diode
+    """Instances on the DEF nets that hold a diode of the antenna joins, and for each diode
     the gate it was placed for: the nearest instance of the project's logic
     on its net"""
     text = open(path).read()
@@ -37,19 +37,19 @@ def eco_gates(path, components):
     for entry in section.group(1).split(";"):
         head = entry.split("+", 1)[0]
         pins = [inst.replace("\\", "") for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
-        diodes = [inst for inst in pins if inst.startswith(ECO_DIODE)]
+        diodes = [inst for inst in pins if inst.startswith(JOIN_DIODE)]
         if not diodes:
             continue
         nets += 1
         logic = [inst for inst in pins if inst != "PIN" and inst in origin
-                 and not inst.startswith(ECO_DIODE) and not inst.startswith(LANE_DIODE)
+                 and not inst.startswith(JOIN_DIODE) and not inst.startswith(LANE_DIODE)
                  and not inst.startswith(LANE_INSTANCE)]
         on_nets.update(logic)
         for diode in diodes:
             if diode not in origin:
-                raise CheckError(f"ECO diode {diode} is not placed in {path}")
+                raise CheckError(f"joins' diode {diode} is not placed in {path}")
             if not logic:
-                raise CheckError(f"ECO diode {diode} is on a net without a gate of own logic")
+                raise CheckError(f"joins' diode {diode} is on a net without a gate of own logic")
             dx, dy = origin[diode]
             targets[diode] = min(logic, key=lambda inst: abs(origin[inst][0] - dx) + abs(origin[inst][1] - dy))
     return on_nets, targets, nets
@@ -75,11 +75,11 @@ def main():
         components = def_components(args.def_file, lef_sizes(args.lef), layout)
         protected, targets, diode_nets = eco_gates(args.def_file, components)
         target_gates = set(targets.values())
-        target_worst = {}  # ECO target gate -> (Metal2 ratio, cumulative ratio)
+        target_worst = {}  # joins' target gate -> (Metal2 ratio, cumulative ratio)
         in_sram = 0
         other_rules = {}
         worst = {}      # rule -> (ratio, holder) over own gates
-        worst_eco = {}  # rule -> (ratio, holder) over gates on ECO diode nets
+        worst_eco = {}  # rule -> (ratio, holder) over gates on joins' diode nets
         count = {}
         count_eco = {}
         over = []
@@ -122,7 +122,7 @@ def main():
         print(f"FAIL  antenna margin {level}: {error}")
         return 1
     print(f"{len(markers)} markers at {args.fraction} of the limits; {in_sram} inside kit SRAM layouts")
-    print(f"{len(protected)} gates of own logic on {diode_nets} nets that carry an antenna ECO diode, "
+    print(f"{len(protected)} gates of own logic on {diode_nets} nets that carry a diode of the antenna joins, "
           f"{len(targets)} diodes for {len(target_gates)} gates")
     for rule, (key, limit) in RULES.items():
         line = f"{rule:16s} limit {limit:6.1f}: "
@@ -133,15 +133,15 @@ def main():
             line += f"no own gate at {args.fraction * limit:.1f} or more"
         if rule in worst_eco:
             ratio, holder = worst_eco[rule]
-            line += f"; on ECO diode nets {count_eco[rule]}, largest {ratio:.1f} at {holder}"
+            line += f"; on joins' diode nets {count_eco[rule]}, largest {ratio:.1f} at {holder}"
         else:
-            line += "; none on ECO diode nets"
+            line += "; none on joins' diode nets"
         print(line)
     by_gate = {}
     for diode, gate in sorted(targets.items()):
         by_gate.setdefault(gate, []).append(diode)
     for gate, (metal2, cumulative) in sorted(target_worst.items(), key=lambda item: -item[1][1]):
-        print(f"ECO diode's gate marked: {gate}, Metal1 to Metal2 {metal2:.1f}, cumulative {cumulative:.1f} "
+        print(f"joins' diode's gate marked: {gate}, Metal1 to Metal2 {metal2:.1f}, cumulative {cumulative:.1f} "
               f"({cumulative / 200.0:.0%} of the limit); diode {' '.join(by_gate[gate])}")
     for holder, share in sorted(near.items(), key=lambda item: -item[1]):
         print(f"own gate at 90% of a limit or more: {holder}, {share:.1%}")
@@ -156,8 +156,8 @@ def main():
         return 1
     eco_largest = max((r / RULES[k][1] for k, (r, _) in worst_eco.items()), default=0.0)
     print(f"REPORT  antenna margin {level}: largest own-gate ratio {largest:.1%} of its limit, "
-          f"{len(near)} own gates at 90% or more, on ECO diode nets {eco_largest:.0%}, "
-          f"{len(target_worst)} of the ECO diodes' {len(target_gates)} gates marked "
+          f"{len(near)} own gates at 90% or more, on joins' diode nets {eco_largest:.0%}, "
+          f"{len(target_worst)} of the joins' diodes' {len(target_gates)} gates marked "
           f"(only ratios at {args.fraction:.0%} or more are marked)")
     return 0
 

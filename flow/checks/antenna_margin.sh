@@ -29,7 +29,7 @@ start=$(date +%s)
 klayout -b -r "$work/margin.drc" -rd input="$gds" -rd topcell="$level" -rd report="$work/antenna.lyrdb" -rd threads=4 \
   > "$work/deck.log" 2>&1 || fail "the deck stopped (exit $?), see $work/deck.log"
 echo "antenna margin deck (limits x $fraction) on $gds: $(( $(date +%s) - start )) s"
-# Lists the largest ratios at own gates and the marked gates that the ECO
+# Lists the largest ratios at own gates and the marked gates that the antenna joins
 # gave a diode. Besides a deck that can't run, it fails only where an own
 # gate reaches the kit's limit.
 "${PYTHON_EXE:-python3}" "$(dirname "$0")/antenna_margin.py" --level "$level" --gds "$gds" --def "$def" \
