@@ -20,7 +20,9 @@ the write pointer's copies apart, and a coefficient command can wait for
 ever behind a FIFO of hits. The repaired design was built and signed off
 as R21, a development build of release 1.3, whose views differ from
 release 1.2's at every level, so a chip must take new GDS, LVS netlists and
-timing models at both levels from release 1.3.
+timing models at both levels from release 1.3. On main, the top's layout is
+the final layout of the top's own flow, which ends with its antenna joins;
+no ECO follows it.
 
 Placement and orientation
 -------------------------
@@ -420,7 +422,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases
-(the top's being the antenna ECO's from release 1.1 on) into
+(in releases 1.1 and 1.2 the top's was the antenna ECO's; on main it is the
+top's own final database) into
 ``build/handoff/hcu_lane/`` and ``build/handoff/hcu_top/``, and then
 reads every view back with the tool that consumes it. Each level's folder
 contains:
@@ -500,19 +503,20 @@ timing models, sign-off's parasitics and the project's constraints. Every
 group must agree within 2% of its clock's period. The table is written to
 ``build/handoff/hcu_top/liberty_compare.txt``.
 
-The views of release 1.0's top are written beside them into
-``build/handoff/release_1.0/hcu_top/``, and the two releases' LEF pins and
-shapes and Liberty pins, arcs and values are compared
-(``flow/handoff/release_compare.py``). The comparison fails on any
-difference in pins, shapes or arcs, and lists every moved value. ``make
-handoff-selftest`` also shows it failing on a pin shape moved by 0.2 um
-and on a hold constraint moved by 10 ps. In R16 the views of both levels
-and their read-back pass, and the top's Liberty is within 0.061 ns of its
-own timing on every port group. Against release 1.0's views from the same
-build, the top's LEF has the same 392 pins and 774 shapes, and each
-Liberty model the same 392 pins and 614 arcs, with 542 values moved at the
-slow corner by at most 9.1 ps. Writing both levels' views and release
-1.0's top views took 717 s, and reading them back 181 s (R16).
+Given the folder of an earlier release's views (``PREVIOUS_VIEWS``), each
+level's LEF pins and shapes and Liberty pins, arcs and values are compared
+with that release's (``flow/handoff/release_compare.py``). The comparison
+fails on any difference in pins, shapes or arcs, and lists every moved
+value. ``make handoff-selftest`` also shows it failing on a pin shape moved
+by 0.2 um and on a hold constraint moved by 10 ps. In R16 (release 1.2,
+whose build also wrote the views of release 1.0's top beside its own) the
+views of both levels and their read-back pass, and the top's Liberty is
+within 0.061 ns of its own timing on every port group. Against release
+1.0's views from the same build, the top's LEF has the same 392 pins and
+774 shapes, and each Liberty model the same 392 pins and 614 arcs, with
+542 values moved at the slow corner by at most 9.1 ps. Writing both
+levels' views and release 1.0's top views took 717 s, and reading them
+back 181 s (R16). No views were written on main since R16.
 
 Known weaknesses
 ----------------

@@ -423,9 +423,9 @@ Joins
 
 Every net keeps its wire, but for the few that a join must cross (below).
 A net that is routed again takes other tracks beside other neighbours, and
-the timing moves with it. Release 1.1's form of the top's ECO did that, and
-the top's models moved by up to 523 ps at ``scan_out[6]``, whose port
-buffer's input net lost 148 fF of coupling (run R13).
+the timing moves with it. In run R13, where a top's nets were routed
+again, the top's models moved by up to 523 ps at ``scan_out[6]``, whose
+port buffer's input net lost 148 fF of coupling.
 
 The stage draws each diode's join into its gate's net itself: a Via1 on the
 diode's pin, on a Metal2 track, and Metal2 from there to the piece. Metal2
@@ -476,20 +476,6 @@ port budgets count from estimated clock arrivals. The timing after the
 stage is reported by a last session that opens the final database with its
 extraction, as the other stages open a routed database.
 
-The top's antenna ECO
-~~~~~~~~~~~~~~~~~~~~~
-
-The released top is signed off as ``hcu_top_antenna``, after an ECO that
-runs the antenna joins once more on the top's final database, into a
-folder of its own. On a top whose own stage left no target in need, it
-places no diode and changes no wire. The stage compares every wire with
-the starting database's and counts the nets it changed, the nets given
-diodes and those that lost their wires to a join or that the repair routed
-again. It writes that count as a goal on sign-off's count of rerouted nets
-for ``hcu_top_antenna``. Sign-off's ``frozen`` check compares the result
-with the top's final database from the same build, and no logic cell may
-be added, removed, resized or moved.
-
 The stricter antenna deck
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -502,8 +488,7 @@ exactly four lines of the kit's deck (the diode flag, the ratio's inputs
 and formula, and the deck's own folder). Any other count means that the
 kit's deck is not the one it was written for, and the check fails.
 
-The deck runs on the final GDS of the lane, of the top and of the top
-after its ECO. A marker at a gate of the project's own logic fails the
+The deck runs on the final GDS of the lane and of the top. A marker at a gate of the project's own logic fails the
 check. A marker at a gate inside one of the kit's SRAM layouts fails it
 too, unless the deck marks the same gate, at the same ratio or higher, on
 the SRAM's own layout run alone. It marks none on either master, so every
@@ -520,6 +505,6 @@ Ant.d) scaled to a quarter, so every gate at a quarter of a limit or more
 is marked with its ratios. The poly and contact rules (Ant.a and Ant.c)
 keep the kit's limits, since no diode can guard them and their markers
 carry no ratio. The report lists the largest ratios at gates of the
-project's own logic and the marked gates that the ECO gave a diode. It
+project's own logic and the marked gates that the antenna joins gave a diode. It
 fails where a deck or its report can't be made or read, and where an own
 gate reaches the kit's limit.

@@ -336,17 +336,15 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
 Sign-off runs
 -------------
 
-``make signoff`` builds both levels and the top's antenna ECO, and signs
-off three configurations: ``hcu_lane``, ``hcu_top`` (the top's own final
-database, whose ``levels`` check needs the lane's passing run) and
-``hcu_top_antenna`` (the top after the ECO). The two tops run side by side
-at seven threads each. The project's own checks then run on the final
-layouts, the top's being the ECO's except where a check names both
-(``make own-checks``):
+``make signoff`` builds both levels, each ending with its antenna joins,
+and signs off two configurations: ``hcu_lane`` and ``hcu_top`` (the top's
+own final database, whose ``levels`` check needs the lane's passing run).
+The project's own checks then run on the final layouts (``make
+own-checks``):
 
 - flat timing at both corners
 - hold-buffer area and cells on clock nets at each level
-- cell usage at every stage, from synthesis to the antenna ECO
+- cell usage at every stage, from synthesis to the final database
 - floorplan and scan on both final databases (start utilization, halos,
   pins, the top's output region, layers, scan flops)
 - channel widths, and the IR split with current density
@@ -355,19 +353,20 @@ layouts, the top's being the ECO's except where a check names both
 - the reset-domain check of the lane RTL (``link_rst_n``)
 - the structure report against release 1.3's targets, where a missed item
   on ``signoff/pending`` reads OPEN
-- the stricter antenna deck on the lane, on the top before its ECO and on
-  the top after it (``flow/checks/strict_antenna.sh``, made in ``build/``
-  at run time), failing at a gate of own logic and at a gate inside an
-  SRAM that the deck does not mark on the SRAM's own layout, with its
-  self-test on a copy of the lane's GDS without its input ports' diodes
+- the stricter antenna deck on the lane's and the top's final GDS
+  (``flow/checks/strict_antenna.sh``, made in ``build/`` at run time),
+  failing at a gate of own logic and at a gate inside an SRAM that the
+  deck does not mark on the SRAM's own layout, with its self-test on a
+  copy of the lane's GDS without its input ports' diodes
 
-Sign-off covers, at the lane, at the top and at the top after the ECO, the testbench on RTL and gate netlists, coverage,
-mutants, equivalence, structure, clock-domain crossings, setup and hold in
-both modes at three corners with extracted parasitics, port budgets, slew,
-capacitance and fanout, placement, routing, the power grid, power and
-static IR drop, antennas as the router's checker sees them, DRC and LVS,
-the die-area goals and, after the ECO, what the ECO must leave unchanged.
-The own checks cover what it does not measure.
+Sign-off covers, at the lane and at the top, the testbench on RTL and gate
+netlists, coverage, mutants, equivalence, structure, clock-domain
+crossings, setup and hold in both modes at three corners with extracted
+parasitics, port budgets, slew, capacitance and fanout, placement,
+routing, the power grid, power and static IR drop, antennas as the
+router's checker sees them, DRC and LVS, the die-area goals, and at the
+top release 1.3's power, area and slack goals. The own checks cover what
+it does not measure.
 
 Every part runs whatever an earlier one gave. ``make signoff`` prints one
 line for each sign-off verdict and each own check, keeps each output under
@@ -376,17 +375,7 @@ stage appends its wall time and thread count to
 ``build/stage_times.txt``. ``make report-antenna-margin``
 (``flow/checks/antenna_margin.sh``) is a report and not part of ``make
 signoff``. It runs three decks side by side at four threads each, on both
-levels' final GDS and on the top before its ECO, in about 11 minutes (R16).
-
-``signoff/hcu_top_antenna.toml`` includes the top's locked limits and the
-settings that both tops share (``signoff/hcu_top.common.toml``). It adds a
-``[frozen]`` table whose start is the top's final database from the same
-build, and two goals. No logic cell may be added, removed, resized or
-moved (sign-off counts logic cells, so the diodes are not among them), and
-no more nets may be rerouted than the ECO changed, a bound that the ECO
-writes into ``build/pnr/hcu_top_antenna/goals.toml`` from its own count of
-changed wires. CI's lock run names an empty goals file instead
-(``tests/cases/antenna_eco_goals_ci.toml``).
+levels' final GDS and on the lane's GDS without its input ports' diodes.
 
 A configuration's run is made by ``make signoff-level-NAME``. It is not
 repeated when its last run passed, or failed only on pending items, and
