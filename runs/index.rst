@@ -332,6 +332,26 @@ otherwise. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0 (sign-off drc, lvs)
      - 413,262 (sign-off)
+   * - R24
+     - 7cbbcfc
+     - lane, from a clean checkout and an empty build folder
+     - ``make signoff``: synthesis to views with antenna joins, SIGNOFF PASS (29 checks), every own check passing
+     - +0.332 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 543,740 (sign-off)
+   * - R24
+     - 7cbbcfc
+     - top, in the same run, without the antenna ECO
+     - synthesis to GDS with antenna joins, SIGNOFF PASS (30 checks, with release 1.3's top goals), the stricter antenna deck: no marker at either level; ``make signoff`` exit 0
+     - +0.346 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 413,262 (sign-off)
 
 Sign-off runs
 -------------
@@ -416,4 +436,5 @@ Records
    r21_command_issue
    r22_antenna_joins
    r23_antenna_joins
+   r24_no_antenna_eco
    history

@@ -29,18 +29,3 @@ hcu_top,setup_slack_ns,0.346248
 hcu_top,synth_cells,12010
 hcu_top,timed_endpoints,20255
 hcu_top,wire_length_um,1.91976e+06
-hcu_top_antenna,bench_lane_latency_cycles,34
-hcu_top_antenna,bench_output_mhits,240
-hcu_top_antenna,cell_area_um2,413262
-hcu_top_antenna,core_area_um2,8.27366e+06
-hcu_top_antenna,die_area_um2,8.36127e+06
-hcu_top_antenna,excepted_endpoints,1670
-hcu_top_antenna,exceptions,11
-hcu_top_antenna,hold_slack_ns,0.062121
-hcu_top_antenna,max_delays_ns,5
-hcu_top_antenna,period_ns,8.333
-hcu_top_antenna,power_mw,99.1005
-hcu_top_antenna,setup_slack_ns,0.346248
-hcu_top_antenna,synth_cells,12010
-hcu_top_antenna,timed_endpoints,20255
-hcu_top_antenna,wire_length_um,1.91976e+06
