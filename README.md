@@ -11,36 +11,32 @@ placed four times inside the top (`hcu_top`, four two-port 512x32 SRAMs).
 
 <img src="runs/top_route.png" alt="Routed top" height="280">
 
-*Release 1.3's top after its antenna ECO (R23). The lanes lie along the
-south edge, the buffer SRAMs along the north edge, and the top's logic in
-the band between.*
+*Release 1.3's top as its own flow leaves it (R24). The lanes lie along
+the south edge, the buffer SRAMs along the north edge, and the top's logic
+in the band between.*
 
 Release 1.3 is in development on main: R19 built both levels from the
 repaired lane RTL with new clock and tie structure, R20 mended two lane
 antenna gates, R21 built both levels again after the coefficient command
-repair, and R22 ran the top's antenna ECO again on R21's top. R21's and
-R22's layouts give `SIGNOFF PASS` at all three configurations but break
-the kit's antenna rule at gates that sign-off can't see: inside the lane's
-SRAMs (236 at `u_banks/u_bank3/u_macro/A_ADDR[7]`) and, in the top before
-its ECO, at a hold buffer on a lane-driven net (234). The stricter antenna
-deck now judges both. R23 built both levels again from a clean build
-folder with a last stage at each level that judges every gate as that
-deck does and draws a diode where one is needed
-([record](runs/r23_antenna_joins.rst)). R23's layouts pass the stricter
-deck with no marker at all three configurations. `hcu_lane` and `hcu_top`
-give `SIGNOFF PASS` (29 and 30 checks). `hcu_top_antenna` fails: the
-antenna ECO, run on a top that its own joins already protect, changes
-nothing, so sign-off's `frozen` check refuses a start that is the final
-layout itself, and the ECO's goals, which read that check's figures, fail
-with it. Release 1.2, the last release, is commit 5fd32c1, signed off by
-its release run [R16](runs/r16_release_1_2.rst), and stays buildable from
-it. Earlier releases are in the [release history](runs/history.rst).
+repair, and R23 added a last stage at each level that judges every gate,
+SRAM inputs included, as the stricter antenna deck does and draws a diode
+where one is needed ([record](runs/r23_antenna_joins.rst)). The top's own
+final layout is the released top; no antenna ECO runs after it. R24 ran
+`make signoff` once from a clean checkout of 7cbbcfc with an empty build
+folder ([record](runs/r24_no_antenna_eco.rst)): `SIGNOFF PASS` at
+`hcu_lane` (29 checks) and `hcu_top` (30), and every own check passes, the
+stricter antenna deck on both final GDS files included. The design is
+still not signed off for release 1.3: its two tie targets miss (616 ties
+against 599 in the lane, 431 against 413 at the top) and stand in
+`signoff/pending`, where the structure report reads them as open. Release
+1.2, the last release, is commit 5fd32c1, signed off by its release run
+[R16](runs/r16_release_1_2.rst), and stays buildable from it. Earlier
+releases are in the [release history](runs/history.rst).
 
 ## Targets and results
 
-The figures are R23's ([record](runs/r23_antenna_joins.rst)). The top's
-are those after its antenna ECO (`hcu_top_antenna`), whose layout is the
-top's own.
+The figures are R24's ([record](runs/r24_no_antenna_eco.rst)), from one
+`make signoff` at 7cbbcfc; the top's are those of its own final layout.
 
 | Target | Specification | Measured | Release 1.2 (R16) |
 |---|---|---|---|
@@ -57,15 +53,15 @@ top's own.
 | Hold buffers | at most 10% of cell area | lane 0.54%, top 4.00% | 1.65%, 3.42% |
 | Routing | no violation or overflow | 0 overflow and 0 router violations after every stage, 0 antenna violations at each level's end | the same |
 | Static IR drop, VDD and VSS | 2.0% lane, 1.0% top | lane 0.051% and 0.056%, top 0.063% and 0.060% (`make check-ir-split`) | lane 0.087% and 0.076%, top 0.270% and 0.122% |
-| DRC, LVS, antenna | clean | pass at all three configurations | pass |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30); `hcu_top_antenna` fails `frozen` and `goals` (29 passed), see above. Every own check passes, and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
+| DRC, LVS, antenna | clean | pass at `hcu_lane` and `hcu_top` | pass |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at `hcu_lane` (29 checks) and `hcu_top` (30) in one `make signoff` from a clean checkout. Every own check passes, and the tie targets are open on the pending list | `SIGNOFF PASS`, 29, 30 and 31 checks |
 | Scan shift | every bit out after the chain's length | lane 4 x 935 and 729 flops, top 4 x 4,557 or 4,558 and 4 x 729, no mismatch | the same with 934 and 701 |
-| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane`, `hcu_top` or `hcu_top_antenna` (`make check-strict-antenna`), whose self-test on the lane without its port diodes fails at 258. R21's and R22's layouts: over at SRAM inputs, and in the top before its ECO at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
+| Antenna ratio at every gate, SRAM gates included, stricter deck | at most 200 | no marker at `hcu_lane` or `hcu_top` (`make check-strict-antenna`), whose self-test on the lane without its port diodes fails at 258. R21's and R22's layouts: over at SRAM inputs, and in the top's own final layout at `u_port3/hold10330/A` | largest 199.6 top, 199.2 lane, SRAM gates not counted |
 
 Release 1.3's own targets, with release 1.2's figures (R16 for sign-off's,
 R17's rebuild for the structure report's):
 
-| Target | Release 1.2 | R23 |
+| Target | Release 1.2 | R24 |
 |---|---|---|
 | Lane `power_mw`, at most 19.0 mW | 21.296 | 18.041 |
 | Top `power_mw`, at most 110.0 mW | 123.213 | 99.101 |
@@ -98,8 +94,12 @@ Closed since release 1.2:
   a diode is drawn onto its Metal2 where it needs one. Global routing puts
   diodes at the SRAMs' inputs and beside the gates of the top's input
   ports too. The stricter deck fails a marker inside an SRAM unless the
-  SRAM's own layout has it (none has), and reads the top before its ECO
-  as well as after it.
+  SRAM's own layout has it (none has), and reads both levels' final
+  layouts.
+- The top's antenna ECO is out of the build: the top's own final layout,
+  signed off by `signoff/hcu_top.toml` with release 1.3's top goals, is
+  the released top, and `make signoff` builds and signs off both levels
+  from a clean checkout (R24).
 - The bench's `coef_update` test catches a lane that takes a coefficient
   piece other than the last as the last one, and CI's known-mutant check
   keeps that fault caught.
@@ -111,10 +111,6 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
 - Sign-off's crossing check does not judge reset-domain crossings, so the
   link reset's repair is shown by the project's own check (`make
   check-reset-domains`).
-- `hcu_top_antenna` fails sign-off on R23 (`frozen` and `goals`), since
-  its ECO finds nothing left to do on a top whose own antenna joins
-  protect it. `make signoff` therefore fails. The configuration needs a
-  new start, or the ECO a new role, which was not done.
 - R21's and R22's layouts break the stricter deck as it now reads them.
 - Four gates of the top's `cfg_in_data` ports (12, 15, 16 and 21) join
   their port through Metal4 with no diffusion, for want of a place for a
@@ -127,8 +123,12 @@ Open, with details under Known weaknesses in the [integration notes](doc/integra
   gates it judges.
 
 `flow/set_aside/` keeps ECO scripts that the current layout no longer
-uses, outside the build and CI: the stub form of the top's antenna ECO,
-which runs at 41428da (R21).
+uses, outside the build and CI: the stub form of the top's antenna ECO
+(`antenna_eco_stubs/`), which runs at 41428da (R21), and the top's antenna
+ECO (`top_antenna_eco/`: its stage recipe, the writer of its goals file,
+its sign-off configuration `hcu_top_antenna.toml` and CI's stand-in for
+that goals file), which runs at 6099478, the last commit at which it is
+in the build.
 
 The RTL changed at e1454c1 for the lane repairs and at e945f3b for the
 coefficient command's issue. A later RTL change needs
@@ -152,8 +152,8 @@ the known-mutant check (each fault in `tests/cases/known_mutants` must fail
 the bench in the test named for it), the four-state reset
 simulation, the lane latency test, both syntheses on the restricted set,
 the reset-domain check with its self-test,
-`signoff run --only lock,design,bench,mutants,coverage` at both levels and
-`--only lock,design` on `hcu_top_antenna`, the lane's placement and the
+`signoff run --only lock,design,bench,mutants,coverage` at both levels,
+the lane's placement and the
 top's on the lane's abstract with their floorplan checks (the top's with a
 self-test on a moved output register), `signoff run --early` and the
 per-stage cell-usage report. `.ci/run` installs what it needs and calls
@@ -163,13 +163,12 @@ it.
 
     make signoff
 
-This builds both levels and the top's antenna ECO from committed files,
-runs `signoff run --record` on `hcu_lane`, then on `hcu_top` (the top
-before its antenna ECO) and `hcu_top_antenna` side by side, and then the
-project's own checks on the final layouts (`make own-checks`, listed with
-the [run table](runs/index.rst)). It fails if any of them failed. R21's
-build stages took 3 h 28 min at four threads, 78 min of it in the top's
-detailed routing, and R22's antenna ECO 6 min. `make signoff-level-NAME` runs one
+This builds both levels from committed files, each ending with its antenna
+joins, runs `signoff run --record` on `hcu_lane`, then on `hcu_top`, and
+then the project's own checks on the final layouts (`make own-checks`,
+listed with the [run table](runs/index.rst)). It fails if any of them
+failed. R24 took 3 h 14 min at eight threads: the lane 56 min to its
+views, the top 89 min to GDS, sign-off 33 min and the own checks 15 min. `make signoff-level-NAME` runs one
 configuration, and skips it when its last run passed, or failed only on
 pending items, on the same inputs.
 
@@ -177,14 +176,12 @@ pending items, on the same inputs.
 
     make handoff
 
-This writes each level's views into `build/handoff/LEVEL/`, the top's
-from the antenna ECO, and the views of the top before its ECO into
-`build/handoff/release_1.0/hcu_top/`, reads every view back, and compares
-the top's Liberty with its own timing and with the top's before the ECO.
-Given `PREVIOUS_VIEWS`, the folder of release 1.2's views (`make handoff`
-at 5fd32c1), it also compares both levels with them, and it fails without
-it. `make handoff-selftest` shows these checks failing on damaged inputs.
-The views and R16's results are described in the
+This writes each level's views into `build/handoff/LEVEL/` from its final
+database, reads every view back, and compares the top's Liberty with its
+own timing. Given `PREVIOUS_VIEWS`, the folder of release 1.2's views
+(`make handoff` at 5fd32c1), it also compares both levels with them, and it
+fails without it. `make handoff-selftest` shows these checks failing on
+damaged inputs. The views and R16's results are described in the
 [integration notes](doc/integration.rst).
 
 ## Documents and folders
