@@ -1,5 +1,5 @@
 # Each routed net's wire, entry by entry (operation and data), to find the
-# nets whose wires a stage changed. Used by the antenna ECO's two sessions.
+# nets whose wires a stage changed. Used by the two sessions of the antenna joins.
 
 proc wire_signatures {} {
   set signatures [dict create]
